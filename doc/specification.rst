@@ -1,0 +1,296 @@
+..
+   ============================================================================
+   specification.rst  Hintonia-CHN design specification
+   ============================================================================
+
+=================================
+Hintonia-CHN Design Specification
+=================================
+
+1 Design
+========
+
+Hintonia-CHN is the channelizer of a spaceborne SAR data processor. It splits
+the single receive channel into eight critically sampled subbands, range
+compresses each subband against a programmed replica and codes the result with
+a block-adaptive quantizer. It is one flat block, ``chn`` with top module
+``chn_top``, in IHP SG13G2, closed at 127.5 MHz at the slow corner
+(slow_1p08V_125C) with on-chip variation. Data enters at the west edge from
+the ADC formatter and leaves at the east edge toward the downlink formatter.
+
+What is seen at the ports and in the registers is given in the Hintonia-CHN
+Interface Specification. This document defines the arithmetic of each stage,
+the units and their internal interfaces, the clocks and resets, the memories
+and the floorplan.
+
+2 Units
+=======
+
+The pipeline carries one sample per cycle at most. The units are listed below
+from west to east, with their RTL modules.
+
+============== =================================== =========================================
+Unit           Module                              Function
+============== =================================== =========================================
+input          ``chn_input``                       input registers, line framing, descriptors
+queue          ``chn_desc_queue``                  four-entry line descriptor queue
+polyphase      ``chn_polyphase``                   8 branches of 8 taps, 16 real multipliers
+fft8           ``chn_fft8``                        streaming 8-point FFT, rounding, saturation
+echo           ``chn_echo``                        eight 512x32 buffers, pointers, line records
+compressor     ``chn_compressor``                  visit scheduler and datapath control
+compressor     ``chn_compressor_datapath``         sample line, tap multipliers, adder tree
+replica        ``chn_replica``                     256x32 replica store and coefficient loads
+quantizer      ``chn_quantizer``                   block magnitude, width, credit, codes
+packer         ``chn_packer``                      header and code words, bit pointer
+output         ``chn_output``                      512x32 FIFO, three-entry output stage
+registers      ``chn_regs``                        register file, counters, status
+register port  ``chn_cfg_port``                    four-phase port and its crossing
+============== =================================== =========================================
+
+Wrappers hold the kit-specific parts: ``chn_sram_2p`` and ``chn_sram_1p``
+(SRAM macros), ``chn_clock_gate`` (integrated clock gate), ``chn_sync`` (two-stage
+level synchronizer) and ``chn_reset_sync`` (reset synchronizer with test
+bypass). ``chn_pkg`` holds the parameters, of which ``TAPS`` is the sizing
+parameter, even and from 4 to 20.
+
+3 Notation
+==========
+
+``rne(v, s)`` is ``v / 2^s`` rounded to the nearest integer, ties to even. With
+``q = floor(v / 2^s)`` and ``r = v - q 2^s``, the result is ``q + 1`` if
+``r > 2^(s-1)``, or if ``r = 2^(s-1)`` and ``q`` is odd, and ``q`` otherwise.
+``rne(v, 0) = v``. ``sat_n(v)`` limits ``v`` to the ``n``-bit two's-complement
+range. ``len(m)`` is the number of bits of a non-negative integer ``m``
+(``len(0) = 0``, ``len(1) = 1``, ``len(255) = 8``). A complex value ``a + jb`` is
+handled as I = a and Q = b. Multiplication by ``-j`` maps ``a + jb`` to
+``b - ja``.
+
+4 Arithmetic
+============
+
+4.1 Polyphase filter
+--------------------
+
+The samples of a line are ``x[n] = adc_i + j adc_q`` for n = 0 to L - 1, with
+``x[n] = 0`` for n < 0, so the filter restarts from zero state at each line.
+Frame ``m`` holds samples 8m to 8m + 7. The output of branch ``p`` (p = 0 to 7)
+for frame ``m`` is
+
+``u_p[m] = sum over k = 0..7 of h[8k + p] x[8m + 7 - p - 8k]``
+
+computed exactly for I and Q (31-bit results). In hardware the sample
+``x[n]`` with ``n mod 8 = q`` forms the output of branch ``p = 7 - q`` from the
+delay line taps ``x[n]``, ``x[n-8]`` to ``x[n-56]``, so one branch output is made
+each cycle with 16 real multipliers of 12 by 16 bits.
+
+4.2 FFT
+-------
+
+For each frame, with ``W = -j``,
+
+``E_b = sum over r = 0..3 of u_(2r) W^(r b)``, and ``O_b = sum over r = 0..3 of u_(2r+1) W^(r b)``,
+
+both exact. For even b, ``T_b = (-j)^(b/2) O_b``. For odd b, ``R_b`` is ``O_b``
+turned by ``exp(-j pi/4)`` with the constant K = 23170:
+
+``R_b.I = rne(K (O_b.I + O_b.Q), 15)``, and ``R_b.Q = rne(K (O_b.Q - O_b.I), 15)``,
+
+and ``T_b = (-j)^((b-1)/2) R_b``. Then ``X_b = E_b + T_b``, and the subband sample
+is
+
+``Y_b[m] = sat_16(rne(X_b, CHAN_SHIFT))`` for I and Q separately.
+
+Subband ``b`` of frame ``m`` is sample ``m`` of subband line ``b``. A line of
+L samples gives L/8 samples in each subband line. After the last sample of a
+line the FFT completes the last frame without waiting for more input.
+
+4.3 Range compressor
+--------------------
+
+Subband line ``b`` holds samples ``z[i]`` for i = 0 to L/8 - 1. Samples that
+were not stored (a dropped tail or a short line) read as 0, and so do samples
+before i = 0. With the ``TAPS`` complex coefficients ``c_k`` of subband ``b`` from
+the descriptor's replica set,
+
+``y[i] = sum over k = 0..TAPS-1 of c_k z[i - k]``
+
+computed exactly with complex products, and the compressed sample is
+
+``v[i] = sat_16(rne(y[i], RSHIFT))`` for I and Q separately.
+
+Software stores the time-reversed conjugate of the replica, so that the sum is
+the correlation with the replica.
+
+4.4 Quantizer
+-------------
+
+Block ``n`` of subband line ``b`` holds ``v[32n]`` to ``v[32n + 31]``. With
+``|x|`` the magnitude of a 16-bit component (32768 for -32768):
+
+1. ``S`` is the sum of ``|I| + |Q|`` over the 32 samples, and the mean magnitude
+   is ``M = floor(S / 64)``. Let ``a = len(M)``.
+2. The requested width is ``r = min(6, max(2, a - GAIN))``.
+3. The credit ``C`` of the subband is an 8-bit signed count, set to 0 before
+   block 0 of each subband line. The width is ``w = r`` if ``C >= 0``, else
+   ``w = min(r, BUDGET)``.
+4. The credit becomes ``C = sat_8(C + BUDGET - w)`` in the same cycle.
+5. The exponent is ``e = min(15, max(0, a - w + 2))``.
+6. Each component is coded as ``sat_w(rne(x, e))``.
+
+BUDGET and GAIN come from the line's descriptor. The credit makes the mean
+width of a subband line approach BUDGET. It cannot fall below -4, because it
+goes negative only from a non-negative value and a block spends at most 4 bits
+over the budget.
+
+4.5 Words
+---------
+
+The header and code words are defined in the Interface Specification, section
+4.2. Each block gives exactly 1 + 2w words.
+
+5 Internal Operation
+====================
+
+5.1 Input and descriptors
+-------------------------
+
+The input unit registers ``adc_valid``, ``adc_sol``, ``adc_i`` and ``adc_q`` before
+any logic. It counts the samples of the open line and ends the line at the
+``LINE_LEN``-th. At a start of line it pushes a descriptor into the queue, or
+counts the line as ignored or dropped (Interface Specification, section 3.2).
+A line ended short is closed in the channelizer by an end mark with no
+sample.
+
+The descriptor is
+
+==================== ====== =============================================
+Field                Bits   Meaning
+==================== ====== =============================================
+``blocks``           6      blocks per subband line, ``LINE_LEN`` / 256
+``set``              1      replica set
+``rshift``           5      compressor right shift
+``budget``           3      quantizer budget
+``gain``             4      quantizer gain offset
+``line``             8      line number
+==================== ====== =============================================
+
+The queue holds four descriptors. The compressor pops one when it starts a
+line. ``SETS_BUSY`` is the OR of the set bits of the queued descriptors and of
+the active line.
+
+5.2 Channelizer stream
+----------------------
+
+The input unit passes samples to the polyphase filter with a first mark on the
+first sample of a line and an end mark on the last, or alone for a short line.
+The polyphase filter clears its delay line with the first sample, and discards
+an incomplete frame at an end mark. The FFT passes the end mark on after the
+last subband sample of the line, so the echo unit can close its line records.
+Every descriptor pushed is followed by exactly one end mark.
+
+5.3 Echo buffers
+----------------
+
+Buffer ``b`` is a ring of 512 words, each ``{Q[15:0], I[15:0]}``, written at port
+A by the channelizer and read at port B by the compressor. For each buffer the
+echo unit keeps a write pointer, the stored count of the open line, a drop
+flag for the open line, and a record FIFO of five entries holding the stored
+count of each closed line not yet finished by the compressor. Five entries
+cover one line in the compressor and four in the queue.
+
+The compressor keeps ``TAPS`` - 1 samples of history behind its read pointer.
+A sample is written only if ``512 - (unread samples) - (TAPS - 1)`` is above 0
+and the drop flag is clear. Otherwise it is dropped, counted, and the drop
+flag is set until the line's end mark.
+
+For the compressor's current line in buffer ``b``, the samples available are
+the head record's count if the record FIFO is not empty, else the stored count
+of the open line. The line is closed for writing when its record exists.
+
+5.4 Compressor
+--------------
+
+The compressor works on one line at a time. It visits subbands 0 to 7 in turn
+and starts over at 0 until every subband line of the line is done. A visit to
+subband ``b`` takes ``n`` whole blocks, where ``n`` is the smallest of 4, the blocks
+left in the subband line, and the blocks available. A block is available when
+its 32 samples are stored, or when the line is closed for writing (the rest
+is substituted). The compressor waits at ``b`` until at least one block is
+available.
+
+A visit that starts at sample ``i0 > 0`` first re-reads samples ``i0 - TAPS + 1``
+to ``i0 - 1`` and discards the outputs that they produce. A visit that starts at
+``i0 = 0`` clears the sample line in one cycle instead. Because 32 is at least
+``TAPS`` - 1, every re-read lies inside the line. After the last visit of a
+subband line the compressor advances that buffer's read base by the stored
+count and frees its record.
+
+Each tap holds an active and a shadow coefficient. While a visit runs, the
+shadow coefficients of the next subband to visit are loaded from the replica
+store (``TAPS``/2 words). At a line start the first subband's coefficients are
+loaded from the descriptor's set before the first visit. The shadow set is
+copied to the active set in one cycle between visits.
+
+The datapath forms the four products of each tap as radix-4 Booth partial
+products reduced by 4:2 compressor trees, keeps them in carry-save form
+through the adder tree over the taps, and ends with one carry-propagate adder
+for each of I and Q, then the shift, rounding and saturation of section 4.3.
+There is no approximate mode.
+
+5.5 Quantizer and packer
+------------------------
+
+The quantizer accumulates ``S`` while a block arrives and keeps the block in a
+block store that holds more than one block. At most 6 cycles pass between a
+block's last sample and its first coded sample. The credit update and the
+packer's bit pointer each take a single cycle. The packer writes the header
+word, then packs 2w bits for each sample, least significant bit first, and
+writes each full word to the FIFO. A block always ends on a word boundary.
+
+5.6 Flow control
+----------------
+
+The output FIFO holds 512 words behind a three-entry output stage, so that
+``dl_valid`` and ``dl_data`` come from registers and ``dl_ready`` acts in the cycle
+in which it is sampled. When the FIFO's free space falls below what the
+quantizer and compressor can still deliver, the quantizer stops starting
+blocks and then the compressor stops starting blocks. Nothing is dropped after
+the echo buffers.
+
+5.7 Clock gating
+----------------
+
+The compressor and the quantizer each run on a clock behind a gate. Both gates
+are enabled while a descriptor waits, a line is active in the compressor (from
+its pop until its last block has left the quantizer), a buffer holds unread
+samples, or the compressor pipeline or the quantizer block store holds data,
+and for four cycles after. ``scan_en`` enables both gates. The SRAM read ports
+and their capture registers stay on the free-running clock.
+
+6 Clocks and Resets
+===================
+
+The block has two clocks, asynchronous to each other, and two modes.
+
+======== ============================= ========= ====================
+Mode     Case analysis                 ``clk``   ``cfg_clk``
+======== ============================= ========= ====================
+func     test_mode = 0, scan_en = 0    7.843 ns  20 ns, asynchronous
+shift    test_mode = 1, scan_en = 1    40 ns     40 ns, same waveform
+======== ============================= ========= ====================
+
+Setup uncertainty is 235 ps and hold uncertainty 50 ps on every clock in every
+mode, with 5% on-chip variation on cells and nets.
+
+The register port crosses between the domains as follows. The ``cfg_clk``
+side captures address, write enable and data when it accepts a request, in
+registers that have no reset, and raises an internal request level. The level
+is synchronized into ``clk``, and the ``clk`` side captures address, write enable
+and data on its rising edge, performs the access and raises an acknowledge
+level. The acknowledge is synchronized into ``cfg_clk``, where its rising edge
+loads ``cfg_rdata`` from a ``clk`` register that holds still until the
+acknowledge falls. The ``cfg_clk`` side then drops its internal request, and the
+``clk`` side drops the acknowledge. The interrupt level crosses through a
+synchronizer. A third reset synchronizer brings ``rst_n`` into ``cfg_clk``,
+clears the acknowledge synchronizer and blocks the ``cfg_rdata`` load while
+the core is in reset.
