@@ -106,7 +106,9 @@ long line                   samples after the ``LINE_LEN``-th discarded         
 missing start of line       samples with no line open are discarded                 ``STRAY_SAMPLES`` + n, STRAY
 =========================== ======================================================= =================================
 
-A short line keeps its complete frames of eight samples, and the samples of
+An ignored or dropped line is framed like an accepted one, so its samples
+count toward its length and a later start of line ends it, but only an
+accepted line counts as short. A short line keeps its complete frames of eight samples, and the samples of
 its last incomplete frame are discarded. Each subband line then holds fewer
 than ``LINE_LEN``/8 samples, and the missing tail is sent as substituted zeros
 (section 5.2), so the line keeps its full length on the downlink. A line whose
@@ -306,7 +308,7 @@ Bit Name          Event
 === ============= ==================================================================
 0   OVERFLOW      a subband sample was dropped at a full echo buffer
 1   QUEUE_FULL    a start of line found four lines waiting
-2   SHORT_LINE    a start of line arrived before the line in progress had ended
+2   SHORT_LINE    a start of line arrived before the accepted line in progress ended
 3   STRAY         a sample arrived with no line open
 4   CFG_ERROR     an illegal value was written and ignored
 5   SET_CONFLICT  the replica store was written in a set that ``SETS_BUSY`` names

@@ -294,3 +294,95 @@ acknowledge falls. The ``cfg_clk`` side then drops its internal request, and the
 synchronizer. A third reset synchronizer brings ``rst_n`` into ``cfg_clk``,
 clears the acknowledge synchronizer and blocks the ``cfg_rdata`` load while
 the core is in reset.
+
+7 Echo Buffer Occupancy
+=======================
+
+7.1 Load on the buffers
+-----------------------
+
+During a window the channelizer writes one subband sample per cycle into the
+buffers in turn, so each buffer gains one sample every 8 cycles. The
+compressor drains them under the visit rule of section 5.4, with the visit
+costs below. A visit's samples are read one per cycle after its lead-in, and
+the occupancy of a buffer is its unread samples plus the ``TAPS`` - 1 samples
+of history kept behind the read pointer.
+
+=================================== ======================== ==================
+Step                                Cycles                   Reads start after
+=================================== ======================== ==================
+line start (pop, coefficient load)  ``TAPS``/2 + 4           --
+first visit of a subband line       32 n + 3                 1 (clear)
+later visit                         32 n + ``TAPS`` + 2      ``TAPS`` - 1
+=================================== ======================== ==================
+
+With every buffer backlogged, a round of eight four-block visits takes
+8 (130 + ``TAPS``) cycles, in which each buffer gains 130 + ``TAPS`` samples
+and loses 128. The backlog therefore grows by ``TAPS`` + 2 samples a round,
+and a 12,288-sample window lasts 10.2 rounds at ``TAPS`` = 20. A buffer about
+to be visited also holds the four blocks that the visit takes, so the first
+estimate of the peak is 128 + 10.2 x 22 + 19 = 372 samples at ``TAPS`` = 20.
+The window leaves about 8 x 225 = 1,800 unread samples, which the compressor
+clears at 128/150 samples a cycle in about 2,100 of the 8,192 idle cycles.
+
+A 256-sample line gives one block per subband. It costs 8 x 35 + ``TAPS``/2 + 4
+cycles in the compressor (294 at ``TAPS`` = 20), which is less than the
+427-cycle line period, so the lag does not grow from line to line.
+
+7.2 Derived occupancy
+---------------------
+
+The exact figures come from a cycle model of the visit rule
+(``model/occupancy.py``). It runs back-to-back lines at 60% duty for every
+``LINE_LEN`` from 256 to 12,288 in steps of 256, at ``TAPS`` = 4, 8, 12, 16 and
+20, with ``dl_ready`` held at 1 and enough lines to cover at least 200,000
+cycles. The backlog counts as cleared when the compressor has finished each
+line before the first block of the next line is stored. The latency is
+counted from a line's last input sample to the end of its last visit, and it
+is the same for the first and the last line of every run.
+
+The worst case for each ``TAPS`` is given below. It falls at the longest lines.
+
+======== ============== ================== ============ ==========
+``TAPS`` Peak (samples) At ``LINE_LEN``    Margin       Cleared
+======== ============== ================== ============ ==========
+4        187            12,288             325          every line
+8        231            12,288             281          every line
+12       273            12,288             239          every line
+16       313            12,288             199          every line
+20       352            12,032 and 12,288  160          every line
+======== ============== ================== ============ ==========
+
+The rows that show the trend at the two candidate sizes follow.
+
+============ ======== ============== ================
+``LINE_LEN`` ``TAPS`` Peak (samples) Latency (cycles)
+============ ======== ============== ================
+256          16       55             296
+1,024        16       102            584
+4,096        16       187            1,070
+8,192        16       250            1,646
+12,288       16       313            2,222
+256          20       59             296
+1,024        20       110            648
+4,096        20       208            1,220
+8,192        20       281            1,924
+12,288       20       352            2,628
+============ ======== ============== ================
+
+The peak stays below the 512 words of a buffer over the whole ``LINE_LEN``
+range at every ``TAPS`` from 4 to 20, and the backlog of every line is cleared
+before the next line needs the compressor. At the built ``TAPS`` = 16 the
+worst case is 313 samples, which leaves 199 words.
+
+7.3 Margins
+-----------
+
+An implementation that frees a visit's samples only when the visit ends holds
+up to 17 more samples (330 at ``TAPS`` = 16, 368 at 20). The result also holds
+if every visit takes more cycles than the rule states. With 12 extra cycles a
+visit, the peak at ``TAPS`` = 20 is 446 and every backlog still clears. At 24
+extra cycles, 256-sample lines no longer fit their 427-cycle period and the
+backlog grows until a buffer overflows. The channelizer latency and the time
+from a start of line to the descriptor pop do not change the peak, because
+the compressor waits for the same writes.
