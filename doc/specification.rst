@@ -215,8 +215,9 @@ and starts over at 0 until every subband line of the line is done. A visit to
 subband ``b`` takes ``n`` whole blocks, where ``n`` is the smallest of 4, the blocks
 left in the subband line, and the blocks available. A block is available when
 its 32 samples are stored, or when the line is closed for writing (the rest
-is substituted). The compressor waits at ``b`` until at least one block is
-available.
+is substituted). The last block of a subband line is taken only once the line
+is closed, so that every finished line frees a record. The compressor waits at
+``b`` until at least one block is available.
 
 A visit that starts at sample ``i0 > 0`` first re-reads samples ``i0 - TAPS + 1``
 to ``i0 - 1`` and discards the outputs that they produce. A visit that starts at

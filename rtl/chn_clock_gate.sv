@@ -1,0 +1,20 @@
+// ============================================================================
+// chn_clock_gate.sv  Integrated clock gate with test enable
+// ============================================================================
+
+module chn_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  // The kit cell latches GATE | SCE while CLK is low
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule

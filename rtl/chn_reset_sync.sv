@@ -1,0 +1,32 @@
+// ============================================================================
+// chn_reset_sync.sv  Reset synchronizer with scan bypass
+// ============================================================================
+
+module chn_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic [1:0] stages;
+
+  // Asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  // Scan bypass. The kit multiplexer keeps the reset free of the hazard
+  // that a multiplexer built of gates has ahead of an asynchronous clear.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (reset_out_n)
+  );
+
+endmodule
