@@ -7,7 +7,7 @@ package chn_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  parameter int TAPS          = 16;
+  parameter int TAPS          = 20;
   parameter int TAP_WORDS     = TAPS / 2;
   parameter int BANDS         = 8;
   parameter int BUFFER_DEPTH  = 512;
