@@ -1,0 +1,28 @@
+#!/bin/sh
+# =============================================================================
+# check_floorplan.sh  Floorplan and scan check of a placed layout
+# =============================================================================
+#
+# check_floorplan.sh LAYOUT [OUTLINE]
+#
+# LAYOUT is the placed DEF, or a database that CHECK_EXE can read. OUTLINE
+# is the outline derivation that the floorplan step wrote.
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+
+if [ $# -lt 1 ] || [ ! -r "$1" ]; then
+  echo "FAIL layout: no readable layout given"
+  exit 1
+fi
+
+CHECK_LAYOUT=$1 \
+CHECK_OUTLINE=${2:-} \
+CHECK_CONFIG=$root/flow/config.mk \
+  "${CHECK_EXE:-openroad}" -no_init -no_splash -exit "$here/check_floorplan.tcl"
+status=$?
+if [ $status -ne 0 ]; then
+  echo "Floorplan check failed (exit $status)."
+fi
+exit $status

@@ -1,0 +1,121 @@
+# =============================================================================
+# flow.mk  Synthesis, floorplan and placement targets
+# =============================================================================
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_ROOT)/tools/tools.mk
+
+DESIGN_JSON  ?= $(FLOW_ROOT)/design.json
+SYNTH_DIR    := $(FLOW_ROOT)/build/synth
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+PLACED_DEF   := $(FLOW_WORK)/placed.def
+PLACED_IMAGE := $(FLOW_WORK)/placed.png
+PICTURE_EXE  ?= openroad
+
+.PHONY: synth floorplan place placed-image check-floorplan flow-inputs FORCE
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The file list is rewritten only when design.json names other sources, so
+# that an unchanged list leaves the netlist alone.
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                $(DESIGN_JSON) 2>/dev/null)
+
+$(SYNTH_DIR)/chn_top.f: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + \
+	                  ["+define+" + v for v in d.get("defines") or []] + d["files"]))' \
+	  $(DESIGN_JSON) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_DIR)/chn_top.v: $(SYNTH_DIR)/chn_top.f $(addprefix $(FLOW_ROOT)/,$(RTL_FILES)) \
+                        $(FLOW_ROOT)/$(SYNTH_SCRIPT) $(FLOW_ROOT)/constraints/chn_func.sdc
+	cd $(FLOW_ROOT) && $(SYNTH_CMD) $(SYNTH_DIR)/chn_top.f $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1; \
+	  status=$$?; cat $(SYNTH_DIR)/synth.log; [ $$status -eq 0 ] || rm -f $@; exit $$status
+
+synth: $(SYNTH_DIR)/chn_top.v
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# Each stage of the layout flow saves a database. A stage whose own inputs
+# changed in content loses its database, and the flow's own rules then
+# rebuild it and every later stage. The flow is told that the synthesis
+# outputs and the hook scripts are old, so that a new time stamp alone
+# starts nothing.
+STAGE_1_synth                := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+                                $(FLOW_RESULTS)/chn_func.sdc $(FLOW_ROOT)/flow/config.mk \
+                                $(FLOW_ROOT)/tools/tools.mk
+STAGE_2_1_floorplan          := $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floorplan_plan.tcl \
+                                scan_swap.tcl make_tracks.tcl fastroute.tcl)
+STAGE_2_2_floorplan_macro    := $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl floorplan_plan.tcl)
+STAGE_2_3_floorplan_tapcell  := $(addprefix $(FLOW_ROOT)/flow/,tapcell.tcl floorplan_plan.tcl)
+STAGE_2_4_floorplan_pdn      := $(FLOW_ROOT)/flow/pdn.tcl
+STAGE_3_1_place_gp_skip_io   := $(FLOW_ROOT)/flow/scan_stitch.tcl
+STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl floorplan_plan.tcl)
+STAGE_3_3_place_gp           := $(FLOW_ROOT)/flow/slice_place.tcl
+STAGE_4_1_cts                := $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/constraints/chn_flow.sdc \
+                                $(FLOW_ROOT)/constraints/chn_func.sdc
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+          3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 4_1_cts
+
+OLD_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+              $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl tapcell.tcl pdn.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+         OPENROAD_EXE=$(OPENROAD_EXE) $(addprefix -o ,$(OLD_INPUTS))
+
+# chn_flow.sdc reads chn_func.sdc from its own folder, so both are copied.
+flow-inputs: $(SYNTH_DIR)/chn_top.v
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_STAMPS)
+	@cmp -s $(SYNTH_DIR)/chn_top.v $(FLOW_RESULTS)/1_2_yosys.v \
+	  || cp $(SYNTH_DIR)/chn_top.v $(FLOW_RESULTS)/1_2_yosys.v
+	@cmp -s $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc \
+	  || cp $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	@cmp -s $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc \
+	  || cp $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc
+	@$(foreach stage,$(STAGES), \
+	  sha256sum $(STAGE_$(stage)) | sed 's| $(FLOW_ROOT)/| |' > $(FLOW_STAMPS)/$(stage).new; \
+	  if ! cmp -s $(FLOW_STAMPS)/$(stage).new $(FLOW_STAMPS)/$(stage).sha256; then \
+	    echo "Inputs of $(stage) changed: the flow restarts there."; \
+	    rm -f $(FLOW_RESULTS)/$(stage).odb; \
+	    mv $(FLOW_STAMPS)/$(stage).new $(FLOW_STAMPS)/$(stage).sha256; \
+	  else \
+	    rm $(FLOW_STAMPS)/$(stage).new; \
+	  fi;)
+
+floorplan: flow-inputs
+	$(ORFS) floorplan
+
+place: flow-inputs
+	$(ORFS) place
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(PLACED_DEF)
+
+# -----------------------------------------------------------------------------
+# Placed design as DEF, and its picture
+# -----------------------------------------------------------------------------
+# The sign-off's early run and the picture read the layout as DEF, because
+# the layout tool's database is its own.
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/write_def.tcl
+
+$(PLACED_IMAGE): $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
+placed-image: place
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(PLACED_IMAGE)
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check
+# -----------------------------------------------------------------------------
+check-floorplan: place
+	$(FLOW_ROOT)/checks/floorplan/check_floorplan.sh $(PLACED_DEF) \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/2_1_outline.txt
+
+FORCE:

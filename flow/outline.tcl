@@ -1,0 +1,107 @@
+# =============================================================================
+# outline.tcl  Die and core outline from the netlist's cell area
+# =============================================================================
+
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$library findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# -----------------------------------------------------------------------------
+# Cell area of the netlist
+# -----------------------------------------------------------------------------
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr cell_count
+}
+
+# -----------------------------------------------------------------------------
+# Area taken by the macro rows
+# -----------------------------------------------------------------------------
+# The rows sit against the north and south core edges, so their halos are
+# clipped there. The row sites are taken in a trial core that is wide and
+# tall enough for both rows, and the blocked area does not depend on it.
+set macros [::chn_floorplan::find_macros]
+set trial_core {0.0 0.0 100000.0 100000.0}
+set trial_sites [::chn_floorplan::sites $macros $trial_core]
+set blocked [::chn_floorplan::blocked_area $trial_sites $trial_core]
+set ends [::chn_floorplan::row_ends $trial_sites]
+
+# -----------------------------------------------------------------------------
+# Core size
+# -----------------------------------------------------------------------------
+set free_area [expr {$cell_area / $::chn_floorplan::utilization}]
+set core_area [expr {$free_area + $blocked}]
+
+# The core width is the largest of the 3:1 rectangle's, the north row's, and
+# the south row's with the free edge that the register and test ports need.
+set aspect_width [expr {sqrt($::chn_floorplan::aspect * $core_area)}]
+set north_width  [dict get $ends north]
+set south_width  [expr {[dict get $ends south] + $::chn_floorplan::se_free_edge}]
+set core_width   [expr {max($aspect_width, $north_width, $south_width)}]
+set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height  [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+set tallest 0.0
+foreach row {north_row south_row} {
+  set height 0.0
+  foreach role [set ::chn_floorplan::$row] {
+    set height [expr {max($height, [lindex [dict get $trial_sites $role] 4])}]
+  }
+  set tallest [expr {$tallest + $height + $::chn_floorplan::halo}]
+}
+if {$core_height <= $tallest} {
+  utl::error FLW 904 [format "Core height %.2f um leaves no band between the macro rows (%.2f um)." \
+    $core_height $tallest]
+}
+
+set core_x0 $::chn_floorplan::margin_x
+set core_y0 $::chn_floorplan::margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $::chn_floorplan::margin_x}]
+set die_y1  [expr {$core_y1 + $::chn_floorplan::margin_y}]
+
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_x1 $die_y1]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+
+# -----------------------------------------------------------------------------
+# Derivation
+# -----------------------------------------------------------------------------
+set final_area [expr {$core_width * $core_height}]
+set lines [list \
+  [format "cell_count            %d"      $cell_count] \
+  [format "cell_area_um2         %.1f"    $cell_area] \
+  [format "utilization_target    %.3f"    $::chn_floorplan::utilization] \
+  [format "free_area_um2         %.1f"    $free_area] \
+  [format "blocked_area_um2      %.1f"    $blocked] \
+  [format "core_area_needed_um2  %.1f"    $core_area] \
+  [format "aspect_width_um       %.2f"    $aspect_width] \
+  [format "north_row_width_um    %.2f"    $north_width] \
+  [format "south_row_width_um    %.2f"    $south_width] \
+  [format "core_width_um         %.2f"    $core_width] \
+  [format "core_height_um        %.2f"    $core_height] \
+  [format "core_area_um2         %.1f"    $final_area] \
+  [format "utilization_start     %.4f"    [expr {$cell_area / ($final_area - $blocked)}]] \
+  [format "die_area_um2          %.1f"    [expr {$die_x1 * $die_y1}]] \
+  [format "die_area              %s"      $::env(DIE_AREA)] \
+  [format "core_area             %s"      $::env(CORE_AREA)]]
+
+puts "Outline derivation"
+foreach line $lines {
+  puts "  $line"
+}
+set report [open $::env(REPORTS_DIR)/2_1_outline.txt w]
+puts $report [join $lines "\n"]
+close $report

@@ -1,0 +1,13 @@
+# =============================================================================
+# post_cts.tcl  Constraints against the built tree, then repair
+# =============================================================================
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again now and timing is repaired against them.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints chn_flow.sdc]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

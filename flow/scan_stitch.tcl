@@ -1,0 +1,291 @@
+# =============================================================================
+# scan_stitch.tcl  Ten scan chains by location, and the scan_en tree
+# =============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set chain_count    10
+set register_chain 9
+set column_width   20.0
+set tree_fanout    8
+
+# -----------------------------------------------------------------------------
+# Netlist queries
+# -----------------------------------------------------------------------------
+# The input port or output pin that drives a net, as kind and object
+proc chn_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return [list none ""]
+}
+
+# Where a net comes from behind buffers, inverters and clock gates: a list
+# of kind (port, register, tie, logic or none), object and inversions.
+# Answers are kept, because the clock and reset nets reach every flip-flop.
+proc chn_source {net} {
+  global chn_sources
+  if {[info exists chn_sources($net)]} {
+    return $chn_sources($net)
+  }
+  set start $net
+  set inversions 0
+  set found [list none "" 0]
+  while {$net ne "NULL"} {
+    lassign [chn_driver $net] kind driver
+    if {$kind eq "none"} {
+      break
+    }
+    if {$kind eq "port"} {
+      set found [list port [$driver getName] $inversions]
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $cell]} {
+      set found [list tie $cell $inversions]
+      break
+    }
+    if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+      set found [list register $inst $inversions]
+      break
+    }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $cell]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } else {
+      set found [list logic $inst $inversions]
+      break
+    }
+  }
+  set chn_sources($start) $found
+  return $found
+}
+
+proc chn_center {inst dbu} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Items {name x y} in columns of the given width, up the first column and
+# down the next, so that neighbours in the list are neighbours on the die.
+proc chn_serpentine {items width} {
+  set x0 [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
+  set columns {}
+  foreach item $items {
+    dict lappend columns [expr {int(([lindex $item 1] - $x0) / $width)}] $item
+  }
+  set order {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -real -index 2 [dict get $columns $column]]
+    if {!$upward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+# -----------------------------------------------------------------------------
+# Scan flip-flops
+# -----------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+  if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+    utl::error FLW 920 "[$inst getName] is stitched already."
+  }
+  lassign [chn_source [[$inst findITerm CLK] getNet]] kind clock inversions
+  if {$kind ne "port" || $clock ni {clk cfg_clk}} {
+    utl::error FLW 921 "[$inst getName] is clocked from $kind $clock, not from clk or cfg_clk."
+  }
+  if {$inversions % 2} {
+    utl::error FLW 922 "[$inst getName] takes the falling edge of $clock, which the chains do not allow for."
+  }
+  dict set flops [$inst getName] inst $inst
+  dict set flops [$inst getName] clock $clock
+}
+
+# A chain may end only on a flip-flop with a reset that is not the first
+# stage of a synchronizer, so that scan_out is known after a reset.
+dict for {name flop} $flops {
+  set inst [dict get $flop inst]
+  set reset [$inst findITerm RESET_B]
+  set has_reset [expr {$reset ne "NULL" && [$reset getNet] ne "NULL"
+                       && [lindex [chn_source [$reset getNet]] 0] ni {tie none}}]
+  lassign [chn_source [[$inst findITerm D] getNet]] kind source
+  set first_stage 0
+  if {$kind eq "register" && [dict get $flops [$source getName] clock] ne [dict get $flop clock]} {
+    set first_stage 1
+  }
+  if {$kind eq "tie" && $has_reset && [lindex [chn_source [$reset getNet]] 0] eq "port"} {
+    set first_stage 1
+  }
+  set drives_port 0
+  set q [$inst findITerm Q]
+  if {$q ne "NULL" && [$q getNet] ne "NULL" && [llength [[$q getNet] getBTerms]]} {
+    set drives_port 1
+  }
+  dict set flops $name can_end [expr {$has_reset && !$first_stage && !$drives_port && $q ne "NULL"}]
+}
+
+# -----------------------------------------------------------------------------
+# Chains by location
+# -----------------------------------------------------------------------------
+# The core is cut into ten strips from west to east with equal counts. The
+# cfg_clk flip-flops sit in the south-east corner and end the last chain,
+# behind its clk flip-flops, so shift needs no lockup latch.
+set core_items {}
+set register_items {}
+dict for {name flop} $flops {
+  set item [list $name {*}[chn_center [dict get $flop inst] $dbu]]
+  if {[dict get $flop clock] eq "clk"} {
+    lappend core_items $item
+  } else {
+    lappend register_items $item
+  }
+}
+set total [dict size $flops]
+set sizes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend sizes [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+if {[llength $register_items] >= [lindex $sizes $register_chain]} {
+  utl::error FLW 923 "[llength $register_items] cfg_clk flip-flops do not fit into one chain."
+}
+
+set core_items [lsort -real -index 1 $core_items]
+set start 0
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set size [lindex $sizes $chain]
+  if {$chain == $register_chain} {
+    set size [expr {$size - [llength $register_items]}]
+  }
+  set members [lrange $core_items $start [expr {$start + $size - 1}]]
+  set start [expr {$start + $size}]
+  set order [lmap item [chn_serpentine $members $column_width] {lindex $item 0}]
+  if {$chain == $register_chain && [llength $register_items]} {
+    lappend order {*}[lmap item [chn_serpentine $register_items $column_width] {lindex $item 0}]
+  }
+
+  # Move the nearest flip-flop that may end a chain to its end
+  set last [expr {[llength $order] - 1}]
+  set tail $last
+  while {$tail >= 0 && ![dict get $flops [lindex $order $tail] can_end]} {
+    incr tail -1
+  }
+  if {$tail < 0 || ($chain == $register_chain
+                    && [dict get $flops [lindex $order $tail] clock] ne "cfg_clk")} {
+    utl::error FLW 924 "Chain $chain has no flip-flop that may end it."
+  }
+  if {$tail != $last} {
+    set name [lindex $order $tail]
+    set order [linsert [lreplace $order $tail $tail] end $name]
+  }
+  lappend chains $order
+}
+
+# -----------------------------------------------------------------------------
+# Stitch
+# -----------------------------------------------------------------------------
+proc chn_output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getId]_$pin"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+set chain 0
+foreach order $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach name $order {
+    set inst [dict get $flops $name inst]
+    [$inst findITerm SCD] connect $net
+    set net [chn_output_net $block $inst Q]
+  }
+
+  # scan_out leaves its tie cell for the last flip-flop's output
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        utl::error FLW 925 "scan_out\[$chain\] is driven by [$inst getName], not by a tie cell."
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $old
+  }
+  $scan_out connect $net
+
+  set tail [dict get $flops [lindex $order end] inst]
+  utl::info FLW 926 [format "Chain %d: %d flip-flops, %s to %s, ending on %s." $chain [llength $order] \
+    [dict get $flops [lindex $order 0] clock] [dict get $flops [lindex $order end] clock] [$tail getName]]
+  incr chain
+}
+
+# -----------------------------------------------------------------------------
+# scan_en buffer tree
+# -----------------------------------------------------------------------------
+# Each level gathers up to eight neighbouring loads behind one buffer at
+# their centre, until the port drives eight or fewer.
+set port_net [[$block findBTerm scan_en] getNet]
+set loads [lmap iterm [$port_net getITerms] {
+  list $iterm {*}[chn_center [$iterm getInst] $dbu]
+}]
+set level 0
+while {[llength $loads] > $tree_fanout} {
+  incr level
+  set cell [expr {$level == 1 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+  set master [$db findMaster $cell]
+  set ordered [chn_serpentine $loads [expr {$column_width * pow($tree_fanout, $level - 1)}]]
+  set next {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $tree_fanout} {
+    set group [lrange $ordered $first [expr {$first + $tree_fanout - 1}]]
+    set index [llength $next]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+    [$buffer findITerm X] connect $net
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+    }
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    lappend next [list [$buffer findITerm A] $x $y]
+  }
+  utl::info FLW 927 "scan_en tree level $level: [llength $next] buffers of $cell."
+  set loads $next
+}
+global_connect
