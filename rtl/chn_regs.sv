@@ -169,11 +169,27 @@ module chn_regs
   // ---------------------------------------------------------------------------
   // Polyphase coefficients
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      coef <= '0;
-    end else if (write_coef) begin
-      coef[{acc_addr[4:0], 5'd0} +: 32] <= acc_wdata;
+  logic [31:0] coef_word [32];
+  logic [31:0] coef_read;
+
+  for (genvar word = 0; word < 32; word++) begin : gen_coef
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        coef_word[word] <= '0;
+      end else if (write_coef && acc_addr[4:0] == 5'(word)) begin
+        coef_word[word] <= acc_wdata;
+      end
+    end
+
+    assign coef[32*word +: 32] = coef_word[word];
+  end
+
+  always_comb begin
+    coef_read = '0;
+    for (int word = 0; word < 32; word++) begin
+      if (acc_addr[4:0] == 5'(word)) begin
+        coef_read = coef_word[word];
+      end
     end
   end
 
@@ -303,7 +319,7 @@ module chn_regs
       ADDR_REPLICA_ADDR:    read_data[7:0] = replica_addr;
       default: begin
         if (acc_addr[7:5] == ADDR_COEF_FIRST[7:5]) begin
-          read_data = coef[{acc_addr[4:0], 5'd0} +: 32];
+          read_data = coef_read;
         end
       end
     endcase
