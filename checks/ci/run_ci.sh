@@ -1,0 +1,38 @@
+#!/bin/bash
+# =============================================================================
+# run_ci.sh  Steps of continuous integration
+# =============================================================================
+
+cd "$(dirname "$0")/../.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/      /'
+  fi
+}
+
+# Sign-off verdicts: PARTIAL is the best an --only or --early run gives, and
+# a FAIL or ERROR exits non-zero.
+step model-self-test  make check-model
+step function         make function
+step synthesis        make synth
+step placement        make place
+step floorplan-check  make check-floorplan
+step early-placed     make early-place
+step equiv-synth      make equiv-synth
+step equiv-layout     make equiv-layout
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
