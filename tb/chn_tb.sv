@@ -369,15 +369,23 @@ module chn_tb;
   endtask
 
   // Returns after the second rising edge, so that the caller's next input is
-  // taken at the first edge after the core leaves reset.
+  // taken at the first edge after the core leaves reset. A start of line is
+  // offered at both edges of the release, which the core must not take while
+  // its reset is still held by the synchronizer.
   task automatic pulse_core_reset(int low_cycles);
     @(negedge clk);
     drive_idle();
     rst_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
     rst_n = 1'b1;
+    adc_valid = 1'b1;
+    adc_sol = 1'b1;
+    adc_i = 12'h7ff;
+    adc_q = 12'h800;
     @(posedge clk);
     @(posedge clk);
+    #1.0;
+    drive_idle();
   endtask
 
   task automatic pulse_port_reset(real width);
