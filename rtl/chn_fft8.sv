@@ -25,25 +25,25 @@ module chn_fft8
   localparam logic signed [15:0] ROTATION = 16'sd23170;
 
   // Cycles from the branch 0 output of a frame to the end mark after the
-  // frame's last subband sample: the hold load, four compute stages and
+  // frame's last subband sample: the hold load, five compute stages and
   // eight output phases.
-  localparam int END_DELAY = 13;
+  localparam int END_DELAY = 14;
 
   // ---------------------------------------------------------------------------
   // Frame collection
   // ---------------------------------------------------------------------------
-  // Branch outputs arrive in the order u7, u6 .. u0. u(p+4) is kept in
-  // pair_diff[p] until u(p) arrives, and then the first radix-2 stage
-  // replaces it: pair_sum[p] = u(p) + u(p+4), pair_diff[p] = u(p) - u(p+4).
-  // An incomplete frame is never read, because only branch 0 completes one.
-  logic signed [31:0] pair_sum_i  [1:3];
-  logic signed [31:0] pair_sum_q  [1:3];
+  // Branch outputs arrive in the order u7, u6 .. u0, and every output shifts
+  // both lines by one. After u7 to u4 the oldest pair_diff entry is u(p+4),
+  // the partner of the next u(p), and the difference u(p) - u(p+4) enters at
+  // the young end, so the partner is always read from the same register. The
+  // sums of the first radix-2 stage shift along beside them. An incomplete
+  // frame is never read, because only branch 0 completes one, and a new line
+  // refills both lines before its first frame completes.
   logic signed [31:0] pair_diff_i [4];
   logic signed [31:0] pair_diff_q [4];
+  logic signed [31:0] pair_sum_i [3];
+  logic signed [31:0] pair_sum_q [3];
 
-  logic [1:0]         pair;
-  logic signed [31:0] partner_i;
-  logic signed [31:0] partner_q;
   logic signed [31:0] new_sum_i;
   logic signed [31:0] new_sum_q;
   logic signed [31:0] new_diff_i;
@@ -51,35 +51,35 @@ module chn_fft8
   logic               complete;
 
   always_comb begin
-    pair       = br_branch[1:0];
-    partner_i  = pair_diff_i[pair];
-    partner_q  = pair_diff_q[pair];
-    new_sum_i  = br_i + partner_i;
-    new_sum_q  = br_q + partner_q;
-    new_diff_i = br_i - partner_i;
-    new_diff_q = br_q - partner_q;
+    new_sum_i  = br_i + pair_diff_i[3];
+    new_sum_q  = br_q + pair_diff_q[3];
+    new_diff_i = br_i - pair_diff_i[3];
+    new_diff_q = br_q - pair_diff_q[3];
     complete   = br_valid & (br_branch == 3'd0);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int p = 1; p < 4; p++) begin
-        pair_sum_i[p] <= '0;
-        pair_sum_q[p] <= '0;
-      end
       for (int p = 0; p < 4; p++) begin
         pair_diff_i[p] <= '0;
         pair_diff_q[p] <= '0;
       end
+      for (int p = 0; p < 3; p++) begin
+        pair_sum_i[p] <= '0;
+        pair_sum_q[p] <= '0;
+      end
     end else if (br_valid) begin
-      if (br_branch[2]) begin
-        pair_diff_i[pair] <= 32'(br_i);
-        pair_diff_q[pair] <= 32'(br_q);
-      end else if (pair != 2'd0) begin
-        pair_sum_i[pair]  <= new_sum_i;
-        pair_sum_q[pair]  <= new_sum_q;
-        pair_diff_i[pair] <= new_diff_i;
-        pair_diff_q[pair] <= new_diff_q;
+      pair_diff_i[0] <= br_branch[2] ? 32'(br_i) : new_diff_i;
+      pair_diff_q[0] <= br_branch[2] ? 32'(br_q) : new_diff_q;
+      pair_sum_i[0]  <= new_sum_i;
+      pair_sum_q[0]  <= new_sum_q;
+      for (int p = 1; p < 4; p++) begin
+        pair_diff_i[p] <= pair_diff_i[p - 1];
+        pair_diff_q[p] <= pair_diff_q[p - 1];
+      end
+      for (int p = 1; p < 3; p++) begin
+        pair_sum_i[p] <= pair_sum_i[p - 1];
+        pair_sum_q[p] <= pair_sum_q[p - 1];
       end
     end
   end
@@ -89,118 +89,149 @@ module chn_fft8
   // ---------------------------------------------------------------------------
   // A complete frame is copied here and read over the next eight cycles,
   // while the next frame collects. Frames complete at most every 8 cycles.
-  logic signed [31:0] hold_sum_i  [4];
-  logic signed [31:0] hold_sum_q  [4];
-  logic signed [31:0] hold_diff_i [4];
-  logic signed [31:0] hold_diff_q [4];
+  // The 4-point parts read only hold_i and hold_q. The other set waits in
+  // spare_i and spare_q, and the two change places after every second
+  // phase, which keeps the wide operand multiplexer off the adders. The
+  // differences of pairs 2 and 3 are stored with I and Q exchanged, as the
+  // factor -j of the odd bins needs them.
+  logic signed [31:0] hold_i  [4];
+  logic signed [31:0] hold_q  [4];
+  logic signed [31:0] spare_i [4];
+  logic signed [31:0] spare_q [4];
   logic [4:0]         hold_shift;
   logic               run;
   logic [2:0]         phase;
+  logic [2:0]         next_phase;
+  logic               exchange;
+
+  assign exchange = run & phase[0];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int p = 0; p < 4; p++) begin
-        hold_sum_i[p]  <= '0;
-        hold_sum_q[p]  <= '0;
-        hold_diff_i[p] <= '0;
-        hold_diff_q[p] <= '0;
+        hold_i[p]  <= '0;
+        hold_q[p]  <= '0;
+        spare_i[p] <= '0;
+        spare_q[p] <= '0;
       end
       hold_shift <= '0;
     end else if (complete) begin
-      hold_sum_i[0]  <= new_sum_i;
-      hold_sum_q[0]  <= new_sum_q;
-      hold_diff_i[0] <= new_diff_i;
-      hold_diff_q[0] <= new_diff_q;
+      hold_i[0]  <= new_sum_i;
+      hold_q[0]  <= new_sum_q;
+      spare_i[0] <= new_diff_i;
+      spare_q[0] <= new_diff_q;
+      spare_i[1] <= pair_diff_i[0];
+      spare_q[1] <= pair_diff_q[0];
+      spare_i[2] <= pair_diff_q[1];
+      spare_q[2] <= pair_diff_i[1];
+      spare_i[3] <= pair_diff_q[2];
+      spare_q[3] <= pair_diff_i[2];
       for (int p = 1; p < 4; p++) begin
-        hold_sum_i[p]  <= pair_sum_i[p];
-        hold_sum_q[p]  <= pair_sum_q[p];
-        hold_diff_i[p] <= pair_diff_i[p];
-        hold_diff_q[p] <= pair_diff_q[p];
+        hold_i[p] <= pair_sum_i[p - 1];
+        hold_q[p] <= pair_sum_q[p - 1];
       end
       hold_shift <= br_shift;
+    end else if (exchange) begin
+      for (int p = 0; p < 4; p++) begin
+        hold_i[p]  <= spare_i[p];
+        hold_q[p]  <= spare_q[p];
+        spare_i[p] <= hold_i[p];
+        spare_q[p] <= hold_q[p];
+      end
     end
   end
 
+  // Phase and its decoded signs. Each group of adders has its own copy of
+  // its sign, which keeps the fan-out of every sign register low.
+  logic subtract_even_i;
+  logic subtract_odd_i;
+  logic subtract_even_q;
+  logic subtract_odd_q;
+
+  assign next_phase = complete ? 3'd0 : phase + 3'd1;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      run   <= 1'b0;
-      phase <= '0;
-    end else if (complete) begin
-      run   <= 1'b1;
-      phase <= '0;
-    end else if (run) begin
-      run   <= (phase != 3'd7);
-      phase <= phase + 3'd1;
+      run             <= 1'b0;
+      phase           <= '0;
+      subtract_even_i <= 1'b0;
+      subtract_odd_i  <= 1'b0;
+      subtract_even_q <= 1'b0;
+      subtract_odd_q  <= 1'b0;
+    end else if (complete || run) begin
+      run             <= complete || (phase != 3'd7);
+      phase           <= next_phase;
+      subtract_even_i <= next_phase[2];
+      subtract_odd_i  <= next_phase[2];
+      subtract_even_q <= next_phase[2] ^ next_phase[1];
+      subtract_odd_q  <= next_phase[2] ^ next_phase[1];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Even and odd 4-point parts
   // ---------------------------------------------------------------------------
-  // Phase 2k + h gives bin k + 4h, so E(k) and O(k) serve two bins. For odd
-  // k the odd part is replaced by the sum and difference that the rotation
-  // by exp(-j pi/4) needs.
-  logic [1:0]         bin_index;
-  logic signed [31:0] even_base_i;
-  logic signed [31:0] even_base_q;
-  logic signed [31:0] even_term_i;
-  logic signed [31:0] even_term_q;
-  logic signed [31:0] odd_base_i;
-  logic signed [31:0] odd_base_q;
-  logic signed [31:0] odd_term_i;
-  logic signed [31:0] odd_term_q;
+  // Phase 2k + h gives bin k + 4h, so E(k) and O(k) serve two bins.
   logic signed [32:0] even_i;
   logic signed [32:0] even_q;
   logic signed [32:0] odd_i;
   logic signed [32:0] odd_q;
+
+  always_comb begin
+    even_i = subtract_even_i ? 33'(hold_i[0]) - 33'(hold_i[2]) : 33'(hold_i[0]) + 33'(hold_i[2]);
+    odd_i  = subtract_odd_i  ? 33'(hold_i[1]) - 33'(hold_i[3]) : 33'(hold_i[1]) + 33'(hold_i[3]);
+    even_q = subtract_even_q ? 33'(hold_q[0]) - 33'(hold_q[2]) : 33'(hold_q[0]) + 33'(hold_q[2]);
+    odd_q  = subtract_odd_q  ? 33'(hold_q[1]) - 33'(hold_q[3]) : 33'(hold_q[1]) + 33'(hold_q[3]);
+  end
+
+  logic               part_valid;
+  logic [1:0]         part_index;
+  logic               part_upper;
+  logic [4:0]         part_shift;
+  logic               part_rotate_i;
+  logic               part_rotate_q;
+  logic signed [32:0] part_even_i;
+  logic signed [32:0] part_even_q;
+  logic signed [32:0] part_odd_i;
+  logic signed [32:0] part_odd_q;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      part_valid    <= 1'b0;
+      part_index    <= '0;
+      part_upper    <= 1'b0;
+      part_shift    <= '0;
+      part_rotate_i <= 1'b0;
+      part_rotate_q <= 1'b0;
+      part_even_i   <= '0;
+      part_even_q   <= '0;
+      part_odd_i    <= '0;
+      part_odd_q    <= '0;
+    end else begin
+      part_valid    <= run;
+      part_index    <= phase[2:1];
+      part_upper    <= phase[0];
+      part_shift    <= hold_shift;
+      part_rotate_i <= phase[1];
+      part_rotate_q <= phase[1];
+      part_even_i   <= even_i;
+      part_even_q   <= even_q;
+      part_odd_i    <= odd_i;
+      part_odd_q    <= odd_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Twiddle operands
+  // ---------------------------------------------------------------------------
+  // For odd k the odd part is replaced by the sum and difference that the
+  // rotation by exp(-j pi/4) needs.
   logic signed [33:0] twiddle_i;
   logic signed [33:0] twiddle_q;
 
   always_comb begin
-    bin_index = phase[2:1];
-    if (bin_index[0]) begin
-      even_base_i = hold_diff_i[0];
-      even_base_q = hold_diff_q[0];
-      even_term_i = hold_diff_q[2];
-      even_term_q = hold_diff_i[2];
-      odd_base_i  = hold_diff_i[1];
-      odd_base_q  = hold_diff_q[1];
-      odd_term_i  = hold_diff_q[3];
-      odd_term_q  = hold_diff_i[3];
-    end else begin
-      even_base_i = hold_sum_i[0];
-      even_base_q = hold_sum_q[0];
-      even_term_i = hold_sum_i[2];
-      even_term_q = hold_sum_q[2];
-      odd_base_i  = hold_sum_i[1];
-      odd_base_q  = hold_sum_q[1];
-      odd_term_i  = hold_sum_i[3];
-      odd_term_q  = hold_sum_q[3];
-    end
-
-    if (bin_index[1]) begin
-      even_i = 33'(even_base_i) - 33'(even_term_i);
-      odd_i  = 33'(odd_base_i) - 33'(odd_term_i);
-    end else begin
-      even_i = 33'(even_base_i) + 33'(even_term_i);
-      odd_i  = 33'(odd_base_i) + 33'(odd_term_i);
-    end
-
-    if (bin_index[1] ^ bin_index[0]) begin
-      even_q = 33'(even_base_q) - 33'(even_term_q);
-      odd_q  = 33'(odd_base_q) - 33'(odd_term_q);
-    end else begin
-      even_q = 33'(even_base_q) + 33'(even_term_q);
-      odd_q  = 33'(odd_base_q) + 33'(odd_term_q);
-    end
-
-    if (bin_index[0]) begin
-      twiddle_i = 34'(odd_i) + 34'(odd_q);
-      twiddle_q = 34'(odd_q) - 34'(odd_i);
-    end else begin
-      twiddle_i = 34'(odd_i);
-      twiddle_q = 34'(odd_q);
-    end
+    twiddle_i = 34'(part_odd_i) + (part_rotate_i ? 34'(part_odd_q) : 34'sd0);
+    twiddle_q = 34'(part_odd_q) - (part_rotate_q ? 34'(part_odd_i) : 34'sd0);
   end
 
   logic               split_valid;
@@ -223,12 +254,12 @@ module chn_fft8
       split_twiddle_i <= '0;
       split_twiddle_q <= '0;
     end else begin
-      split_valid     <= run;
-      split_index     <= bin_index;
-      split_upper     <= phase[0];
-      split_shift     <= hold_shift;
-      split_even_i    <= even_i;
-      split_even_q    <= even_q;
+      split_valid     <= part_valid;
+      split_index     <= part_index;
+      split_upper     <= part_upper;
+      split_shift     <= part_shift;
+      split_even_i    <= part_even_i;
+      split_even_q    <= part_even_q;
       split_twiddle_i <= twiddle_i;
       split_twiddle_q <= twiddle_q;
     end
@@ -397,8 +428,23 @@ module chn_fft8
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The collection lines rely on branches 7 down to 0 in turn, restarting at
+  // 7 only with a new line.
+  logic [2:0] expected_branch;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      expected_branch <= 3'd7;
+    end else if (br_valid) begin
+      expected_branch <= br_branch - 3'd1;
+    end
+  end
+
   a_frame_spacing : assert property (@(posedge clk) disable iff (!reset_n)
     complete |-> (!run || phase == 3'd7));
+
+  a_branch_order : assert property (@(posedge clk) disable iff (!reset_n)
+    (br_valid && br_branch != 3'd7) |-> (br_branch == expected_branch));
 
   a_no_cut_after_last : assert property (@(posedge clk) disable iff (!reset_n)
     br_cut |-> !end_mark[0]);

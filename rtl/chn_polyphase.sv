@@ -28,13 +28,51 @@ module chn_polyphase
 
   localparam int BRANCHES = 8;
   localparam int DEPTH    = 8 * (BRANCHES - 1) + 1;
+  localparam int SEGMENTS = (DEPTH + 7) / 8;
+
+  // ---------------------------------------------------------------------------
+  // Input stage
+  // ---------------------------------------------------------------------------
+  // The delay line holds 57 entries of 24 bits, so the shift enable is
+  // registered once for every eight entries to keep its load local.
+  logic [SEGMENTS-1:0] shift_enable;
+  logic                in_valid;
+  logic                in_first;
+  logic                in_last;
+  logic                in_cut;
+  logic signed [11:0]  in_i;
+  logic signed [11:0]  in_q;
+  logic [4:0]          in_shift;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      shift_enable <= '0;
+      in_valid     <= 1'b0;
+      in_first     <= 1'b0;
+      in_last      <= 1'b0;
+      in_cut       <= 1'b0;
+      in_i         <= '0;
+      in_q         <= '0;
+      in_shift     <= '0;
+    end else begin
+      shift_enable <= {SEGMENTS{ch_valid}};
+      in_valid     <= ch_valid;
+      in_first     <= ch_first;
+      in_last      <= ch_last;
+      in_cut       <= ch_cut;
+      in_i         <= ch_i;
+      in_q         <= ch_q;
+      in_shift     <= ch_shift;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Delay line
   // ---------------------------------------------------------------------------
   // delay_i[0] is the newest sample x[n] and delay_i[8k] is x[n-8k], so the
   // eight taps of the branch output are read straight from the line after
-  // the shift. The first sample of a line clears every older entry.
+  // the shift. Entries from before the line start are not cleared. Their
+  // taps get a zero coefficient instead (taps_live).
   logic signed [11:0] delay_i [DEPTH];
   logic signed [11:0] delay_q [DEPTH];
   logic [2:0]         phase;
@@ -51,18 +89,22 @@ module chn_polyphase
         delay_i[k] <= '0;
         delay_q[k] <= '0;
       end
-    end else if (ch_valid) begin
-      delay_i[0] <= ch_i;
-      delay_q[0] <= ch_q;
+    end else begin
+      if (shift_enable[0]) begin
+        delay_i[0] <= in_i;
+        delay_q[0] <= in_q;
+      end
       for (int k = 1; k < DEPTH; k++) begin
-        delay_i[k] <= ch_first ? 12'sd0 : delay_i[k - 1];
-        delay_q[k] <= ch_first ? 12'sd0 : delay_q[k - 1];
+        if (shift_enable[k / 8]) begin
+          delay_i[k] <= delay_i[k - 1];
+          delay_q[k] <= delay_q[k - 1];
+        end
       end
     end
   end
 
   always_comb begin
-    branch = ch_first ? 3'd7 : ~phase;
+    branch = in_first ? 3'd7 : ~phase;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -74,16 +116,33 @@ module chn_polyphase
       tap_cut    <= 1'b0;
       line_shift <= '0;
     end else begin
-      tap_valid <= ch_valid;
-      tap_last  <= ch_valid & ch_last;
-      tap_cut   <= ch_cut;
-      if (ch_valid) begin
-        phase      <= ch_first ? 3'd1 : phase + 3'd1;
+      tap_valid <= in_valid;
+      tap_last  <= in_valid & in_last;
+      tap_cut   <= in_cut;
+      if (in_valid) begin
+        phase      <= in_first ? 3'd1 : phase + 3'd1;
         tap_branch <= branch;
       end
-      if (ch_valid && ch_first) begin
-        line_shift <= ch_shift;
+      if (in_valid && in_first) begin
+        line_shift <= in_shift;
       end
+    end
+  end
+
+  // Taps that read samples of the current line. Tap k joins once the line
+  // has k whole frames behind the current sample.
+  logic [BRANCHES-1:0] taps_live;
+  logic [BRANCHES-1:0] live;
+
+  always_comb begin
+    live = in_first ? BRANCHES'(1) : taps_live;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      taps_live <= '0;
+    end else if (in_valid) begin
+      taps_live <= (!in_first && phase == 3'd7) ? {live[BRANCHES-2:0], 1'b1} : live;
     end
   end
 
@@ -101,13 +160,48 @@ module chn_polyphase
       end
     end else begin
       for (int k = 0; k < BRANCHES; k++) begin
-        tap_coef[k] <= coef[128 * k + 16 * int'(branch) +: 16];
+        tap_coef[k] <= live[k] ? coef[128 * k + 16 * int'(branch) +: 16] : 16'sd0;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Products and half sums
+  // Tap products
+  // ---------------------------------------------------------------------------
+  logic signed [27:0] product_i [BRANCHES];
+  logic signed [27:0] product_q [BRANCHES];
+  logic               product_valid;
+  logic [2:0]         product_branch;
+  logic               product_last;
+  logic               product_cut;
+  logic [4:0]         product_shift;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int k = 0; k < BRANCHES; k++) begin
+        product_i[k] <= '0;
+        product_q[k] <= '0;
+      end
+      product_valid  <= 1'b0;
+      product_branch <= '0;
+      product_last   <= 1'b0;
+      product_cut    <= 1'b0;
+      product_shift  <= '0;
+    end else begin
+      for (int k = 0; k < BRANCHES; k++) begin
+        product_i[k] <= delay_i[8 * k] * tap_coef[k];
+        product_q[k] <= delay_q[8 * k] * tap_coef[k];
+      end
+      product_valid  <= tap_valid;
+      product_branch <= tap_branch;
+      product_last   <= tap_last;
+      product_cut    <= tap_cut;
+      product_shift  <= line_shift;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Half sums
   // ---------------------------------------------------------------------------
   logic signed [29:0] next_half_i [2];
   logic signed [29:0] next_half_q [2];
@@ -124,8 +218,8 @@ module chn_polyphase
       next_half_i[h] = '0;
       next_half_q[h] = '0;
       for (int k = 4 * h; k < 4 * h + 4; k++) begin
-        next_half_i[h] = next_half_i[h] + 30'(delay_i[8 * k] * tap_coef[k]);
-        next_half_q[h] = next_half_q[h] + 30'(delay_q[8 * k] * tap_coef[k]);
+        next_half_i[h] = next_half_i[h] + 30'(product_i[k]);
+        next_half_q[h] = next_half_q[h] + 30'(product_q[k]);
       end
     end
   end
@@ -146,11 +240,11 @@ module chn_polyphase
         half_i[h] <= next_half_i[h];
         half_q[h] <= next_half_q[h];
       end
-      half_valid  <= tap_valid;
-      half_branch <= tap_branch;
-      half_last   <= tap_last;
-      half_cut    <= tap_cut;
-      half_shift  <= line_shift;
+      half_valid  <= product_valid;
+      half_branch <= product_branch;
+      half_last   <= product_last;
+      half_cut    <= product_cut;
+      half_shift  <= product_shift;
     end
   end
 
@@ -187,6 +281,6 @@ module chn_polyphase
     (ch_cut && ch_valid) |-> ch_first);
 
   a_last_ends_frame : assert property (@(posedge clk) disable iff (!reset_n)
-    (ch_valid && ch_last) |-> (!ch_first && phase == 3'd7));
+    (in_valid && in_last) |-> (!in_first && phase == 3'd7));
 
 endmodule

@@ -47,6 +47,28 @@ module chn_quantizer
     return length;
   endfunction
 
+  // len({high + carry, low}) for a carry of 0 to 2, without the add. The
+  // carry lengthens a non-zero high part by one bit exactly when it reaches
+  // the next power of two, which is when every bit below the leading one is
+  // set (carry 1), or every such bit but bit 0 (carry 2).
+  function automatic logic [4:0] mean_length_of(input logic [10:0] high, input logic [1:0] carry,
+                                                input logic [4:0] low);
+    logic [4:0] high_length;
+    logic       ones_below;
+    logic       ones_above_zero;
+    logic       grows;
+    high_length     = bit_length(16'(high));
+    ones_below      = &(~high[10:1] | high[9:0]);
+    ones_above_zero = &(~high[10:2] | high[9:1]);
+    grows           = (carry == 2'd1 && ones_below) || (carry == 2'd2 && ones_above_zero);
+    if (high != 11'd0) begin
+      return high_length + 5'd5 + 5'(grows);
+    end else if (carry != 2'd0) begin
+      return 5'd5 + 5'(carry);
+    end
+    return bit_length(16'(low));
+  endfunction
+
   // Quotient of value / 2^exponent and the round-to-even increment
   function automatic logic [16:0] shift_round(input logic [15:0] value, input logic [3:0] exponent);
     logic signed [31:0] extended;
@@ -183,14 +205,12 @@ module chn_quantizer
   // ---------------------------------------------------------------------------
 
   logic              measure_valid;
-  logic [10:0]       mean_high;
   logic [4:0]        mean_length;
   logic signed [5:0] excess;
   logic [2:0]        request;
 
   always_comb begin
-    mean_high   = sum_high + 11'(sum_carry);
-    mean_length = bit_length({mean_high, sum_low[10:6]});
+    mean_length = mean_length_of(sum_high, sum_carry, sum_low[10:6]);
     excess      = $signed({1'b0, mean_length}) - $signed({2'b00, block_gain});
     if (excess < 6'sd2) begin
       request = 3'd2;
@@ -284,16 +304,23 @@ module chn_quantizer
   // Read: two samples a cycle from the ring
   // ---------------------------------------------------------------------------
 
-  // Blocks are 32 samples, so each block begins where the last one's reads ended.
+  // Blocks are 32 samples, so each block begins where the last one's reads
+  // ended. Each pair is fetched one cycle before the shift stage takes it,
+  // starting in the cycle in which the width is decided, so the wide ring
+  // read and the shifter fall in different cycles.
   logic [4:0]  read_pair;
   logic [3:0]  pairs_done;
   logic        coding;
   logic        reading;
+  logic        fetch;
   logic [31:0] sample_even;
   logic [31:0] sample_odd;
+  logic [31:0] fetched_even;
+  logic [31:0] fetched_odd;
 
   always_comb begin
     reading     = start || coding;
+    fetch       = decide_valid || (reading && pairs_done != 4'd15);
     sample_even = 32'd0;
     sample_odd  = 32'd0;
     for (int p = 0; p < RING_PAIRS; p++) begin
@@ -306,16 +333,26 @@ module chn_quantizer
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_pair  <= 5'd0;
-      pairs_done <= 4'd0;
-      coding     <= 1'b0;
-    end else if (reading) begin
-      pairs_done <= pairs_done + 4'd1;
+      read_pair    <= 5'd0;
+      fetched_even <= 32'd0;
+      fetched_odd  <= 32'd0;
+    end else if (fetch) begin
+      fetched_even <= sample_even;
+      fetched_odd  <= sample_odd;
       if (read_pair == 5'(RING_PAIRS - 1)) begin
         read_pair <= 5'd0;
       end else begin
         read_pair <= read_pair + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pairs_done <= 4'd0;
+      coding     <= 1'b0;
+    end else if (reading) begin
+      pairs_done <= pairs_done + 4'd1;
       if (start) begin
         coding <= 1'b1;
       end else if (pairs_done == 4'd15) begin
@@ -336,10 +373,10 @@ module chn_quantizer
   logic [15:0] components [4];
 
   always_comb begin
-    components[0] = sample_even[15:0];
-    components[1] = sample_even[31:16];
-    components[2] = sample_odd[15:0];
-    components[3] = sample_odd[31:16];
+    components[0] = fetched_even[15:0];
+    components[1] = fetched_even[31:16];
+    components[2] = fetched_odd[15:0];
+    components[3] = fetched_odd[31:16];
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
