@@ -48,9 +48,12 @@ export MAX_ROUTING_LAYER = Metal5
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# The slices are fixed before the first placement, so that the scan chains
+# are stitched by the registers' final places.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(DESIGN_DIR)/slice_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(DESIGN_DIR)/slice_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/reset_tree.tcl
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 export PLACE_DENSITY_LB_ADDON        = 0.05
@@ -71,11 +74,23 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 
 # -----------------------------------------------------------------------------
-# Repair and routing
+# Repair and global routing
 # -----------------------------------------------------------------------------
 # Hold into the SRAM inputs binds at the slow corner and needs margin there.
-export HOLD_SLACK_MARGIN    = 0.1
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+export HOLD_SLACK_MARGIN     = 0.1
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_finish.tcl
 
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+# Setup on global routes reads up to about 0.6 ns worse than after
+# extraction, so a small miss there is let through to detailed routing.
+export PRE_DETAIL_ROUTE_TCL   = $(DESIGN_DIR)/route_gate.tcl
+export DETAIL_ROUTE_MIN_SLACK = -0.3
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
 # Decap cells break Metal1 spacing next to some cells, so fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -5,8 +5,16 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Crowding Metal2 slows detailed routing most, so it gives up the most
-# capacity, and Metal3 next.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+# capacity, and Metal3 next. All keep more than the 0.65, 0.50 and 0.15
+# that suit a block of this size. The slices fill their rows to about 90%,
+# the tap multipliers cross the compressor with sample and digit wires, and
+# the supply via stacks under every TopMetal1 strap take a third of the
+# vertical tracks of their gcells. With those figures a few gcells
+# overflowed by a track, vertical ones until Metal2 came to 0.45 and
+# horizontal ones until Metal3 came to 0.35 and Metal5 to 0.10. The
+# detailed router stays fast on this design, so the spent reserve costs
+# little.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10

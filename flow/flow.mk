@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk  Synthesis, floorplan and placement targets
+# flow.mk  Synthesis and layout flow targets
 # =============================================================================
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -12,9 +12,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 PLACED_DEF   := $(FLOW_WORK)/placed.def
 PLACED_IMAGE := $(FLOW_WORK)/placed.png
+FINAL_IMAGE  := $(FLOW_WORK)/final.png
+ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/eco
+ECO_IMAGE    := $(FLOW_WORK)/eco.png
 PICTURE_EXE  ?= openroad
 
-.PHONY: synth floorplan place placed-image check-floorplan flow-inputs FORCE
+.PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -55,13 +58,17 @@ STAGE_2_1_floorplan          := $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floor
 STAGE_2_2_floorplan_macro    := $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl floorplan_plan.tcl)
 STAGE_2_3_floorplan_tapcell  := $(addprefix $(FLOW_ROOT)/flow/,tapcell.tcl floorplan_plan.tcl)
 STAGE_2_4_floorplan_pdn      := $(FLOW_ROOT)/flow/pdn.tcl
-STAGE_3_1_place_gp_skip_io   := $(FLOW_ROOT)/flow/scan_stitch.tcl
+STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl scan_stitch.tcl \
+                                buffer_tree.tcl floorplan_plan.tcl)
 STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl floorplan_plan.tcl)
-STAGE_3_3_place_gp           := $(FLOW_ROOT)/flow/slice_place.tcl
-STAGE_4_1_cts                := $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_ROOT)/constraints/chn_flow.sdc \
-                                $(FLOW_ROOT)/constraints/chn_func.sdc
+STAGE_3_3_place_gp           := $(addprefix $(FLOW_ROOT)/flow/,reset_tree.tcl buffer_tree.tcl)
+STAGE_4_1_cts                := $(addprefix $(FLOW_ROOT)/flow/,post_cts.tcl sram_clock.tcl) \
+                                $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc
+STAGE_5_1_grt                := $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl global_route_finish.tcl \
+                                route_overflow.tcl)
+STAGE_5_2_route              := $(addprefix $(FLOW_ROOT)/flow/,route_gate.tcl fastroute.tcl route_overflow.tcl)
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-          3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 4_1_cts
+          3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 4_1_cts 5_1_grt 5_2_route
 
 OLD_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
               $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl tapcell.tcl pdn.tcl)
@@ -96,6 +103,40 @@ place: flow-inputs
 	$(ORFS) place
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(PLACED_DEF)
 
+cts: flow-inputs
+	$(ORFS) cts
+
+# Detailed routing, fill and the final views. The route stage stops after
+# global routing when that leaves overflow or far-missed setup.
+route: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+
+final: flow-inputs
+	$(ORFS) finish
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(FINAL_IMAGE)
+
+# -----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+# The ECO reads the final database of the base flow and writes its own as
+# another variant, whose final report and GDS the flow then makes.
+ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,eco.tcl config.mk) \
+              $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc
+
+eco: final
+	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(ECO_IMAGE)
+
+$(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(ECO_INPUTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_IMAGE): $(ECO_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
 # -----------------------------------------------------------------------------
 # Placed design as DEF, and its picture
 # -----------------------------------------------------------------------------
@@ -111,11 +152,32 @@ $(PLACED_IMAGE): $(PLACED_DEF)
 placed-image: place
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(PLACED_IMAGE)
 
+$(FINAL_IMAGE): $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	  $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
 # -----------------------------------------------------------------------------
 check-floorplan: place
 	$(FLOW_ROOT)/checks/floorplan/check_floorplan.sh $(PLACED_DEF) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/2_1_outline.txt
+
+# -----------------------------------------------------------------------------
+# Clock tree report
+# -----------------------------------------------------------------------------
+# CLOCK_STAGE is 4_1_cts after the tree or 6_final after routing, and
+# CLOCK_VARIANT is base or eco. CLOCK_CORNER (slow or fast) passes through.
+CLOCK_STAGE   ?= 4_1_cts
+CLOCK_VARIANT ?= base
+CLOCK_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)
+CLOCK_SDC      = $(if $(filter 4_1_cts,$(CLOCK_STAGE)),4_cts,$(CLOCK_STAGE)).sdc
+CLOCK_REPORT   = $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)/clock_$(CLOCK_STAGE).txt
+
+check-clock:
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_LAYOUT=$(CLOCK_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(CLOCK_RESULTS)/$(CLOCK_SDC) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/checks/clock/clock_report.tcl \
+	  > $(CLOCK_REPORT) 2>&1; status=$$?; cat $(CLOCK_REPORT); exit $$status
 
 FORCE:

@@ -15,13 +15,26 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # -----------------------------------------------------------------------------
-# Cell area of the netlist
+# Cell area of the netlist as placed
 # -----------------------------------------------------------------------------
+# Every flip-flop is swapped for its scan twin right after the floorplan,
+# so it counts at the twin's area. Sized on the plain flip-flops, the core
+# came out 7% short, the placed cells filled 76% of it, and the global
+# routes overflowed.
+set db [ord::get_db]
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm SCE] eq "NULL"
+      && [$master findMTerm GCLK] eq "NULL"} {
+    regsub {^sg13g2_} [$master getName] sg13g2_s twin_name
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   incr cell_count
 }

@@ -1,6 +1,8 @@
 # =============================================================================
-# post_cts.tcl  Constraints against the built tree, then repair
+# post_cts.tcl  SRAM leaf groups, constraints against the tree, then repair
 # =============================================================================
+
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now and timing is repaired against them.

@@ -2,6 +2,8 @@
 # scan_stitch.tcl  Ten scan chains by location, and the scan_en tree
 # =============================================================================
 
+source [file join [file dirname [info script]] buffer_tree.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -75,32 +77,6 @@ proc chn_source {net} {
   return $found
 }
 
-proc chn_center {inst dbu} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Items {name x y} in columns of the given width, up the first column and
-# down the next, so that neighbours in the list are neighbours on the die.
-proc chn_serpentine {items width} {
-  set x0 [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
-  set columns {}
-  foreach item $items {
-    dict lappend columns [expr {int(([lindex $item 1] - $x0) / $width)}] $item
-  }
-  set order {}
-  set upward 1
-  foreach column [lsort -integer [dict keys $columns]] {
-    set sorted [lsort -real -index 2 [dict get $columns $column]]
-    if {!$upward} {
-      set sorted [lreverse $sorted]
-    }
-    lappend order {*}$sorted
-    set upward [expr {!$upward}]
-  }
-  return $order
-}
-
 # -----------------------------------------------------------------------------
 # Scan flip-flops
 # -----------------------------------------------------------------------------
@@ -122,7 +98,9 @@ foreach inst [$block getInsts] {
 }
 
 # A chain may end only on a flip-flop with a reset that is not the first
-# stage of a synchronizer, so that scan_out is known after a reset.
+# stage of a synchronizer, so that scan_out is known after a reset. Nor may
+# it end on an SRAM capture register, whose clock the SRAM's leaf group
+# sets apart from the tree's mean arrival, from which scan_out is timed.
 dict for {name flop} $flops {
   set inst [dict get $flop inst]
   set reset [$inst findITerm RESET_B]
@@ -141,7 +119,9 @@ dict for {name flop} $flops {
   if {$q ne "NULL" && [$q getNet] ne "NULL" && [llength [[$q getNet] getBTerms]]} {
     set drives_port 1
   }
-  dict set flops $name can_end [expr {$has_reset && !$first_stage && !$drives_port && $q ne "NULL"}]
+  set captures_sram [expr {$kind eq "logic" && [[$source getMaster] isBlock]}]
+  dict set flops $name can_end [expr {$has_reset && !$first_stage && !$drives_port && !$captures_sram
+                                      && $q ne "NULL"}]
 }
 
 # -----------------------------------------------------------------------------
@@ -252,40 +232,4 @@ foreach order $chains {
 # -----------------------------------------------------------------------------
 # scan_en buffer tree
 # -----------------------------------------------------------------------------
-# Each level gathers up to eight neighbouring loads behind one buffer at
-# their centre, until the port drives eight or fewer.
-set port_net [[$block findBTerm scan_en] getNet]
-set loads [lmap iterm [$port_net getITerms] {
-  list $iterm {*}[chn_center [$iterm getInst] $dbu]
-}]
-set level 0
-while {[llength $loads] > $tree_fanout} {
-  incr level
-  set cell [expr {$level == 1 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
-  set master [$db findMaster $cell]
-  set ordered [chn_serpentine $loads [expr {$column_width * pow($tree_fanout, $level - 1)}]]
-  set next {}
-  for {set first 0} {$first < [llength $ordered]} {incr first $tree_fanout} {
-    set group [lrange $ordered $first [expr {$first + $tree_fanout - 1}]]
-    set index [llength $next]
-    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
-    [$buffer findITerm X] connect $net
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      lassign $load iterm load_x load_y
-      $iterm disconnect
-      $iterm connect $net
-      set x [expr {$x + $load_x / [llength $group]}]
-      set y [expr {$y + $load_y / [llength $group]}]
-    }
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $port_net
-    lappend next [list [$buffer findITerm A] $x $y]
-  }
-  utl::info FLW 927 "scan_en tree level $level: [llength $next] buffers of $cell."
-  set loads $next
-}
-global_connect
+chn_buffer_tree [[$block findBTerm scan_en] getNet] scan_en $tree_fanout {sg13g2_buf_2 sg13g2_buf_4}

@@ -1,0 +1,273 @@
+# =============================================================================
+# clock_report.tcl  Skew and insertion delay of the built clock trees
+# =============================================================================
+
+set max_fanout 8
+
+set failures 0
+proc report {item passed detail} {
+  global failures
+  if {!$passed} {
+    incr failures
+  }
+  puts [format "%-4s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc stop {reason} {
+  puts "FAIL clock_report            $reason"
+  exit 1
+}
+
+foreach name {CLOCK_LAYOUT CLOCK_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "$name names no readable file"
+  }
+}
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+
+# -----------------------------------------------------------------------------
+# Libraries of one corner, layout and constraints
+# -----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros   {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    stop "corner $corner is neither slow nor fast"
+  }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_$sram_corner.lib
+}
+
+
+set layout $::env(CLOCK_LAYOUT)
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+  }
+  read_def $layout
+}
+
+# The flow writes its constraints with port drivers named in the slow
+# library, so at another corner they are read from a copy that names the
+# corner's own.
+set sdc $::env(CLOCK_SDC)
+if {$corner ne "slow"} {
+  set channel [open $sdc r]
+  set text [string map [list sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_$cell_corner] [read $channel]]
+  close $channel
+  set sdc [file join [file dirname [file normalize $layout]] clock_report_$corner.sdc]
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_sdc $sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Clock networks
+# -----------------------------------------------------------------------------
+# Each clock is traced from its port through buffers, inverters and clock
+# gates. A sink is a register or macro clock pin, and it belongs to the
+# free-running tree or to the gate that it stands behind.
+proc chn_trace {port} {
+  set sinks {}
+  set buffers 0
+  set widest 0
+  set root [$port getNet]
+  set nets [list $root 0 free]
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth group]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    set widest [expr {max($widest, $loads)}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin  [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+        incr buffers
+        set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet] [expr {$depth + 1}] $group
+        }
+      } elseif {[$inst findITerm GCLK] ne "NULL" && $pin eq "CLK"} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet] [expr {$depth + 1}] [$inst getName]
+        }
+      } else {
+        set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+        if {[llength $sta_pin] && [get_property $sta_pin is_register_clock]} {
+          lappend sinks [list $sta_pin $depth $group $inst]
+        }
+      }
+    }
+  }
+  list $root $buffers $sinks $widest
+}
+
+# Parasitics: extracted where the clock is routed, else from placement
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} {
+      stop "clock [get_name $clock] has no port source"
+    }
+    dict set clocks [get_name $clock] [chn_trace $port]
+  }
+}
+if {![dict size $clocks]} {
+  stop "the constraints create no clock"
+}
+set routed 0
+dict for {name trace} $clocks {
+  if {[[lindex $trace 0] getWire] ne "NULL"} {
+    set routed 1
+  }
+}
+if {$routed} {
+  set spef [file join [file dirname [file normalize $layout]] clock_report_$corner.spef]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set wires "extracted from the routing"
+} else {
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+proc chn_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc chn_stats {values} {
+  set count [llength $values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  list [tcl::mathfunc::min {*}$values] [expr {$sum / $count}] [tcl::mathfunc::max {*}$values]
+}
+
+puts "Clock trees at the $corner corner, wires $wires; late rising arrivals in ns."
+puts ""
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+# A clock has no tree when its port drives more than a fanout's worth of
+# loads, or when it reaches a sink through no buffer.
+set free_means {}
+dict for {name trace} $clocks {
+  lassign $trace root buffers sinks widest
+  if {![llength $sinks]} {
+    report "tree $name" 0 "no register or macro clock pin found"
+    continue
+  }
+  set direct [llength [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set bare [llength [lmap sink $sinks {expr {[lindex $sink 1] == 0 ? $sink : [continue]}}]]
+  set depths [lmap sink $sinks {lindex $sink 1}]
+  report "tree $name" [expr {$direct <= $max_fanout && $bare == 0 && $buffers > 0 && $widest <= $max_fanout}] \
+    [format "%d sinks, %d buffers, %d to %d levels, fanout at most %d, %d loads on the port net,\
+       %d sinks without a buffer" [llength $sinks] $buffers [tcl::mathfunc::min {*}$depths] \
+       [tcl::mathfunc::max {*}$depths] $widest $direct $bare]
+
+  foreach kind {registers macros} {
+    set arrivals [lmap sink $sinks {
+      expr {[[[lindex $sink 3] getMaster] isBlock] == ($kind eq "macros") ? [chn_arrival [lindex $sink 0]] : [continue]}
+    }]
+    if {![llength $arrivals]} continue
+    lassign [chn_stats $arrivals] low mean high
+    puts [format "     %-24s %5d sinks, latency %.3f / %.3f / %.3f (min / mean / max), skew %.3f" \
+      "$name $kind" [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+  }
+
+  set free [lmap sink $sinks {
+    expr {[lindex $sink 2] eq "free" && ![[[lindex $sink 3] getMaster] isBlock] ? [chn_arrival [lindex $sink 0]] : [continue]}
+  }]
+  if {[llength $free]} {
+    dict set free_means $name [lindex [chn_stats $free] 1]
+  }
+}
+puts ""
+
+# -----------------------------------------------------------------------------
+# Gated branches against the free-running leaves
+# -----------------------------------------------------------------------------
+dict for {name trace} $clocks {
+  set groups {}
+  foreach sink [lindex $trace 2] {
+    if {[[[lindex $sink 3] getMaster] isBlock]} continue
+    dict lappend groups [lindex $sink 2] [chn_arrival [lindex $sink 0]]
+  }
+  dict for {group arrivals} $groups {
+    lassign [chn_stats $arrivals] low mean high
+    set offset [expr {[dict exists $free_means $name] ? $mean - [dict get $free_means $name] : 0.0}]
+    puts [format "     %-24s %5d registers, latency %.3f / %.3f / %.3f, skew %.3f, mean %+.3f from the free leaves" \
+      [expr {$group eq "free" ? "$name free-running" : "$name behind $group"}] [llength $arrivals] \
+      $low $mean $high [expr {$high - $low}] $offset]
+  }
+}
+puts ""
+
+# -----------------------------------------------------------------------------
+# SRAM leaf groups
+# -----------------------------------------------------------------------------
+# A capture register is a flip-flop whose D pin an SRAM output drives alone.
+# Each SRAM clock must arrive no later than the clock of its capture
+# registers.
+set sink_arrival {}
+dict for {name trace} $clocks {
+  foreach sink [lindex $trace 2] {
+    dict set sink_arrival [get_full_name [lindex $sink 0]] [chn_arrival [lindex $sink 0]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pins {}
+  set captures {}
+  foreach iterm [$inst getITerms] {
+    set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $sink_arrival $pin_name]} {
+      lappend clock_pins [dict get $sink_arrival $pin_name]
+    }
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [lmap other [[$iterm getNet] getITerms] {expr {$other ne $iterm ? $other : [continue]}}]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set flop [[lindex $loads 0] getInst]
+    set clock_pin "[string map {\\ {}} [$flop getName]]/CLK"
+    if {[dict exists $sink_arrival $clock_pin]} {
+      lappend captures [dict get $sink_arrival $clock_pin]
+    }
+  }
+  if {![llength $clock_pins] || ![llength $captures]} {
+    report "sram [$inst getName]" 0 "[llength $clock_pins] clock pins and [llength $captures] capture registers on a tree"
+    continue
+  }
+  set sram_late [tcl::mathfunc::max {*}$clock_pins]
+  lassign [chn_stats $captures] low mean high
+  report "sram_leaf_group" [expr {$low >= $sram_late}] \
+    [format "%-40s SRAM %.3f, %2d captures %.3f to %.3f, SRAM earlier by %.3f" \
+       [$inst getName] $sram_late [llength $captures] $low $high [expr {$low - $sram_late}]]
+}
+
+puts [format "%d of the items failed." $failures]
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,111 @@
+# =============================================================================
+# eco.tcl  Setup and hold repair on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Constraints and parasitics of the routed design
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints chn_flow.sdc]
+set_propagated_clock [all_clocks]
+
+proc chn_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc chn_slack {stage} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 980 [format "%s, %s corner: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)." \
+      $stage $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+chn_extract 6_0_eco_before
+chn_slack "Before the ECO"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Every cell is noted first, so that the cells that the repair adds, sizes
+# or moves, and their nets, can be told apart from the rest.
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# and the slice registers keep their fixed status throughout.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+  if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of every cell that is new, sized or moved lose their wires, so
+# that the router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 981 "[dict size $touched] nets are routed again."
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing and antennas
+# -----------------------------------------------------------------------------
+# Rerouted long nets can break the antenna rules again, so the repair and
+# the router take turns until no violation is left, at most three times.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+chn_extract 6_0_eco_after
+chn_slack "After the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
