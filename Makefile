@@ -8,9 +8,11 @@ SIGNOFF ?= signoff
 JOBS    ?= 4
 
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
-        equiv-synth equiv-layout check-scan check-fourstate signoff clean
+        routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
+        check-em signoff clean
 
 all: place
 
@@ -30,7 +32,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
@@ -44,13 +46,20 @@ early-synth: synth
 early-place: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early-place
 
+# The routed layout's checks that CI runs: a router DRC marker, an unrouted
+# net, an illegal macro, an unconnected supply, an unconstrained endpoint or
+# negative slack fails unless signoff/pending lists it.
+routed-checks: eco
+	$(SIGNOFF) run $(CONFIG) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained \
+	  -j $(JOBS) --out build/signoff/routed
+
 # -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
 equiv-synth: synth
 	checks/equiv/run_equiv.sh synth
 
-equiv-layout: place
+equiv-layout: eco
 	checks/equiv/run_equiv.sh layout
 
 check-scan: place
@@ -59,14 +68,23 @@ check-scan: place
 check-fourstate: synth place
 	checks/fourstate/run_fourstate.sh
 
+check-slice: eco
+	checks/slice/run_slice.sh
+
+check-em:
+	checks/em/run_em.sh build/signoff/chn
+
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 ci:
 	bash checks/ci/run_ci.sh
 
-signoff: place check-floorplan check-scan check-fourstate equiv-synth equiv-layout
+signoff: eco check-floorplan check-scan check-fourstate check-slice equiv-synth equiv-layout
+	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=slow
+	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=fast
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(MAKE) check-em
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv

@@ -28,14 +28,21 @@ repository (Design Specification, section 9, gives the outline).
 View            Contents
 =============== ===============================================================
 GDS             the routed block with fill, cells and SRAMs merged
-LEF             abstract with pins, obstructions on Metal1 to Metal5 and
-                TopMetal1, and the supply pins on TopMetal1
+LEF             abstract with the signal pins, obstructions over the whole
+                block on Metal1 to Metal5, and the supply pins on TopMetal1
 Liberty         timing views at slow_1p08V_125C and fast_1p32V_m40C, each
                 written in a session with only that corner loaded
 Netlist         the final Verilog netlist with the scan chains stitched
 SPEF            extracted parasitics at the slow and fast corners
 SDC             the functional and shift mode constraints
 =============== ===============================================================
+
+The timing views are written from the functional constraints, one corner to
+a session, so they hold no shift-mode arcs. The layout tool leaves out of the
+models the exceptions that use ``-through`` or ``-to``, among them the bounds
+on the register port's crossings, so the models are tighter than the block.
+The SDC files read the sign-off command's helper for the budgets counted from
+the mean clock arrival (``at_mean_arrival``).
 
 3 Pins and Edges
 ================
@@ -75,7 +82,10 @@ counted from the mean clock arrival at the block's registers. The chip must
 deliver the formatter inputs with 3.1 ns of input delay, the downlink ports
 with 3.5 ns of input and output delay, and the register port with 9 ns on
 ``cfg_clk``. ``dl_ready`` is used before a register and has about 4.1 ns
-inside the block after its budget.
+inside the block after its budget. The block's clock tree is about 1.9 ns
+deep at the slow corner, so its inputs need about 1.3 ns of hold at the slow
+corner and 0.5 ns at the fast corner, measured from the clock pin (timing
+views of run route-01).
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted at any time and are released
 inside the block through synchronizers. ``test_mode`` and ``scan_en`` are static

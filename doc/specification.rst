@@ -387,3 +387,133 @@ extra cycles, 256-sample lines no longer fit their 427-cycle period and the
 backlog grows until a buffer overflows. The channelizer latency and the time
 from a start of line to the descriptor pop do not change the peak, because
 the compressor waits for the same writes.
+
+8 Memories
+==========
+
+Each SRAM sits behind a wrapper that holds the BIST inputs inactive, ties
+``A_DLY`` and ``B_DLY`` to 1 and sets every bit-mask bit. The memories are
+listed below.
+
+================= ================================= ===== ====================
+Use               Macro                             Count Size (um)
+================= ================================= ===== ====================
+echo buffer       RM_IHPSG13_2P_512x32_c2_bm_bist   8     685.49 x 219.77
+output FIFO       RM_IHPSG13_2P_512x32_c2_bm_bist   1     685.49 x 219.77
+replica store     RM_IHPSG13_1P_256x32_c2_bm_bist   1     416.64 x 118.78
+================= ================================= ===== ====================
+
+Port A of each two-port macro only writes and port B only reads, so no
+address is ever written and read in one cycle (the echo buffers never write
+into the unread or history region, and the FIFO never reads an empty word).
+The two-port read takes 6.64 to 6.67 ns from clock to data at the slow corner,
+7.00 ns with the 5% derate. With 235 ps of uncertainty and the capture
+register's setup, about 0.26 ns is left, so every SRAM output drives only a
+capture register placed beside its pins, which loads every cycle on the
+free-running clock. The clock tree clocks each SRAM no later than its capture
+registers.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of about 3:1 with its long edges north and south,
+at 63% starting utilization of the area that the SRAMs and their halos leave
+free. The starting cell area is the synthesized netlist's with every
+flip-flop counted at its scan twin's area, because the scan flip-flops are
+swapped in right after the floorplan. The core width is the largest of three
+widths: the 3:1 width, the north row (five two-ports and six 40 um halos) and
+the south row plus 300 um of free edge for the register and test ports.
+
+The derivation for the netlist of commit ae26d5c is given below (run
+place-02, ``2_1_outline.txt``).
+
+=================================== ==================
+Quantity                            Value
+=================================== ==================
+cells                               108,406
+cell area with scan flip-flops      1.736 mm2
+free area at 63%                    2.756 mm2
+area of SRAMs and halos             1.800 mm2
+3:1 width                           3,697.05 um
+north row width                     3,667.45 um
+south row width plus 300 um         3,738.60 um
+core                                3,738.72 x 1,220.94 um
+die                                 3,757.92 x 1,243.62 um (4.67 mm2)
+aspect ratio of the die             3.02
+=================================== ==================
+
+The die stays well inside the 7 mm2 limit.
+
+9.2 Regions
+-----------
+
+The SRAMs sit against the north and south core edges in two rows, so the
+middle band is left to the datapath. Neighbours in a row are one halo apart,
+because every pin faces the band and no signal passes between them. The
+regions are listed below.
+
+================================================ =========================================================
+Region                                           Contents
+================================================ =========================================================
+north row from the west core edge, pins south    echo buffers 0 to 3, then the output FIFO
+south row from the west core edge, pins north    echo buffers 4 and 5, replica store, echo buffers 6 and 7
+middle band, west end                            input registers, polyphase filter, FFT
+middle band, centre                              compressor from west to east
+east end                                         quantizer, packer, output stage
+south-east corner                                registers, register port, test ports
+================================================ =========================================================
+
+An 80 um channel between the replica store and echo buffer 6 brings ``clk``
+and ``rst_n`` in at the middle of the south edge, so that the clock tree
+starts near the centre. The formatter pins sit on the west edge between the
+rows, the downlink pins on the east edge, and the register and test pins on
+the free south-east edge. The macros block Metal1 to Metal4 and put every pin
+on one long edge, so echo reads, echo writes and replica loads run along the
+two pin edges of the band.
+
+9.3 Slice placement
+-------------------
+
+The placement script puts the registers of the polyphase filter, the FFT and
+the compressor datapath in bit-ordered slices along the data flow, and every
+SRAM capture register beside its SRAM's output pins, before the rest of the
+logic is placed around them. After routing, every such register must lie
+within 10 um of its scripted site.
+
+10 Power, Clock Tree and Test
+=============================
+
+10.1 Power grid
+---------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails under the rows,
+TopMetal1 straps 2.2 um wide at a 75.6 um pitch that carry the block's
+``VDD`` and ``VSS`` pins, and Metal5 straps 2 um wide at a 20 um pitch over each
+SRAM that cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+join TopMetal1. TopMetal2 belongs to the chip grid. The static drop must stay
+within 3% of the supply per rail, fed where the chip grid meets the TopMetal1
+straps, and every grid segment must stay within the DC current limits of the
+technology LEF.
+
+10.2 Clock tree
+---------------
+
+``clk`` enters at the middle of the south edge and ``cfg_clk`` in the south-east
+corner. Every tree keeps the fanout limit of 8. The compressor and quantizer
+branches sit behind their clock gates, whose test enable is ``scan_en``, and
+are balanced against the free-running leaves. The SRAM clocks and their
+capture registers hang on the free-running tree in one leaf group.
+
+10.3 Scan
+---------
+
+Full scan replaces every flip-flop with a scan flip-flop after the floorplan.
+Ten chains are stitched by location after global placement and balanced
+within one flip-flop. The ``cfg_clk`` flip-flops sit at the scan-out end of
+chain 9, so shift needs no lockup latch, and that chain's ``scan_out`` is timed
+on ``cfg_clk`` in ``shift``. No chain ends on a synchronizer's first stage or on
+an SRAM capture register, and every chain ends on a flip-flop with a reset.
+``scan_en`` is distributed by a buffer tree built by location.

@@ -8,6 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/chn_top.v"
+def   = "build/flow/results/ihp-sg13g2/chn_top/eco/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/chn_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -31,6 +31,12 @@ step synthesis        make synth
 step placement        make place
 step floorplan-check  make check-floorplan
 step early-placed     make early-place
+step routing          make eco
+step routed-checks    make routed-checks
+step clock-tree       make check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=slow
+step scan-chains      make check-scan
+step reset-state      make check-fourstate
+step slice-placement  make check-slice
 step equiv-synth      make equiv-synth
 step equiv-layout     make equiv-layout
 
