@@ -372,9 +372,12 @@ module chn_tb;
   // taken at the first edge after the core leaves reset. A start of line is
   // offered at both edges of the release, which the core must not take while
   // its reset is still held by the synchronizer.
+  // The reset falls 1 ns after the falling edge, never at it, because the
+  // output checks sample at that edge and would race with the reset.
   task automatic pulse_core_reset(int low_cycles);
     @(negedge clk);
     drive_idle();
+    #1.0;
     rst_n = 1'b0;
     repeat (low_cycles) @(negedge clk);
     rst_n = 1'b1;
