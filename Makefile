@@ -69,10 +69,11 @@ check-fourstate: synth place
 	checks/fourstate/run_fourstate.sh
 
 check-slice: eco
-	checks/slice/run_slice.sh
+	python3 checks/slice/check_slice.py --def $(ECO_RESULTS)/6_final.def
 
+# Reads the current files of the last whole sign-off run.
 check-em:
-	checks/em/run_em.sh build/signoff/chn
+	python3 checks/em/check_em.py build/signoff/chn/ir/VDD.current.csv build/signoff/chn/ir/VSS.current.csv
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
