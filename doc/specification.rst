@@ -428,7 +428,7 @@ widths: the 3:1 width, the north row (five two-ports and six 40 um halos) and
 the south row plus 300 um of free edge for the register and test ports.
 
 The derivation for the netlist of commit ae26d5c is given below (run
-place-02, ``2_1_outline.txt``).
+route-01, from the flow's outline report).
 
 =================================== ==================
 Quantity                            Value

@@ -1,0 +1,25 @@
+..
+   ============================================================================
+   runs.rst  Table of the decisive runs
+   ============================================================================
+
+=================
+Hintonia-CHN Runs
+=================
+
+Each run that decided something is listed below, with the commit of the RTL
+and flow that it ran and its record. Timing is setup and hold worst slack at
+the slow and fast corners. Flow runs use the flow's own extraction, sign-off
+runs the sign-off command's.
+
+=========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
+Run         Commit  Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area            Record
+=========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
+synth-01    a8f4cfc synthesis        +0.15 est --        --        --       --    105,669 cells   sizing.rst
+place-01    63b3e56 placement        -2.37     -247.65   --        --       --    4.18 mm2 die    place-01.rst
+route-01    80909fc routing and ECO  +0.595    0         +0.145    0        0     4.67 mm2 die    route-01.rst
+signoff-01  80909fc sign-off         +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-01.rst
+=========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
+
+The synthesis slack is the synthesis tool's estimate of the layout. The place
+run's timing has ideal clocks.
