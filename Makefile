@@ -87,5 +87,10 @@ signoff: eco check-floorplan check-scan check-fourstate check-slice equiv-synth 
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 	$(MAKE) check-em
 
+# The README's picture of the routed block
+runs/layout.png: eco
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
+	  LAYOUT_IMAGE_WIDTH=1200 $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv

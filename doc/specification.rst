@@ -517,3 +517,24 @@ chain 9, so shift needs no lockup latch, and that chain's ``scan_out`` is timed
 on ``cfg_clk`` in ``shift``. No chain ends on a synchronizer's first stage or on
 an SRAM capture register, and every chain ends on a flip-flop with a reset.
 ``scan_en`` is distributed by a buffer tree built by location.
+
+11 RTL Freeze
+=============
+
+The RTL is frozen at commit ae26d5c, with ``TAPS`` = 20. The measured areas of
+that RTL and the outline that 63% starting utilization gives are listed
+below (run route-01 and run signoff-02).
+
+=================================== ================================
+Quantity                            Value
+=================================== ================================
+cells after synthesis               108,416
+standard-cell area after synthesis  1.552 mm2
+the same with scan flip-flops       1.736 mm2
+standard-cell area after routing    1.852 mm2
+die                                 3,757.92 x 1,243.62 um
+die area                            4.673 mm2
+=================================== ================================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the outline stays as given here.

@@ -14,7 +14,11 @@ read_def $::env(LAYOUT_DEF)
 
 # Supply straps and their pin markers are left out, so that rows, macros and
 # ports show.
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+  set width $::env(LAYOUT_IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopVia1 false} \
   -display_option {Nets/Power false} \
