@@ -21,61 +21,105 @@ errors, mode changes and budgets) and from a second reading of the revised plan
 
 The serious findings are listed below.
 
-==== =========================================================== ========================================================== =========================
-Item Failing case                                                Fix                                                        Covered by
-==== =========================================================== ========================================================== =========================
-R1   An idle compressor took 1 to 3 samples of a subband after   A visit takes whole 32-sample blocks, at most four, and    ``window_start``, block
-     a start of line, so the quantizer needed eight open blocks  never crosses a line end. Since 32 is at least             assertion in the
-     and a later visit re-read history from the previous line.   ``TAPS`` - 1, every re-read lies inside the line.          compressor
-R2   Line settings were sampled at the input but used by the     A four-entry descriptor queue carries ``LINE_LEN``, set,   ``line_settings``
-     compressor up to 14,500 cycles later, so a set switch or    shift, budget, gain and line number to the compressor.
-     length change reached the wrong line.                       ``SETS_BUSY`` names the sets still in flight.
-R3   A registered ``dl_ready`` made a word be taken twice or     ``dl_ready`` acts directly on a three-entry output stage,  ``ready_random``
-     skipped when ready fell.                                    the one input used before a register.
-R4   At ``LINE_LEN`` = 256 and ``TAPS`` = 20, shifting zeros in  The sample line is cleared in one cycle at a line start,   ``short_lines``
-     at each line start cost 432 cycles for a 427-cycle line,    about 290 cycles a line.
-     so the backlog grew until a buffer overflowed.
-R5   One dropped sample unframed every later line of that        After the first drop the rest of the subband line is      ``stall``
-     subband, because lines are framed only by counting.         dropped, a line record keeps the stored count, the
-                                                                 compressor substitutes zeros and the header's STORED
-                                                                 field marks the block.
-R6   A core reset between the ``clk`` side's acknowledge and     A third reset synchronizer brings ``rst_n`` into           ``port_resets``
-     its capture in ``cfg_clk`` passed the acknowledge on with   ``cfg_clk``, clears the acknowledge path and blocks the
-     cleared read data, and a request still high was served      ``cfg_rdata`` load. The ``cfg_clk`` side drops its
-     twice.                                                      internal request as soon as the acknowledge arrives.
-R7   A 450 um west region and five two-ports left 153 um of a    Both macro rows start at the west core edge one halo       floorplan check,
-     4,030 um core for five gaps, and about 21 um of south       apart, the channelizer sits at the west end of the band,   ``signoff run --early``
-     edge for about 100 pins.                                    and the core is at least as wide as the north row.
-C1   The compressor's right shift was a live register, so a      The shift is a field of the line descriptor.               ``line_settings``
-     queued line was scaled by the next line's shift.
-C2   One active and four queued lines can hold samples in a      Each buffer has five line records, and a record is freed   ``five_lines``
-     buffer, but it had only four line records.                  only when the compressor has finished that line there.
-C3   The clock gates could close after a line that was dropped   The gates also stay open from the pop of a descriptor      ``idle_drain``
-     whole at the buffers was popped, so its substituted zero    until the last block of that line has left the
-     blocks waited for the next line.                            quantizer.
-C4   A register port reset during a write cleared the payload    Only the request and acknowledge flip-flops have a reset.  ``port_resets``
-     registers bit by bit while the core captured them, so a     The payload registers load only when a request is
-     corrupted write could reach another register.               accepted.
-==== =========================================================== ========================================================== =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An idle compressor took 1 to 3 samples of a subband after a start of line, so the quantizer needed eight open blocks and a later visit re-read history from the previous line.
+     - serious
+     - A visit takes whole 32-sample blocks, at most four, and never crosses a line end. Since 32 is at least ``TAPS`` - 1, every re-read lies inside the line.
+     - ``window_start``, block assertion in the compressor
+   * - R2
+     - Line settings were sampled at the input but used by the compressor up to 14,500 cycles later, so a set switch or length change reached the wrong line.
+     - serious
+     - A four-entry descriptor queue carries ``LINE_LEN``, set, shift, budget, gain and line number to the compressor. ``SETS_BUSY`` names the sets still in flight.
+     - ``line_settings``
+   * - R3
+     - A registered ``dl_ready`` made a word be taken twice or skipped when ready fell.
+     - serious
+     - ``dl_ready`` acts directly on a three-entry output stage, the one input used before a register.
+     - ``ready_random``
+   * - R4
+     - At ``LINE_LEN`` = 256 and ``TAPS`` = 20, shifting zeros in at each line start cost 432 cycles for a 427-cycle line, so the backlog grew until a buffer overflowed.
+     - serious
+     - The sample line is cleared in one cycle at a line start, about 290 cycles a line.
+     - ``short_lines``
+   * - R5
+     - One dropped sample unframed every later line of that subband, because lines are framed only by counting.
+     - serious
+     - After the first drop the rest of the subband line is      ` dropped, a line record keeps the stored count, the compressor substitutes zeros and the header's STORED field marks the block.
+     - `stall``
+   * - R6
+     - A core reset between the ``clk`` side's acknowledge and its capture in ``cfg_clk`` passed the acknowledge on with cleared read data, and a request still high was served twice.
+     - serious
+     - A third reset synchronizer brings ``rst_n`` into ``cfg_clk``, clears the acknowledge path and blocks the ``cfg_rdata`` load. The ``cfg_clk`` side drops its internal request as soon as the acknowledge arrives.
+     - ``port_resets``
+   * - R7
+     - A 450 um west region and five two-ports left 153 um of a 4,030 um core for five gaps, and about 21 um of south edge for about 100 pins.
+     - serious
+     - Both macro rows start at the west core edge one halo apart, the channelizer sits at the west end of the band, and the core is at least as wide as the north row.
+     - floorplan check, ``signoff run --early``
+   * - C1
+     - The compressor's right shift was a live register, so a queued line was scaled by the next line's shift.
+     - serious
+     - The shift is a field of the line descriptor.
+     - ``line_settings``
+   * - C2
+     - One active and four queued lines can hold samples in a buffer, but it had only four line records.
+     - serious
+     - Each buffer has five line records, and a record is freed only when the compressor has finished that line there.
+     - ``five_lines``
+   * - C3
+     - The clock gates could close after a line that was dropped whole at the buffers was popped, so its substituted zero blocks waited for the next line.
+     - serious
+     - The gates also stay open from the pop of a descriptor until the last block of that line has left the quantizer.
+     - ``idle_drain``
+   * - C4
+     - A register port reset during a write cleared the payload registers bit by bit while the core captured them, so a corrupted write could reach another register.
+     - serious
+     - Only the request and acknowledge flip-flops have a reset. The payload registers load only when a request is accepted.
+     - ``port_resets``
 
 1.2 Minor findings
 ------------------
 
 The minor findings are listed below.
 
-==== =========================================================== ========================================================== =========================
-Item Failing case                                                Fix                                                        Covered by
-==== =========================================================== ========================================================== =========================
-M1   A streaming FFT that advances only on input held the last   The FFT drains after a line's last sample, and the clock   ``idle_drain``
-     frame of a line until the next start of line.               gates stay open while a pipeline holds work.
-M2   ``LINE_LEN`` reset to 0, so a start of line in the first    ``LINE_LEN`` resets to 12,288 and the input enable to 0,   ``core_reset``
-     cycle after a core reset ran with an illegal length.        so such lines are ignored and counted.
-M3   The chain ending in ``cfg_clk`` flip-flops was timed on     That ``scan_out`` is timed on ``cfg_clk`` in ``shift``,    ``shift`` timing, four-
-     ``clk``, and a chain ending on a flip-flop with no reset    and every chain ends on a flip-flop with a reset.          state reset simulation,
-     left ``scan_out`` unknown.                                                                                             ``core_reset``
-M4   The two-port read leaves about 0.26 ns at the slow corner,  No logic between ``B_DOUT`` and its capture register,     slow-corner setup report
-     so an enable multiplexer on the capture side fails.         which loads every cycle on the free-running clock.         through every ``B_DOUT``
-==== =========================================================== ========================================================== =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A streaming FFT that advances only on input held the last frame of a line until the next start of line.
+     - minor
+     - The FFT drains after a line's last sample, and the clock gates stay open while a pipeline holds work.
+     - ``idle_drain``
+   * - M2
+     - ``LINE_LEN`` reset to 0, so a start of line in the first cycle after a core reset ran with an illegal length.
+     - minor
+     - ``LINE_LEN`` resets to 12,288 and the input enable to 0, so such lines are ignored and counted.
+     - ``core_reset``
+   * - M3
+     - The chain ending in ``cfg_clk`` flip-flops was timed on ``clk``, and a chain ending on a flip-flop with no reset left ``scan_out`` unknown.
+     - minor
+     - That ``scan_out`` is timed on ``cfg_clk`` in ``shift``, and every chain ends on a flip-flop with a reset.
+     - ``shift`` timing, four- state reset simulation, ``core_reset``
+   * - M4
+     - The two-port read leaves about 0.26 ns at the slow corner, so an enable multiplexer on the capture side fails.
+     - minor
+     - No logic between ``B_DOUT`` and its capture register,     s which loads every cycle on the free-running clock.
+     - low-corner setup report through every ``B_DOUT``
 
 2 Budgets That Held
 ===================

@@ -3,9 +3,9 @@
    interface.rst  Hintonia-CHN ports, registers and formats
    ============================================================================
 
-===================================
+====================================
 Hintonia-CHN Interface Specification
-===================================
+====================================
 
 1 Overview
 ==========
@@ -106,14 +106,15 @@ long line                   samples after the ``LINE_LEN``-th discarded         
 missing start of line       samples with no line open are discarded                 ``STRAY_SAMPLES`` + n, STRAY
 =========================== ======================================================= =================================
 
-An ignored or dropped line is framed like an accepted one, so its samples
-count toward its length and a later start of line ends it, but only an
-accepted line counts as short. A short line keeps its complete frames of eight samples, and the samples of
-its last incomplete frame are discarded. Each subband line then holds fewer
-than ``LINE_LEN``/8 samples, and the missing tail is sent as substituted zeros
-(section 5.2), so the line keeps its full length on the downlink. A line whose
-start of line is missing is lost whole, because its samples arrive with no line
-open. A long line and a missing start of line are not told apart.
+An ignored or dropped line is framed like an accepted one, so its samples count
+toward its length and a later start of line ends it, but only an accepted line
+counts as short. A short line keeps its complete frames of eight samples, and
+the samples of its last incomplete frame are discarded. Each subband line then
+holds fewer than ``LINE_LEN``/8 samples, and the missing tail is sent as
+substituted zeros (section 5.2), so the line keeps its full length on the
+downlink. A line whose start of line is missing is lost whole, because its
+samples arrive with no line open. A long line and a missing start of line are
+not told apart.
 
 The descriptor queue holds four lines waiting for the compressor, besides the
 line that the compressor is working on. A start of line that finds four lines
