@@ -19,6 +19,7 @@ synth-01    a8f4cfc synthesis        +0.15 est --        --        --       --  
 place-01    63b3e56 placement        -2.37     -247.65   --        --       --    4.18 mm2 die    place-01.rst
 route-01    80909fc routing and ECO  +0.595    0         +0.145    0        0     4.67 mm2 die    route-01.rst
 signoff-01  80909fc sign-off         +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-01.rst
+signoff-02  80909fc sign-off         +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-02.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place

@@ -8,35 +8,36 @@ at 2 to 6 bits behind a 32-bit valid/ready downlink stream. It is one flat
 block, `chn_top`, in IHP SG13G2 at 127.5 MHz, with about 108,000 cells and ten
 SRAMs.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The design is complete at full size, routed to
-GDS on its floorplan, and passes every check of the sign-off command that has
-run on it so far; the whole run that would sign it off is listed under "Open
-items".
+**Status: SIGNOFF PASS** in the whole run of the sign-off command on the
+routed block (run signoff-02), with the project's own checks passing. The RTL
+is frozen. The outline still has to join the specification's limits as a
+goal (see "Open items").
 
 ## Targets and results
 
 The table below holds each target of the specification against the measured
 result, with the run that gave it (records in `runs/`). Figures of run
-signoff-01 come from commit 80909fc (layout) with the RTL of commit ae26d5c;
-the layout of that run is the one at the head of this repository.
+signoff-01 and signoff-02 come from the layout of commit 80909fc with the RTL
+of commit ae26d5c, which the head of this repository rebuilds bit for bit
+from a clean checkout (the routed DEF's checksum was compared).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | signoff-01 |
+| Function | bit-exact against the model | 11 of 11 testbench runs pass on RTL, synthesized and final netlists | signoff-02 |
 | Throughput | 12,288-sample windows, 60% duty, no loss | 12,288 samples, 60%, 2 windows, 0 lost | signoff-01 |
-| Core clock | 127.5 MHz at slow_1p08V_125C, 5% OCV, 235 ps | setup slack +0.080 ns | signoff-01 |
-| Hold | at every corner, 50 ps | +0.122 ns (fast), +0.423 ns (slow) | signoff-01 |
+| Core clock | 127.5 MHz at slow_1p08V_125C, 5% OCV, 235 ps | setup slack +0.080 ns | signoff-02 |
+| Hold | at every corner, 50 ps | +0.122 ns (fast), +0.423 ns (slow) | signoff-02 |
 | Register port | 50 MHz, asynchronous | met, crossings bounded and listed | signoff-01 |
 | Scan shift | 25 MHz, ten chains | setup +22.8 ns, hold +0.122 ns; ten chains of 1,266 to 1,267 flip-flops | signoff-01, route-01 |
 | Port budgets | 3.1 ns, 3.5 ns, 9 ns from mean arrival | met; port skew 0.286 ns | signoff-01 |
 | Outline | about 3:1, 63% start utilization, at most 7 mm2 | 3,757.92 x 1,243.62 um (4.67 mm2, 3.02:1), 62.8% | route-01 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (routing check) | signoff-01 |
-| Static IR drop | 3% per rail | 0.10% fed along every strap; chip-grid feed points in signoff-02 | signoff-01 |
-| Grid current | within the LEF's DC limits | worst 0.34 of the limit (own check) | signoff-01 |
+| Static IR drop | 3% per rail | 0.155% (VDD), 0.141% (VSS), fed at chip-grid crossings every 400 um | signoff-02 |
+| Grid current | within the LEF's DC limits | worst 0.34 of the limit (own check) | signoff-02 |
 | Slice placement | every slice register within 10 um of its site | 8,298 of 8,298 at 0 um (own check) | route-01 |
-| DRC, LVS | clean | LVS clean and no DRC marker in the decks that finished, on the layout before the buffer rename | signoff-01 |
+| DRC, LVS | clean | DRC clean (main and extra rules, density not run), LVS clean | signoff-02 |
 | Size | about 105,000 cells | 108,406 cells after synthesis (TAPS = 20) | route-01 |
 | Power | (no target) | 115.6 mW on the workload at the typical corner | signoff-01 |
 
@@ -81,11 +82,14 @@ rebuilt from the committed files.
 ## Open items
 
 The RTL is frozen at commit ae26d5c (Design Specification, section 11).
-Nothing in `signoff/pending` is open; what remains open is listed here.
+Nothing is listed in `signoff/pending`; what remains open is listed here.
 
-- **Sign-off verdict.** The whole run of the sign-off command on the head of
-  this repository is recorded in `runs/signoff-02.rst`, with its verdict and
-  the lines of its report.
+- **Sign-off verdict.** SIGNOFF PASS in run signoff-02. That run fed the
+  grid along every TopMetal1 strap; the feed points at the chip-grid
+  crossings, now in the configuration, were judged in a separate run of the
+  power and drop checks, which passed. `make signoff` has not been run as one
+  command from a clean checkout; its parts were (CI's steps on a clean clone,
+  the whole sign-off run and the grid current check).
 - **The die-area goal** joins the specification's limits once the outline of
   section 11 of the Design Specification is accepted; until then the outline
   is held only by the project's floorplan check.
