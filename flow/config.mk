@@ -32,7 +32,13 @@ export NUM_CORES = 4
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline hook sets DIE_AREA and CORE_AREA from the netlist's cell area.
+# The outline is fixed at RTL freeze (Design Specification, section 11), so
+# that no later netlist change moves it. The outline hook derives it again
+# from the netlist's cell area and writes that derivation as a report, which
+# the floorplan check compares with these numbers.
+export DIE_AREA  = 0 0 3757.92 1243.62
+export CORE_AREA = 9.60 11.34 3748.32 1232.28
+
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
 export MAKE_TRACKS         = $(DESIGN_DIR)/make_tracks.tcl

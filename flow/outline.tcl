@@ -1,5 +1,5 @@
 # =============================================================================
-# outline.tcl  Die and core outline from the netlist's cell area
+# outline.tcl  Outline derivation from the netlist's cell area, as a report
 # =============================================================================
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
@@ -86,12 +86,29 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1  [expr {$core_x1 + $::chn_floorplan::margin_x}]
 set die_y1  [expr {$core_y1 + $::chn_floorplan::margin_y}]
 
-set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_x1 $die_y1]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
+set derived_die  [format "0 0 %.2f %.2f" $die_x1 $die_y1]
+set derived_core [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
 
 # -----------------------------------------------------------------------------
-# Derivation
+# Fixed outline
 # -----------------------------------------------------------------------------
+# The flow settings fix the outline. It is only read here: the starting
+# utilization is the cell area over the fixed core's free area.
+foreach name {DIE_AREA CORE_AREA} {
+  if {![info exists ::env($name)] || [llength $::env($name)] != 4} {
+    utl::error FLW 905 "$name is not set to four numbers in the flow settings."
+  }
+}
+lassign $::env(DIE_AREA)  fixed_die_x0 fixed_die_y0 fixed_die_x1 fixed_die_y1
+lassign $::env(CORE_AREA) fixed_x0 fixed_y0 fixed_x1 fixed_y1
+set fixed_core_area [expr {($fixed_x1 - $fixed_x0) * ($fixed_y1 - $fixed_y0)}]
+set fixed_die_area  [expr {($fixed_die_x1 - $fixed_die_x0) * ($fixed_die_y1 - $fixed_die_y0)}]
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+# The derived_ lines are what the netlist asks for today; the others are the
+# fixed outline that the layout uses.
 set final_area [expr {$core_width * $core_height}]
 set lines [list \
   [format "cell_count            %d"      $cell_count] \
@@ -103,11 +120,16 @@ set lines [list \
   [format "aspect_width_um       %.2f"    $aspect_width] \
   [format "north_row_width_um    %.2f"    $north_width] \
   [format "south_row_width_um    %.2f"    $south_width] \
-  [format "core_width_um         %.2f"    $core_width] \
-  [format "core_height_um        %.2f"    $core_height] \
-  [format "core_area_um2         %.1f"    $final_area] \
-  [format "utilization_start     %.4f"    [expr {$cell_area / ($final_area - $blocked)}]] \
-  [format "die_area_um2          %.1f"    [expr {$die_x1 * $die_y1}]] \
+  [format "derived_core_width_um %.2f"    $core_width] \
+  [format "derived_core_height_um %.2f"   $core_height] \
+  [format "derived_core_area_um2 %.1f"    $final_area] \
+  [format "derived_utilization   %.4f"    [expr {$cell_area / ($final_area - $blocked)}]] \
+  [format "derived_die_area_um2  %.1f"    [expr {$die_x1 * $die_y1}]] \
+  [format "derived_die_area      %s"      $derived_die] \
+  [format "derived_core_area     %s"      $derived_core] \
+  [format "core_area_um2         %.1f"    $fixed_core_area] \
+  [format "utilization_start     %.4f"    [expr {$cell_area / ($fixed_core_area - $blocked)}]] \
+  [format "die_area_um2          %.1f"    $fixed_die_area] \
   [format "die_area              %s"      $::env(DIE_AREA)] \
   [format "core_area             %s"      $::env(CORE_AREA)]]
 

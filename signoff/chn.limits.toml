@@ -73,8 +73,9 @@ load_ff = 20.0
 # Outline and throughput
 
 [[goal]]
-figure = "die_area_um2"
-max = 7000000
+figure = "die_area_um2"            # outline fixed at RTL freeze: die 3,757.92 x 1,243.62 um, 4.673 mm2
+min = 4670000
+max = 4677000
 
 [[goal]]
 figure = "bench_window_samples"    # FIGURE window_samples, workload run

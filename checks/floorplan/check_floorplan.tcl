@@ -11,7 +11,8 @@ set utilization_slack  0.01
 set aspect_target      3.0
 set aspect_slack       0.15
 set se_free_edge       300.0
-set die_area_limit     7.0e6
+set die_area_min       4.670e6
+set die_area_max       4.677e6
 set chain_count        10
 set chain_spread       3
 set top_signal_layer   Metal5
@@ -21,6 +22,18 @@ set tolerance          1.0
 
 set north_row {echo0 echo1 echo2 echo3 fifo}
 set south_row {echo4 echo5 replica echo6 echo7}
+
+# Flow settings, for the fixed outline and the routing layers
+set settings {}
+if {[info exists ::env(CHECK_CONFIG)] && [file readable $::env(CHECK_CONFIG)]} {
+  set channel [open $::env(CHECK_CONFIG) r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $channel
+}
 
 set failures 0
 proc report {item passed detail} {
@@ -116,10 +129,26 @@ set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 set aspect   [expr {$core_width / $core_height}]
 set row_bound [expr {$core_width <= $north_width + $tolerance
                      || $core_x1 - ([lindex [dict get $boxes echo7] 2] + $halo) <= $se_free_edge + $tolerance}]
-report outline [expr {$die_area <= $die_area_limit && $core_width >= $north_width - $tolerance
+
+# The outline is fixed in the flow settings at RTL freeze; the layout must
+# have exactly that die and core, and the die area must be the
+# specification's.
+set fixed_problems {}
+foreach {name found} [list DIE_AREA [list $die_x0 $die_y0 $die_x1 $die_y1] \
+                           CORE_AREA [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+  if {![dict exists $settings $name] || [llength [dict get $settings $name]] != 4} {
+    lappend fixed_problems "$name is not fixed in the flow settings"
+  } elseif {[lmap value [dict get $settings $name] {format %.2f $value}] ne [lmap value $found {format %.2f $value}]} {
+    lappend fixed_problems "$name is {$found} in the layout, {[dict get $settings $name]} in the settings"
+  }
+}
+report outline [expr {![llength $fixed_problems]
+                      && $die_area >= $die_area_min && $die_area <= $die_area_max
+                      && $core_width >= $north_width - $tolerance
                       && (abs($aspect - $aspect_target) <= $aspect_slack || ($aspect > $aspect_target && $row_bound))}] \
-  [format "die %.0f um2 (limit %.0f), core %.2f x %.2f um, %.2f:1, north row %.2f um" \
-     $die_area $die_area_limit $core_width $core_height $aspect $north_width]
+  [format "die %.0f um2 (goal %.0f to %.0f), core %.2f x %.2f um, %.2f:1, north row %.2f um; %s" \
+     $die_area $die_area_min $die_area_max $core_width $core_height $aspect $north_width \
+     [expr {[llength $fixed_problems] ? [join $fixed_problems "; "] : "the fixed outline of the flow settings"}]]
 
 # -----------------------------------------------------------------------------
 # Utilization at the start
@@ -166,10 +195,12 @@ if {![dict exists $outline cell_area_um2] || ![dict exists $outline core_area]} 
   set start [expr {[dict get $outline cell_area_um2] / $free_area}]
   set same_core [expr {[lmap value [dict get $outline core_area] {format %.2f $value}]
                        eq [lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {format %.2f $value}]}]
+  set derived [expr {[dict exists $outline derived_core_area]
+                     ? "derived from this netlist: core {[dict get $outline derived_core_area]}" : "no derived outline"}]
   report utilization [expr {$same_core && abs($start - $utilization_target) <= $utilization_slack}] \
-    [format "%.1f%% of %.0f um2 free at the start (target %.0f%%), %.1f%% placed; outline of this core: %s" \
+    [format "%.1f%% of %.0f um2 free at the start (target %.0f%%), %.1f%% placed; outline of this core: %s; %s" \
        [expr {100 * $start}] $free_area [expr {100 * $utilization_target}] \
-       [expr {100 * $placed_area / $free_area}] [expr {$same_core ? "yes" : "no"}]]
+       [expr {100 * $placed_area / $free_area}] [expr {$same_core ? "yes" : "no"}] $derived]
 }
 
 # -----------------------------------------------------------------------------
@@ -528,16 +559,6 @@ report scan_chains [expr {![llength $chain_problems]}] \
 # -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------
-set settings {}
-if {[info exists ::env(CHECK_CONFIG)] && [file readable $::env(CHECK_CONFIG)]} {
-  set channel [open $::env(CHECK_CONFIG) r]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-      dict set settings $name $value
-    }
-  }
-  close $channel
-}
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set problems {}
