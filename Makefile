@@ -6,6 +6,9 @@ ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG  := signoff/chn.toml
 SIGNOFF ?= signoff
 JOBS    ?= 4
+# --record writes the run's figures to runs/signoff.csv, --release applies
+# the release bars.
+SIGNOFF_ARGS ?=
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/views.mk
@@ -84,7 +87,7 @@ ci:
 signoff: eco check-floorplan check-scan check-fourstate check-slice equiv-synth equiv-layout
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=slow
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=fast
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check-em
 
 # The README's picture of the routed block
