@@ -17,7 +17,8 @@ ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/eco
 ECO_IMAGE    := $(FLOW_WORK)/eco.png
 PICTURE_EXE  ?= openroad
 
-.PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs FORCE
+.PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs \
+        congestion-map FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -155,6 +156,22 @@ placed-image: place
 $(FINAL_IMAGE): $(FLOW_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	  $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
+# -----------------------------------------------------------------------------
+# Congestion map of the routed layout
+# -----------------------------------------------------------------------------
+# The flow's layers and reserves, routed globally again on the final
+# placement without fill cells, and the placement density beside it.
+CONGESTION_DIR := $(FLOW_WORK)/congestion
+
+congestion-map: $(ECO_RESULTS)/6_final.def
+	@mkdir -p $(CONGESTION_DIR)
+	cd $(CONGESTION_DIR) && QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) IMAGE_DIR=$(CONGESTION_DIR) \
+	  LAYOUT_DEF=$< MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(PICTURE_EXE) -gui -no_init -no_splash $(FLOW_ROOT)/flow/congestion_heatmaps.tcl > heatmaps.log 2>&1
+	python3 $(FLOW_ROOT)/flow/congestion_map.py --congestion $(CONGESTION_DIR)/congestion.csv \
+	  --density $(CONGESTION_DIR)/density.csv --macros $(CONGESTION_DIR)/macros.txt \
+	  --out $(CONGESTION_DIR) | tee $(CONGESTION_DIR)/summary.txt
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
