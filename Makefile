@@ -15,7 +15,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em signoff clean
+        check-em docs signoff clean
 
 all: place
 
@@ -77,6 +77,10 @@ check-slice: eco
 # Reads the current files of the last whole sign-off run.
 check-em:
 	python3 checks/em/check_em.py build/signoff/chn/ir/VDD.current.csv build/signoff/chn/ir/VSS.current.csv
+
+# Every .rst of the repository through docutils, into build/docs
+docs:
+	python3 checks/docs/build_docs.py
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -53,8 +53,8 @@ The serious findings are listed below.
    * - R5
      - One dropped sample unframed every later line of that subband, because lines are framed only by counting.
      - serious
-     - After the first drop the rest of the subband line is      ` dropped, a line record keeps the stored count, the compressor substitutes zeros and the header's STORED field marks the block.
-     - `stall``
+     - After the first drop the rest of the subband line is dropped, a line record keeps the stored count, the compressor substitutes zeros and the header's STORED field marks the block.
+     - ``stall``
    * - R6
      - A core reset between the ``clk`` side's acknowledge and its capture in ``cfg_clk`` passed the acknowledge on with cleared read data, and a request still high was served twice.
      - serious
@@ -114,11 +114,11 @@ The minor findings are listed below.
      - The chain ending in ``cfg_clk`` flip-flops was timed on ``clk``, and a chain ending on a flip-flop with no reset left ``scan_out`` unknown.
      - minor
      - That ``scan_out`` is timed on ``cfg_clk`` in ``shift``, and every chain ends on a flip-flop with a reset.
-     - ``shift`` timing, four- state reset simulation, ``core_reset``
+     - ``shift`` timing, four-state reset simulation, ``core_reset``
    * - M4
      - The two-port read leaves about 0.26 ns at the slow corner, so an enable multiplexer on the capture side fails.
      - minor
-     - No logic between ``B_DOUT`` and its capture register,     s which loads every cycle on the free-running clock.
+     - No logic between ``B_DOUT`` and its capture register, which loads every cycle on the free-running clock.
      - low-corner setup report through every ``B_DOUT``
 
 2 Budgets That Held

@@ -12,90 +12,376 @@ Hintonia-CHN Integration Notes
 
 Hintonia-CHN is delivered as one flat hard block, ``chn_top``, in IHP SG13G2.
 It sits in a long strip between the azimuth processor's memory controller to
-the north and the housekeeping subsystem to the south, with data flowing from
-the ADC formatter at its west edge to the downlink formatter at its east edge.
-The ports and registers are specified in the Hintonia-CHN Interface
-Specification, and the block's internals in the Hintonia-CHN Design
-Specification.
+the north and the housekeeping subsystem to the south. Samples enter from the
+ADC formatter at the west edge and leave toward the downlink formatter at the
+east edge, and the register and test ports sit at the east end of the south
+edge. The block is placed in its own orientation (R0), so that each group of
+pins faces its neighbour. Its ports and registers are specified in the
+Hintonia-CHN Interface Specification, and its internals in the Hintonia-CHN
+Design Specification.
 
-2 Views
-=======
+Figures in these notes come from three runs on one layout. Run route-01 made
+the routed layout, from which the hand-off views were written. Run signoff-02
+is the whole sign-off run on that layout, and run ir1 is the separate power
+and drop run recorded with signoff-02, which fed the grid only where the
+assumed chip grid crosses the block (section 4). The main figures are given below.
 
-The block is handed over as the views below, all built by ``make`` from this
-repository (Design Specification, section 9, gives the outline).
+====================== ====================================================== ==========
+Quantity               Value                                                  Run
+====================== ====================================================== ==========
+die                    3,757.92 x 1,243.62 um (4.673 mm2)                     route-01
+cells                  122,636 placed, of which 99,993 logic cells            signoff-02
+memories               nine 512x32 two-port and one 256x32 single-port SRAM   route-01
+clocks                 ``clk`` 7.843 ns (127.5 MHz), ``cfg_clk`` 20 ns        signoff-02
+supply                 ``VDD`` and ``VSS``, 1.20 V (1.08 V slow, 1.32 V fast)  signoff-02
+power on the workload  115.6 mW at typ_1p20V_25C, of which clock 20.3 mW      signoff-02
+signal layers          Metal1 to Metal5                                       signoff-02
+====================== ====================================================== ==========
 
-=============== ===============================================================
-View            Contents
-=============== ===============================================================
-GDS             the routed block with fill, cells and SRAMs merged
-LEF             abstract with the signal pins, obstructions over the whole
-                block on Metal1 to Metal5, and the supply pins on TopMetal1
-Liberty         timing views at slow_1p08V_125C and fast_1p32V_m40C, each
-                written in a session with only that corner loaded
-Netlist         the final Verilog netlist with the scan chains stitched
-SPEF            extracted parasitics at the slow and fast corners
-SDC             the functional and shift mode constraints
-=============== ===============================================================
+The abstract obstructs Metal1 to Metal5 over the whole block, and the supply
+pins are TopMetal1 straps across its full height. TopMetal2 is left to the
+chip grid. The 162 signal pins are on Metal3 at the west and east edges and
+on Metal2 at the south edge (section 8).
 
-The timing views are written from the functional constraints, one corner to
-a session, so they hold no shift-mode arcs. The layout tool leaves out of the
-models the exceptions that use ``-through`` or ``-to``, among them the bounds
-on the register port's crossings, so the models are tighter than the block.
-The SDC files read the sign-off command's helper for the budgets counted from
-the mean clock arrival (``at_mean_arrival``).
+2 Clocks
+========
 
-3 Pins and Edges
-================
+2.1 Clock trees
+---------------
 
-Each interface sits on one edge, so that the chip's routing to the
-neighbouring blocks stays short. The pin groups are listed below.
+``clk`` enters at the middle of the south edge, between the replica store and
+echo buffer 6, and ``cfg_clk`` enters at the south-east corner. The ``clk``
+tree has 1,962 buffers in 10 to 16 levels, with the compressor and the
+quantizer behind their clock gates, and the ``cfg_clk`` tree has 23 buffers in
+8 levels. No tree drives more than 8 loads from one buffer. The two clocks are
+asynchronous to each other in functional operation.
 
-===================================== ====================================
-Pins                                  Edge
-===================================== ====================================
-``adc_*``                             west, between the two SRAM rows
-``dl_*``                              east
-``clk``, ``rst_n``                    south, in the channel between the
-                                      replica store and echo buffer 6
-``cfg_*``, ``test_mode``, ``scan_*``  south-east corner
-===================================== ====================================
+The trees measured on the routed database of run route-01 by the project's
+clock report (``make check-clock``) are given below. These figures use the
+flow's nominal extraction and late arrivals. Skew is the spread over every
+register of the clock.
 
-Signal pins are on Metal2 and Metal3. No signal of the block uses TopMetal1
-or TopMetal2.
+=========== ================= ========= ========= ========= ========= =========
+Clock       Corner            Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+=========== ================= ========= ========= ========= ========= =========
+``clk``     slow_1p08V_125C   12,583    1.529     1.815     1.941     0.412
+``clk``     fast_1p32V_m40C   12,583    0.694     0.809     0.861     0.167
+``cfg_clk`` slow_1p08V_125C   85        0.709     0.711     0.714     0.004
+``cfg_clk`` fast_1p32V_m40C   85        0.375     0.377     0.378     0.004
+=========== ================= ========= ========= ========= ========= =========
+
+Each of the ten SRAMs is clocked 0.28 to 0.32 ns (slow) and 0.12 to 0.14 ns
+(fast) ahead of its capture registers, and the gated branches stay
+within 0.035 ns of the mean of the free-running leaves.
+
+2.2 Arrival at the port registers
+---------------------------------
+
+The port registers are the registers on a timed path to or from a signal port
+in the functional mode (157 for ``clk`` and 79 for ``cfg_clk`` in the sign-off
+command's count). Their clock arrivals were taken from the per-register
+arrivals of run signoff-02, which are midway between the early and the late
+arrival, with the sign-off command's extraction (maximum RC at the slow
+corner, minimum at the fast corner) and 5% derates. The reference is the mean
+arrival over every register of the clock, from which the port budgets count,
+and the port skew is the largest distance of a port register from it. The
+figures are listed below.
+
+=========== ================= ========= ========= ========= ============== ==============
+Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns)
+=========== ================= ========= ========= ========= ============== ==============
+``clk``     slow_1p08V_125C   1.573     1.827     1.967     1.859          0.285
+``clk``     fast_1p32V_m40C   0.693     0.781     0.856     0.812          0.120
+``cfg_clk`` slow_1p08V_125C   0.768     0.772     0.776     0.772          0.004
+``cfg_clk`` fast_1p32V_m40C   0.407     0.414     0.419     0.414          0.007
+=========== ================= ========= ========= ========= ============== ==============
+
+The sign-off command holds the port skew within 0.5 ns for ``clk`` and 0.6 ns
+for ``cfg_clk``. The earliest port register of ``clk`` is the echo buffer
+capture register that starts scan chain 1, and the latest are the input
+registers of the formatter samples.
+
+2.3 Balancing the block
+-----------------------
+
+The port budgets of section 3 count from the reference of section 2.2, the
+mean clock arrival at the registers of the block. The chip clock tree must
+therefore treat each clock pin of the block as a sink with that insertion
+delay, 1.859 ns for ``clk`` and 0.772 ns for ``cfg_clk`` at the slow corner
+and 0.812 ns and 0.414 ns at the fast corner. The chip registers that face the
+ports are then clocked together with the registers inside. The ``clk`` tree
+of the block is 2.3 times as deep at the slow corner as at the fast corner,
+so a chip tree balanced at the slow corner differs at the fast corner, and
+the hold of section 3 must be checked there with the fast timing view.
+
+The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path`` on
+the clock pins (``clk`` 1.894 and 1.191 ns in the slow view, 0.775 and
+0.498 ns in the fast view). The minimum comes from the SRAM clock pins, which
+lead their capture registers by design, so the block should be balanced to
+the mean above and not to the minimum.
+
+The hand-off SDC gives each budget with its reference pin
+(``-reference_pin``), a register clock pin whose arrival is nearest the mean,
+so that a session with the netlist and SPEF of the block times the ports as
+they were signed off. In the one-corner sessions of run signoff-02 the
+sign-off command's helper (``at_mean_arrival``) picked the pins below.
+
+=========== ================= ============================================== ============
+Clock       Corner            Reference pin                                  Arrival (ns)
+=========== ================= ============================================== ============
+``clk``     slow_1p08V_125C   ``u_fft.spare_q[0][13]$_DFFE_PN0P_/CLK``       1.859
+``clk``     fast_1p32V_m40C   ``u_echo.record[1][3][7]$_DFFE_PN0P_/CLK``     0.812
+``cfg_clk`` slow_1p08V_125C   ``u_cfg_port.cfg_rdata[12]$_DFFE_PN0P_/CLK``   0.772
+``cfg_clk`` fast_1p32V_m40C   ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.416
+=========== ================= ============================================== ============
+
+3 Port Timing
+=============
+
+The block was signed off with the functional budgets below, counted from the
+reference arrival of the port's clock (run signoff-02). The minimum of 0 on
+every input means that the input must not change before that edge.
+
+============== ========================================= =========== ========= ========== =========
+Interface      Ports                                     Clock       Input     Output     Minimum
+                                                                     max (ns)  max (ns)   (ns)
+============== ========================================= =========== ========= ========== =========
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     3.1       --         0
+               ``adc_q``
+downlink       ``dl_ready``                              ``clk``     3.5       --         0
+downlink       ``dl_valid``, ``dl_data``                 ``clk``     --        3.5        0
+register port  ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,   ``cfg_clk`` 9.0       --         0
+               ``cfg_addr``, ``cfg_wdata``
+register port  ``cfg_ack``, ``cfg_rdata``, ``cfg_irq``   ``cfg_clk`` --        9.0        0
+core static    ``rst_n``, ``test_mode``, ``scan_en``,    ``clk``     1.961     --         0
+               ``scan_in``
+scan           ``scan_out[8:0]``                         ``clk``     --        1.961      0
+scan           ``scan_out[9]``                           ``cfg_clk`` --        5.0        0
+============== ========================================= =========== ========= ========== =========
+
+The last three rows are a quarter of the clock period. In ``shift`` every port
+has a quarter of the 40 ns period, 10 ns, on the clock of its side. Every
+input was timed as driven by ``sg13g2_buf_4`` and every output with a load of
+20 fF, so a chip net that is weaker or heavier than that needs a buffer near
+the pin. ``dl_ready`` is the one input that drives logic before a register
+(the output stage's load enables and the FIFO read decision), and every
+output comes straight from a register.
+
+Because the clock tree of the block delays the clock to the registers, the
+inputs need hold time at the pins. The hold required after the rising edge at
+the clock pin is listed below, from the timing views of the route-01 layout
+at a transition of about 0.1 ns on the clock and on the input (the worst bit
+of each group). A negative figure means that the input may change that long
+before the edge.
+
+============== ========================================= =========== ========== ==========
+Interface      Inputs                                    Clock       Hold, slow Hold, fast
+                                                                     (ns)       (ns)
+============== ========================================= =========== ========== ==========
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.31       0.53
+               ``adc_q``
+downlink       ``dl_ready``                              ``clk``     1.08       0.43
+scan           ``scan_in``                               ``clk``     1.10       0.43
+core reset     ``rst_n``, release                        ``clk``     0.55       0.23
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.53      -0.14
+               ``cfg_wdata``
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.52      -0.94
+============== ========================================= =========== ========== ==========
+
+A chip tree balanced as in section 2.3 supplies this hold, because the chip
+registers that drive the inputs are then clocked at the reference arrival
+and their clock-to-output delay comes on top.
+
+The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
+the constraints with ``set_max_delay -from`` and ``-to`` a clock. The layout
+tool leaves exceptions that use ``-to`` or ``-through`` out of the timing
+views, so the views are tighter than the block.
 
 4 Power
 =======
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, carried on
-TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the
-chip grid, which must drop onto every TopMetal1 strap. The static drop inside
-the block is held to 3% of the supply per rail at the workload's power. The
-chip's share of the drop comes on top of the block's, so the chip grid must
-be planned with the block's figure (section 6) taken off its budget.
+4.1 Supply pins and the chip grid
+---------------------------------
 
-5 Clocks, Resets and Timing
-===========================
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domain. Each is carried by vertical TopMetal1 straps, 2.2 um wide at a
+75.6 um pitch, that run across the full height of the block and are its
+supply pins (49 for ``VDD`` and 50 for ``VSS``, positions in section 8). The
+straps feed Metal5 straps over each SRAM and the Metal1 rails below (Design
+Specification, section 10.1).
 
-The block has two asynchronous clocks and two modes, given in the Design
-Specification, section 6. The port budgets of the Interface Specification are
-counted from the mean clock arrival at the block's registers. The chip must
-deliver the formatter inputs with 3.1 ns of input delay, the downlink ports
-with 3.5 ns of input and output delay, and the register port with 9 ns on
-``cfg_clk``. ``dl_ready`` is used before a register and has about 4.1 ns
-inside the block after its budget. The block's clock tree is about 1.9 ns
-deep at the slow corner, so its inputs need about 1.3 ns of hold at the slow
-corner and 0.5 ns at the fast corner, measured from the clock pin (timing
-views of run route-01).
+The chip grid must drop onto every TopMetal1 strap from TopMetal2. The drop
+run assumed TopMetal2 straps of each net crossing the block horizontally every
+400 um, at y = 220, 620 and 1020 um from the lower edge of the block, and
+dropping through TopVia2 onto each TopMetal1 strap of the same net where they
+meet.
+That gives 147 feed points on ``VDD`` and 150 on ``VSS``, as listed in the
+power section of the sign-off configuration (written by
+``flow/power_sources.py`` from the routed DEF). A chip grid at a wider pitch
+or with fewer feeds must have the drop run again with its own points.
 
-``rst_n`` and ``cfg_rst_n`` may be asserted at any time and are released
-inside the block through synchronizers. ``test_mode`` and ``scan_en`` are static
-in every mode and must be held at 0 in functional operation.
+At the workload's 115.6 mW the block draws about 96 mA at 1.20 V, an average
+of 0.66 mA for each ``VDD`` feed point. No TopMetal1 segment beside a feed
+carries more than 0.96 mA (run ir1), so no feed point takes more than about
+1.9 mA, which a single TopVia2 cut carries at under a quarter of the LEF's DC
+limit.
+
+4.2 Static drop
+---------------
+
+The static drop inside the block is listed below for both ways of feeding
+the grid, with ideal sources at the feed points and the activity of the
+workload at the typical corner.
+
+=========== ============================================== ================== ==================
+Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
+=========== ============================================== ================== ==================
+signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
+ir1         the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
+=========== ============================================== ================== ==================
+
+The specification's limit of 3% per rail covers the chip and the block
+together, because their drops add. The block's share is its drop with the
+chip-grid feed (run ir1), 0.155% on ``VDD`` and 0.141% on ``VSS``, which
+leaves the chip grid 2.845% on ``VDD`` and 2.859% on ``VSS`` from the supply
+pads to the TopMetal1 straps.
+
+4.3 Current density
+-------------------
+
+The grid's currents from run ir1 were judged against the DC current limits
+of the technology LEF by the project's grid current check
+(``checks/em/check_em.py``). The LEF's limits hold at 105 C, and the slow
+corner is 125 C. The ratios below are the worst current of each part of the
+grid against its limit, over both nets, with the estimate at 125 C.
+
+================================= ================ ==================
+Part of the grid                  105 C (LEF)      125 C (estimate)
+================================= ================ ==================
+Metal1 links into cell pins       0.347            0.69
+Metal1 rails                      0.147            0.29
+Via1 to Via4                      0.029            0.06
+TopMetal1 straps                  0.029            0.06
+TopVia1                           0.021            0.04
+Metal4 links into SRAM pins       0.017            0.03
+Metal5 straps                     0.002            0.004
+================================= ================ ==================
+
+The links into cell and SRAM pins lie outside the grid's own shapes and are
+judged at the layer's minimum width. The whole run with every strap fed
+(signoff-02) gave 0.344 at worst, with no current in TopMetal1.
+
+The estimate at 125 C uses Black's equation, in which the time to failure is
+proportional to J\ :sup:`-n` exp(Ea / kT). Holding the lifetime that the LEF's
+limits give at 105 C (378.15 K), the allowed density at 125 C (398.15 K) is
+the 105 C limit times exp(-(Ea / nk)(1/378.15 K - 1/398.15 K)). With an
+activation energy Ea of 0.9 eV and a current exponent n of 2, both assumed
+because the kit gives neither, the factor is 0.50. Every ratio then doubles,
+and the worst link stands at about 0.69 of its limit, a margin of about 30%.
+With 0.7 eV the factor would be 0.58 and the worst link 0.60. The currents
+come from the workload's power at the typical corner and were not recomputed
+at 125 C.
+
+5 Resets and Register Port
+==========================
+
+The two resets and the register port behave as specified in the Hintonia-CHN
+Interface Specification. Section 8 there gives the core reset (``rst_n``),
+the register port reset (``cfg_rst_n``) and their bypass in test mode, and
+section 6 gives the four-phase handshake and the outcome of requests that
+meet on one resource. Either reset may be asserted at any time and alone,
+because each is released inside the block through its own synchronizer. No
+port accepts a transfer while the logic behind it is in reset.
 
 6 Test
 ======
 
-The block has full scan with ten chains (``scan_in[k]`` to ``scan_out[k]``),
-shifted at 25 MHz with ``test_mode`` = 1 and ``scan_en`` = 1, both clocks driven
-from one tester waveform. Chain 9 ends in the ``cfg_clk`` flip-flops, and its
-``scan_out`` is timed on ``cfg_clk``. Every chain ends on a flip-flop with a
-reset, so ``scan_out`` is 0 after a core reset.
+The block has full scan in ten chains, from ``scan_in[k]`` to ``scan_out[k]``.
+In functional operation ``test_mode`` and ``scan_en`` are held at 0. For scan
+shift both are held at 1, which bypasses the reset synchronizers and enables
+both clock gates (Interface Specification, section 8.3). ``rst_n`` and
+``cfg_rst_n`` then drive the resets directly and must stay high while the
+chains shift.
+
+Shift runs at 25 MHz, with ``clk`` and ``cfg_clk`` driven from one tester
+waveform (40 ns period, rising at 0 and falling at 20 ns). Chain 9 passes
+from ``clk`` flip-flops into ``cfg_clk`` flip-flops with no lockup latch, so
+the two clock pins must see the same edge. In ``shift`` the worst hold from
+``clk`` to ``cfg_clk`` is 0.54 ns at the fast corner and 1.55 ns at the slow
+corner, taken from a timing session on the parasitics of run signoff-02 with
+the shift constraints. ``cfg_clk`` must therefore not reach its pin later than
+``clk`` by that much. An earlier ``cfg_clk`` costs only setup slack, of which
+``shift`` has at least 22.8 ns (run signoff-02).
+
+The chains of the routed netlist, traced by the project's scan check, are
+listed below with the flip-flop that drives each ``scan_out``. Every chain
+ends on a flip-flop with a reset, so ``scan_out`` is 0 after a core reset.
+
+===== =========== ==================================================================== ===========
+Chain Flip-flops  Last flip-flop                                                       Clock
+===== =========== ==================================================================== ===========
+0     1,267       ``u_polyphase.delay_i[25][11]$_DFFE_PN0P_``                          ``clk``
+1     1,267       ``u_regs.acc_rdata[20]$_DFFE_PN0P_``                                 ``clk``
+2     1,267       ``u_polyphase.br_cut$_DFF_PN0_``                                     ``clk``
+3     1,267       ``u_fft.rotate_even_q[0]$_DFF_PN0_``                                 ``clk``
+4     1,267       ``u_replica.load_addr[6]$_DFFE_PN0P_``                               ``clk``
+5     1,267       ``u_compressor.u_datapath.stage1_carry_q[2][26]$_DFF_PN0_``          ``clk``
+6     1,267       ``u_compressor.u_datapath.stage1_sum_q[3][12]$_DFF_PN0_``            ``clk``
+7     1,267       ``u_compressor.u_datapath.stage_tag[1][19]$_DFF_PN0_``               ``clk``
+8     1,266       ``u_packer.fifo_word[2]$_DFFE_PN0P_``                                ``clk``
+9     1,266       ``u_core_reset_cfg_sync.stages[1]$_DFF_PN0_``                        ``cfg_clk``
+===== =========== ==================================================================== ===========
+
+The 12,668 flip-flops each sit on exactly one chain. The 85 ``cfg_clk``
+flip-flops are the last 85 of chain 9 (positions 1,182 to 1,266), so
+``scan_out[9]`` is timed on ``cfg_clk`` and the other nine on ``clk``. A shift
+simulation of the routed netlist passed through every chain, with no wrong
+bit out of 2,566 per chain (the same check). Only shift is constrained for test. Capture, with
+``test_mode`` at 1 and ``scan_en`` at 0, has no mode of its own in the
+block's constraints and was not timed.
+
+7 Views
+=======
+
+The block is handed over as the views below, written by ``make views`` into
+``build/views`` from the layout of run route-01 and checked against it (8 of 8
+checks passed).
+
+================ ==================================== ==========================================================
+View             File                                 Contents
+================ ==================================== ==========================================================
+GDS              ``chn_top.gds``                      the routed block with its filler cells, and the cell and
+                                                      SRAM layouts merged
+LEF              ``chn_top.lef``                      abstract with the 162 signal pins, the supply straps on
+                                                      TopMetal1 and obstructions on Metal1 to Metal5
+Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      timing model at slow_1p08V_125C
+Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      timing model at fast_1p32V_m40C, with the SRAMs at the
+                                                      kit's fast_1p32V_m55C models
+Netlist          ``chn_top.v``                        final Verilog netlist with the scan chains stitched
+SPEF, slow       ``chn_top_slow.spef``                parasitics at the slow corner, maximum RC
+SPEF, fast       ``chn_top_fast.spef``                parasitics at the fast corner, minimum RC
+SDC, ``func``    ``chn_top_func.sdc``                 functional constraints
+SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints
+================ ==================================== ==========================================================
+
+DRC on the GDS ran the kit's main and extra rules without the density rules,
+and the SRAMs were checked only at their boundaries (run signoff-02).
+
+Each timing model is written from the functional constraints in a session
+with only its own corner loaded, so it holds no shift arcs. The sessions
+that wrote them report a worst slack of +0.077 ns setup and +0.289 ns hold at
+the slow corner and +2.869 ns setup and +0.095 ns hold at the fast corner,
+against +0.080, +0.423, +2.840 and +0.122 ns in run signoff-02. The slow model's minimum ``clk`` period is
+7.766 ns.
+
+The views' SPEF is extracted with rules scaled from the flow's nominal rules,
+by the mean spread of the kit's maximum and minimum decks against its nominal
+deck, because the extractor read the kit's corner decks with several times
+the flow's wire capacitance. The sign-off command extracts afresh with its
+own rules. [Measured difference between the views' SPEF and the sign-off
+command's extraction: to be added.]
+
+8 Pins
+======
+
+.. include:: pins.rst

@@ -373,14 +373,14 @@ The rows that show the trend at the two candidate sizes follow.
 
 The peak stays below the 512 words of a buffer over the whole ``LINE_LEN``
 range at every ``TAPS`` from 4 to 20, and the backlog of every line is cleared
-before the next line needs the compressor. At the built ``TAPS`` = 16 the
-worst case is 313 samples, which leaves 199 words.
+before the next line needs the compressor. At the built ``TAPS`` = 20 the
+worst case is 352 samples, which leaves 160 words.
 
 7.3 Margins
 -----------
 
 An implementation that frees a visit's samples only when the visit ends holds
-up to 17 more samples (330 at ``TAPS`` = 16, 368 at 20). The result also holds
+up to 17 more samples (368 at the built ``TAPS`` = 20, 330 at 16). The result also holds
 if every visit takes more cycles than the rule states. With 12 extra cycles a
 visit, the peak at ``TAPS`` = 20 is 446 and every backlog still clears. At 24
 extra cycles, 256-sample lines no longer fit their 427-cycle period and the

@@ -189,7 +189,7 @@ CLOCK_STAGE   ?= 4_1_cts
 CLOCK_VARIANT ?= base
 CLOCK_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)
 CLOCK_SDC      = $(if $(filter 4_1_cts,$(CLOCK_STAGE)),4_cts,$(CLOCK_STAGE)).sdc
-CLOCK_REPORT   = $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)/clock_$(CLOCK_STAGE).txt
+CLOCK_REPORT   = $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)/clock_$(CLOCK_STAGE)$(if $(CLOCK_CORNER),_$(CLOCK_CORNER)).txt
 
 check-clock:
 	@mkdir -p $(dir $(CLOCK_REPORT))

@@ -112,7 +112,7 @@ Known weaknesses, left as they are:
   125 C of the slow corner, and are not derated.
 - The layout's timing views leave out the register port's crossing bounds,
   and the block's inputs need about 1.3 ns of hold at the slow corner because
-  the clock tree is 1.86 ns deep (Hintonia-CHN Integration Notes, section 5).
+  the clock tree is 1.86 ns deep (Hintonia-CHN Integration Notes, section 3).
 - The global-route capacity reserves are below the usual IHP values (Metal2
   0.45, Metal3 0.35), and a small netlist change has brought back a few
   one-track overflows; the route gate stops the flow when that happens.
