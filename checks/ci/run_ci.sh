@@ -26,6 +26,7 @@ step() {
 # Sign-off verdicts: PARTIAL is the best an --only or --early run gives, and
 # a FAIL or ERROR exits non-zero.
 step model-self-test  make check-model
+step documents        make docs
 step function         make function
 step synthesis        make synth
 step placement        make place
