@@ -15,7 +15,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs signoff clean
+        check-em docs bench-internal signoff clean
 
 all: place
 
@@ -77,6 +77,10 @@ check-slice: eco
 # Reads the current files of the last whole sign-off run.
 check-em:
 	python3 checks/em/check_em.py build/signoff/chn/ir/VDD.current.csv build/signoff/chn/ir/VSS.current.csv
+
+# Testbench runs with the checks that read state inside the design
+bench-internal:
+	checks/bench/run_internal.sh
 
 # Every .rst of the repository through docutils, into build/docs
 docs:

@@ -73,7 +73,8 @@
    "+test=port_resets",
    "+test=idle_drain",
    "+test=core_reset",
-   "+test=framing"
+   "+test=framing",
+   "+test=quantizer_limits"
   ]
  },
  "spec": "doc/specification.rst",

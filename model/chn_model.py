@@ -241,8 +241,10 @@ def quantize(samples, budget, gain, tally=None):
 
         requested = min(6, max(2, magnitude_bits - gain))
         width = requested if credit >= 0 else min(requested, budget)
-        credit = saturate(credit + budget - width, 8)
+        credit = saturate(credit + budget - width, 8, tally, "credit")
         exponent = min(15, max(0, magnitude_bits - width + 2))
+        if tally is not None and exponent != magnitude_bits - width + 2:
+            tally["exponent"] += 1
 
         codes = [(saturate(rne(i, exponent), width, tally, "quantizer"),
                   saturate(rne(q, exponent), width, tally, "quantizer"))
@@ -540,6 +542,7 @@ class LineEntry:
     no_sol: bool = False
     reset_before: bool = False
     unconfigured: bool = False
+    disabled: bool = False
     gap: int = 0
 
     def encode(self):
@@ -553,6 +556,7 @@ class LineEntry:
                 | int(self.no_sol) << 46
                 | int(self.reset_before) << 47
                 | int(self.unconfigured) << 48
+                | int(self.disabled) << 49
                 | self.gap << 64)
 
     @classmethod
@@ -567,6 +571,7 @@ class LineEntry:
                    no_sol=bool(value >> 46 & 1),
                    reset_before=bool(value >> 47 & 1),
                    unconfigured=bool(value >> 48 & 1),
+                   disabled=bool(value >> 49 & 1),
                    gap=value >> 64 & 0xFFFF)
 
     def settings(self):
@@ -574,7 +579,8 @@ class LineEntry:
                 (ADDR_RSET, self.replica_set),
                 (ADDR_RSHIFT, self.rshift),
                 (ADDR_QUANT, self.gain << 4 | self.budget),
-                (ADDR_CHAN_SHIFT, self.chan_shift)]
+                (ADDR_CHAN_SHIFT, self.chan_shift),
+                (ADDR_CTRL, 0 if self.disabled else 1)]
 
 
 LINES_END = (1 << 80) - 1

@@ -112,6 +112,11 @@ def coefficient_half(value):
     return (i & 0xFF) | (q & 0xFF) << 8
 
 
+def reference_sets(taps):
+    coefficients = prototype_filter()
+    return coefficients, replica_store(coefficients, Scene(0, taps).pulses, taps)
+
+
 # ----------------------------------------------------------------------------
 # Echo lines
 # ----------------------------------------------------------------------------
@@ -344,7 +349,8 @@ def core_reset(taps):
 
 def framing(taps):
     case = Case("framing", "A line ignored while disabled, then normal, short, long, missing-start and "
-                "changed-length lines of 512 to 768 samples.", 111, taps, irq_enable=0x3F)
+                "changed-length lines of 512 to 1,024 samples, and a short line ended by the start of a "
+                "disabled line.", 111, taps, irq_enable=0x3F)
     case.add(unconfigured_line(model.LINE_LEN_RESET, 300))
     case.add(settings_line(512, 0, 9, 4, 4, 12, gap=400), targets=2)
     case.add(settings_line(512, 1, 8, 4, 4, 12, count=300, gap=50), targets=1)
@@ -354,11 +360,43 @@ def framing(taps):
     case.add(settings_line(768, 0, 9, 3, 5, 12, gap=600), targets=2)
     case.add(settings_line(512, 0, 9, 4, 4, 12, count=8, gap=60), targets=0)
     case.add(settings_line(512, 1, 8, 4, 4, 12, gap=600), targets=2)
+    case.add(settings_line(1024, 0, 9, 4, 4, 12, count=256, gap=600), targets=1)
+    case.add(settings_line(256, 0, 9, 4, 4, 12, gap=600, disabled=True), targets=1)
+    return case
+
+
+def constant_line(taps, replica_set, amplitude):
+    # DC input turned so that subband 0, after the sum of its replica, lies
+    # on the diagonal of the third quadrant and saturates I and Q at -32768.
+    _, store = reference_sets(taps)
+    replica = model.replica_coefficients(store, taps, replica_set, 0)
+    gain = complex(sum(i for i, _ in replica), sum(q for _, q in replica))
+    value = amplitude * cmath.exp(1j * (-0.75 * math.pi - cmath.phase(gain)))
+    return quantize_complex([value], 1.0)
+
+
+def quantizer_limits(taps):
+    case = Case("quantizer_limits", "A constant line whose subband 0 saturates at -32768 for the upper exponent "
+                "clamp, and a quiet 12,288-sample line that saturates the credit before its loud last blocks.",
+                112, taps)
+
+    # GAIN 14 gives width 2 at the mean length of 16, so the exponent is 16
+    # before the clamp. CHAN_SHIFT 15 undoes the filter's DC gain.
+    constant = settings_line(512, 0, 0, 4, 14, 15, gap=1000)
+    case.add(constant, constant_line(taps, 0, 1024) * constant.count)
+
+    # At BUDGET 5 and width 2 the credit gains 3 a block and saturates in
+    # block 42. The loud blocks 43 to 47 then request 6 and keep it, where a
+    # wrapped credit would cut them to 5.
+    quiet_samples = 43 * 256
+    long_line = settings_line(12288, 1, 9, 5, 0, 12)
+    loud = case.scene.echo(long_line.count - quiet_samples, 1, targets=2, noise=300)
+    case.add(long_line, [(0, 0)] * quiet_samples + loud)
     return case
 
 
 RUNS = [workload, window_start, line_settings, ready_random, short_lines, stall,
-        five_lines, port_resets, idle_drain, core_reset, framing]
+        five_lines, port_resets, idle_drain, core_reset, framing, quantizer_limits]
 
 
 # ----------------------------------------------------------------------------
@@ -406,8 +444,7 @@ def main():
     arguments = parser.parse_args()
 
     taps = model.read_taps()
-    coefficients = prototype_filter()
-    store = replica_store(coefficients, Scene(0, taps).pulses, taps)
+    coefficients, store = reference_sets(taps)
     assert len(store) == 8 * taps
 
     known = {run.__name__ for run in RUNS}
@@ -416,8 +453,8 @@ def main():
         parser.error(f"unknown run {', '.join(sorted(unknown))}; runs are {', '.join(sorted(known))}")
     runs = [run for run in RUNS if not arguments.names or run.__name__ in arguments.names]
     print(f"TAPS {taps}")
-    print(f"{'case':<14}{'lines':>6}{'cycles':>8}{'words':>8}  widths 2-6           exponents  "
-          f"saturated (chan, comp, quant)")
+    print(f"{'case':<17}{'lines':>6}{'cycles':>8}{'words':>8}  widths 2-6           exponents  "
+          f"clamped  saturated (chan, comp, quant, credit)")
     for run in runs:
         case = run(taps)
         registers = case.registers(coefficients, store)
@@ -428,8 +465,9 @@ def main():
         cycles = sum(line.count + line.gap for line in case.lines)
         width_text = " ".join(f"{widths[w]:>4}" for w in range(2, 7))
         exponent_text = f"{min(exponents)}-{max(exponents)}" if exponents else "-"
-        print(f"{case.name:<14}{len(case.lines):>6}{cycles:>8}{len(words):>8}  {width_text}  {exponent_text:>9}  "
-              f"{tally['channelizer']}, {tally['compressor']}, {tally['quantizer']}")
+        print(f"{case.name:<17}{len(case.lines):>6}{cycles:>8}{len(words):>8}  {width_text}  {exponent_text:>9}  "
+              f"{tally['exponent']:>7}  {tally['channelizer']}, {tally['compressor']}, {tally['quantizer']}, "
+              f"{tally['credit']}")
     return 0
 
 

@@ -202,7 +202,7 @@ module chn_tb;
   endtask
 
   function automatic bit candidate(line_entry_t entry);
-    return !entry.no_sol && !entry.unconfigured;
+    return !entry.no_sol && !entry.unconfigured && !entry.disabled;
   endfunction
 
   task automatic load_case();
@@ -721,6 +721,7 @@ module chn_tb;
     write_setting(ADDR_RSHIFT, entry.rshift);
     write_setting(ADDR_QUANT, entry.gain << 4 | entry.budget);
     write_setting(ADDR_CHAN_SHIFT, entry.chan_shift);
+    write_setting(ADDR_CTRL, !entry.disabled);
   endtask
 
   // The next line's settings go out while this line runs. They apply from the
@@ -977,6 +978,11 @@ module chn_tb;
   localparam real RESET_WIDTH = 30.0;
   localparam logic [7:0] SPARE = 8'h55;
 
+  // A register port reset abandons the request, so its inputs need no longer
+  // hold. They are turned at once into a write of this REPLICA_ADDR value,
+  // which must never take place because no request is accepted in reset.
+  localparam logic [7:0] ABANDONED_POINTER = 8'hC3;
+
   real    sweep_fall = 0.0;
   longint sweep_steps = 0;
   int     sweep_outcome [4] = '{0, 0, 0, 0};
@@ -994,10 +1000,14 @@ module chn_tb;
         @(request_raised);
         #(offset);
         sweep_fall = $realtime;
-        if (core)
+        if (core) begin
           rst_n = 1'b0;
-        else
+        end else begin
           cfg_rst_n = 1'b0;
+          cfg_we = 1'b1;
+          cfg_addr = ADDR_REPLICA_ADDR;
+          cfg_wdata = ABANDONED_POINTER;
+        end
         #(RESET_WIDTH);
         if (core)
           rst_n = 1'b1;
@@ -1152,6 +1162,7 @@ module chn_tb;
       if (!abandoned && !tie && (rdata & field_mask(ADDR_LINE_LEN)) != shadow[ADDR_LINE_LEN])
         fail($sformatf("%s: acknowledged with %08x, expected %08x", where, rdata, shadow[ADDR_LINE_LEN]));
       expect_register(ADDR_RSHIFT, shadow[ADDR_RSHIFT], where);
+      expect_register(ADDR_REPLICA_ADDR, shadow[ADDR_REPLICA_ADDR], where);
 
       // Register port reset during a replica write
       where = $sformatf("register port reset %.1f ns into a replica write", offset);
@@ -1180,6 +1191,10 @@ module chn_tb;
       access_with_reset(0, offset, 0, ADDR_REPLICA_DATA, 0, rdata, abandoned, acked_first, tie);
       if (!abandoned && !tie && rdata != replica_shadow[SPARE])
         fail($sformatf("%s: acknowledged with %08x, expected %08x", where, rdata, replica_shadow[SPARE]));
+      cfg_read(ADDR_REPLICA_ADDR, rdata);
+      if (rdata[7:0] != SPARE + 1 && !(abandoned && rdata[7:0] == SPARE))
+        fail($sformatf("%s: REPLICA_ADDR reads %02x", where, rdata[7:0]));
+      shadow[ADDR_REPLICA_ADDR] = rdata & field_mask(ADDR_REPLICA_ADDR);
 
       // Each reset while idle, then a request in the first cfg_clk cycle
       where = $sformatf("request right after a core reset released %.1f ns after a cfg_clk edge", offset);
@@ -1337,6 +1352,28 @@ module chn_tb;
     $display("STATUS, counters, CFG_ERROR, IRQ_ENABLE and replica read-back checked");
   endtask
 
+`ifdef CHN_INTERNAL_CHECKS
+  // ==========================================================================
+  // Internal checks
+  // ==========================================================================
+  // These read state inside the design and are compiled only on request. The
+  // sign-off command keeps the bench to the ports, because its mutant and
+  // gate-level runs use netlists that have no internal names.
+
+  // Sample line cleared by every core reset
+  always @(negedge clk)
+    if (output_checks && in_core_reset())
+      for (int tap = 0; tap < $size(dut.u_compressor.u_datapath.line_i); tap++)
+        if (dut.u_compressor.u_datapath.line_i[tap] !== '0 || dut.u_compressor.u_datapath.line_q[tap] !== '0)
+          fail($sformatf("compressor sample line tap %0d holds I %h Q %h during a core reset", tap,
+                         dut.u_compressor.u_datapath.line_i[tap], dut.u_compressor.u_datapath.line_q[tap]));
+
+  task automatic expect_gates_closed();
+    if (dut.gate_enable !== 1'b0)
+      fail($sformatf("clock gate enable is %b with every block out", dut.gate_enable));
+  endtask
+`endif
+
   // ==========================================================================
   // Figures
   // ==========================================================================
@@ -1404,7 +1441,7 @@ module chn_tb;
 
     case (run_name)
       "workload", "short_lines", "port_resets", "line_settings", "five_lines", "stall", "idle_drain",
-      "window_start", "ready_random", "core_reset", "framing": ;
+      "window_start", "ready_random", "core_reset", "framing", "quantizer_limits": ;
       default: fail($sformatf("no run named %s", run_name));
     endcase
     random_ready       = run_name == "ready_random";
@@ -1438,6 +1475,9 @@ module chn_tb;
     write_registers();
     send_lines();
     drain();
+`ifdef CHN_INTERNAL_CHECKS
+    expect_gates_closed();
+`endif
     final_checks();
     if (run_name == "framing")
       framing_checks();

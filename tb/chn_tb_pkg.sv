@@ -88,6 +88,7 @@ package chn_tb_pkg;
     bit no_sol;
     bit reset_before;
     bit unconfigured;
+    bit disabled;
     int gap;
   } line_entry_t;
 
@@ -103,6 +104,7 @@ package chn_tb_pkg;
     entry.no_sol       = value[46];
     entry.reset_before = value[47];
     entry.unconfigured = value[48];
+    entry.disabled     = value[49];
     entry.gap          = int'(value[79:64]);
     return entry;
   endfunction

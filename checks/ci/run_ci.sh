@@ -28,6 +28,7 @@ step() {
 step model-self-test  make check-model
 step documents        make docs
 step function         make function
+step internal-checks  make bench-internal
 step synthesis        make synth
 step placement        make place
 step floorplan-check  make check-floorplan

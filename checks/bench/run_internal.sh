@@ -1,0 +1,103 @@
+#!/bin/bash
+# =============================================================================
+# run_internal.sh  Testbench runs with the internal checks compiled in
+# =============================================================================
+#
+# run_internal.sh [RTL_FOLDER]
+#
+# The internal checks read state inside the design (the compressor's sample
+# line during a core reset, the clock gate enable once every block has left),
+# so the sign-off command's bench, which stays at the ports, leaves them out.
+# RTL_FOLDER replaces rtl/ for a run on a changed copy of the design.
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd -P)
+root=$(cd "$here/../.." && pwd -P)
+work=${CHECK_WORK:-$root/build/checks/internal}
+rtl=${1:-$root/rtl}
+time_limit=600
+runs="workload core_reset idle_drain framing"
+
+mkdir -p "$work"
+results=$work/results.txt
+: > "$results"
+
+fail() {
+  printf 'FAIL %-12s %s\n' "$1" "$2" | tee -a "$results"
+}
+
+setting() {
+  make --no-print-directory -s -f "$root/tools/tools.mk" -f - "show-$1" <<'END'
+show-%:
+	@echo $($*)
+END
+}
+
+simulator=${SIM_CMD:-$(setting SIM_CMD)}
+if [ -z "$simulator" ]; then
+  fail simulator "the tool settings name no simulator"
+  exit 1
+fi
+
+# -----------------------------------------------------------------------------
+# File list
+# -----------------------------------------------------------------------------
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+
+files=$work/files.f
+: > "$files"
+missing=""
+for model in $models; do
+  [ -r "$model" ] || missing="$missing $model"
+  echo "-v $model" >> "$files"
+done
+echo "+define+CHN_INTERNAL_CHECKS" >> "$files"
+sources=$(python3 -c 'import json, os, sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(["+define+" + value for value in design.get("defines") or []]
+                + [os.path.join(sys.argv[2], os.path.basename(path)) for path in design["files"]]
+                + [os.path.join(sys.argv[3], path) for path in design["bench"]["files"]]))' \
+  "$root/design.json" "$rtl" "$root")
+if [ $? -ne 0 ] || [ -z "$sources" ]; then
+  missing="$missing design.json"
+fi
+for source in $sources; do
+  case $source in
+    +define+*) ;;
+    *) [ -r "$source" ] || missing="$missing $source" ;;
+  esac
+done
+echo "$sources" >> "$files"
+if [ -n "$missing" ]; then
+  fail inputs "missing:$missing"
+  exit 1
+fi
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# The bench reads its cases from tests/cases below the folder it starts in.
+for run in $runs; do
+  log=$work/$run.log
+  start=$SECONDS
+  (cd "$root" && timeout $time_limit $simulator -f "$files" --top chn_tb --seed 1 +test=$run) > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 124 ]; then
+    fail "$run" "stopped after $time_limit s"
+  elif [ "$status" -ne 0 ] || ! grep -q 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+    fail "$run" "status $status: $(grep -m1 -E 'BENCH FAIL|rror' "$log")"
+  else
+    printf 'PASS %-12s %d s\n' "$run" $((SECONDS - start)) | tee -a "$results"
+  fi
+done
+
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
