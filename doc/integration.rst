@@ -121,19 +121,22 @@ lead their capture registers by design, so the block should be balanced to
 the mean above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
-(``-reference_pin``), a register clock pin whose arrival is nearest the mean,
-so that a session with the netlist and SPEF of the block times the ports as
-they were signed off. In the one-corner sessions of run signoff-02 the
-sign-off command's helper (``at_mean_arrival``) picked the pins below.
+(``-reference_pin``), a register clock pin whose arrival is nearest the mean
+at both corners, so that a session with the netlist and SPEF of the block
+times the ports as they were signed off. The pins and their arrivals with
+the sign-off command's extraction are listed below.
 
-=========== ================= ============================================== ============
-Clock       Corner            Reference pin                                  Arrival (ns)
-=========== ================= ============================================== ============
-``clk``     slow_1p08V_125C   ``u_fft.spare_q[0][13]$_DFFE_PN0P_/CLK``       1.859
-``clk``     fast_1p32V_m40C   ``u_echo.record[1][3][7]$_DFFE_PN0P_/CLK``     0.812
-``cfg_clk`` slow_1p08V_125C   ``u_cfg_port.cfg_rdata[12]$_DFFE_PN0P_/CLK``   0.772
-``cfg_clk`` fast_1p32V_m40C   ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.416
-=========== ================= ============================================== ============
+=========== ============================================== ============ ============
+Clock       Reference pin                                  Slow (ns)    Fast (ns)
+=========== ============================================== ============ ============
+``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
+``cfg_clk`` ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.773        0.414
+=========== ============================================== ============ ============
+
+Loaded alone with the netlist, the sign-off parasitics and one corner's
+libraries, the hand-off SDC gives the worst port slack of every port group
+within 1.24 ps of the sign-off run, in both modes at both corners (the views
+check of ``make views``).
 
 3 Port Timing
 =============
@@ -193,9 +196,23 @@ registers that drive the inputs are then clocked at the reference arrival
 and their clock-to-output delay comes on top.
 
 The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
-the constraints with ``set_max_delay -from`` and ``-to`` a clock. The layout
-tool leaves exceptions that use ``-to`` or ``-through`` out of the timing
-views, so the views are tighter than the block.
+the constraints with ``set_max_delay -from`` and ``-to`` a clock, and their
+hold is dropped. The timing models leave out exceptions that use ``-to`` or
+``-through``, so ``rst_n`` carries setup and hold arcs against ``cfg_clk``
+(about +1.63 and -1.34 ns at the slow corner) where the block has only the
+20 ns bound. The chip's constraints must repeat the two crossing bounds of
+the hand-off SDC for the block's clock pins, or ``rst_n`` is timed as a
+synchronous ``cfg_clk`` input.
+
+The models' setup and hold arcs include the 5% derates, while their
+clock-to-output arcs are nominal, so the chip's own 5% cell derate must be
+applied to them. Each port's wire inside the block is lumped into the
+model's pin capacitance. On the long port nets (``scan_in``, the register
+port inputs) a chip driver into that lumped load reads up to 87 ps of setup
+pessimism and 69 ps of hold optimism against the flat block, so those ports
+are best judged with a transition at the pin, or with the netlist and SPEF.
+With a 0.1 ns transition the models give every port slack within 9.3 ps of
+the flat block at the slow corner and 3.1 ps at the fast corner.
 
 4 Power
 =======
@@ -344,42 +361,84 @@ block's constraints and was not timed.
 =======
 
 The block is handed over as the views below, written by ``make views`` into
-``build/views`` from the layout of run route-01 and checked against it (8 of 8
-checks passed).
+``build/views`` from the released layout (run signoff-04) and checked against
+it by the views check, whose items are listed after the table.
 
 ================ ==================================== ==========================================================
 View             File                                 Contents
 ================ ==================================== ==========================================================
 GDS              ``chn_top.gds``                      the routed block with its filler cells, and the cell and
                                                       SRAM layouts merged
-LEF              ``chn_top.lef``                      abstract with the 162 signal pins, the supply straps on
-                                                      TopMetal1 and obstructions on Metal1 to Metal5
+LEF              ``chn_top.lef``                      abstract with the 162 signal pins and the 99 supply straps
+                                                      on TopMetal1, obstructions on Metal1 to Metal5 over the
+                                                      whole block and on TopMetal1 around the straps, nothing
+                                                      on TopMetal2
 Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      timing model at slow_1p08V_125C
 Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      timing model at fast_1p32V_m40C, with the SRAMs at the
                                                       kit's fast_1p32V_m55C models
-Netlist          ``chn_top.v``                        final Verilog netlist with the scan chains stitched
+Netlist          ``chn_top.v``                        final Verilog netlist with the scan chains stitched and
+                                                      the antenna diodes, without fill cells
 SPEF, slow       ``chn_top_slow.spef``                parasitics at the slow corner, maximum RC
 SPEF, fast       ``chn_top_fast.spef``                parasitics at the fast corner, minimum RC
-SDC, ``func``    ``chn_top_func.sdc``                 functional constraints
-SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints
+SDC, ``func``    ``chn_top_func.sdc``                 functional constraints, stand-alone
+SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints, stand-alone
 ================ ==================================== ==========================================================
 
+The hand-off SDC of each mode is written from the project's constraints with
+every budget resolved into numbers. It holds the clocks, uncertainty,
+derates, case analysis, driving cell and load, each input and output delay
+with its reference pin (section 2.3), and the crossing bounds with their
+reasons. It sources no file and uses no variable, so it loads in any
+OpenSTA-compatible session.
+
+The views check (``flow/views_check.py``) compares each view with the
+layout and with the sign-off run, and fails on any line that it cannot read.
+Its items are listed below.
+
+=================== =========================================================================
+Item                Compared
+=================== =========================================================================
+gds                 the GDS against the layout's, top cell and box within the die
+lef                 every pin shape, edge and layer against the DEF, obstructions, TopMetal2
+lef_gds             every LEF pin shape against the GDS pin boxes and labels
+netlist             ports and instances against the DEF
+spef                nets and sections at each corner, slow capacitance above fast
+sdc_text            no ``source``, variable or path of this machine in either SDC
+sdc_MODE_CORNER     worst port slack of each group against the sign-off run, within 2 ps
+liberty_CORNER      pins, directions and the arcs of every clocked port
+model_CORNER        each port slack of the model against the flat block, within 15 ps
+=================== =========================================================================
+
+``make views-check-bad`` plants a 0.1 ns longer setup arc on ``adc_valid`` in
+a copy of the slow model and a 2 um shift of ``cfg_req`` in a copy of the
+LEF, and passes only if the model and LEF-to-GDS items fail on them.
+
 DRC on the GDS ran the kit's main and extra rules without the density rules,
-and the SRAMs were checked only at their boundaries (run signoff-02).
+and the SRAMs were checked only at their boundaries (run signoff-04).
 
 Each timing model is written from the functional constraints in a session
-with only its own corner loaded, so it holds no shift arcs. The sessions
-that wrote them report a worst slack of +0.077 ns setup and +0.289 ns hold at
-the slow corner and +2.869 ns setup and +0.095 ns hold at the fast corner,
-against +0.080, +0.423, +2.840 and +0.122 ns in run signoff-02. The slow model's minimum ``clk`` period is
-7.766 ns.
+with only its own corner loaded, so it holds no shift arcs. It carries setup
+and hold at each of the 81 clocked inputs, clock to output at the 77 outputs,
+and at ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and
+the minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry
+no arcs, because both are held constant in the functional mode. The slow
+model's minimum ``clk`` period is 7.766 ns.
 
 The views' SPEF is extracted with rules scaled from the flow's nominal rules,
 by the mean spread of the kit's maximum and minimum decks against its nominal
 deck, because the extractor read the kit's corner decks with several times
 the flow's wire capacitance. The sign-off command extracts afresh with its
-own rules. [Measured difference between the views' SPEF and the sign-off
-command's extraction: to be added.]
+own rules. The comparison that ``make views`` writes beside the views
+(``spef_compare.txt``) gives the total capacitance 1.3% above the sign-off
+extraction at the slow corner (1,360.0 against 1,342.1 pF) and 1.6% above it
+at the fast corner. Long nets, such as the longest ``clk`` branch, the
+``scan_in[0]`` net and a compressor adder net, agree within 2% in
+capacitance, and short nets read up to 28% high. The views' resistance is
+well below the sign-off extraction's, 0.26 of its total at the slow corner
+and 0.11 to 0.75 on single nets, because the views count the technology
+LEF's via resistance, which is a tenth of the sign-off command's. The
+views' SPEF therefore suits wire load and capacitance, but a chip-level
+sign-off should extract the block again, as the sign-off run did.
 
 8 Pins
 ======
