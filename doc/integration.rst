@@ -20,11 +20,14 @@ pins faces its neighbour. Its ports and registers are specified in the
 Hintonia-CHN Interface Specification, and its internals in the Hintonia-CHN
 Design Specification.
 
-Figures in these notes come from three runs on one layout. Run route-01 made
-the routed layout, from which the hand-off views were written. Run signoff-02
-is the whole sign-off run on that layout, and run ir1 is the separate power
-and drop run recorded with signoff-02, which fed the grid only where the
-assumed chip grid crosses the block (section 4). The main figures are given below.
+Figures in these notes come from runs on one layout, which every later
+build has rebuilt bit for bit from a clean checkout (the routed DEF's
+checksum was compared). Run route-01 made the routed layout. Run signoff-02
+is a whole sign-off run on it that fed the grid along every supply strap.
+Run signoff-03 is the clean ``make signoff`` that fed the grid only where
+the assumed chip grid crosses the block (section 4), and run signoff-04 is
+the release run, from which the hand-off views were written. The main
+figures are given below.
 
 ====================== ====================================================== ==========
 Quantity               Value                                                  Run
@@ -239,7 +242,7 @@ or with fewer feeds must have the drop run again with its own points.
 
 At the workload's 115.6 mW the block draws about 96 mA at 1.20 V, an average
 of 0.66 mA for each ``VDD`` feed point. No TopMetal1 segment beside a feed
-carries more than 0.96 mA (run ir1), so no feed point takes more than about
+carries more than 0.96 mA (run signoff-03), so no feed point takes more than about
 1.9 mA, which a single TopVia2 cut carries at under a quarter of the LEF's DC
 limit.
 
@@ -254,19 +257,19 @@ workload at the typical corner.
 Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
 =========== ============================================== ================== ==================
 signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
-ir1         the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
+signoff-03  the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
 =========== ============================================== ================== ==================
 
 The specification's limit of 3% per rail covers the chip and the block
 together, because their drops add. The block's share is its drop with the
-chip-grid feed (run ir1), 0.155% on ``VDD`` and 0.141% on ``VSS``, which
+chip-grid feed (run signoff-03), 0.155% on ``VDD`` and 0.141% on ``VSS``, which
 leaves the chip grid 2.845% on ``VDD`` and 2.859% on ``VSS`` from the supply
 pads to the TopMetal1 straps.
 
 4.3 Current density
 -------------------
 
-The grid's currents from run ir1 were judged against the DC current limits
+The grid's currents from run signoff-03 were judged against the DC current limits
 of the technology LEF by the project's grid current check
 (``checks/em/check_em.py``). The LEF's limits hold at 105 C, and the slow
 corner is 125 C. The ratios below are the worst current of each part of the

@@ -537,4 +537,10 @@ die area                            4.673 mm2
 =================================== ================================
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and the outline stays as given here.
+failing test, and the outline stays as given here. The flow settings fix the
+die at 0 0 3757.92 1243.62 and the core at 9.60 11.34 3748.32 1232.28 um,
+and the specification's limits hold the die area between 4,670,000 and
+4,677,000 um2. The derivation from the netlist's cell area is kept as a
+report of the floorplan step, which the floorplan check compares with the
+fixed outline and with the 63% starting utilization (62.8% on the frozen
+netlist).
