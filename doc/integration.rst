@@ -59,7 +59,7 @@ quantizer behind their clock gates, and the ``cfg_clk`` tree has 23 buffers in
 8 levels. No tree drives more than 8 loads from one buffer. The two clocks are
 asynchronous to each other in functional operation.
 
-The trees measured on the routed database of run route-01 by the project's
+The trees measured on the routed database of run signoff-04 by the project's
 clock report (``make check-clock``) are given below. These figures use the
 flow's nominal extraction and late arrivals. Skew is the spread over every
 register of the clock.
@@ -175,7 +175,7 @@ output comes straight from a register.
 
 Because the clock tree of the block delays the clock to the registers, the
 inputs need hold time at the pins. The hold required after the rising edge at
-the clock pin is listed below, from the timing views of the route-01 layout
+the clock pin is listed below, from the timing views of run signoff-04
 at a transition of about 0.1 ns on the clock and on the input (the worst bit
 of each group). A negative figure means that the input may change that long
 before the edge.

@@ -20,7 +20,17 @@ place-01    63b3e56 placement        -2.37     -247.65   --        --       --  
 route-01    80909fc routing and ECO  +0.595    0         +0.145    0        0     4.67 mm2 die    route-01.rst
 signoff-01  80909fc sign-off         +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-01.rst
 signoff-02  80909fc sign-off         +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-02.rst
+signoff-03  8a906e5 clean sign-off   +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-03.rst
+signoff-04  ebd03ac release 1.0      +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-04.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
-run's timing has ideal clocks.
+run's timing has ideal clocks. From route-01 on, every run rebuilt the same
+routed layout (DEF checksum 4a57944d48180a27); signoff-03 and signoff-04
+were each one ``make signoff`` from a fresh clone.
+
+CI on a clean clone took 1,806 s at the landing of commit 4091eee with the
+machine otherwise idle, and 2,086 s (16 of 16 steps) on commit ebd03ac while
+two sign-off runs shared the machine. Its costliest steps are the routed
+checks of the sign-off command (974 s) and the testbench with mutants
+(498 s).
