@@ -23,6 +23,10 @@ step() {
   fi
 }
 
+# CI has the machine to itself, so the sign-off steps take eight jobs. The
+# layout flow keeps its own pinned thread count, so its results do not move.
+export JOBS=${JOBS:-8}
+
 # Sign-off verdicts: PARTIAL is the best an --only or --early run gives, and
 # a FAIL or ERROR exits non-zero.
 step model-self-test  make check-model
