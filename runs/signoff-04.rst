@@ -76,9 +76,9 @@ record).
 =======
 
 ``make views`` wrote the views from this layout and checked them, 14 of 14
-items. Their checksums are listed below. The GDS and the files copied from it
-carry the time they were written, so a rebuild gives the same layout under
-another checksum.
+items. Their checksums are listed below. A second build of the views from
+the same layout, in the working checkout, gave the same checksums for all
+but the GDS, which carries the time it was written.
 
 ====================================== ===================================
 View                                   SHA-256, first 16 digits

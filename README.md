@@ -23,9 +23,9 @@ The block goes to chip integration as the views below, written by
 `make views` from the released layout and checked against it and against
 the sign-off run (Hintonia-CHN Integration Notes, section 7). The
 checksums come from the release run signoff-04; the views are rebuilt from the
-committed files and are not kept in the repository. The GDS and the views
-written from the database carry the time they were written, so a rebuild
-gives the same layout under other checksums.
+committed files and are not kept in the repository. The other eight views
+came out byte for byte equal in a second build from the same layout; the
+GDS carries the time it was written, so its checksum changes on a rebuild.
 
 | View | File | SHA-256 (first 16 digits) |
 |---|---|---|
