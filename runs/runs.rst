@@ -29,8 +29,10 @@ run's timing has ideal clocks. From route-01 on, every run rebuilt the same
 routed layout (DEF checksum 4a57944d48180a27); signoff-03 and signoff-04
 were each one ``make signoff`` from a fresh clone.
 
-CI on a clean clone took 1,806 s at the landing of commit 4091eee with the
-machine otherwise idle, and 2,086 s (16 of 16 steps) on commit ebd03ac while
-two sign-off runs shared the machine. Its costliest steps are the routed
-checks of the sign-off command (974 s) and the testbench with mutants
-(498 s).
+CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
+steps) on commit fdd941d with the machine nearly idle. The routed checks of
+the sign-off command (878 s) and the testbench with its mutants (528 s) took
+two thirds of it, so the sign-off steps were given eight jobs, which CI can
+use because it has the machine to itself. On commit 6bd7286 CI then took
+1,596 s (routed checks 748 s, testbench and mutants 344 s), with every check
+kept.

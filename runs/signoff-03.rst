@@ -196,10 +196,13 @@ chip grid's positions assumed (Hintonia-CHN Integration Notes, section 4).
 6 Continuous Integration
 ========================
 
-CI on a clean clone of commit ebd03ac, with an empty home folder, passed 16
-of 16 steps in 2,086 s (34.8 minutes), while two sign-off runs used most of
-the machine. The landing of commit 4091eee, with the machine otherwise idle,
-took 1,806 s. The steps that cost most are the routed checks of the sign-off
-command (974 s), the testbench with its mutants (498 s) and the early
-sign-off on the placed design (135 s). Each of them carries a check that CI
-must make, so none was shortened.
+CI on a clean clone of commit fdd941d, with an empty home folder, passed 16
+of 16 steps in 1,946 s (32.4 minutes) with the machine nearly idle. The
+steps that cost most were the routed checks of the sign-off command (878 s,
+of which the extraction at three corners took 432 s), the testbench with its
+mutants (528 s) and the early sign-off on the placed design (118 s). Each of
+them carries a check that CI must make, so none was dropped. CI has the
+machine to itself, so its sign-off steps were given eight jobs in place of
+four (commit 6bd7286), and the next clean-clone run took 1,596 s
+(26.6 minutes), with the routed checks at 748 s and the testbench with its
+mutants at 344 s.

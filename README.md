@@ -13,7 +13,8 @@ SRAMs.
 **Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout gave SIGNOFF PASS with
 the release bars in run signoff-04 (commit ebd03ac, 30 checks passed), and
 the closure run signoff-03 (commit 8a906e5) gave SIGNOFF PASS with the kit's
-extra DRC rules as well. Every own check passed in both. The commits after
+extra DRC rules as well. The own checks that `make signoff` runs passed in
+both, and the internal testbench checks and the documents pass in CI. The commits after
 ebd03ac change only documents and records, so release 1.0 (this commit)
 builds the same layout and views.
 
@@ -120,13 +121,15 @@ checkout gave SIGNOFF PASS in run signoff-03 (commit 8a906e5) and, with the
 present testbench and the release bars, in run signoff-04 (commit ebd03ac).
 Nothing is listed in `signoff/pending`.
 
-Own checks that stand beside the sign-off command, all passing in those
-runs: the floorplan and scan targets (`checks/floorplan`), the scan chains
-(`checks/scan`), the reset state (`checks/fourstate`), the clock tree by leaf
-group (`checks/clock`), the slice placement (`checks/slice`), the grid's DC
-current density (`checks/em`), the equivalence of the synthesized and layout
-netlists (`checks/equiv`), the internal testbench checks (`checks/bench`) and
-the hand-off views (`flow/views_check.py`).
+Own checks that stand beside the sign-off command: the floorplan and scan
+targets (`checks/floorplan`), the scan chains (`checks/scan`), the reset
+state (`checks/fourstate`), the clock tree by leaf group (`checks/clock`),
+the slice placement (`checks/slice`), the grid's DC current density
+(`checks/em`) and the equivalence of the synthesized and layout netlists
+(`checks/equiv`), all run by `make signoff` and passing in both runs; the
+hand-off views (`flow/views_check.py`), passing in run signoff-04; and the
+internal testbench checks (`checks/bench`) and the documents
+(`checks/docs`), passing in CI.
 
 Known weaknesses, left as they are:
 
