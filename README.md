@@ -10,13 +10,15 @@ SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout gave SIGNOFF PASS with
-the release bars in run signoff-04 (commit ebd03ac, 30 checks passed), and
-the closure run signoff-03 (commit 8a906e5) gave SIGNOFF PASS with the kit's
-extra DRC rules as well. The own checks that `make signoff` runs passed in
-both, and the internal testbench checks and the documents pass in CI. The commits after
-ebd03ac change only documents and records, so release 1.0 (this commit)
-builds the same layout and views.
+**Status: release 1.0, SIGNOFF PASS.** `make signoff` from a clean checkout
+gave SIGNOFF PASS with the release bars in run signoff-04 (commit ebd03ac,
+30 checks passed), and the closure run signoff-03 (commit 8a906e5) gave
+SIGNOFF PASS with the kit's extra DRC rules as well. The own checks that `make signoff` runs passed in
+both, and the internal testbench checks and the documents pass in CI.
+
+Release 1.0 is commit 26c6ea7. The commits between ebd03ac and it change only
+documents, run records and CI's job count, so it builds the same layout and
+views; the commit after it only names it here.
 
 ## Release 1.0
 
