@@ -118,8 +118,8 @@ so a chip tree balanced at the slow corner differs at the fast corner, and
 the hold of section 3 must be checked there with the fast timing view.
 
 The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path`` on
-the clock pins (``clk`` 1.894 and 1.191 ns in the slow view, 0.775 and
-0.498 ns in the fast view). The minimum comes from the SRAM clock pins, which
+the clock pins (``clk`` 1.960 and 1.238 ns in the slow view, 0.787 and
+0.507 ns in the fast view, at a 0.1 ns clock transition). The minimum comes from the SRAM clock pins, which
 lead their capture registers by design, so the block should be balanced to
 the mean above and not to the minimum.
 
@@ -175,7 +175,7 @@ output comes straight from a register.
 
 Because the clock tree of the block delays the clock to the registers, the
 inputs need hold time at the pins. The hold required after the rising edge at
-the clock pin is listed below, from the timing views of run signoff-04
+the clock pin is listed below, from the release 1.0 timing views of section 7
 at a transition of about 0.1 ns on the clock and on the input (the worst bit
 of each group). A negative figure means that the input may change that long
 before the edge.
@@ -184,14 +184,14 @@ before the edge.
 Interface      Inputs                                    Clock       Hold, slow Hold, fast
                                                                      (ns)       (ns)
 ============== ========================================= =========== ========== ==========
-formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.31       0.53
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.37       0.53
                ``adc_q``
-downlink       ``dl_ready``                              ``clk``     1.08       0.43
-scan           ``scan_in``                               ``clk``     1.10       0.43
-core reset     ``rst_n``, release                        ``clk``     0.55       0.23
-register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.53      -0.14
+downlink       ``dl_ready``                              ``clk``     1.15       0.44
+scan           ``scan_in``                               ``clk``     1.17       0.45
+core reset     ``rst_n``, release                        ``clk``     0.62       0.24
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.52      -0.13
                ``cfg_wdata``
-register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.52      -0.94
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.47      -0.93
 ============== ========================================= =========== ========== ==========
 
 A chip tree balanced as in section 2.3 supplies this hold, because the chip
@@ -202,20 +202,20 @@ The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
 the constraints with ``set_max_delay -from`` and ``-to`` a clock, and their
 hold is dropped. The timing models leave out exceptions that use ``-to`` or
 ``-through``, so ``rst_n`` carries setup and hold arcs against ``cfg_clk``
-(about +1.63 and -1.34 ns at the slow corner) where the block has only the
+(about +1.58 and -1.27 ns at the slow corner) where the block has only the
 20 ns bound. The chip's constraints must repeat the two crossing bounds of
 the hand-off SDC for the block's clock pins, or ``rst_n`` is timed as a
 synchronous ``cfg_clk`` input.
 
-The models' setup and hold arcs include the 5% derates, while their
-clock-to-output arcs are nominal, so the chip's own 5% cell derate must be
-applied to them. Each port's wire inside the block is lumped into the
-model's pin capacitance. On the long port nets (``scan_in``, the register
-port inputs) a chip driver into that lumped load reads up to 87 ps of setup
-pessimism and 69 ps of hold optimism against the flat block, so those ports
-are best judged with a transition at the pin, or with the netlist and SPEF.
-With a 0.1 ns transition the models give every port slack within 9.3 ps of
-the flat block at the slow corner and 3.1 ps at the fast corner.
+Each port's wire inside the block is lumped into the model's pin
+capacitance. On the long port nets (``scan_in``, the register port inputs) a
+chip driver into that lumped load reads up to 108 ps of setup pessimism and
+85 ps of hold optimism against the flat block at the slow corner, so those
+ports are best judged with a transition at the pin, or with the netlist and
+SPEF. With a 0.1 ns transition the models give every port slack within
+9.3 ps of the flat block at the slow corner and 3.2 ps at the fast corner.
+The models carry the block's derates, which the chip's own derates must not
+repeat (section 7.2).
 
 4 Power
 =======
@@ -363,9 +363,12 @@ block's constraints and was not timed.
 7 Views
 =======
 
-The block is handed over as the views below, written by ``make views`` into
-``build/views`` from the released layout (run signoff-04) and checked against
-it by the views check, whose items are listed after the table.
+7.1 Files and releases
+----------------------
+
+The block is handed over as the views below, written by ``make views`` from
+the final layout of one release and checked against it and against the
+sign-off run of that layout (section 7.4).
 
 ================ ==================================== ==========================================================
 View             File                                 Contents
@@ -387,12 +390,129 @@ SDC, ``func``    ``chn_top_func.sdc``                 functional constraints, st
 SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints, stand-alone
 ================ ==================================== ==========================================================
 
+The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
+layout, the sign-off configuration and run, and the folder of the views, as
+listed below. Release 1.0 is the default.
+
+======= ================ ============================ ============================ ====================
+Release Layout variant   Sign-off configuration       Sign-off run                 Views
+======= ================ ============================ ============================ ====================
+1.0     ``eco``          ``signoff/chn.toml``         ``build/signoff/chn``        ``build/views/1.0``
+1.1     ``eco1``         ``signoff/chn_eco1.toml``    ``build/signoff/chn_eco1``   ``build/views/1.1``
+======= ================ ============================ ============================ ====================
+
+Release 1.1 is a functional ECO of release 1.0 on the same outline, pins and
+grid, so its abstract is checked against release 1.0's, and release 1.0's
+views must be written first. Each entry of the table can be changed on
+make's command line (``VIEWS_VARIANT_1.1``, ``VIEWS_CONFIG_1.1``,
+``VIEWS_SIGNOFF_1.1``, ``VIEWS_REFERENCE_LEF_1.1`` and the same for 1.0), and
+``VIEWS_DIR`` moves the views.
+
 The hand-off SDC of each mode is written from the project's constraints with
 every budget resolved into numbers. It holds the clocks, uncertainty,
 derates, case analysis, driving cell and load, each input and output delay
 with its reference pin (section 2.3), and the crossing bounds with their
 reasons. It sources no file and uses no variable, so it loads in any
 OpenSTA-compatible session.
+
+7.2 Timing models
+-----------------
+
+Each timing model is written from the functional constraints in a session
+with only its own corner loaded, so it holds no shift arcs. It carries setup
+and hold at each of the 81 clocked inputs, clock to output at the 77 outputs,
+and at ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and
+the minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry
+no arcs, because both are held constant in the functional mode. The slow
+model's minimum ``clk`` period is 7.807 ns.
+
+The models carry the sign-off derates of 0.95 early and 1.05 late, on cells
+and wires alike. The setup and hold arcs are written with them. Every
+clock-to-output arc is written as an early group, marked by an ``sdf_cond``,
+and a late group, and the layout tool writes both without the derates, so
+the view scripts scale the early group by 0.95 and the late group by 1.05.
+The late arcs of the slow model thus serve setup at the slow corner and the
+early arcs of the fast model hold at the fast corner, and each model's other
+group serves the other check at its own corner. The library's ``comment``
+states the two factors. Without them the models' clock-to-output read up to
+281 ps short of the flat block at the slow corner.
+
+The chip's constraints still add the following:
+
+- the chip's derates on its own cells and wires, held off the block
+  instance so that its arcs are not derated twice, for example
+  ``set_timing_derate -early 1.0 -cell_delay [get_cells u_chn]`` and
+  ``set_timing_derate -late 1.0 -cell_delay [get_cells u_chn]``, where
+  ``u_chn`` stands for the instance name;
+- the clock uncertainty of ``clk`` and ``cfg_clk``, which the models leave
+  out of their setup and hold arcs;
+- the two crossing bounds of the hand-off SDC (section 3).
+
+7.3 Parasitics
+--------------
+
+The views' SPEF is extracted by the layout tool with rules scaled from the
+flow's nominal rules. Capacitance is scaled by the mean spread of the kit's
+maximum and minimum decks against its nominal deck, because the extractor
+reads the kit's corner decks with several times the flow's wire
+capacitance. Wire and via resistance take the kit's corner values from the
+SG13G2 Process Specification (Rev. 1.2), sheet resistance from section 2.13
+and via resistance from section 2.14, listed below. The database keeps the
+via resistance of the flow's RC settings (2 ohm on Via1 to Via4), so the view
+scripts set every cut layer to the corner's value before extraction.
+
+================ ============ ============ ============ ==============
+Layer            Slow         Target       Fast         Unit
+================ ============ ============ ============ ==============
+Metal1           0.135        0.110        0.085        ohm per square
+Metal2 to Metal5 0.103        0.088        0.073        ohm per square
+TopMetal1        0.021        0.018        0.015        ohm per square
+TopMetal2        0.0145       0.011        0.0075       ohm per square
+Via1 to Via4     20           9            5            ohm per cut
+TopVia1          4            2.2          1            ohm per cut
+TopVia2          2.2          1.1          0.5          ohm per cut
+================ ============ ============ ============ ==============
+
+Neither these figures nor the sign-off extraction include the temperature
+coefficients of the metals, 3,400 to 3,800 ppm/K in section 2.13 of the
+specification.
+
+The sign-off command extracts once, with the flow's rules at their target
+wire resistance and the kit's maximum via resistance, and scales only
+capacitance to each corner. Its resistance is therefore the same at both
+corners. Each wire or via part of a net is scaled from the sign-off value by
+a known factor in the views, so a net's ratio of resistance to sign-off's
+lies between the smallest and the largest factor of Metal1 to Metal5 and
+Via1 to Via4 (1.000 to 1.227 at the slow corner, 0.250 to 0.830 at the fast
+corner). The views check holds the total and each of the 100 longest nets to
+that band, with 5% and 10% beyond it for the extractors' own geometry, and
+holds capacitance within 3% in total and 12% on each of those nets. The
+figures on release 1.0 against the sign-off extraction of the same layout
+are listed below, before and after the kit's resistances were applied.
+
+================= ================================ ============== ==============
+Corner            Figure, views over sign-off       Before         After
+================= ================================ ============== ==============
+slow_1p08V_125C   total capacitance                1.013          1.013
+slow_1p08V_125C   total resistance                 0.260          1.021
+slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145
+slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097
+fast_1p32V_m40C   total capacitance                1.016          1.016
+fast_1p32V_m40C   total resistance                 0.203          0.334
+fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747
+fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100
+================= ================================ ============== ==============
+
+The total capacitance is 1,360.0 pF against 1,342.1 pF at the slow corner.
+The register port outputs read up to 10% more capacitance than the sign-off
+extraction, because the layout tool's extractor finds more coupling on them
+(18 against 7 fF on ``cfg_rdata[28]``) while their ground capacitance agrees
+within 4%. The views' SPEF suits chip-level timing at the block's corners,
+but a chip-level sign-off should extract the block again, as the sign-off run
+did.
+
+7.4 Checks
+----------
 
 The views check (``flow/views_check.py``) compares each view with the
 layout and with the sign-off run, and fails on any line that it cannot read.
@@ -404,44 +524,38 @@ Item                Compared
 gds                 the GDS against the layout's, top cell and box within the die
 lef                 every pin shape, edge and layer against the DEF, obstructions, TopMetal2
 lef_gds             every LEF pin shape against the GDS pin boxes and labels
+lef_release         release 1.1 only: pin names, directions, shapes and layers, and every
+                    obstruction, against release 1.0's abstract
 netlist             ports and instances against the DEF
 spef                nets and sections at each corner, slow capacitance above fast
+parasitics_CORNER   total and longest nets' capacitance and resistance against the sign-off
+                    run's extraction (section 7.3)
 sdc_text            no ``source``, variable or path of this machine in either SDC
 sdc_MODE_CORNER     worst port slack of each group against the sign-off run, within 2 ps
 liberty_CORNER      pins, directions and the arcs of every clocked port
-model_CORNER        each port slack of the model against the flat block, within 15 ps
+model_CORNER        each port slack of the model, with the chip's derates held off the
+                    block as in section 7.2, against the flat block, within 15 ps
 =================== =========================================================================
 
-``make views-check-bad`` plants a 0.1 ns longer setup arc on ``adc_valid`` in
-a copy of the slow model and a 2 um shift of ``cfg_req`` in a copy of the
-LEF, and passes only if the model and LEF-to-GDS items fail on them.
+``make views-check-bad`` plants four faults, each in a copy, and passes only
+if the item named against it fails. They are listed below.
+
+========================================================================= ===================
+Planted fault                                                             Item that fails
+========================================================================= ===================
+setup arc of ``adc_valid`` 0.1 ns longer in the slow model                ``model_slow``
+``cfg_req`` moved 2 um in the LEF                                         ``lef_gds``
+slow SPEF extracted with 2 ohm on Via1 to Via4                            ``parasitics_slow``
+``cfg_req`` moved 2 um in the LEF, release 1.1 only                       ``lef_release``
+========================================================================= ===================
+
+On release 1.0 the views check passed all 16 items, and each planted fault
+failed its item (the planted vias at 0.257 of the sign-off resistance). The
+release 1.1 settings were tried on release 1.0's layout and sign-off run,
+where all 17 items passed and all four planted faults failed.
 
 DRC on the GDS ran the kit's main and extra rules without the density rules,
 and the SRAMs were checked only at their boundaries (run signoff-04).
-
-Each timing model is written from the functional constraints in a session
-with only its own corner loaded, so it holds no shift arcs. It carries setup
-and hold at each of the 81 clocked inputs, clock to output at the 77 outputs,
-and at ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and
-the minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry
-no arcs, because both are held constant in the functional mode. The slow
-model's minimum ``clk`` period is 7.766 ns.
-
-The views' SPEF is extracted with rules scaled from the flow's nominal rules,
-by the mean spread of the kit's maximum and minimum decks against its nominal
-deck, because the extractor read the kit's corner decks with several times
-the flow's wire capacitance. The sign-off command extracts afresh with its
-own rules. The comparison that ``make views`` writes beside the views
-(``spef_compare.txt``) gives the total capacitance 1.3% above the sign-off
-extraction at the slow corner (1,360.0 against 1,342.1 pF) and 1.6% above it
-at the fast corner. Long nets, such as the longest ``clk`` branch, the
-``scan_in[0]`` net and a compressor adder net, agree within 2% in
-capacitance, and short nets read up to 28% high. The views' resistance is
-well below the sign-off extraction's, 0.26 of its total at the slow corner
-and 0.11 to 0.75 on single nets, because the views count the technology
-LEF's via resistance, which is a tenth of the sign-off command's. The
-views' SPEF therefore suits wire load and capacitance, but a chip-level
-sign-off should extract the block again, as the sign-off run did.
 
 8 Pins
 ======

@@ -4,20 +4,50 @@
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-# The views are written from the ECO's final layout, whose rules are in the
+# The views are written from an ECO's final layout, whose rules are in the
 # flow's own make fragment.
 ifndef ECO_RESULTS
 include $(VIEWS_ROOT)/flow/flow.mk
 endif
 
-VIEWS_DIR     := $(VIEWS_ROOT)/build/views
+# -----------------------------------------------------------------------------
+# Releases
+# -----------------------------------------------------------------------------
+# VIEWS_RELEASE picks the layout variant and the make target that builds it,
+# the sign-off configuration and run, and the views folder. Release 1.1 is a
+# functional ECO of release 1.0 on the same outline, pins and grid, so its
+# abstract is also held to release 1.0's.
+VIEWS_RELEASE ?= 1.0
+
+VIEWS_VARIANT_1.0 ?= eco
+VIEWS_BUILD_1.0   ?= eco
+VIEWS_CONFIG_1.0  ?= signoff/chn.toml
+VIEWS_SIGNOFF_1.0 ?= $(VIEWS_ROOT)/build/signoff/chn
+
+VIEWS_VARIANT_1.1       ?= eco1
+VIEWS_BUILD_1.1         ?= eco1
+VIEWS_CONFIG_1.1        ?= signoff/chn_eco1.toml
+VIEWS_SIGNOFF_1.1       ?= $(VIEWS_ROOT)/build/signoff/chn_eco1
+VIEWS_REFERENCE_LEF_1.1 ?= $(VIEWS_ROOT)/build/views/1.0/chn_top.lef
+
+ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
+$(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)
+endif
+
+VIEWS_VARIANT       := $(VIEWS_VARIANT_$(VIEWS_RELEASE))
+VIEWS_CONFIG        := $(VIEWS_CONFIG_$(VIEWS_RELEASE))
+VIEWS_SIGNOFF       := $(VIEWS_SIGNOFF_$(VIEWS_RELEASE))
+VIEWS_BUILD         := $(VIEWS_BUILD_$(VIEWS_RELEASE))
+VIEWS_REFERENCE_LEF := $(VIEWS_REFERENCE_LEF_$(VIEWS_RELEASE))
+
+VIEWS_DIR     := $(VIEWS_ROOT)/build/views/$(VIEWS_RELEASE)
 VIEWS_WORK    := $(VIEWS_DIR)/work
-VIEWS_DEV     := $(VIEWS_ROOT)/build/views-dev
+VIEWS_DEV     := $(VIEWS_WORK)/planted
 VIEWS_THREADS ?= 4
 VIEWS_JOBS    ?= 4
 VIEWS_STA     ?= sta
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-VIEWS_LAYOUT  := $(ECO_RESULTS)/6_final
+VIEWS_LAYOUT  := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(VIEWS_VARIANT)/6_final
 VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,chn_top.gds chn_top.lef chn_top.v \
@@ -26,11 +56,13 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,chn_top.gds chn_top.lef chn_top.v \
 
 .PHONY: views views-check-bad
 
-views: $(VIEWS_DIR)/check.txt $(VIEWS_DIR)/spef_compare.txt
+views: $(VIEWS_DIR)/check.txt
 
-# The ECO target rebuilds the final layout when its inputs change, so every
-# view of the layout waits for it.
-$(VIEWS_FILES): | eco
+# The release's ECO target rebuilds its final layout when its inputs change,
+# so every view of the layout waits for it.
+ifneq ($(VIEWS_BUILD),)
+$(VIEWS_FILES): | $(VIEWS_BUILD)
+endif
 
 # -----------------------------------------------------------------------------
 # Libraries and kit files
@@ -55,16 +87,14 @@ VIEWS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 # run's parasitics, and their port slack is checked against that run's. When
 # no run is there, its timing checks are run on their own.
 SIGNOFF ?= signoff
-CONFIG  ?= signoff/chn.toml
-VIEWS_SIGNOFF ?= $(VIEWS_ROOT)/build/signoff/chn
 
 VIEWS_SIGNOFF_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
 VIEWS_SIGNOFF_FILES := $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF_SPEFS) \
                        $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS), \
                          $(VIEWS_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
 
-$(VIEWS_SIGNOFF_FILES) &: | eco
-	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(CONFIG) --only parasitics,slack -j $(VIEWS_JOBS) --out $(VIEWS_SIGNOFF)
+$(VIEWS_SIGNOFF_FILES) &: | $(VIEWS_BUILD)
+	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics,slack -j $(VIEWS_JOBS) --out $(VIEWS_SIGNOFF)
 
 # -----------------------------------------------------------------------------
 # GDS and netlist
@@ -107,17 +137,20 @@ $(VIEWS_DIR)/chn_top_%.sdc: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_ROOT)/fl
 # -----------------------------------------------------------------------------
 # Corner extraction rules
 # -----------------------------------------------------------------------------
-# The flow's rules are nominal. Each corner scales their capacitance and
-# resistance by the mean spread of the kit's max or min deck against its
-# nominal deck. The kit's decks are not used directly, because this extractor
-# reads them with several times the flow's wire capacitance.
+# The flow's rules are nominal. Each corner scales their capacitance by the
+# mean spread of the kit's max or min deck against its nominal deck, and
+# their wire resistance layer by layer to the kit's corner sheet resistance.
+# The kit's decks are not used directly, because this extractor reads them
+# with several times the flow's wire capacitance. The via resistance of the
+# corner goes beside the rules, to be set on the database's cut layers.
 VIEWS_FLOW_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_KIT_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
 
-$(VIEWS_WORK)/rc_%.rules: $(VIEWS_FLOW_RULES) $(VIEWS_ROOT)/flow/views_rules.py
+$(VIEWS_WORK)/rc_%.rules $(VIEWS_WORK)/rc_%.vias: $(VIEWS_FLOW_RULES) $(VIEWS_ROOT)/flow/views_rules.py
 	@mkdir -p $(@D)
 	python3 $(VIEWS_ROOT)/flow/views_rules.py $(VIEWS_FLOW_RULES) \
-	  $(VIEWS_KIT_RULES).nom.magic.rules $(VIEWS_KIT_RULES).$*.magic.rules $@
+	  $(VIEWS_KIT_RULES).nom.magic.rules $(VIEWS_KIT_RULES).$*.magic.rules $* \
+	  $(VIEWS_WORK)/rc_$*.rules $(VIEWS_WORK)/rc_$*.vias
 
 # -----------------------------------------------------------------------------
 # Constraints of the timing views
@@ -133,37 +166,35 @@ $(VIEWS_WORK)/func_model.sdc: $(VIEWS_ROOT)/constraints/chn_func.sdc
 # -----------------------------------------------------------------------------
 # Timing views and parasitics, one session a corner
 # -----------------------------------------------------------------------------
+# The layout tool leaves the session's derates out of the models' delay arcs,
+# so they are applied to the written model afterwards.
 VIEWS_TIMING_INPUTS := $(VIEWS_LAYOUT).def $(VIEWS_WORK)/func_model.sdc $(VIEWS_ROOT)/flow/views.tcl
 
-# views_timing CORNER, CORNER_NAME, RC
+# views_timing CORNER_NAME, RC, VIAS, SPEF, MODEL, LOG
 define views_timing
-	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$1 VIEWS_CORNER_LIBS="$(VIEWS_LIBS_$1)" \
-	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_RULES=$(VIEWS_WORK)/rc_$3.rules \
-	VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$(VIEWS_DIR)/chn_top_$1.spef \
-	VIEWS_LIBRARY_NAME=chn_top_$2 VIEWS_LIBERTY=$(VIEWS_DIR)/chn_top_$2.lib \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views.tcl \
-	  > $(VIEWS_WORK)/timing_$1.log 2>&1 \
-	  || { cat $(VIEWS_WORK)/timing_$1.log; rm -f $(VIEWS_DIR)/chn_top_$1.spef $(VIEWS_DIR)/chn_top_$2.lib; exit 1; }
+	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$1 VIEWS_CORNER_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$1)))" \
+	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_RULES=$(VIEWS_WORK)/rc_$2.rules VIEWS_CUT_RESISTANCE="$$(cat $3)" \
+	VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$4 \
+	VIEWS_LIBRARY_NAME=chn_top_$1 VIEWS_LIBERTY=$5 \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views.tcl > $6 2>&1 \
+	  || { cat $6; rm -f $4 $5; exit 1; }
+endef
+
+# views_model CORNER_NAME
+define views_model
+	python3 $(VIEWS_ROOT)/flow/views_derate.py --sdc $(VIEWS_WORK)/func_model.sdc \
+	  $(VIEWS_WORK)/chn_top_$1.lib $(VIEWS_DIR)/chn_top_$1.lib
 endef
 
 $(VIEWS_DIR)/chn_top_slow_1p08V_125C.lib $(VIEWS_DIR)/chn_top_slow.spef &: \
-    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules
-	$(call views_timing,slow,slow_1p08V_125C,max)
+    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias $(VIEWS_ROOT)/flow/views_derate.py
+	$(call views_timing,slow_1p08V_125C,max,$(VIEWS_WORK)/rc_max.vias,$(VIEWS_DIR)/chn_top_slow.spef,$(VIEWS_WORK)/chn_top_slow_1p08V_125C.lib,$(VIEWS_WORK)/timing_slow.log)
+	$(call views_model,slow_1p08V_125C)
 
 $(VIEWS_DIR)/chn_top_fast_1p32V_m40C.lib $(VIEWS_DIR)/chn_top_fast.spef &: \
-    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_min.rules
-	$(call views_timing,fast,fast_1p32V_m40C,min)
-
-# -----------------------------------------------------------------------------
-# Parasitics against sign-off
-# -----------------------------------------------------------------------------
-# A report only: the views' extraction rules are scaled from nominal ones.
-$(VIEWS_DIR)/spef_compare.txt: $(VIEWS_DIR)/chn_top_slow.spef $(VIEWS_DIR)/chn_top_fast.spef \
-    $(VIEWS_SIGNOFF_SPEFS) $(VIEWS_ROOT)/flow/views_spef.py
-	python3 $(VIEWS_ROOT)/flow/views_spef.py \
-	  --pair slow_1p08V_125C $(VIEWS_DIR)/chn_top_slow.spef $(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  --pair fast_1p32V_m40C $(VIEWS_DIR)/chn_top_fast.spef $(VIEWS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	  > $@.new && mv $@.new $@
+    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_min.rules $(VIEWS_WORK)/rc_min.vias $(VIEWS_ROOT)/flow/views_derate.py
+	$(call views_timing,fast_1p32V_m40C,min,$(VIEWS_WORK)/rc_min.vias,$(VIEWS_DIR)/chn_top_fast.spef,$(VIEWS_WORK)/chn_top_fast_1p32V_m40C.lib,$(VIEWS_WORK)/timing_fast.log)
+	$(call views_model,fast_1p32V_m40C)
 
 # -----------------------------------------------------------------------------
 # Checks of the views
@@ -171,22 +202,40 @@ $(VIEWS_DIR)/spef_compare.txt: $(VIEWS_DIR)/chn_top_slow.spef $(VIEWS_DIR)/chn_t
 VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --views $(VIEWS_DIR) \
   --layout $(VIEWS_LAYOUT) --signoff $(VIEWS_SIGNOFF) \
   --slow-libs "$(VIEWS_LIBS_slow)" --fast-libs "$(VIEWS_LIBS_fast)" \
-  --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS)
+  --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS) \
+  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF))
 
-$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) \
-    $(addprefix $(VIEWS_ROOT)/flow/,views_check.py views_spef.py views_liberty.tcl views_ports.tcl)
+$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_LEF) \
+    $(addprefix $(VIEWS_ROOT)/flow/,views_check.py views_spef.py views_rules.py views_liberty.tcl views_ports.tcl)
 	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check > $@.new 2>&1; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-# A timing model with one setup arc 0.1 ns late, and an abstract with one
-# pin moved by 2 um, must each fail their check. The outputs are kept.
-views-check-bad: $(VIEWS_DIR)/check.txt
-	@mkdir -p $(VIEWS_DEV)
-	@for fault in model lef; do \
-	  $(VIEWS_CHECK) --work $(VIEWS_DEV)/planted_$$fault --plant $$fault \
+ifneq ($(VIEWS_REFERENCE_LEF),)
+$(VIEWS_REFERENCE_LEF):
+	@echo "$@ is missing: write release 1.0's views first (make views VIEWS_RELEASE=1.0)"; exit 1
+endif
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# A timing model with one setup arc 0.1 ns late, an abstract with one pin
+# moved by 2 um, and a slow SPEF extracted with the flow's 2 ohm vias must
+# each fail their check, and so must the moved pin against release 1.0's
+# abstract where there is one. The outputs are kept.
+VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_LEF),release)
+
+$(VIEWS_DEV)/via/chn_top_slow.spef: $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
+	@mkdir -p $(@D)
+	sed -E 's/(^| )(Via[1-4]) [0-9.]+/\1\2 2/g' $(VIEWS_WORK)/rc_max.vias > $(@D)/rc_max.vias
+	$(call views_timing,slow_1p08V_125C,max,$(@D)/rc_max.vias,$@,$(@D)/chn_top_slow_1p08V_125C.lib,$(@D)/timing_slow.log)
+
+views-check-bad: $(VIEWS_DIR)/check.txt $(VIEWS_DEV)/via/chn_top_slow.spef
+	@for fault in $(VIEWS_PLANTS); do \
+	  $(VIEWS_CHECK) --work $(VIEWS_DEV)/$$fault/check --plant $$fault --planted-spef $(VIEWS_DEV)/via/chn_top_slow.spef \
 	    > $(VIEWS_DEV)/check_planted_$$fault.txt 2>&1; \
 	  status=$$?; cat $(VIEWS_DEV)/check_planted_$$fault.txt; \
-	  if [ $$status -eq 0 ] || ! grep -q '^FAIL' $(VIEWS_DEV)/check_planted_$$fault.txt; then \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL ' $(VIEWS_DEV)/check_planted_$$fault.txt \
+	      || grep -q 'could not run' $(VIEWS_DEV)/check_planted_$$fault.txt; then \
 	    echo "views-check-bad: the planted $$fault fault passed its check"; exit 1; \
 	  fi; \
 	done

@@ -7,6 +7,7 @@ import argparse
 import collections
 import concurrent.futures
 import filecmp
+import functools
 import hashlib
 import json
 import os
@@ -15,9 +16,10 @@ import shutil
 import subprocess
 import sys
 
-from views_spef import SpefError, read_spef
+from views_spef import LONGEST_NETS, SpefError, compare, net_lengths, read_spef
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+RC_CORNERS = {"slow": "max", "fast": "min"}
 MODES = ["func", "shift"]
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIGNAL_PIN_LAYERS = {"Metal2", "Metal3"}
@@ -88,6 +90,14 @@ def port_group(name):
         if pattern.match(name):
             return group
     return None
+
+
+@functools.lru_cache(maxsize=None)
+def spef(path):
+    try:
+        return read_spef(path)
+    except SpefError as failure:
+        raise CheckFailed(str(failure))
 
 
 def sha256(path):
@@ -646,24 +656,69 @@ def check_spef(options, layout):
     totals, counts = {}, {}
     letters = {"INPUT": "I", "OUTPUT": "O", "INOUT": "B"}
     for corner in CORNERS:
-        try:
-            spef = read_spef(os.path.join(options.views, f"chn_top_{corner}.spef"))
-        except SpefError as failure:
-            raise CheckFailed(str(failure))
-        if spef["design"] != "chn_top":
-            raise CheckFailed(f"{corner}: design {spef['design']}")
-        compare_names(layout["signal_pins"], spef["ports"], f"{corner} SPEF ports against DEF pins")
-        wrong = [name for name, direction in spef["ports"].items() if direction != letters[layout["signal_pins"][name]]]
+        parasitics = spef(options.spefs[corner])
+        if parasitics["design"] != "chn_top":
+            raise CheckFailed(f"{corner}: design {parasitics['design']}")
+        compare_names(layout["signal_pins"], parasitics["ports"], f"{corner} SPEF ports against DEF pins")
+        wrong = [name for name, direction in parasitics["ports"].items() if direction != letters[layout["signal_pins"][name]]]
         if wrong:
             raise CheckFailed(f"{corner}: port directions differ on {wrong[:5]}")
-        totals[corner] = sum(net["capacitance"] for net in spef["nets"].values())
-        counts[corner] = len(spef["nets"])
+        totals[corner] = sum(net["capacitance"] for net in parasitics["nets"].values())
+        counts[corner] = len(parasitics["nets"])
     if counts["slow"] != counts["fast"]:
         raise CheckFailed(f"net counts differ: {counts}")
     if not totals["slow"] > totals["fast"]:
         raise CheckFailed(f"slow total capacitance {totals['slow']:.1f} pF is not above fast {totals['fast']:.1f} pF")
     return (f"{counts['slow']} nets at each corner, every section read, total capacitance "
             f"{totals['slow']:.1f} pF slow, {totals['fast']:.1f} pF fast")
+
+
+def check_parasitics(options, layout, corner, report):
+    signoff_record(options, layout)
+    if "lengths" not in layout:
+        try:
+            layout["lengths"] = net_lengths(options.layout + ".def")
+        except SpefError as failure:
+            raise CheckFailed(str(failure))
+    signoff = spef(os.path.join(options.signoff, "parasitics", f"{CORNERS[corner]}.spef"))
+    failures, summary, lines = compare(CORNERS[corner], RC_CORNERS[corner], spef(options.spefs[corner])["nets"],
+                                       signoff["nets"], layout["lengths"])
+    with open(os.path.join(options.work, f"parasitics_{corner}.txt"), "w") as table:
+        table.write("\n".join(lines + failures) + "\n")
+    report.append((lines[:14] + lines[-3:], os.path.join(options.work, f"parasitics_{corner}.txt")))
+    if failures:
+        raise CheckFailed(f"{len(failures)} figures outside their tolerance, first {failures[0]}")
+    return summary
+
+
+def check_lef_release(options, layout):
+    if not options.reference_lef:
+        raise CheckFailed("no reference abstract was given")
+    units = layout["units"]
+    ours = read_lef_macro(options.lef, units)
+    reference = read_lef_macro(options.reference_lef, units)
+    if ours["size"] != reference["size"]:
+        raise CheckFailed(f"size {ours['size']} against {reference['size']} in {options.reference_lef}")
+    compare_names(reference["pins"], ours["pins"], "pins against the reference abstract")
+    shapes = 0
+    for name, pin in sorted(reference["pins"].items()):
+        other = ours["pins"][name]
+        for key in ("direction", "use"):
+            if pin[key] != other[key]:
+                raise CheckFailed(f"{name}: {key} {other[key]}, {pin[key]} in the reference abstract")
+        if pin["shapes"] != other["shapes"]:
+            moved = sorted(set(other["shapes"]) ^ set(pin["shapes"]))[0]
+            raise CheckFailed(f"{name}: shape on {moved[0]} at {[value / units for value in moved[1:]]} "
+                              f"is in only one of the two abstracts")
+        shapes += sum(pin["shapes"].values())
+    if sorted(ours["obs"]) != sorted(reference["obs"]):
+        raise CheckFailed(f"obstructions on {sorted(ours['obs'])}, {sorted(reference['obs'])} in the reference abstract")
+    for layer in reference["obs"]:
+        if collections.Counter(ours["obs"][layer]) != collections.Counter(reference["obs"][layer]):
+            raise CheckFailed(f"obstructions on {layer} differ from the reference abstract")
+    rectangles = sum(len(boxes) for boxes in reference["obs"].values())
+    return (f"{len(reference['pins'])} pins with {shapes} shapes and {rectangles} obstruction rectangles equal "
+            f"{options.reference_lef}'s in name, direction, layer and place")
 
 
 # -----------------------------------------------------------------------------
@@ -776,7 +831,11 @@ def probe_constraints(options, corner, flat_rows):
     with open(os.path.join(options.work, "model_func.sdc")) as source:
         lines = [re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", line.rstrip("\n")) for line in source
                  if not line.startswith(("set_input_delay", "set_output_delay"))]
-    lines.append("")
+    # The model's delay arcs carry the block's derates, so the probe holds
+    # its own derates off the block, as a chip must (Hintonia-CHN Integration
+    # Notes, section 7.2).
+    lines += ["", "set_timing_derate -early 1.0 -cell_delay [get_cells block]",
+              "set_timing_derate -late 1.0 -cell_delay [get_cells block]", ""]
     for (port, side, clock), row in sorted(flat_rows.items()):
         if clock != port_clock(port):
             continue
@@ -929,13 +988,16 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="checks to run, with commas between them")
-    parser.add_argument("--plant", choices=["model", "lef"], help="check a copy with a fault planted in it")
+    parser.add_argument("--reference-lef", help="abstract of an earlier release, whose pins and obstructions must stay")
+    parser.add_argument("--plant", choices=["model", "lef", "via", "release"], help="check a copy with a fault planted in it")
+    parser.add_argument("--planted-spef", help="slow SPEF extracted with a wrong via resistance, for --plant via")
     options = parser.parse_args()
     options.root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     options.libs = {"slow": options.slow_libs.split(), "fast": options.fast_libs.split()}
     options.macro_lefs = options.macro_lefs.split()
     options.lef = os.path.join(options.views, "chn_top.lef")
     options.models = {corner: os.path.join(options.views, f"chn_top_{name}.lib") for corner, name in CORNERS.items()}
+    options.spefs = {corner: os.path.join(options.views, f"chn_top_{corner}.spef") for corner in CORNERS}
     shutil.rmtree(options.work, ignore_errors=True)
     os.makedirs(options.work)
 
@@ -945,6 +1007,12 @@ def main():
     elif options.plant == "lef":
         options.lef = plant_lef(options)
         options.only = "lef_gds"
+    elif options.plant == "release":
+        options.lef = plant_lef(options)
+        options.only = "lef_release"
+    elif options.plant == "via":
+        options.spefs["slow"] = options.planted_spef
+        options.only = "parasitics_slow"
     wanted = set(options.only.split(",")) if options.only else None
 
     results = []
@@ -976,6 +1044,11 @@ def main():
     run("lef_gds", check_lef_gds)
     run("netlist", check_netlist)
     run("spef", check_spef)
+    parasitics_report = []
+    for corner in CORNERS:
+        run(f"parasitics_{corner}", check_parasitics, corner, parasitics_report)
+    if options.reference_lef or options.plant == "release":
+        run("lef_release", check_lef_release)
     run("sdc_text", check_sdc_text)
 
     # Stand-alone constraints against sign-off, and the flat block for the models
@@ -992,7 +1065,7 @@ def main():
         sessions[f"model_flat_{corner}"] = ("views_ports.tcl", {
             "VIEWS_LIBS": " ".join(options.libs[corner]),
             "VIEWS_NETLIST": os.path.join(options.views, "chn_top.v"), "VIEWS_TOP": "chn_top",
-            "VIEWS_SDC": model_sdc, "VIEWS_SPEF": os.path.join(options.views, f"chn_top_{corner}.spef"),
+            "VIEWS_SDC": model_sdc, "VIEWS_SPEF": options.spefs[corner],
             "VIEWS_PORTS": os.path.join(options.work, f"model_flat_{corner}.ports")},
             os.path.join(options.work, f"model_flat_{corner}.log"))
     outcomes = run_all(options, sessions)
@@ -1034,6 +1107,9 @@ def main():
     failed = [name for name, verdict, _ in results if verdict != "PASS"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
 
+    for lines, path in parasitics_report:
+        print(f"\nParasitics against sign-off, the ten longest nets (all {LONGEST_NETS} in {path})\n")
+        print("\n".join(lines))
     if sdc_table:
         print("\nWorst port slack by group, sign-off against the stand-alone constraints (ns)\n")
         print(f"{'Mode':<6} {'Corner':<16} {'Ports':<17} {'Check':<6} {'Sign-off':>9} {'Stand-alone':>11} {'Diff (ps)':>9}")

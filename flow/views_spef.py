@@ -1,33 +1,15 @@
-#!/usr/bin/env python3
 # =============================================================================
 # views_spef.py  Net parasitics of the views against sign-off
 # =============================================================================
 
-import argparse
 import re
-import sys
+
+from views_rules import COLUMN, CUTS, SHEET
 
 HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW",
           "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT"}
 CAPACITANCE_UNITS = {"PF": 1.0, "FF": 1e-3}
 RESISTANCE_UNITS = {"OHM": 1.0, "KOHM": 1e3}
-
-# Nets of the final layout, each with the reason it was picked
-NETS = [
-    ("clknet_9_1_0_clk", "clk tree, longest branch"),
-    ("clknet_0_cfg_clk", "cfg_clk tree root"),
-    ("clknet_leaf_483_clk", "clk leaf at the reference register"),
-    ("net16924", "echo buffer 3 read address"),
-    ("net19125", "replica store address"),
-    ("net14770", "scan_in[0] across the block"),
-    ("u_compressor.u_datapath.stage1_carry_i[4][26]", "compressor adder tree"),
-    ("u_quantizer.q_credit", "quantizer credit"),
-    ("u_fft.part_odd_i[25]", "FFT butterfly"),
-    ("u_input.in_q[0]", "formatter input register"),
-    ("u_packer.pending[3]", "packer, short"),
-    ("u_polyphase.delay_q[48][4]", "polyphase delay line, short"),
-]
-
 
 class SpefError(Exception):
     pass
@@ -101,50 +83,130 @@ def read_spef(path, want_nets=None):
 
 
 # -----------------------------------------------------------------------------
-# Comparison
+# Comparison with sign-off
 # -----------------------------------------------------------------------------
-def ratio(view, signoff):
-    return f"{view / signoff:6.3f}" if signoff else "   n/a"
+LONGEST_NETS = 100
+SIGNAL_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SIGNAL_CUTS = ["Via1", "Via2", "Via3", "Via4"]
+
+# Both extractions read the flow's pattern rules, and both take capacitance
+# to the corner by the kit decks' spread (sign-off 0.88 and 1.12, the views
+# 0.882 and 1.120). They differ in how they find neighbours: on the long
+# register port outputs the views' extractor finds more than twice sign-off's
+# coupling (18 against 7 fF on cfg_rdata[28]), while ground capacitance
+# agrees within 4%, which puts those nets up to 10% high. Short nets differ
+# by up to a third and are not compared one by one.
+CAPACITANCE_TOTAL = 0.03
+CAPACITANCE_NET = 0.12
+
+# Sign-off extracts once, with the rules' target wire resistance and the
+# kit's maximum via resistance, and keeps that resistance at every corner.
+# The views take the kit's corner values for both, so each wire or via part
+# of a net is scaled by a known factor, and the net's ratio lies between the
+# smallest and the largest factor of the signal layers. The margin beyond
+# that band is left for the extractors' own geometry (where a wire ends under
+# a via, how pieces are merged), which is not measured apart.
+RESISTANCE_TOTAL = 0.05
+RESISTANCE_NET = 0.10
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--pair", nargs=3, action="append", required=True,
-                        metavar=("CORNER", "VIEW_SPEF", "SIGNOFF_SPEF"))
-    options = parser.parse_args()
+def resistance_band(column):
+    """Lowest and highest ratio of a corner's wire or via resistance over sign-off's."""
+    factors = [SHEET[metal][COLUMN[column]] / SHEET[metal][COLUMN["nom"]] for metal in SIGNAL_METALS]
+    factors += [CUTS[cut][COLUMN[column]] / CUTS[cut][COLUMN["max"]] for cut in SIGNAL_CUTS]
+    return min(factors), max(factors)
 
-    lines = []
-    for corner, view_path, signoff_path in options.pair:
-        view = read_spef(view_path)["nets"]
-        signoff = read_spef(signoff_path)["nets"]
-        lines += [f"{corner}: {view_path} against {signoff_path}", "",
-                  f"{'Net':<46} {'Picked as':<38} {'C view':>9} {'C signoff':>9} {'ratio':>6}"
-                  f" {'R view':>9} {'R signoff':>9} {'ratio':>6}",
-                  f"{'':<46} {'':<38} {'(fF)':>9} {'(fF)':>9} {'':>6} {'(ohm)':>9} {'(ohm)':>9}"]
-        for name, reason in NETS:
-            if name not in view or name not in signoff:
-                lines.append(f"{name:<46} {reason:<38} not in {'the view' if name not in view else 'sign-off'}")
+
+def net_lengths(path):
+    """Routed length of every net of a DEF, in um."""
+    units = None
+    lengths = {}
+    name = None
+    ended = False
+    point = re.compile(r"RECT\s*\([^)]*\)|\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS "):
+                break
+        for line in layout:
+            if line.startswith("END NETS"):
+                ended = True
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                name = words[1].replace("\\", "")
+                lengths[name] = 0
                 continue
-            a, b = view[name], signoff[name]
-            lines.append(f"{name:<46} {reason:<38} {a['capacitance'] * 1e3:9.2f} {b['capacitance'] * 1e3:9.2f}"
-                         f" {ratio(a['capacitance'], b['capacitance'])} {a['resistance']:9.1f}"
-                         f" {b['resistance']:9.1f} {ratio(a['resistance'], b['resistance'])}")
-        totals = {}
-        for label, nets in (("view", view), ("signoff", signoff)):
-            totals[label] = (sum(net["capacitance"] for net in nets.values()),
-                             sum(net["resistance"] for net in nets.values()), len(nets))
-        a, b = totals["view"], totals["signoff"]
-        lines += [f"{'whole design, ' + str(a[2]) + ' and ' + str(b[2]) + ' nets':<46} {'':<38}"
-                  f" {a[0]:9.1f} {b[0]:9.1f} {ratio(a[0], b[0])} {a[1] / 1e3:9.1f} {b[1] / 1e3:9.1f}"
-                  f" {ratio(a[1], b[1])}",
-                  f"{'':<46} {'':<38} {'(pF)':>9} {'(pF)':>9} {'':>6} {'(kohm)':>9} {'(kohm)':>9}", ""]
-    print("\n".join(lines))
-    return 0
+            if name is None or not ({"ROUTED", "NEW", "FIXED"} & set(words[:3])):
+                continue
+            last = None
+            for match in point.finditer(line):
+                if match.group(1) is None:
+                    continue
+                x = last[0] if match.group(1) == "*" else int(match.group(1))
+                y = last[1] if match.group(2) == "*" else int(match.group(2))
+                if last is not None:
+                    lengths[name] += abs(x - last[0]) + abs(y - last[1])
+                last = (x, y)
+    if units is None or not lengths or not ended:
+        raise SpefError(f"{path}: no units, no routed nets or no end of the NETS section")
+    return {name: length / units for name, length in lengths.items()}
 
 
-if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except SpefError as failure:
-        print(f"FAIL  {failure}")
-        sys.exit(1)
+def compare(corner, column, view, signoff, lengths):
+    """Failures and report lines of one corner's parasitics against sign-off."""
+    low, high = resistance_band(column)
+    failures = []
+    lines = [f"{corner}: resistance band {low:.3f} to {high:.3f} of sign-off, "
+             f"{RESISTANCE_TOTAL:.0%} beyond it in total and {RESISTANCE_NET:.0%} on a net; "
+             f"capacitance within {CAPACITANCE_TOTAL:.0%} in total and {CAPACITANCE_NET:.0%} on a net", "",
+             f"{'Net':<52} {'Length':>8} {'C view':>9} {'C signoff':>9} {'ratio':>6}"
+             f" {'R view':>9} {'R signoff':>9} {'ratio':>6}",
+             f"{'':<52} {'(um)':>8} {'(fF)':>9} {'(fF)':>9} {'':>6} {'(ohm)':>9} {'(ohm)':>9}"]
+
+    def judge(label, capacitance, resistance, capacitance_limit, resistance_limit):
+        if abs(capacitance - 1) > capacitance_limit:
+            failures.append(f"{label}: capacitance {capacitance:.3f} of sign-off")
+        if not low * (1 - resistance_limit) <= resistance <= high * (1 + resistance_limit):
+            failures.append(f"{label}: resistance {resistance:.3f} of sign-off")
+
+    missing = sorted(set(signoff) ^ set(view))
+    if missing:
+        failures.append(f"{len(missing)} nets are in only one extraction, such as {missing[0]}")
+    longest = sorted((name for name in signoff if name in view and name in lengths),
+                     key=lambda name: (-lengths[name], name))[:LONGEST_NETS]
+    if len(longest) < LONGEST_NETS:
+        failures.append(f"only {len(longest)} nets of the layout are in both extractions")
+    ratios = {"capacitance": [], "resistance": []}
+    for name in longest:
+        a, b = view[name], signoff[name]
+        if b["capacitance"] <= 0 or b["resistance"] <= 0:
+            failures.append(f"{name}: no capacitance or resistance in sign-off's extraction")
+            continue
+        capacitance = a["capacitance"] / b["capacitance"]
+        resistance = a["resistance"] / b["resistance"]
+        ratios["capacitance"].append(capacitance)
+        ratios["resistance"].append(resistance)
+        judge(name, capacitance, resistance, CAPACITANCE_NET, RESISTANCE_NET)
+        lines.append(f"{name[:52]:<52} {lengths[name]:8.0f} {a['capacitance'] * 1e3:9.2f} {b['capacitance'] * 1e3:9.2f}"
+                     f" {capacitance:6.3f} {a['resistance']:9.1f} {b['resistance']:9.1f} {resistance:6.3f}")
+
+    totals = {}
+    for label, nets in (("view", view), ("signoff", signoff)):
+        totals[label] = (sum(net["capacitance"] for net in nets.values()), sum(net["resistance"] for net in nets.values()))
+    capacitance = totals["view"][0] / totals["signoff"][0]
+    resistance = totals["view"][1] / totals["signoff"][1]
+    judge("whole design", capacitance, resistance, CAPACITANCE_TOTAL, RESISTANCE_TOTAL)
+    failures.sort(key=lambda failure: not failure.startswith("whole design"))
+    lines += [f"{'whole design, ' + str(len(view)) + ' nets':<52} {'':>8} {totals['view'][0]:9.1f}"
+              f" {totals['signoff'][0]:9.1f} {capacitance:6.3f} {totals['view'][1] / 1e3:9.1f}"
+              f" {totals['signoff'][1] / 1e3:9.1f} {resistance:6.3f}",
+              f"{'':<52} {'':>8} {'(pF)':>9} {'(pF)':>9} {'':>6} {'(kohm)':>9} {'(kohm)':>9}", ""]
+    summary = (f"total C {capacitance:.3f} and R {resistance:.3f} of sign-off; {len(ratios['capacitance'])} longest nets "
+               f"C {min(ratios['capacitance'], default=0):.3f} to {max(ratios['capacitance'], default=0):.3f}, "
+               f"R {min(ratios['resistance'], default=0):.3f} to {max(ratios['resistance'], default=0):.3f} "
+               f"(R band {low:.3f} to {high:.3f})")
+    return failures, summary, lines
+
