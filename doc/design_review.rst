@@ -121,7 +121,56 @@ The minor findings are listed below.
      - No logic between ``B_DOUT`` and its capture register, which loads every cycle on the free-running clock.
      - low-corner setup report through every ``B_DOUT``
 
-2 Budgets That Held
+2 Change Review: Register Version 0x02
+======================================
+
+Register version 0x02 adds SET_FREE (Interface Specification, section 7.3)
+as a functional ECO on release 1.0. The change was reviewed in the same way
+as the plan, by working cases through the RTL patch and the specification:
+the queue to compressor hand-over cycle by cycle, back-to-back lines of
+alternating sets, both bits falling together, a STATUS write in the cycle of
+the event, writes above bit 6, a core reset and a register port reset with
+lines in flight, ID and STATUS reads, and the clock, reset and scan of the
+added flip-flops. No fault was found in the RTL. The findings on the
+specification are listed below, and each changed its text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification said that software need not poll ``SETS_BUSY``, but SET_FREE names no set and stays set from an earlier fall. With lines of set 0 queued after an idle gap, software that selects set 1 and then waits for SET_FREE finds it already set and writes set 0 while it is busy. With lines of sets 0, 1, 0, 1, SET_FREE rises when set 0 falls, 270 cycles before set 1 does.
+     - serious
+     - Section 7.3 states that SET_FREE names no set and gives the order: select the other set, clear SET_FREE, read ``SETS_BUSY``, and wait for SET_FREE only while the old set is still busy. The RTL is unchanged.
+     - ``core_reset`` (event of each set, checkpoints)
+   * - E2
+     - The order of the clear and the read was open. A read of ``SETS_BUSY`` = 01, then the fall, then a clear of SET_FREE leaves STATUS at 0 and ``SETS_BUSY`` at 00, and software that waits for the interrupt waits for ever if no more lines come.
+     - minor
+     - The clear must come before the read (section 7.3).
+     - ``core_reset`` (STATUS access against the event)
+   * - E3
+     - The verification plan still described the model's ``SETS_BUSY`` as the idle block and gave the old size of the ``core_reset`` case.
+     - minor
+     - The verification plan describes the model's busy sets, the checkpoints and the SET_FREE checks.
+     - Verification Plan, section 2.8
+
+Cases that showed no fault: the hand-over keeps both the queue entry and
+``active`` for one cycle, so no bit drops for a cycle; both bits never fall
+in one cycle, because the queue gives up a line only when the compressor
+takes it; a write in the event cycle leaves SET_FREE set; IRQ_ENABLE keeps
+bits 6:0; a core reset clears the busy history with the queue, so no event
+follows it; a register port reset leaves SET_FREE and ``IRQ_ENABLE`` alone
+and ``cfg_irq`` returns at the fourth ``cfg_clk`` edge; the added flip-flops
+share the free-running ``clk``, the core reset and the scan enable of their
+neighbours. The ECO's layout, timing, equivalence and scan were not part of
+this review. They are covered by the ECO's sign-off run.
+
+3 Budgets That Held
 ===================
 
 The port budgets leave at least 2.5 ns after setup and port skew. SRAM input

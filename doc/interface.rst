@@ -212,6 +212,12 @@ must write a replica set only while its bit in ``SETS_BUSY`` is 0. A write to a
 busy set is performed and sets SET_CONFLICT, and the coefficients that a line
 in flight then uses are undefined.
 
+From version 0x02 on, software can wait for an interrupt in place of
+polling ``SETS_BUSY``. STATUS bit 6, SET_FREE, is set when a bit of
+``SETS_BUSY`` falls from 1 to 0, and can be enabled onto ``cfg_irq`` by
+``IRQ_ENABLE`` bit 6. Section 7.3 gives its rules and the order in which
+software must clear it and read ``SETS_BUSY``.
+
 6 Register Port
 ===============
 
@@ -265,7 +271,7 @@ registers are in the ``clk`` domain and are cleared by a core reset.
 ======= ================= ====== ================ ==================================================
 Address Name              Access Reset            Fields
 ======= ================= ====== ================ ==================================================
-0x00    ID                RO     0x4348_xx01      31:16 0x4348, 15:8 TAPS, 7:0 version 0x01
+0x00    ID                RO     0x4348_xx02      31:16 0x4348, 15:8 TAPS, 7:0 version 0x02
 0x01    CTRL              RW     0                0 ENABLE
 0x02    LINE_LEN          RW     12288            13:0 line length in samples
 0x03    RSET              RW     0                0 SET, replica set for new lines
@@ -299,8 +305,9 @@ increments ``REPLICA_ADDR`` by one, from 255 to 0.
 7.2 STATUS bits
 ---------------
 
-Each STATUS bit is set by its event and cleared by writing 1 to it. The
-interrupt ``cfg_irq`` is 1 while any STATUS bit is 1 whose ``IRQ_ENABLE`` bit is
+Each STATUS bit is set by its event and cleared by writing 1 to it. STATUS
+and ``IRQ_ENABLE`` have one bit for each event, and their upper bits read 0.
+The interrupt ``cfg_irq`` is 1 while any STATUS bit is 1 whose ``IRQ_ENABLE`` bit is
 1. It reaches ``cfg_irq`` through a synchronizer, two or three ``cfg_clk``
 cycles later.
 
@@ -313,9 +320,59 @@ Bit Name          Event
 3   STRAY         a sample arrived with no line open
 4   CFG_ERROR     an illegal value was written and ignored
 5   SET_CONFLICT  the replica store was written in a set that ``SETS_BUSY`` names
+6   SET_FREE      a bit of ``SETS_BUSY`` fell from 1 to 0
 === ============= ==================================================================
 
-7.3 Coefficients
+7.3 SET_FREE
+------------
+
+A bit of ``SETS_BUSY`` falls when the last line that names its replica set
+leaves the compressor and no line in the queue names that set. SET_FREE is set
+one ``clk`` cycle after the fall. A line that moves from the queue into the
+compressor, or a line that is followed by a queued line of the same set, does
+not make its bit fall.
+
+SET_FREE does not name the set that fell free, and it stays set from an
+earlier fall until it is cleared. It is set at the end of most idle gaps, so
+``IRQ_ENABLE`` bit 6 is best enabled only while software waits for a set.
+Software that wants to reload the set in use must therefore keep this order:
+
+1. Write ``RSET`` to select the other set for new lines.
+2. After that write is acknowledged, write 1 to SET_FREE in STATUS.
+3. Read ``SETS_BUSY``. If the old set's bit is 0, the set may be written.
+4. Otherwise wait for SET_FREE (or ``cfg_irq``), write 1 to it and read
+   ``SETS_BUSY`` again, from step 3.
+
+The clear must come before the read. A fall between a read of
+``SETS_BUSY`` and a later clear is lost, and no further event may come if no
+more lines arrive. The outcome where the event meets another event or a reset
+is given below.
+
+============================================= ==================================================================
+Case                                          Outcome
+============================================= ==================================================================
+both bits of ``SETS_BUSY`` fall in one cycle  one event, so SET_FREE is set once and ``SETS_BUSY`` reads 0
+STATUS write and the event, same cycle        SET_FREE is set, whatever the write clears (section 6.2)
+core reset                                    SET_FREE is cleared with every register, and the bits of
+                                              ``SETS_BUSY`` that the reset clears do not set it
+register port reset                           SET_FREE and ``IRQ_ENABLE`` keep their values, and ``cfg_irq`` is 0
+                                              during the reset and is 1 again two or three ``cfg_clk`` cycles
+                                              after the port leaves reset while SET_FREE is set and enabled
+============================================= ==================================================================
+
+A set falls free only at the end of a line, and the queue gives up a line
+only in the cycle in which the compressor takes it, so both bits never fall
+in one cycle. The rule above stands for completeness.
+
+7.4 Version 0x01
+----------------
+
+Version 0x01 reads 0x01 in ID bits 7:0 and has no SET_FREE. In it, STATUS bit
+6 and ``IRQ_ENABLE`` bit 6 read 0 and ignore writes, and software polls
+``SETS_BUSY`` before it writes a replica set. Every other rule of this document
+holds for both versions.
+
+7.5 Coefficients
 ----------------
 
 The 64 polyphase coefficients ``h[j]`` (j = 0 to 63) are 16-bit two's-complement
