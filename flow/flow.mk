@@ -79,6 +79,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(OPENROAD_EXE) $(addprefix -o ,$(OLD_INPUTS))
 
 # chn_flow.sdc reads chn_func.sdc from its own folder, so both are copied.
+# Each call writes its stamps under its own process number, because CI runs
+# checks side by side whose targets all pass through here.
 flow-inputs: $(SYNTH_DIR)/chn_top.v
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_STAMPS)
 	@cmp -s $(SYNTH_DIR)/chn_top.v $(FLOW_RESULTS)/1_2_yosys.v \
@@ -88,13 +90,13 @@ flow-inputs: $(SYNTH_DIR)/chn_top.v
 	@cmp -s $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc \
 	  || cp $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc
 	@$(foreach stage,$(STAGES), \
-	  sha256sum $(STAGE_$(stage)) | sed 's| $(FLOW_ROOT)/| |' > $(FLOW_STAMPS)/$(stage).new; \
-	  if ! cmp -s $(FLOW_STAMPS)/$(stage).new $(FLOW_STAMPS)/$(stage).sha256; then \
+	  sha256sum $(STAGE_$(stage)) | sed 's| $(FLOW_ROOT)/| |' > $(FLOW_STAMPS)/$(stage).new.$$$$; \
+	  if ! cmp -s $(FLOW_STAMPS)/$(stage).new.$$$$ $(FLOW_STAMPS)/$(stage).sha256; then \
 	    echo "Inputs of $(stage) changed: the flow restarts there."; \
 	    rm -f $(FLOW_RESULTS)/$(stage).odb; \
-	    mv $(FLOW_STAMPS)/$(stage).new $(FLOW_STAMPS)/$(stage).sha256; \
+	    mv $(FLOW_STAMPS)/$(stage).new.$$$$ $(FLOW_STAMPS)/$(stage).sha256; \
 	  else \
-	    rm $(FLOW_STAMPS)/$(stage).new; \
+	    rm $(FLOW_STAMPS)/$(stage).new.$$$$; \
 	  fi;)
 
 floorplan: flow-inputs
@@ -198,3 +200,8 @@ check-clock:
 	  > $(CLOCK_REPORT) 2>&1; status=$$?; cat $(CLOCK_REPORT); exit $$status
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Functional ECO of release 1.1
+# -----------------------------------------------------------------------------
+include $(FLOW_ROOT)/flow/eco1.mk

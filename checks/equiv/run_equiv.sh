@@ -52,7 +52,7 @@ esac
 
 if [ $# -ge 2 ]; then
   input=$(realpath -e -- "$2" 2>/dev/null) || fail "no file $2"
-  name=$kind-$(basename "${input%.*}")
+  name=${EQUIV_NAME:-$kind-$(basename "${input%.*}")}
 else
   input=$default_input
   name=$kind
@@ -85,7 +85,7 @@ import shutil
 import sys
 
 root, target = sys.argv[1], sys.argv[2]
-with open(os.path.join(root, "design.json")) as handle:
+with open(os.path.join(root, os.environ.get("DESIGN_JSON", "design.json"))) as handle:
     design = json.load(handle)
 
 lines = []

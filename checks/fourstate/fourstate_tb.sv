@@ -36,6 +36,7 @@ module fourstate_tb;
   logic        cfg_req;
   logic        cfg_we;
   logic [7:0]  cfg_addr;
+  logic [7:0]  id_version;
   logic [31:0] cfg_wdata;
   logic        test_mode;
   logic        scan_en;
@@ -218,6 +219,10 @@ module fourstate_tb;
     if (!$value$plusargs("view=%s", view)) begin
       view = "design";
     end
+    // The register version that ID must read, 1 unless given
+    if (!$value$plusargs("id_version=%d", id_version)) begin
+      id_version = 8'd1;
+    end
 
     // Everything unknown, with the clocks running. The design's own
     // assertions are held off until the resets have acted, because their
@@ -263,7 +268,7 @@ module fourstate_tb;
     // A short register access that raises and clears CFG_ERROR
     access(1'b1, ADDR_IRQ_ENABLE, CFG_ERROR, read_data);
     access(1'b0, ADDR_ID, '0, read_data);
-    if (read_data[31:16] !== 16'h4348 || read_data[7:0] !== 8'h01) begin
+    if (read_data[31:16] !== 16'h4348 || read_data[7:0] !== id_version) begin
       note($sformatf("ID read 0x%08h", read_data));
     end
     access(1'b1, ADDR_LINE_LEN, 32'd100, read_data);

@@ -33,6 +33,9 @@ END
 # -----------------------------------------------------------------------------
 # The placed netlist is the first with scan chains, so only it shows the
 # scan outputs after a reset.
+# DESIGN_JSON names another design description, such as an ECO's patched
+# one, and FOURSTATE_PLUSARGS its register version (+id_version=N)
+design_json=$root/${DESIGN_JSON:-design.json}
 views=("$@")
 if [ ${#views[@]} -eq 0 ]; then
   placed=$root/build/checks/chn_top_placed.v
@@ -81,7 +84,7 @@ for view in "${views[@]}"; do
 design = json.load(open(sys.argv[1]))
 print("\n".join(["+incdir+" + sys.argv[2] + "/" + folder for folder in design.get("inc") or []]
                 + ["+define+" + value for value in design.get("defines") or []]
-                + [sys.argv[2] + "/" + path for path in design["files"]]))' "$root/design.json" "$root")
+                + [sys.argv[2] + "/" + path for path in design["files"]]))' "$design_json" "$root")
     if [ $? -ne 0 ] || [ -z "$sources" ]; then
       missing="$missing design.json"
     fi
@@ -100,7 +103,7 @@ print("\n".join(["+incdir+" + sys.argv[2] + "/" + folder for folder in design.ge
   fi
 
   start=$SECONDS
-  (cd "$folder" && timeout $time_limit $simulator -f files.f +view=$name) > "$log" 2>&1
+  (cd "$folder" && timeout $time_limit $simulator -f files.f +view=$name ${FOURSTATE_PLUSARGS:-}) > "$log" 2>&1
   status=$?
   grep -E '^(PASS|FAIL) ' "$log" | tee -a "$results"
   reported=$(grep -c -E '^(PASS|FAIL) ' "$log")

@@ -9,7 +9,8 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
 root=$(cd "$here/../.." && pwd -P)
 output=${1:?usage: placed_netlist.sh OUTPUT}
-database=$root/build/flow/results/ihp-sg13g2/chn_top/base/3_place.odb
+# LAYOUT_DATABASE names another layout, such as an ECO's final one
+database=${LAYOUT_DATABASE:-$root/build/flow/results/ihp-sg13g2/chn_top/base/3_place.odb}
 
 # A value of the tool settings
 setting() {
