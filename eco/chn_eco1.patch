@@ -404,7 +404,7 @@ index 843da2d..9b11cb3 100644
  
    assign status_clear = write_status ? acc_wdata[STATUS_BITS-1:0] : '0;
 diff --git a/tb/chn_tb.sv b/tb/chn_tb.sv
-index def2ae3..0f30cfe 100644
+index def2ae3..6244fc5 100644
 --- a/tb/chn_tb.sv
 +++ b/tb/chn_tb.sv
 @@ -125,6 +125,22 @@ module chn_tb;
@@ -438,7 +438,7 @@ index def2ae3..0f30cfe 100644
  
    line_entry_t lines [$];
    int          line_offset [$];
-@@ -187,6 +204,8 @@ module chn_tb;
+@@ -187,11 +204,18 @@ module chn_tb;
    int          epoch_group [$];
    int          reg_count = 0;
    int          replica_words = 0;
@@ -447,7 +447,17 @@ index def2ae3..0f30cfe 100644
  
    chn_scoreboard sb = new();
  
-@@ -219,6 +238,7 @@ module chn_tb;
++  // The cases' folder from the project's root; a patched copy names its own
+   function automatic string case_file(string name);
++`ifdef CHN_CASES
++    return {`CHN_CASES, run_name, "/", name};
++`else
+     return {"tests/cases/", run_name, "/", name};
++`endif
+   endfunction
+ 
+   task automatic require_file(string path);
+@@ -219,6 +243,7 @@ module chn_tb;
      foreach (line_mem[i]) line_mem[i] = '0;
      foreach (reg_mem[i]) reg_mem[i] = '0;
      foreach (count_mem[i]) count_mem[i] = 33'h1_0000_0000;
@@ -455,7 +465,7 @@ index def2ae3..0f30cfe 100644
      foreach (replica_shadow[i]) replica_shadow[i] = '0;
      foreach (replica_known[i]) replica_known[i] = 0;
  
-@@ -263,6 +283,12 @@ module chn_tb;
+@@ -263,6 +288,12 @@ module chn_tb;
        end
        if (entry.unconfigured && !entry.reset_before)
          fail($sformatf("lines.hex line %0d is unconfigured without a core reset", i));
@@ -468,7 +478,7 @@ index def2ae3..0f30cfe 100644
        lines.push_back(entry);
        line_offset.push_back(samples);
        line_epoch.push_back(epoch);
-@@ -282,6 +308,21 @@ module chn_tb;
+@@ -282,6 +313,21 @@ module chn_tb;
      if ((samples > 0 && sample_mem[samples - 1][24]) || !sample_mem[samples][24])
        fail($sformatf("samples.hex does not hold exactly the %0d samples that lines.hex uses", samples));
  
@@ -490,7 +500,7 @@ index def2ae3..0f30cfe 100644
      // Expected words
      while (words < WORD_MAX && !word_mem[words][32]) begin
        sb.words.push_back(word_mem[words][31:0]);
-@@ -433,7 +474,7 @@ module chn_tb;
+@@ -433,7 +479,7 @@ module chn_tb;
    // One four-phase access. A register port reset before the acknowledge
    // abandons it, as software would; a core reset only delays it.
    task automatic port_access(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -499,7 +509,7 @@ index def2ae3..0f30cfe 100644
      int waited;
      port_lock.get(1);
      wait (cfg_rst_n);
-@@ -444,6 +485,12 @@ module chn_tb;
+@@ -444,6 +490,12 @@ module chn_tb;
        if (++waited > ACK_TIMEOUT)
          fail("cfg_ack still high before a new request");
      end
@@ -512,7 +522,7 @@ index def2ae3..0f30cfe 100644
  
      cfg_addr = address;
      cfg_we = write;
-@@ -537,6 +584,13 @@ module chn_tb;
+@@ -537,6 +589,13 @@ module chn_tb;
        fail($sformatf("%s: register %02x reads %08x, expected %08x", context_text, address, value, want));
    endtask
  
@@ -526,7 +536,7 @@ index def2ae3..0f30cfe 100644
    task automatic expect_irq(bit want, string context_text);
      repeat (4) @(negedge cfg_clk);
      if (cfg_irq !== want)
-@@ -742,10 +796,17 @@ module chn_tb;
+@@ -742,10 +801,17 @@ module chn_tb;
    task automatic traffic_reset(int index);
      int group = epoch_group[epoch];
      wait (!settings_busy);
@@ -544,7 +554,7 @@ index def2ae3..0f30cfe 100644
      pulse_core_reset(4);
    endtask
  
-@@ -754,10 +815,28 @@ module chn_tb;
+@@ -754,10 +820,28 @@ module chn_tb;
      int total = entry.count + entry.gap;
      int position = line_offset[index];
      bit forked = 0;
@@ -574,7 +584,7 @@ index def2ae3..0f30cfe 100644
        if (step < entry.count) begin
          adc_valid = 1'b1;
          adc_sol = step == 0 && !entry.no_sol;
-@@ -805,6 +884,8 @@ module chn_tb;
+@@ -805,6 +889,8 @@ module chn_tb;
          drive_idle();
          write_registers();
        end
@@ -583,7 +593,7 @@ index def2ae3..0f30cfe 100644
      end
      @(negedge clk);
      drive_idle();
-@@ -880,6 +961,12 @@ module chn_tb;
+@@ -880,6 +966,12 @@ module chn_tb;
          end
        end
        "core_reset": begin
@@ -596,7 +606,7 @@ index def2ae3..0f30cfe 100644
          if (index == 0 && step == 512)
            fork
              pulse_port_reset(30.0);
-@@ -1219,6 +1306,460 @@ module chn_tb;
+@@ -1219,6 +1311,460 @@ module chn_tb;
               ack_latency_high);
    endtask
  
@@ -1057,7 +1067,7 @@ index def2ae3..0f30cfe 100644
    // ==========================================================================
    // Checks after traffic
    // ==========================================================================
-@@ -1227,6 +1768,7 @@ module chn_tb;
+@@ -1227,6 +1773,7 @@ module chn_tb;
    task automatic drain();
      longint quiet = 0;
      longint seen = words_received;
@@ -1065,7 +1075,7 @@ index def2ae3..0f30cfe 100644
      while (sb.outstanding(-1) > 0) begin
        @(negedge clk);
        if (words_received != seen) begin
-@@ -1269,7 +1811,7 @@ module chn_tb;
+@@ -1269,7 +1816,7 @@ module chn_tb;
      if (value[3:0] != 0)
        fail($sformatf("QUEUE reads %08x with every line sent and out", value));
      expect_register(ADDR_SETS_BUSY, 0, "with every line out");
@@ -1074,7 +1084,7 @@ index def2ae3..0f30cfe 100644
                 shadow[ADDR_IRQ_ENABLE]));
    endtask
  
-@@ -1281,13 +1823,13 @@ module chn_tb;
+@@ -1281,13 +1828,13 @@ module chn_tb;
  
      // STATUS write-one-to-clear, bit by bit
      cfg_read(ADDR_STATUS, status);
@@ -1091,7 +1101,7 @@ index def2ae3..0f30cfe 100644
        end
  
      // Counters clear on any write
-@@ -1329,8 +1871,17 @@ module chn_tb;
+@@ -1329,8 +1876,17 @@ module chn_tb;
      expect_irq(1, "CFG_ERROR set, IRQ_ENABLE 10");
      cfg_write(ADDR_IRQ_ENABLE, 0);
      expect_irq(0, "CFG_ERROR set, IRQ_ENABLE 00");
@@ -1111,7 +1121,7 @@ index def2ae3..0f30cfe 100644
  
      // REPLICA_DATA reads back with auto-increment and wraps from 255 to 0
      cfg_write(ADDR_REPLICA_ADDR, 0);
-@@ -1462,7 +2013,7 @@ module chn_tb;
+@@ -1462,7 +2018,7 @@ module chn_tb;
      reset_both();
  
      cfg_read(ADDR_ID, id_value);
@@ -1120,7 +1130,7 @@ index def2ae3..0f30cfe 100644
        fail($sformatf("ID reads %08x", id_value));
      taps = id_value[15:8];
      if (taps < 4 || taps > 20 || taps % 2 != 0)
-@@ -1475,6 +2026,8 @@ module chn_tb;
+@@ -1475,6 +2031,8 @@ module chn_tb;
      write_registers();
      send_lines();
      drain();
