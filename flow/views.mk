@@ -22,12 +22,12 @@ VIEWS_RELEASE ?= 1.0
 VIEWS_VARIANT_1.0 ?= eco
 VIEWS_BUILD_1.0   ?= eco
 VIEWS_CONFIG_1.0  ?= signoff/chn.toml
-VIEWS_SIGNOFF_1.0 ?= $(VIEWS_ROOT)/build/signoff/chn
+VIEWS_SIGNOFF_1.0 ?= $(VIEWS_ROOT)/build/signoff/views-1.0
 
 VIEWS_VARIANT_1.1       ?= eco1
 VIEWS_BUILD_1.1         ?= eco1
 VIEWS_CONFIG_1.1        ?= signoff/chn_eco1.toml
-VIEWS_SIGNOFF_1.1       ?= $(VIEWS_ROOT)/build/signoff/chn_eco1
+VIEWS_SIGNOFF_1.1       ?= $(VIEWS_ROOT)/build/signoff/views-1.1
 VIEWS_REFERENCE_LEF_1.1 ?= $(VIEWS_ROOT)/build/views/1.0/chn_top.lef
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
@@ -84,8 +84,9 @@ VIEWS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 # Sign-off run
 # -----------------------------------------------------------------------------
 # The budgets of the stand-alone constraints are resolved on the sign-off
-# run's parasitics, and their port slack is checked against that run's. When
-# no run is there, its timing checks are run on their own.
+# command's parasitics, and their port slack is checked against its timing.
+# Both come from a run of those checks alone, in a folder of its own, so that
+# a whole sign-off run's folder is never emptied.
 SIGNOFF ?= signoff
 
 VIEWS_SIGNOFF_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
