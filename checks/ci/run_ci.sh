@@ -63,9 +63,11 @@ release_checks_lane() {
 eco1_checks_lane() {
   export JOBS=7
   step eco1-routed-checks  make routed-checks-eco1
+  step eco1-clock-tree     make check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco1 CLOCK_CORNER=slow
   step eco1-floorplan      make check-floorplan-eco1
   step eco1-scan-chains    make check-scan-eco1
   step eco1-reset-state    make check-fourstate-eco1
+  step eco1-slice          make check-slice-eco1
   step eco1-equiv          make equiv-eco1
 }
 
