@@ -352,7 +352,10 @@ Chain Flip-flops  Last flip-flop                                                
 9     1,266       ``u_core_reset_cfg_sync.stages[1]$_DFF_PN0_``                        ``cfg_clk``
 ===== =========== ==================================================================== ===========
 
-The 12,668 flip-flops each sit on exactly one chain. The 85 ``cfg_clk``
+Release 1.1 adds four flip-flops, two each in chains 2 and 3, which then
+hold 1,269 flip-flops. The ends of the chains are those of release 1.0.
+
+The 12,668 flip-flops of release 1.0 each sit on exactly one chain. The 85 ``cfg_clk``
 flip-flops are the last 85 of chain 9 (positions 1,182 to 1,266), so
 ``scan_out[9]`` is timed on ``cfg_clk`` and the other nine on ``clk``. A shift
 simulation of the routed netlist passed through every chain, with no wrong
@@ -391,18 +394,21 @@ SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints, st
 ================ ==================================== ==========================================================
 
 The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
-layout, the sign-off configuration and run, and the folder of the views, as
-listed below. Release 1.0 is the default.
+layout, the sign-off configuration, the folder of the sign-off command's own
+run of its parasitics and timing checks on that layout, and the folder of the
+views, as listed below. Release 1.0 is the default.
 
 ======= ================ ============================ ============================ ====================
-Release Layout variant   Sign-off configuration       Sign-off run                 Views
+Release Layout variant   Sign-off configuration       Timing checks                Views
 ======= ================ ============================ ============================ ====================
-1.0     ``eco``          ``signoff/chn.toml``         ``build/signoff/chn``        ``build/views/1.0``
-1.1     ``eco1``         ``signoff/chn_eco1.toml``    ``build/signoff/chn_eco1``   ``build/views/1.1``
+1.0     ``eco``          ``signoff/chn.toml``         ``build/signoff/views-1.0``  ``build/views/1.0``
+1.1     ``eco1``         ``signoff/chn_eco1.toml``    ``build/signoff/views-1.1``  ``build/views/1.1``
 ======= ================ ============================ ============================ ====================
 
 Release 1.1 is a functional ECO of release 1.0 on the same outline, pins and
-grid, so its abstract is checked against release 1.0's, and release 1.0's
+grid. It reads register version 0x02 in ``ID`` and adds the SET_FREE
+interrupt (Interface Specification, section 7.3), with no change at the
+ports. Its abstract is checked against release 1.0's, and release 1.0's
 views must be written first. Each entry of the table can be changed on
 make's command line (``VIEWS_VARIANT_1.1``, ``VIEWS_CONFIG_1.1``,
 ``VIEWS_SIGNOFF_1.1``, ``VIEWS_REFERENCE_LEF_1.1`` and the same for 1.0), and

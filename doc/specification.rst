@@ -433,7 +433,7 @@ route-01, from the flow's outline report).
 =================================== ==================
 Quantity                            Value
 =================================== ==================
-cells                               108,406
+standard cells                      108,406
 cell area with scan flip-flops      1.736 mm2
 free area at 63%                    2.756 mm2
 area of SRAMs and halos             1.800 mm2
@@ -528,7 +528,7 @@ below (run route-01 and run signoff-02).
 =================================== ================================
 Quantity                            Value
 =================================== ================================
-cells after synthesis               108,416
+standard cells after synthesis      108,406, and ten SRAMs
 standard-cell area after synthesis  1.552 mm2
 the same with scan flip-flops       1.736 mm2
 standard-cell area after routing    1.852 mm2
@@ -537,7 +537,9 @@ die area                            4.673 mm2
 =================================== ================================
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and the outline stays as given here. The flow settings fix the
+failing test, and the outline stays as given here. Register version 0x02
+(release 1.1) is such a change, made as an ECO on release 1.0's layout. Its
+RTL change is kept as a patch in ``eco/``, and ``rtl/`` stays at release 1.0. The flow settings fix the
 die at 0 0 3757.92 1243.62 and the core at 9.60 11.34 3748.32 1232.28 um,
 and the specification's limits hold the die area between 4,670,000 and
 4,677,000 um2. The derivation from the netlist's cell area is kept as a
