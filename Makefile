@@ -162,5 +162,10 @@ runs/layout.png: eco
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
 	  LAYOUT_IMAGE_WIDTH=1200 $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
 
+# The ECO's cells in the routed block of release 1.1
+runs/eco1-cells.png: eco1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
+	  $(PICTURE_EXE) -gui -no_init -no_splash $(FLOW_ROOT)/flow/eco1_image.tcl
+
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv build/eco1
