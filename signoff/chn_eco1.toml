@@ -50,8 +50,8 @@ except = [
 # From the patch: four flip-flops and 173 gates in the cones of the eight
 # changed registers, up to 200 buffers ahead of the 184 released nets that
 # the new cells read (one for each eight new loads), 108 gates in the old
-# cones, and the nets of every cell added or removed. No released cell
-# moves or changes size.
+# cones, and the 520 nets that gain or lose a pin with the neighbours whose
+# wires the router moves with them. No released cell moves or changes size.
 [[goal]]
 figure = "cells_added"
 min = 177
