@@ -154,10 +154,10 @@ specification are listed below, and each changed its text.
      - The clear must come before the read (section 7.3).
      - ``core_reset`` (STATUS access against the event)
    * - E3
-     - The verification plan still described the model's ``SETS_BUSY`` as the idle block and gave the old size of the ``core_reset`` case.
+     - The verification document still described the model's ``SETS_BUSY`` as the idle block and gave the old size of the ``core_reset`` case.
      - minor
-     - The verification plan describes the model's busy sets, the checkpoints and the SET_FREE checks.
-     - Verification Plan, section 2.8
+     - The verification document describes the model's busy sets, the checkpoints and the SET_FREE checks.
+     - Hintonia-CHN Verification, section 2.8
 
 Cases that showed no fault: the hand-over keeps both the queue entry and
 ``active`` for one cycle, so no bit drops for a cycle; both bits never fall
