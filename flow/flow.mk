@@ -34,8 +34,8 @@ $(SYNTH_DIR)/chn_top.f: FORCE
 	@python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); \
 	  print("\n".join(["+incdir+" + i for i in d.get("inc") or []] + \
 	                  ["+define+" + v for v in d.get("defines") or []] + d["files"]))' \
-	  $(DESIGN_JSON) > $@.new.$$$$
-	@cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@
+	  $(DESIGN_JSON) > $@.new.$$$$; \
+	  cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@
 
 $(SYNTH_DIR)/chn_top.v: $(SYNTH_DIR)/chn_top.f $(addprefix $(FLOW_ROOT)/,$(RTL_FILES)) \
                         $(FLOW_ROOT)/$(SYNTH_SCRIPT) $(FLOW_ROOT)/constraints/chn_func.sdc
