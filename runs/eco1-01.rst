@@ -17,7 +17,7 @@ of ``SETS_BUSY`` falls, and enables it onto ``cfg_irq`` through
 cycle before, one STATUS bit and one ``IRQ_ENABLE`` bit, and changes the ID
 constant. It is made as a functional ECO on release 1.0's routed database,
 so ``rtl/`` and the flow stay as they are and ``make signoff`` still rebuilds
-release 1.0 bit for bit (section 5).
+release 1.0 bit for bit (section 6).
 
 2 ECO Stage
 ===========
@@ -217,14 +217,44 @@ of the patched RTL, its synthesis and the layout netlist with ID version
 patched RTL (141 s). The four-state check failed as it should on the first
 try, when it still expected version 0x01.
 
-5 Release 1.0
+5 Views
+=======
+
+After the sign-off run, ``make views`` and ``make views VIEWS_RELEASE=1.1``
+wrote and checked the views of both releases in the same build folder (16
+and 17 items passed, 3,752 s for both with their own timing runs). Release
+1.1's LEF is byte for byte release 1.0's, and the release check found its
+164 pins, 261 pin shapes and 303 obstruction rectangles equal. Some lines of
+release 1.1's check follow.
+
+::
+
+   PASS  netlist          162 ports equal the DEF's signal pins, 122772 instances equal the DEF's
+                          without sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4, sg13g2_fill_8
+   PASS  parasitics_slow  total C 1.013 and R 1.021 of sign-off; 100 longest nets C 0.968 to 1.097,
+                          R 1.047 to 1.145 (R band 1.000 to 1.227)
+   PASS  parasitics_fast  total C 1.016 and R 0.334 of sign-off; 100 longest nets C 0.970 to 1.100,
+                          R 0.426 to 0.747 (R band 0.250 to 0.830)
+   PASS  lef_release      164 pins with 261 shapes and 303 obstruction rectangles equal
+                          release 1.0's in name, direction, layer and place
+   PASS  sdc_func_slow    16 group slacks within 1.24 ps of sign-off (tolerance 2.0 ps)
+   PASS  model_slow       316 port slacks within 9.3 ps of the flat block (tolerance 15.0 ps)
+   PASS  model_fast       316 port slacks within 3.2 ps of the flat block (tolerance 15.0 ps)
+
+The planted faults of ``make views-check-bad`` (a late setup arc, a moved
+pin, a 2 ohm via resistance and a moved pin against release 1.0) were run
+while the checks were written, on release 1.0's layout and on that layout
+under release 1.1's settings, and each failed its check. They were not run
+again on release 1.1's layout.
+
+6 Release 1.0
 =============
 
 ``make signoff JOBS=6 SIGNOFF_ARGS=--release`` in a fresh clone of commit
 d8dc419 rebuilt release 1.0's routed DEF with the checksum
 4a57944d48180a27 and gave SIGNOFF PASS (run signoff-05).
 
-6 Not Run
+7 Not Run
 =========
 
 * The kit's extra DRC rules and the density rules were not run on release
