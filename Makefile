@@ -106,9 +106,12 @@ function-eco1: eco1-src
 	  --out build/signoff/function-eco1
 
 # The ECO layout's checks that CI runs, as routed-checks does for release
-# 1.0, with the frozen table and the ECO's size goals
+# 1.0, with the frozen table. The goals check judges every goal of the
+# configuration, the specification's testbench and die area goals too, which
+# only a whole run measures, so the ECO's size goals are judged by
+# signoff-eco1; the frozen check here counts the same cells.
 routed-checks-eco1: eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained,frozen,goals \
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained,frozen \
 	  -j $(JOBS) --out build/signoff/routed-eco1
 
 $(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.def
