@@ -40,3 +40,11 @@ two thirds of it, so the sign-off steps were given eight jobs, which CI can
 use because it has the machine to itself. On commit 6bd7286 CI then took
 1,596 s (routed checks 748 s, testbench and mutants 344 s), with every check
 kept.
+
+With the ECO's steps added, CI took 2,853 s (26 of 26 steps) on a clean
+clone of commit 0a96083 on a new machine, with the two releases' routed
+checks side by side at seven jobs each (1,416 s and 1,552 s). An earlier
+clone of commit bba028a took 2,438 s and failed one step: the ECO's routed
+checks also ran the goals check, which judges the specification's testbench
+and die area goals that only a whole run measures, so commit 0a96083 left
+it to ``make signoff-eco1``.
