@@ -24,6 +24,7 @@ signoff-03  8a906e5 clean sign-off   +0.080    0         +0.122    0        0   
 signoff-04  ebd03ac release 1.0      +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-04.rst
 signoff-05  d8dc419 release 1.0      +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-05.rst
 eco1-01     bf922a8 release 1.1 ECO  +0.192    0         +0.122    0        0     4.67 mm2 die    eco1-01.rst
+eco1-02     0a96083 sign-off again   +0.192    0         +0.122    0        0     4.67 mm2 die    eco1-02.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -31,7 +32,9 @@ run's timing has ideal clocks. From route-01 on, every run rebuilt the same
 routed layout (DEF checksum 4a57944d48180a27); signoff-03, signoff-04 and
 signoff-05 were each one ``make signoff`` from a fresh clone. eco1-01 is the
 functional ECO of release 1.1 on that layout (DEF checksum
-f9235ca25488535c), with its trials in its record.
+f9235ca25488535c), with its trials in its record. eco1-02 rebuilt both
+layouts with the same checksums on a new machine and signed release 1.1 off
+again with the kit's extra DRC rules.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of

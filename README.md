@@ -16,7 +16,12 @@ signoff-eco1` gave SIGNOFF PASS with the release bars in run eco1-01
 (commit bf922a8), after the record run of the same layout (commit d8dc419).
 Release 1.0 is still rebuilt bit for bit (routed DEF checksum
 4a57944d48180a27) and gave SIGNOFF PASS with the release bars again in run
-signoff-05 (commit d8dc419). The own checks passed in both runs.
+signoff-05 (commit d8dc419). The own checks passed in both runs. On a new
+machine, run eco1-02 (commit 0a96083) rebuilt both routed DEFs with the same
+checksums from a clean clone, passed CI and wrote every view of both
+releases again with the same checksums, the GDS files' time stamps aside;
+its sign-off run without the release bars gave SIGNOFF PASS with the kit's
+extra DRC rules as well.
 
 The code of release 1.1 (the patch, the ECO stage, its sign-off
 configuration and its checks) is that of commit 0a96083, which CI passed on
@@ -63,7 +68,9 @@ rerouted. The worst setup path, release 1.0's register read path, went from
 The views of release 1.1 were written by `make views VIEWS_RELEASE=1.1`
 from the ECO layout and checked like release 1.0's (Hintonia-CHN
 Integration Notes, section 7); its LEF equals release 1.0's in pins and
-obstructions. The checksums come from run eco1-01.
+obstructions. The checksums come from run eco1-01; run eco1-02 wrote the
+same views again, and its planted faults failed their checks on release
+1.1's layout.
 
 | View | File | SHA-256 (first 16 digits) |
 |---|---|---|
@@ -126,7 +133,7 @@ release 1.1's (checksum f9235ca25488535c) from that layout and the patch.
 | Grid current | within the LEF's DC limits | worst 0.35 of the limit at 105 C (own check) | worst 0.35 of the limit at 105 C (own check) |
 | Slice placement | every slice register within 10 um of its site | 8,298 of 8,298 at 0 um (own check) | the same |
 | Frozen layout | ports, pins, outline, placement and clock tree of release 1.0 | -- | kept; 234 cells added, 108 removed, 0 moved or resized, 749 nets rerouted |
-| DRC, LVS | clean | DRC clean (main rules; extra rules in signoff-03), LVS clean | DRC clean (main rules), LVS clean |
+| DRC, LVS | clean | DRC clean (main rules; extra rules in signoff-03), LVS clean | DRC clean (main rules; extra rules in eco1-02), LVS clean |
 | Coverage, mutants | at least 90%, 85% and 70% | 99.87% of lines, 99.78% of branches; 28 of 30 mutants, 19 of 20 in control logic | 99.87% of lines, 99.78% of branches; 28 of 30 mutants, 19 of 20 in control logic |
 | Size | about 105,000 cells | 108,406 standard cells after synthesis and ten SRAMs | 108,349 after synthesis of the patched RTL; the layout keeps release 1.0's netlist with 234 cells added and 108 removed |
 | Power | (no target) | 115.6 mW on the workload at the typical corner | 115.6 mW |
@@ -184,7 +191,9 @@ runs signoff-03 (with the kit's extra DRC rules), signoff-04 (release 1.0)
 and signoff-05 (after the ECO's commits).
 
 Release 1.1: `make signoff-eco1` gave SIGNOFF PASS with the release bars in
-run eco1-01, frozen against release 1.0. Nothing is listed in
+run eco1-01, frozen against release 1.0, and run eco1-02 rebuilt it bit
+for bit on a new machine and gave SIGNOFF PASS again with the kit's extra
+DRC rules. Nothing is listed in
 `signoff/pending` for either release.
 
 Own checks that stand beside the sign-off command: the floorplan and scan
@@ -235,9 +244,10 @@ Known weaknesses, left as they are:
 - The layout tool ignored `set_timing_derate` in the ECO's sessions, so the
   ECO's repair target on the register read paths rests on the offset
   measured between the flow's extraction and sign-off's (run eco1-01).
-- The kit's extra DRC rules were run on release 1.0 (signoff-03) but not on
-  release 1.1, whose sign-off used the release bars. The density rules were
-  not run on either, and the SRAMs are checked only at their boundaries.
+- The kit's extra DRC rules were run on release 1.0 (signoff-03) and on
+  release 1.1 (eco1-02), each in a run without the release bars, which
+  leave them out at this size. The density rules were not run on either
+  release, and the SRAMs are checked only at their boundaries.
 - The static drop is measured at the typical corner, fed at assumed
   chip-grid crossings every 400 um. The LEF's current limits hold for 105 C;
   the margin at 125 C is an estimate with an assumed activation energy.
@@ -250,6 +260,10 @@ Known weaknesses, left as they are:
   all corners, so the fast views' resistance sits below it by design
   (Integration Notes, section 7.3). Neither applies the metals' temperature
   coefficients.
+- Each make of release 1.0's layout merges the `base` variant's GDS again
+  (about 30 s), because the stock flow's merge target depends on a target
+  that is always remade. The released GDS files are the `eco` and `eco1`
+  variants', which are written only when their DEF changes.
 - The global-route reserves are below the usual IHP values (Metal2 0.45,
   Metal3 0.35). The congestion comes from the tap multipliers' wires through
   the compressor and the via stacks under the straps, not from placement
