@@ -15,9 +15,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs bench-internal signoff clean bench-eco1 function-eco1 check-floorplan-eco1 \
-        check-scan-eco1 check-fourstate-eco1 check-slice-eco1 equiv-eco1 check-em-eco1 signoff-eco1 \
-        routed-checks-eco1
+        check-em docs bench-internal signoff clean
 
 all: place
 
@@ -89,66 +87,6 @@ docs:
 	python3 checks/docs/build_docs.py
 
 # -----------------------------------------------------------------------------
-# SET_FREE ECO (release 1.1)
-# -----------------------------------------------------------------------------
-# The patched design is signed off against release 1.0's layout with its own
-# configuration. Each own check reads the ECO's layout and the patched RTL.
-ECO1_CONFIG  := signoff/chn_eco1.toml
-ECO1_CHECKS  := $(ROOT)/build/checks/eco1
-ECO1_NETLIST := $(ECO1_CHECKS)/chn_top_eco1.v
-ECO1_DESIGN  := build/eco1/design.json
-
-bench-eco1: eco1-src
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/bench-eco1
-
-function-eco1: eco1-src
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) \
-	  --out build/signoff/function-eco1
-
-# The ECO layout's checks that CI runs, as routed-checks does for release
-# 1.0, with the frozen table. The goals check judges every goal of the
-# configuration, the specification's testbench and die area goals too, which
-# only a whole run measures, so the ECO's size goals are judged by
-# signoff-eco1; the frozen check here counts the same cells.
-routed-checks-eco1: eco1
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained,frozen \
-	  -j $(JOBS) --out build/signoff/routed-eco1
-
-$(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.def
-	LAYOUT_DATABASE=$(ECO1_RESULTS)/6_final.odb checks/scan/placed_netlist.sh $@
-
-check-floorplan-eco1: eco1
-	checks/floorplan/check_floorplan.sh $(ECO1_RESULTS)/6_final.def \
-	  $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/2_1_outline.txt
-
-check-scan-eco1: eco1
-	@$(MAKE) --no-print-directory $(ECO1_NETLIST)
-	CHECK_WORK=$(ECO1_CHECKS)/scan checks/scan/run_scan.sh $(ECO1_NETLIST)
-
-check-fourstate-eco1: eco1
-	@$(MAKE) --no-print-directory $(ECO1_NETLIST)
-	DESIGN_JSON=$(ECO1_DESIGN) FOURSTATE_PLUSARGS=+id_version=2 CHECK_WORK=$(ECO1_CHECKS)/fourstate \
-	  checks/fourstate/run_fourstate.sh \
-	  rtl synth=$(ECO1_SYNTH)/chn_top.v layout=$(ECO1_NETLIST)
-
-check-slice-eco1: eco1
-	python3 checks/slice/check_slice.py --def $(ECO1_RESULTS)/6_final.def
-
-equiv-eco1: eco1
-	DESIGN_JSON=$(ECO1_DESIGN) EQUIV_NAME=layout-eco1 checks/equiv/run_equiv.sh layout $(ECO1_RESULTS)/6_final.odb
-
-# Reads the current files of the ECO's last whole sign-off run
-check-em-eco1:
-	python3 checks/em/check_em.py build/signoff/chn_eco1/ir/VDD.current.csv build/signoff/chn_eco1/ir/VSS.current.csv
-
-# Rebuilds release 1.0 and the ECO from the sources and signs the ECO off
-signoff-eco1: eco1 check-floorplan-eco1 check-scan-eco1 check-fourstate-eco1 check-slice-eco1 equiv-eco1
-	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco1 CLOCK_CORNER=slow
-	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco1 CLOCK_CORNER=fast
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) check-em-eco1
-
-# -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 ci:
@@ -165,10 +103,5 @@ runs/layout.png: eco
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
 	  LAYOUT_IMAGE_WIDTH=1200 $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
 
-# The ECO's cells in the routed block of release 1.1
-runs/eco1-cells.png: eco1
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
-	  $(PICTURE_EXE) -gui -no_init -no_splash $(FLOW_ROOT)/flow/eco1_image.tcl
-
 clean:
-	rm -rf build/synth build/flow build/signoff build/checks build/equiv build/eco1
+	rm -rf build/synth build/flow build/signoff build/checks build/equiv

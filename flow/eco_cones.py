@@ -243,7 +243,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="cones for the layout script")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", required=True)
     args = parser.parse_args()
 
     outputs = read_directions(args.lef)

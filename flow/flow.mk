@@ -203,6 +203,33 @@ check-clock:
 FORCE:
 
 # -----------------------------------------------------------------------------
-# Functional ECO of release 1.1
+# Functional ECO on the routed database
 # -----------------------------------------------------------------------------
-include $(FLOW_ROOT)/flow/eco1.mk
+# ECO_NAME names the flow variant, and ECO_NETLIST is the synthesized netlist
+# of the changed RTL. The changed registers' cones are found by simulating
+# both netlists, and flow/functional_eco.tcl brings them into the final
+# database with every released cell locked.
+ECO_NAME     ?=
+ECO_NETLIST  ?=
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ECO_WORK     := $(FLOW_WORK)/$(ECO_NAME)
+
+.PHONY: functional-eco
+
+functional-eco: eco
+	@test -n "$(ECO_NAME)" && test -s "$(ECO_NETLIST)" || \
+	  { echo "functional-eco needs ECO_NAME and ECO_NETLIST"; exit 1; }
+	@mkdir -p $(ECO_WORK)
+	python3 $(FLOW_ROOT)/flow/eco_cones.py --old $(SYNTH_DIR)/chn_top.v --new $(ECO_NETLIST) \
+	  --layout-def $(ECO_RESULTS)/6_final.def \
+	  --lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
+	        $(ECO_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	        $(ECO_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	  --liberty $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --prefix $(ECO_NAME) --tcl $(ECO_WORK)/cones.tcl --report $(ECO_WORK)/cones.txt
+	rm -f $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(ECO_NAME)/6_1_fill.odb
+	ECO_NAME=$(ECO_NAME) ECO_CONES=$(ECO_WORK)/cones.tcl \
+	  $(ORFS) FLOW_VARIANT=$(ECO_NAME) RUN_SCRIPT=$(FLOW_ROOT)/flow/functional_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_$(ECO_NAME) run
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds

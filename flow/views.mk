@@ -14,21 +14,14 @@ endif
 # Releases
 # -----------------------------------------------------------------------------
 # VIEWS_RELEASE picks the layout variant and the make target that builds it,
-# the sign-off configuration and run, and the views folder. Release 1.1 is a
-# functional ECO of release 1.0 on the same outline, pins and grid, so its
-# abstract is also held to release 1.0's.
-VIEWS_RELEASE ?= 1.0
+# the sign-off configuration and run, and the views folder. Releases 1.0 and
+# 1.1 are built from their own commits.
+VIEWS_RELEASE ?= 2.0
 
-VIEWS_VARIANT_1.0 ?= eco
-VIEWS_BUILD_1.0   ?= eco
-VIEWS_CONFIG_1.0  ?= signoff/chn.toml
-VIEWS_SIGNOFF_1.0 ?= $(VIEWS_ROOT)/build/signoff/views-1.0
-
-VIEWS_VARIANT_1.1       ?= eco1
-VIEWS_BUILD_1.1         ?= eco1
-VIEWS_CONFIG_1.1        ?= signoff/chn_eco1.toml
-VIEWS_SIGNOFF_1.1       ?= $(VIEWS_ROOT)/build/signoff/views-1.1
-VIEWS_REFERENCE_LEF_1.1 ?= $(VIEWS_ROOT)/build/views/1.0/chn_top.lef
+VIEWS_VARIANT_2.0 ?= eco
+VIEWS_BUILD_2.0   ?= eco
+VIEWS_CONFIG_2.0  ?= signoff/chn.toml
+VIEWS_SIGNOFF_2.0 ?= $(VIEWS_ROOT)/build/signoff/views-2.0
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
 $(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)

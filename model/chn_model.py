@@ -62,7 +62,10 @@ SHORT_LINE = 1 << 2
 STRAY = 1 << 3
 CFG_ERROR = 1 << 4
 SET_CONFLICT = 1 << 5
-STATUS_MASK = 0x3F
+SET_FREE = 1 << 6
+STATUS_MASK = 0x7F
+
+ID_VERSION = 0x02
 
 
 class TimingDependent(Exception):
@@ -336,6 +339,7 @@ class Registers:
         self.status = 0
         self.irq_enable = 0
         self.replica_addr = 0
+        self.sets_busy = 0
         self.coefficients = [0] * 64
         self.counters = {address: 0 for address in COUNTER_ADDRESSES}
 
@@ -365,7 +369,7 @@ class Registers:
         elif address == ADDR_CHAN_SHIFT:
             self.chan_shift = data & 0x1F
         elif address == ADDR_STATUS:
-            self.status &= ~data & STATUS_MASK
+            self.status = status_update(self.status, data, 0)
         elif address == ADDR_IRQ_ENABLE:
             self.irq_enable = data & STATUS_MASK
         elif address in self.counters:
@@ -382,7 +386,7 @@ class Registers:
 
     def read(self, address):
         if address == ADDR_ID:
-            return 0x4348 << 16 | self.taps << 8 | 0x01
+            return 0x4348 << 16 | self.taps << 8 | ID_VERSION
         if address == ADDR_CTRL:
             return self.enable
         if address == ADDR_LINE_LEN:
@@ -399,8 +403,9 @@ class Registers:
             return self.status
         if address == ADDR_IRQ_ENABLE:
             return self.irq_enable
-        if address in (ADDR_SETS_BUSY, ADDR_QUEUE):
-            # The model is untimed, so nothing is ever in flight when it is read.
+        if address == ADDR_SETS_BUSY:
+            return self.sets_busy
+        if address == ADDR_QUEUE:
             return 0
         if address in self.counters:
             return self.counters[address]
@@ -415,8 +420,16 @@ class Registers:
             return (self.coefficients[2 * k + 1] & 0xFFFF) << 16 | self.coefficients[2 * k] & 0xFFFF
         return 0
 
+    def irq(self):
+        return int(self.status & self.irq_enable != 0)
+
     def final_counts(self):
         return [self.counters[address] for address in COUNTER_ADDRESSES] + [self.status]
+
+
+def status_update(status, clear, events):
+    # A STATUS write that meets an event in the same cycle leaves the event's bit set.
+    return (status & ~clear | events) & STATUS_MASK
 
 
 # ----------------------------------------------------------------------------
@@ -445,6 +458,7 @@ class Chain:
         self.words = []
         self.line_number = 0
         self.open_line = None
+        self.checkpoints = []
 
     def reset(self):
         # A line cut by the reset is lost. Its complete blocks may or may not
@@ -455,6 +469,24 @@ class Chain:
         self.open_line = None
         self.registers.reset()
         self.line_number = 0
+
+    def drain(self):
+        # Every line in flight leaves, and the busy sets fall as one event
+        registers = self.registers
+        line = self.open_line
+        if line is not None and line.outcome == "accepted":
+            raise ValueError(f"line {line.tag} is still open where every line must have left")
+        if registers.sets_busy:
+            registers.status = status_update(registers.status, 0, SET_FREE)
+        registers.sets_busy = 0
+
+    def checkpoint(self):
+        # The testbench compares STATUS and SETS_BUSY with every line out, then
+        # writes 1 to SET_FREE.
+        self.drain()
+        registers = self.registers
+        self.checkpoints.append(registers.status | registers.sets_busy << 16)
+        registers.write(ADDR_STATUS, SET_FREE)
 
     def configure(self, entries):
         for address, data in entries:
@@ -479,6 +511,7 @@ class Chain:
                                          registers.gain, self.line_number)
             line.chan_shift = registers.chan_shift
             line.coefficients = list(registers.coefficients)
+            registers.sets_busy |= 1 << registers.replica_set
             self.line_number = (self.line_number + 1) % LINE_NUMBERS
         self.open_line = line
 
@@ -523,6 +556,7 @@ class Chain:
         line = self.open_line
         if line is not None and line.outcome == "accepted":
             raise ValueError(f"line {line.tag} is still open at the end of the run")
+        self.drain()
         return self.words, self.registers.final_counts()
 
 
@@ -543,6 +577,8 @@ class LineEntry:
     reset_before: bool = False
     unconfigured: bool = False
     disabled: bool = False
+    checkpoint: bool = False
+    trial: bool = False
     gap: int = 0
 
     def encode(self):
@@ -557,6 +593,8 @@ class LineEntry:
                 | int(self.reset_before) << 47
                 | int(self.unconfigured) << 48
                 | int(self.disabled) << 49
+                | int(self.checkpoint) << 50
+                | int(self.trial) << 51
                 | self.gap << 64)
 
     @classmethod
@@ -572,6 +610,8 @@ class LineEntry:
                    reset_before=bool(value >> 47 & 1),
                    unconfigured=bool(value >> 48 & 1),
                    disabled=bool(value >> 49 & 1),
+                   checkpoint=bool(value >> 50 & 1),
+                   trial=bool(value >> 51 & 1),
                    gap=value >> 64 & 0xFFFF)
 
     def settings(self):
@@ -613,10 +653,17 @@ def run_case(registers, lines, samples, taps, queue_full=(), stored=None):
         if line.unconfigured:
             chain.configure(registers)
 
+        # After a timed stray sample the testbench writes 1 to STRAY
+        if line.trial and line.no_sol:
+            chain.registers.write(ADDR_STATUS, STRAY)
+
+        if line.checkpoint:
+            chain.checkpoint()
+
     if position != len(samples):
         raise ValueError(f"{len(samples) - position} samples left over after the last line")
     words, counts = chain.finish()
-    return words, counts, chain.tally
+    return words, counts, chain.tally, chain.checkpoints
 
 
 def read_hex(path, digits):
@@ -649,12 +696,14 @@ def load_case(folder):
                for value in read_hex(os.path.join(folder, "samples.hex"), 6)]
     expected = read_hex(os.path.join(folder, "expected.hex"), 8)
     counts = read_hex(os.path.join(folder, "counts.hex"), 8)
-    return registers, lines, samples, expected, counts
+    status_path = os.path.join(folder, "status.hex")
+    status = read_hex(status_path, 8) if os.path.exists(status_path) else []
+    return registers, lines, samples, expected, counts, status
 
 
 def check_case(folder, taps, queue_full):
-    registers, lines, samples, expected, counts = load_case(folder)
-    words, model_counts, _ = run_case(registers, lines, samples, taps, queue_full)
+    registers, lines, samples, expected, counts, status = load_case(folder)
+    words, model_counts, _, checkpoints = run_case(registers, lines, samples, taps, queue_full)
     failures = 0
     if len(words) != len(expected):
         print(f"FAIL {folder}: {len(expected)} expected words, model gives {len(words)}")
@@ -666,6 +715,9 @@ def check_case(folder, taps, queue_full):
             break
     if counts != model_counts:
         print(f"FAIL {folder}: counts {counts}, model gives {model_counts}")
+        failures += 1
+    if status != checkpoints:
+        print(f"FAIL {folder}: checkpoint STATUS {status}, model gives {checkpoints}")
         failures += 1
     if not failures:
         print(f"PASS {folder}: {len(words)} words, counts {model_counts}")
@@ -731,7 +783,7 @@ def self_test(taps):
     check("block words with zero replica", len(words), 8 * 5)
     check("stored after a drop", words[3 * 5] >> 16 & 0x3F, 20)
     check("stored without a drop", words[4 * 5] >> 16 & 0x3F, 32)
-    check("counts after a drop", counts, [1, 0, 0, 12, 5, 0, OVERFLOW | STRAY])
+    check("counts after a drop", counts, [1, 0, 0, 12, 5, 0, OVERFLOW | STRAY | SET_FREE])
 
     # Register writes
     registers = Registers(taps, [0] * REPLICA_WORDS)
@@ -741,6 +793,41 @@ def self_test(taps):
     check("illegal writes flagged", registers.status, CFG_ERROR)
     registers.write(ADDR_STATUS, CFG_ERROR)
     check("status write one to clear", registers.status, 0)
+
+    # SET_FREE
+    check("id version", registers.read(ADDR_ID), 0x4348 << 16 | taps << 8 | 0x02)
+    registers.write(ADDR_IRQ_ENABLE, 0xFFFFFFFF)
+    check("irq enable upper bits", registers.read(ADDR_IRQ_ENABLE), 0x7F)
+    check("write meets event", status_update(SET_FREE, SET_FREE, SET_FREE), SET_FREE)
+    check("write clears only its bits", status_update(SET_FREE | STRAY, STRAY, 0), SET_FREE)
+
+    chain = Chain(taps)
+    chain.configure([(ADDR_LINE_LEN, 256), (ADDR_IRQ_ENABLE, SET_FREE), (ADDR_CTRL, 1)])
+    for n in range(256):
+        chain.sample(0, 0, sol=(n == 0))
+    check("set 0 busy, no SET_FREE on the rise", (chain.registers.read(ADDR_SETS_BUSY),
+                                                  chain.registers.status), (1, 0))
+    chain.configure([(ADDR_RSET, 1)])
+    for n in range(256):
+        chain.sample(0, 0, sol=(n == 0))
+    check("both sets busy", chain.registers.read(ADDR_SETS_BUSY), 3)
+    chain.drain()
+    check("both sets fall, one event", (chain.registers.read(ADDR_SETS_BUSY), chain.registers.status),
+          (0, SET_FREE))
+    check("SET_FREE enabled onto the interrupt", chain.registers.irq(), 1)
+    chain.configure([(ADDR_IRQ_ENABLE, 0x3F)])
+    check("SET_FREE not enabled", chain.registers.irq(), 0)
+    chain.checkpoint()
+    check("checkpoint clears SET_FREE", (chain.checkpoints, chain.registers.status), ([SET_FREE], 0))
+
+    chain.configure([(ADDR_QUANT, 0x4)])
+    for n in range(100):
+        chain.sample(0, 0, sol=(n == 0))
+    chain.reset()
+    check("core reset clears a busy set without SET_FREE", (chain.registers.read(ADDR_SETS_BUSY),
+                                                            chain.registers.status), (0, 0))
+    chain.drain()
+    check("no fall after a core reset", chain.registers.status, 0)
 
     # Words
     check("header", header_word(5, 7, 3, 32, 0x12, 4), 0xAEE01204)

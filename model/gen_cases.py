@@ -320,7 +320,7 @@ def five_lines(taps):
 
 def port_resets(taps):
     case = Case("port_resets", "Configuration for the register port reset run, and two 256-sample lines sent "
-                "after a final core reset.", 108, taps, irq_enable=0x3F)
+                "after a final core reset.", 108, taps, irq_enable=model.STATUS_MASK)
     case.add(settings_line(256, 0, 8, 4, 4, 12, gap=1000, reset_before=True), targets=2)
     case.add(settings_line(256, 1, 8, 4, 4, 12, gap=1000), targets=2)
     return case
@@ -336,21 +336,47 @@ def idle_drain(taps):
     return case
 
 
+# SET_FREE pairs: two event pairs, six read and four write bisection steps,
+# and eight trials at the two boundaries
+SET_FREE_PAIRS = 20
+STRAY_TRIALS = 64
+
+
 def core_reset(taps):
-    case = Case("core_reset", "A core reset 150 samples into a line, a start of line in the first cycle after it, "
-                "then two lines after configuration.", 110, taps)
+    case = Case("core_reset", "A core reset 150 samples into a line with SET_FREE set, a start of line in the first "
+                "cycle after it, two lines after configuration, then 20 pairs of lines in alternate replica sets "
+                "for the SET_FREE event, a register port reset with SET_FREE set, and a STATUS access swept across "
+                "the event, which the ports cannot aim at one cycle, so it is judged against 64 timed stray "
+                "samples.", 110, taps, irq_enable=model.SET_FREE)
     case.add(settings_line(1024, 0, 9, 4, 4, 12, gap=4096), targets=3)
     case.add(settings_line(1024, 0, 9, 4, 4, 12, count=150, gap=0), targets=1)
     case.add(unconfigured_line(model.LINE_LEN_RESET, 500))
     case.add(settings_line(1024, 1, 8, 5, 3, 12, gap=2048), targets=3)
-    case.add(settings_line(1024, 0, 9, 3, 5, 11, gap=2048), targets=3)
+    case.add(settings_line(1024, 0, 9, 3, 5, 11, gap=2048, checkpoint=True), targets=3)
+
+    # Each pair's first line is timed by the testbench, and the second line
+    # keeps the other set busy while the first one falls free. The second
+    # event pair has a longer second line, inside which the register port
+    # reset falls.
+    for pair in range(SET_FREE_PAIRS):
+        first = pair % 2
+        second = 1024 if pair == 1 else 256
+        case.add(settings_line(256, first, 8, 4, 4, 12, gap=0, trial=True), targets=2)
+        case.add(settings_line(second, 1 - first, 8, 4, 4, 12, gap=800, checkpoint=True), targets=2)
+
+    # Stray samples for the STRAY bit, which follows the same rule as SET_FREE
+    last = case.lines[-1]
+    for _ in range(STRAY_TRIALS):
+        stray = settings_line(last.length, last.replica_set, last.rshift, last.budget, last.gain,
+                              last.chan_shift, count=1, gap=0, no_sol=True, trial=True)
+        case.add(stray, case.scene.quiet(1))
     return case
 
 
 def framing(taps):
     case = Case("framing", "A line ignored while disabled, then normal, short, long, missing-start and "
                 "changed-length lines of 512 to 1,024 samples, and a short line ended by the start of a "
-                "disabled line.", 111, taps, irq_enable=0x3F)
+                "disabled line.", 111, taps, irq_enable=model.STATUS_MASK)
     case.add(unconfigured_line(model.LINE_LEN_RESET, 300))
     case.add(settings_line(512, 0, 9, 4, 4, 12, gap=400), targets=2)
     case.add(settings_line(512, 1, 8, 4, 4, 12, count=300, gap=50), targets=1)
@@ -409,7 +435,7 @@ def write_lines(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def write_case(case, registers, words, counts):
+def write_case(case, registers, words, counts, status):
     folder = os.path.join(CASES_DIR, case.name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "about.txt"), "w") as handle:
@@ -422,6 +448,11 @@ def write_case(case, registers, words, counts):
                 [(i & 0xFFF) << 12 | (q & 0xFFF) for i, q in case.samples], 6)
     write_lines(os.path.join(folder, "expected.hex"), words, 8)
     write_lines(os.path.join(folder, "counts.hex"), counts, 8)
+    status_path = os.path.join(folder, "status.hex")
+    if status:
+        write_lines(status_path, status, 8)
+    elif os.path.exists(status_path):
+        os.remove(status_path)
     return folder
 
 
@@ -458,8 +489,9 @@ def main():
     for run in runs:
         case = run(taps)
         registers = case.registers(coefficients, store)
-        words, counts, tally = model.run_case(registers, case.lines, case.samples, taps, case.queue_full)
-        write_case(case, registers, words, counts)
+        words, counts, tally, status = model.run_case(registers, case.lines, case.samples, taps,
+                                                      case.queue_full)
+        write_case(case, registers, words, counts, status)
 
         widths, exponents = block_summary(words)
         cycles = sum(line.count + line.gap for line in case.lines)

@@ -40,7 +40,7 @@ package chn_pkg;
   parameter logic [7:0] ADDR_COEF_FIRST      = 8'h20;
   parameter logic [7:0] ADDR_COEF_LAST       = 8'h3F;
 
-  parameter logic [7:0]  ID_VERSION      = 8'h01;
+  parameter logic [7:0]  ID_VERSION      = 8'h02;
   parameter logic [13:0] LINE_LEN_RESET  = 14'd12288;
   parameter logic [2:0]  BUDGET_RESET    = 3'd4;
 
@@ -51,7 +51,8 @@ package chn_pkg;
   parameter int STATUS_STRAY        = 3;
   parameter int STATUS_CFG_ERROR    = 4;
   parameter int STATUS_SET_CONFLICT = 5;
-  parameter int STATUS_BITS         = 6;
+  parameter int STATUS_SET_FREE     = 6;
+  parameter int STATUS_BITS         = 7;
 
   // ---------------------------------------------------------------------------
   // Line descriptor

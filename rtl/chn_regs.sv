@@ -125,6 +125,20 @@ module chn_regs
   assign set_conflict_event = replica_access && acc_we
                            && ((replica_in_set0 && sets_busy[0]) || (replica_in_set1 && sets_busy[1]));
 
+  // A set falls free when its bit of SETS_BUSY goes from 1 to 0
+  logic [1:0] sets_busy_last;
+  logic       set_free_event;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sets_busy_last <= '0;
+    end else begin
+      sets_busy_last <= sets_busy;
+    end
+  end
+
+  assign set_free_event = |(sets_busy_last & ~sets_busy);
+
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
@@ -208,6 +222,7 @@ module chn_regs
     status_event[STATUS_STRAY]        = ev_stray;
     status_event[STATUS_CFG_ERROR]    = cfg_error_event;
     status_event[STATUS_SET_CONFLICT] = set_conflict_event;
+    status_event[STATUS_SET_FREE]     = set_free_event;
   end
 
   assign status_clear = write_status ? acc_wdata[STATUS_BITS-1:0] : '0;

@@ -125,6 +125,22 @@ module chn_tb;
   bit full_blocks_only = 0;
   bit drained_before_sol = 0;
 
+  // SET_FREE trials: two event pairs, six read and four write bisection
+  // steps, then each boundary tried from both replica sets
+  localparam int SET_FREE_EVENT_PAIRS   = 2;
+  localparam int SET_FREE_READ_PAIRS    = 6;
+  localparam int SET_FREE_WRITE_PAIRS   = 4;
+  localparam int SET_FREE_CONFIRM_PAIRS = 8;
+  localparam int SET_FREE_PAIRS         = SET_FREE_EVENT_PAIRS + SET_FREE_READ_PAIRS + SET_FREE_WRITE_PAIRS
+                                          + SET_FREE_CONFIRM_PAIRS;
+  localparam int STRAY_FIRST            = -8;
+  localparam int FALL_TIMEOUT           = 4000;
+
+  bit trial_busy = 0;
+  bit probe_busy = 0;
+  int pair_trials = 0;
+  int stray_trials = 0;
+
   // ==========================================================================
   // Register shadow
   // ==========================================================================
@@ -177,6 +193,7 @@ module chn_tb;
   logic [79:0] line_mem   [LINE_MAX];
   logic [39:0] reg_mem    [REG_MAX];
   logic [32:0] count_mem  [8];
+  logic [32:0] status_mem [LINE_MAX];
 
   line_entry_t lines [$];
   int          line_offset [$];
@@ -187,11 +204,18 @@ module chn_tb;
   int          epoch_group [$];
   int          reg_count = 0;
   int          replica_words = 0;
+  int          checkpoint_count = 0;
+  int          checkpoints_done = 0;
 
   chn_scoreboard sb = new();
 
+  // The cases' folder from the project's root; a patched copy names its own
   function automatic string case_file(string name);
+`ifdef CHN_CASES
+    return {`CHN_CASES, run_name, "/", name};
+`else
     return {"tests/cases/", run_name, "/", name};
+`endif
   endfunction
 
   task automatic require_file(string path);
@@ -219,6 +243,7 @@ module chn_tb;
     foreach (line_mem[i]) line_mem[i] = '0;
     foreach (reg_mem[i]) reg_mem[i] = '0;
     foreach (count_mem[i]) count_mem[i] = 33'h1_0000_0000;
+    foreach (status_mem[i]) status_mem[i] = 33'h1_0000_0000;
     foreach (replica_shadow[i]) replica_shadow[i] = '0;
     foreach (replica_known[i]) replica_known[i] = 0;
 
@@ -263,6 +288,12 @@ module chn_tb;
       end
       if (entry.unconfigured && !entry.reset_before)
         fail($sformatf("lines.hex line %0d is unconfigured without a core reset", i));
+      if (entry.checkpoint)
+        checkpoint_count++;
+      if (entry.trial && entry.no_sol)
+        stray_trials++;
+      else if (entry.trial)
+        pair_trials++;
       lines.push_back(entry);
       line_offset.push_back(samples);
       line_epoch.push_back(epoch);
@@ -281,6 +312,21 @@ module chn_tb;
       fail($sformatf("lines.hex uses %0d samples, more than the testbench holds", samples));
     if ((samples > 0 && sample_mem[samples - 1][24]) || !sample_mem[samples][24])
       fail($sformatf("samples.hex does not hold exactly the %0d samples that lines.hex uses", samples));
+
+    if (pair_trials > 0 && (pair_trials != SET_FREE_PAIRS || stray_trials == 0 || stray_trials % 2 != 0))
+      fail($sformatf("lines.hex has %0d SET_FREE trial lines and %0d stray trials, but the run needs %0d and %s",
+                     pair_trials, stray_trials, SET_FREE_PAIRS, "an even number of stray trials"));
+
+    // STATUS and SETS_BUSY at each checkpoint, one entry each
+    if (checkpoint_count > 0) begin
+      require_file(case_file("status.hex"));
+      $readmemh(case_file("status.hex"), status_mem);
+      for (int i = 0; i < checkpoint_count; i++)
+        if (status_mem[i][32])
+          fail($sformatf("status.hex holds fewer than the %0d checkpoints of lines.hex", checkpoint_count));
+      if (!status_mem[checkpoint_count][32])
+        fail($sformatf("status.hex holds more than the %0d checkpoints of lines.hex", checkpoint_count));
+    end
 
     // Expected words
     while (words < WORD_MAX && !word_mem[words][32]) begin
@@ -433,7 +479,7 @@ module chn_tb;
   // One four-phase access. A register port reset before the acknowledge
   // abandons it, as software would; a core reset only delays it.
   task automatic port_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             output logic [31:0] rdata, output bit abandoned);
+                             output logic [31:0] rdata, output bit abandoned, input real raise_at = -1.0);
     int waited;
     port_lock.get(1);
     wait (cfg_rst_n);
@@ -443,6 +489,12 @@ module chn_tb;
       @(negedge cfg_clk);
       if (++waited > ACK_TIMEOUT)
         fail("cfg_ack still high before a new request");
+    end
+    if (raise_at >= 0.0) begin
+      while ($realtime < raise_at - 0.5)
+        @(negedge cfg_clk);
+      if ($realtime > raise_at + 0.5)
+        fail($sformatf("a timed request due at %.3f ns could only be raised at %.3f ns", raise_at, $realtime));
     end
 
     cfg_addr = address;
@@ -535,6 +587,13 @@ module chn_tb;
     cfg_read(address, value);
     if ((value & field_mask(address)) != (want & field_mask(address)))
       fail($sformatf("%s: register %02x reads %08x, expected %08x", context_text, address, value, want));
+  endtask
+
+  task automatic expect_exact(logic [7:0] address, logic [31:0] want, string context_text);
+    logic [31:0] value;
+    cfg_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s: register %02x reads %08x, expected exactly %08x", context_text, address, value, want));
   endtask
 
   task automatic expect_irq(bit want, string context_text);
@@ -742,10 +801,17 @@ module chn_tb;
   task automatic traffic_reset(int index);
     int group = epoch_group[epoch];
     wait (!settings_busy);
+    wait (!probe_busy);
     if (group >= 0 && sb.outstanding(group) > 0)
       fail($sformatf("core reset before line %0d while %0d expected blocks had not arrived, first %s",
                      index, sb.outstanding(group), sb.first_outstanding(group)));
     epoch++;
+    if (run_name == "core_reset") begin
+      probe_busy = 1;
+      fork
+        after_core_reset();
+      join_none
+    end
     pulse_core_reset(4);
   endtask
 
@@ -754,10 +820,28 @@ module chn_tb;
     int total = entry.count + entry.gap;
     int position = line_offset[index];
     bit forked = 0;
+    bit start_held = 0;
+    longint anchor = 0;
     if (total == 0)
       fork_settings(index + 1);
+
+    // A trial line is held until the cycle that its timed request needs
+    if (entry.trial) begin
+      start_trial(index, anchor);
+      forever begin
+        @(negedge clk);
+        if (cycle + 1 >= anchor)
+          break;
+        drive_idle();
+      end
+      if (cycle + 1 != anchor)
+        fail($sformatf("line %0d was due at cycle %0d but can only start at %0d", index, anchor, cycle + 1));
+      start_held = 1;
+    end
+
     for (int step = 0; step < total; step++) begin
-      @(negedge clk);
+      if (!(start_held && step == 0))
+        @(negedge clk);
       if (step < entry.count) begin
         adc_valid = 1'b1;
         adc_sol = step == 0 && !entry.no_sol;
@@ -805,6 +889,8 @@ module chn_tb;
         drive_idle();
         write_registers();
       end
+      if (entry.checkpoint)
+        checkpoint(index);
     end
     @(negedge clk);
     drive_idle();
@@ -880,6 +966,12 @@ module chn_tb;
         end
       end
       "core_reset": begin
+        if (index == 1 && step == 0) begin
+          probe_busy = 1;
+          fork
+            before_core_reset(index);
+          join_none
+        end
         if (index == 0 && step == 512)
           fork
             pulse_port_reset(30.0);
@@ -1220,6 +1312,460 @@ module chn_tb;
   endtask
 
   // ==========================================================================
+  // SET_FREE
+  // ==========================================================================
+  // A STATUS access cannot be aimed at a clk cycle from the register port
+  // alone, so each request is placed on the cfg_clk edge whose first clk edge
+  // after it lies a chosen number of cycles (the offset) after the line's or
+  // stray sample's first cycle. The line or sample is held back to suit.
+  // Every such edge lies 1.1 to 1.9 ns after a clk edge, so that the port
+  // crosses into clk at the same offset however many cfg_clk stages it uses.
+  real    clk_rise_time = -1.0;
+  real    clk_rise_period = 0.0;
+  longint clk_rise_number = 0;
+  real    cfg_rise_time = -1.0;
+  real    cfg_fall_time = -1.0;
+  real    cfg_rise_period = 0.0;
+  real    cfg_low_time = 0.0;
+  real    request_sample_time = 0.0;
+  bit     request_seen = 0;
+  bit     request_waiting = 0;
+  longint request_cycle = 0;
+  real    core_leave_time = 0.0;
+
+  int pair_count = 0;
+  int stray_count = 0;
+  int read_low = -1000000;
+  int read_high = 1000000;
+  int write_low = 0;
+  int write_high = 0;
+  bit stray_read_seen [int];
+  bit stray_write_kept [int];
+
+  always @(posedge clk) begin
+    if (clk_rise_time >= 0.0)
+      clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+    clk_rise_number = cycle + 1;
+    if (request_waiting && $realtime > request_sample_time) begin
+      request_cycle = cycle + 1;
+      request_waiting = 0;
+    end
+    if (rst_n && posedges_since_release == 1)
+      core_leave_time = $realtime;
+  end
+
+  always @(negedge cfg_clk)
+    cfg_fall_time = $realtime;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rise_time >= 0.0)
+      cfg_rise_period = $realtime - cfg_rise_time;
+    cfg_rise_time = $realtime;
+    cfg_low_time = $realtime - cfg_fall_time;
+    if (cfg_req && !request_seen) begin
+      request_seen = 1;
+      request_sample_time = $realtime;
+      request_waiting = 1;
+    end else if (!cfg_req) begin
+      request_seen = 0;
+    end
+  end
+
+  localparam real REQUEST_PHASE_LOW  = 1.1;
+  localparam real REQUEST_PHASE_HIGH = 1.9;
+
+  function automatic real clk_phase(real t);
+    real periods = (t - clk_rise_time) / clk_rise_period;
+    return (periods - $floor(periods)) * clk_rise_period;
+  endfunction
+
+  // Cycle of the first clk rising edge after time t, or 0 where t or one of
+  // the next three cfg_clk edges is out of phase
+  function automatic longint clk_edge_after(real t);
+    real phase = clk_phase(t);
+    if (phase < REQUEST_PHASE_LOW || phase > REQUEST_PHASE_HIGH)
+      return 0;
+    for (int stage = 1; stage <= 3; stage++) begin
+      real later = clk_phase(t + stage * cfg_rise_period);
+      if (later < 0.6 || later > clk_rise_period - 0.6)
+        return 0;
+    end
+    return clk_rise_number + longint'($floor((t - clk_rise_time) / clk_rise_period)) + 1;
+  endfunction
+
+  task automatic plan_request(input longint earliest, input int offset, output real raise_at, output longint anchor);
+    real lead = $realtime + 3.0 * cfg_rise_period;
+    for (int k = 1; k < 100000; k++) begin
+      real rise = cfg_rise_time + k * cfg_rise_period;
+      longint request = clk_edge_after(rise);
+      if (rise - cfg_low_time >= lead && request != 0 && request - offset >= earliest) begin
+        raise_at = rise - cfg_low_time;
+        anchor = request - offset;
+        return;
+      end
+    end
+    fail("no cfg_clk edge can take a timed request");
+  endtask
+
+  // Every accepted line up to this one has sent all its blocks
+  function automatic bit lines_out(int index);
+    int group = epoch_group[epoch];
+    for (int previous = index; previous >= 0 && line_epoch[previous] == line_epoch[index]; previous--)
+      if (line_number[previous] >= 0 && !sb.line_complete(group, line_number[previous]))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic start_trial(input int index, output longint anchor);
+    real raise_at;
+    wait (!trial_busy);
+    trial_busy = 1;
+    if (lines[index].no_sol) begin
+      int half = stray_trials / 2;
+      bit write = stray_count >= half;
+      int offset = STRAY_FIRST + stray_count % half;
+      stray_count++;
+      plan_request(cycle + 3, offset, raise_at, anchor);
+      fork
+        automatic bit trial_write = write;
+        automatic int trial_offset = offset;
+        automatic real trial_raise = raise_at;
+        automatic longint trial_anchor = anchor;
+        stray_trial(trial_write, trial_offset, trial_raise, trial_anchor);
+      join_none
+    end else begin
+      int pair = pair_count++;
+      if (pair < SET_FREE_EVENT_PAIRS) begin
+        anchor = cycle + 2;
+        fork
+          automatic int trial_index = index;
+          automatic int trial_pair = pair;
+          automatic longint trial_anchor = anchor;
+          event_pair(trial_index, trial_pair, trial_anchor);
+        join_none
+      end else begin
+        bit write;
+        int offset;
+        next_trial(pair, write, offset);
+        plan_request(cycle + 3, offset, raise_at, anchor);
+        fork
+          automatic int trial_index = index;
+          automatic bit trial_write = write;
+          automatic int trial_offset = offset;
+          automatic real trial_raise = raise_at;
+          automatic longint trial_anchor = anchor;
+          set_free_trial(trial_index, trial_write, trial_offset, trial_raise, trial_anchor);
+        join_none
+      end
+    end
+  endtask
+
+  // Bisection of the read and write boundaries, then each boundary twice
+  task automatic next_trial(input int pair, output bit write, output int offset);
+    int step = pair - SET_FREE_EVENT_PAIRS;
+    if (step < SET_FREE_READ_PAIRS) begin
+      write = 0;
+      offset = read_high - read_low > 1 ? (read_low + read_high) / 2 : (step % 2 ? read_high : read_low);
+      return;
+    end
+
+    step -= SET_FREE_READ_PAIRS;
+    if (step == 0) begin
+      if (read_high - read_low != 1)
+        fail($sformatf("the read boundary of SET_FREE is still between offsets %0d and %0d", read_low, read_high));
+      write_low = read_high - 9;
+      write_high = read_high + 7;
+    end
+    if (step < SET_FREE_WRITE_PAIRS) begin
+      write = 1;
+      offset = write_high - write_low > 1 ? (write_low + write_high) / 2 : (step % 2 ? write_high : write_low);
+      return;
+    end
+
+    step -= SET_FREE_WRITE_PAIRS;
+    if (step == 0 && write_high - write_low != 1)
+      fail($sformatf("the write boundary of SET_FREE is still between offsets %0d and %0d", write_low, write_high));
+    write = step < 4;
+    case (step / 2)
+      0:       offset = write_low;
+      1:       offset = write_high;
+      2:       offset = read_low;
+      default: offset = read_high;
+    endcase
+  endtask
+
+  task automatic note_outcome(bit write, int offset, bit set_free, bit replica_set);
+    string what = $sformatf("%s of STATUS at offset %0d from a set %0d line", write ? "write" : "read", offset,
+                            replica_set);
+    $display("SET_FREE trial: %s, SET_FREE %0d", what, set_free);
+    if (!write) begin
+      if (offset >= read_high && !set_free)
+        fail($sformatf("%s does not see SET_FREE, but a read at offset %0d did", what, read_high));
+      if (offset <= read_low && set_free)
+        fail($sformatf("%s sees SET_FREE, but a read at offset %0d did not", what, read_low));
+      if (set_free && offset < read_high)
+        read_high = offset;
+      if (!set_free && offset > read_low)
+        read_low = offset;
+    end else begin
+      if (offset <= write_low && !set_free)
+        fail($sformatf("%s cleared SET_FREE, but one at offset %0d left it set", what, write_low));
+      if (offset >= write_high && set_free)
+        fail($sformatf("%s left SET_FREE set, but one at offset %0d cleared it", what, write_high));
+      if (set_free && offset > write_low)
+        write_low = offset;
+      if (!set_free && offset < write_high)
+        write_high = offset;
+    end
+  endtask
+
+  // The rise of a set alone must not set SET_FREE
+  task automatic expect_rise_only(int index, longint anchor);
+    logic [31:0] value;
+    bit replica_set = lines[index].replica_set;
+    wait (cycle >= anchor + 64);
+    cfg_read(ADDR_STATUS, value);
+    if (value[STATUS_SET_FREE])
+      fail($sformatf("STATUS reads %08x %0d cycles into line %0d, though set %0d has only risen since %s", value,
+                     request_cycle - anchor, index, replica_set, "SET_FREE was cleared"));
+    cfg_read(ADDR_SETS_BUSY, value);
+    if (value[1:0] != 2'b01 << replica_set)
+      fail($sformatf("SETS_BUSY reads %08x during line %0d of set %0d alone", value, index, replica_set));
+  endtask
+
+  // Event pair: the first line's set falls while the second line holds the
+  // other set, found by reading STATUS until SET_FREE is set
+  task automatic event_pair(int index, int pair, longint anchor);
+    logic [31:0] value;
+    bit replica_set = lines[index].replica_set;
+    int offset;
+    int last_clear;
+    expect_rise_only(index, anchor);
+    last_clear = request_cycle - anchor;
+
+    wait (cycle >= anchor + lines[index].count);
+    forever begin
+      cfg_read(ADDR_STATUS, value);
+      offset = request_cycle - anchor;
+      if (value[STATUS_SET_FREE])
+        break;
+      last_clear = offset;
+      if (offset > lines[index].count + FALL_TIMEOUT) begin
+        cfg_read(ADDR_SETS_BUSY, value);
+        fail($sformatf("SET_FREE is still 0 %0d cycles after line %0d of set %0d started, SETS_BUSY %02x", offset,
+                       index, replica_set, value[1:0]));
+      end
+    end
+    cfg_read(ADDR_SETS_BUSY, value);
+    if (value[1:0] != 2'b10 >> replica_set)
+      fail($sformatf("SETS_BUSY reads %02x once SET_FREE is set after set %0d fell with set %0d busy", value[1:0],
+                     replica_set, !replica_set));
+    expect_irq(1, $sformatf("SET_FREE set by set %0d and enabled", replica_set));
+    $display("SET_FREE event: set %0d fell with set %0d busy, read 0 at offset %0d and 1 at %0d", replica_set,
+             !replica_set, last_clear, offset);
+
+    // Polled requests are not phase-aligned, which can move them by a cycle
+    read_low = last_clear - 2 > read_low ? last_clear - 2 : read_low;
+    read_high = offset + 2 < read_high ? offset + 2 : read_high;
+    if (read_low >= read_high)
+      fail($sformatf("SET_FREE reads 0 at offset %0d but 1 at %0d in another pair", read_low, read_high));
+
+    if (pair == 1) begin
+      if (line_first[index + 1] < 0 || line_last[index + 1] >= 0)
+        fail($sformatf("the register port reset must fall inside line %0d, which is not being sent", index + 1));
+      port_reset_with_irq();
+    end
+    trial_busy = 0;
+  endtask
+
+  task automatic set_free_trial(int index, bit write, int offset, real raise_at, longint anchor);
+    logic [31:0] value;
+    logic [31:0] busy;
+    bit abandoned;
+    bit replica_set = lines[index].replica_set;
+    expect_rise_only(index, anchor);
+
+    if (raise_at - 60.0 > $realtime)
+      #(raise_at - 60.0 - $realtime);
+    port_access(write, ADDR_STATUS, write ? 32'h1 << STATUS_SET_FREE : 32'h0, value, abandoned, raise_at);
+    if (request_cycle - anchor != offset)
+      fail($sformatf("timed request taken at offset %0d, planned %0d", request_cycle - anchor, offset));
+
+    // After a write, wait for the fall before reading the outcome
+    if (write) begin
+      do begin
+        cfg_read(ADDR_SETS_BUSY, busy);
+        if (cycle - anchor > lines[index].count + FALL_TIMEOUT)
+          fail($sformatf("set %0d is still busy %0d cycles after line %0d started", replica_set, cycle - anchor,
+                         index));
+      end while (busy[replica_set]);
+      cfg_read(ADDR_STATUS, value);
+      expect_irq(value[STATUS_SET_FREE], $sformatf("write at offset %0d, STATUS %02x", offset, value));
+    end
+
+    // Only a trial finished before the other set falls is valid
+    cfg_read(ADDR_SETS_BUSY, busy);
+    if (!busy[!replica_set])
+      fail($sformatf("set %0d fell before the outcome of the trial on line %0d was read", !replica_set, index));
+    note_outcome(write, offset, value[STATUS_SET_FREE], replica_set);
+    trial_busy = 0;
+  endtask
+
+  task automatic stray_trial(bit write, int offset, real raise_at, longint anchor);
+    logic [31:0] value;
+    bit abandoned;
+    port_access(write, ADDR_STATUS, write ? 32'h1 << STATUS_STRAY : 32'h0, value, abandoned, raise_at);
+    if (request_cycle - anchor != offset)
+      fail($sformatf("timed request taken at offset %0d from a stray sample, planned %0d", request_cycle - anchor,
+                     offset));
+    wait (cycle >= anchor + 40);
+    if (write) begin
+      cfg_read(ADDR_STATUS, value);
+      stray_write_kept[offset] = value[STATUS_STRAY];
+    end else begin
+      stray_read_seen[offset] = value[STATUS_STRAY];
+    end
+    cfg_write(ADDR_STATUS, 1 << STATUS_STRAY);
+    trial_busy = 0;
+  endtask
+
+  // SET_FREE and STRAY follow one rule where a write meets the event, so the
+  // distance from the last write that leaves the bit set to the first read
+  // that sees it must be the same for both
+  task automatic set_free_summary();
+    int half = stray_trials / 2;
+    int stray_read = 0;
+    int stray_write = 0;
+    bit found = 0;
+    for (int offset = STRAY_FIRST; offset < STRAY_FIRST + half; offset++) begin
+      if (!stray_read_seen.exists(offset) || !stray_write_kept.exists(offset))
+        fail($sformatf("no STRAY trial at offset %0d", offset));
+      if (stray_read_seen[offset] && !found) begin
+        found = 1;
+        stray_read = offset;
+      end else if (!stray_read_seen[offset] && found) begin
+        fail($sformatf("a read at offset %0d misses STRAY that one at %0d saw", offset, stray_read));
+      end
+    end
+    if (!found || stray_read == STRAY_FIRST)
+      fail("the read boundary of STRAY lies outside the offsets tried");
+
+    found = 0;
+    for (int offset = STRAY_FIRST + half - 1; offset >= STRAY_FIRST; offset--) begin
+      if (stray_write_kept[offset] && !found) begin
+        found = 1;
+        stray_write = offset;
+      end else if (!stray_write_kept[offset] && found) begin
+        fail($sformatf("a write at offset %0d clears STRAY that one at %0d left set", offset, stray_write));
+      end
+    end
+    if (!found || stray_write == STRAY_FIRST + half - 1)
+      fail("the write boundary of STRAY lies outside the offsets tried");
+
+    $display("SET_FREE: a write at offset %0d leaves it set and at %0d clears it, a read sees it from %0d",
+             write_low, write_high, read_high);
+    $display("STRAY: a write at offset %0d leaves it set and at %0d clears it, a read sees it from %0d",
+             stray_write, stray_write + 1, stray_read);
+    if (read_high - write_low != stray_read - stray_write)
+      fail($sformatf("%s, but the last write that keeps SET_FREE comes %0d cycles before the first read %s %0d",
+                     "a STATUS write meeting the event must leave the bit set", read_high - write_low,
+                     "that sees it, and for STRAY", stray_read - stray_write));
+    $display("SET_FREE kept by the write at offset %0d, which meets the event in its cycle", write_low);
+  endtask
+
+  // SET_FREE and the interrupt across a register port reset in mid-traffic
+  task automatic port_reset_with_irq();
+    logic [31:0] value;
+    int rise_edge = 0;
+    if (cfg_irq !== 1'b1)
+      fail($sformatf("cfg_irq is %b before a register port reset with SET_FREE set and enabled", cfg_irq));
+    @(negedge cfg_clk);
+    #3.0;
+    pulse_port_reset(50.0);
+    fork
+      for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+        @(posedge cfg_clk);
+        #1.0;
+        if (cfg_irq === 1'b1 && rise_edge == 0)
+          rise_edge = edge_count;
+        else if (cfg_irq !== 1'b1 && rise_edge != 0)
+          fail($sformatf("cfg_irq fell again at cfg_clk edge %0d after a register port reset", edge_count));
+      end
+      begin
+        cfg_read(ADDR_STATUS, value);
+        if (!value[STATUS_SET_FREE])
+          fail($sformatf("first access after a register port reset: STATUS reads %08x, SET_FREE lost", value));
+        expect_exact(ADDR_IRQ_ENABLE, shadow[ADDR_IRQ_ENABLE], "IRQ_ENABLE after a register port reset");
+      end
+    join
+    if (rise_edge < 4 || rise_edge > 5)
+      fail($sformatf("cfg_irq is 1 again from cfg_clk edge %0d after a register port reset ends, %s", rise_edge,
+                     "not two or three cycles after the port leaves reset at the second edge"));
+    $display("register port reset with SET_FREE set: cfg_irq 1 again from cfg_clk edge %0d", rise_edge);
+  endtask
+
+  // SET_FREE set and a set busy when a core reset cuts a line
+  task automatic before_core_reset(int index);
+    logic [31:0] value;
+    if (!lines_out(index - 1))
+      fail($sformatf("line %0d started before every earlier line had left", index));
+    cfg_read(ADDR_STATUS, value);
+    if (!value[STATUS_SET_FREE])
+      fail($sformatf("STATUS reads %08x after line %0d left, SET_FREE not set", value, index - 1));
+    cfg_read(ADDR_SETS_BUSY, value);
+    if (value[1:0] != 2'b01 << lines[index].replica_set)
+      fail($sformatf("SETS_BUSY reads %02x during line %0d of set %0d", value[1:0], index, lines[index].replica_set));
+    expect_irq(1, "SET_FREE set and enabled before a core reset");
+    probe_busy = 0;
+  endtask
+
+  // The request goes up while the core is in reset, so it is served as the
+  // core leaves reset
+  task automatic after_core_reset();
+    logic [31:0] value;
+    wait (!rst_n);
+    cfg_read(ADDR_STATUS, value);
+    if (request_time >= core_leave_time)
+      fail("the first request after a core reset went up after the core had left reset");
+    if ((value & STATUS_MASK) != 0)
+      fail($sformatf("first access after a core reset: STATUS reads %08x", value));
+    expect_exact(ADDR_SETS_BUSY, 0, "SETS_BUSY after a core reset that cut a line");
+    expect_exact(ADDR_IRQ_ENABLE, 0, "IRQ_ENABLE after a core reset");
+    expect_irq(0, "after a core reset");
+    repeat (200) @(negedge clk);
+    expect_exact(ADDR_STATUS, 0, "STATUS 200 cycles after a core reset, with only an ignored line since");
+    probe_busy = 0;
+  endtask
+
+  task automatic checkpoint(int index);
+    logic [31:0] value;
+    logic [31:0] want = status_mem[checkpoints_done][31:0];
+    string where = $sformatf("checkpoint %0d after line %0d", checkpoints_done, index);
+    longint waited = 0;
+    wait (!trial_busy);
+    while (!lines_out(index)) begin
+      @(negedge clk);
+      if (++waited > 40000)
+        fail($sformatf("%s: lines still sending after %0d cycles", where, waited));
+    end
+
+    cfg_read(ADDR_STATUS, value);
+    if ((value & STATUS_MASK) != (want & STATUS_MASK))
+      fail($sformatf("%s: STATUS reads %08x, the model gives %08x", where, value, want & STATUS_MASK));
+    cfg_read(ADDR_SETS_BUSY, value);
+    if (value[1:0] != want[17:16])
+      fail($sformatf("%s: SETS_BUSY reads %08x, the model gives %0d", where, value, want[17:16]));
+    expect_irq(|(want & shadow[ADDR_IRQ_ENABLE] & STATUS_MASK), where);
+
+    cfg_write(ADDR_STATUS, 1 << STATUS_SET_FREE);
+    want[STATUS_SET_FREE] = 0;
+    expect_exact(ADDR_STATUS, want & STATUS_MASK, {where, " after writing 1 to SET_FREE"});
+    expect_irq(|(want & shadow[ADDR_IRQ_ENABLE] & STATUS_MASK), {where, " after writing 1 to SET_FREE"});
+    checkpoints_done++;
+  endtask
+
+  // ==========================================================================
   // Checks after traffic
   // ==========================================================================
   bit drop_rule = 0;
@@ -1227,6 +1773,7 @@ module chn_tb;
   task automatic drain();
     longint quiet = 0;
     longint seen = words_received;
+    wait (!trial_busy && !probe_busy);
     while (sb.outstanding(-1) > 0) begin
       @(negedge clk);
       if (words_received != seen) begin
@@ -1269,7 +1816,7 @@ module chn_tb;
     if (value[3:0] != 0)
       fail($sformatf("QUEUE reads %08x with every line sent and out", value));
     expect_register(ADDR_SETS_BUSY, 0, "with every line out");
-    expect_irq(|(status[5:0] & shadow[ADDR_IRQ_ENABLE][5:0]), $sformatf("STATUS %02x, IRQ_ENABLE %02x", status,
+    expect_irq(|(status & shadow[ADDR_IRQ_ENABLE] & STATUS_MASK), $sformatf("STATUS %02x, IRQ_ENABLE %02x", status,
                shadow[ADDR_IRQ_ENABLE]));
   endtask
 
@@ -1281,13 +1828,13 @@ module chn_tb;
 
     // STATUS write-one-to-clear, bit by bit
     cfg_read(ADDR_STATUS, status);
-    status &= 32'h3F;
-    for (int b = 0; b < 6; b++)
+    status &= STATUS_MASK;
+    for (int b = 0; b <= STATUS_SET_FREE; b++)
       if (status[b]) begin
         cfg_write(ADDR_STATUS, 1 << b);
         status[b] = 0;
         expect_register(ADDR_STATUS, status, $sformatf("STATUS after writing 1 to bit %0d alone", b));
-        expect_irq(|(status[5:0] & shadow[ADDR_IRQ_ENABLE][5:0]), $sformatf("STATUS %02x", status));
+        expect_irq(|(status & shadow[ADDR_IRQ_ENABLE] & STATUS_MASK), $sformatf("STATUS %02x", status));
       end
 
     // Counters clear on any write
@@ -1329,8 +1876,17 @@ module chn_tb;
     expect_irq(1, "CFG_ERROR set, IRQ_ENABLE 10");
     cfg_write(ADDR_IRQ_ENABLE, 0);
     expect_irq(0, "CFG_ERROR set, IRQ_ENABLE 00");
-    cfg_write(ADDR_STATUS, 32'h3F);
-    expect_register(ADDR_STATUS, 0, "STATUS after writing 3F");
+
+    // STATUS and IRQ_ENABLE have seven bits, and the upper ones read 0
+    cfg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_exact(ADDR_IRQ_ENABLE, STATUS_MASK, "IRQ_ENABLE after writing FFFFFFFF");
+    expect_exact(ADDR_STATUS, 1 << STATUS_CFG_ERROR, "STATUS with CFG_ERROR alone set");
+    expect_irq(1, "CFG_ERROR set, IRQ_ENABLE 7F");
+    cfg_write(ADDR_IRQ_ENABLE, 1 << STATUS_SET_FREE);
+    expect_exact(ADDR_IRQ_ENABLE, 1 << STATUS_SET_FREE, "IRQ_ENABLE after writing 40");
+    expect_irq(0, "CFG_ERROR set, IRQ_ENABLE 40");
+    cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_exact(ADDR_STATUS, 0, "STATUS after writing FFFFFFFF");
 
     // REPLICA_DATA reads back with auto-increment and wraps from 255 to 0
     cfg_write(ADDR_REPLICA_ADDR, 0);
@@ -1462,7 +2018,7 @@ module chn_tb;
     reset_both();
 
     cfg_read(ADDR_ID, id_value);
-    if (id_value[31:16] != 16'h4348 || id_value[7:0] != 8'h01)
+    if (id_value[31:16] != 16'h4348 || id_value[7:0] != 8'h02)
       fail($sformatf("ID reads %08x", id_value));
     taps = id_value[15:8];
     if (taps < 4 || taps > 20 || taps % 2 != 0)
@@ -1475,6 +2031,8 @@ module chn_tb;
     write_registers();
     send_lines();
     drain();
+    if (pair_trials > 0)
+      set_free_summary();
 `ifdef CHN_INTERNAL_CHECKS
     expect_gates_closed();
 `endif

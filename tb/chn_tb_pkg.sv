@@ -35,6 +35,8 @@ package chn_tb_pkg;
   localparam int STATUS_STRAY        = 3;
   localparam int STATUS_CFG_ERROR    = 4;
   localparam int STATUS_SET_CONFLICT = 5;
+  localparam int STATUS_SET_FREE     = 6;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_007F;
 
   localparam int LINE_LEN_RESET = 12288;
   localparam int BUDGET_RESET   = 4;
@@ -55,8 +57,8 @@ package chn_tb_pkg;
       ADDR_RSHIFT:       return 32'h0000_001F;
       ADDR_QUANT:        return 32'h0000_00F7;
       ADDR_CHAN_SHIFT:   return 32'h0000_001F;
-      ADDR_STATUS:       return 32'h0000_003F;
-      ADDR_IRQ_ENABLE:   return 32'h0000_003F;
+      ADDR_STATUS:       return STATUS_MASK;
+      ADDR_IRQ_ENABLE:   return STATUS_MASK;
       ADDR_SETS_BUSY:    return 32'h0000_0003;
       ADDR_QUEUE:        return 32'h0000_FF0F;
       ADDR_REPLICA_ADDR: return 32'h0000_00FF;
@@ -89,6 +91,8 @@ package chn_tb_pkg;
     bit reset_before;
     bit unconfigured;
     bit disabled;
+    bit checkpoint;
+    bit trial;
     int gap;
   } line_entry_t;
 
@@ -105,6 +109,8 @@ package chn_tb_pkg;
     entry.reset_before = value[47];
     entry.unconfigured = value[48];
     entry.disabled     = value[49];
+    entry.checkpoint   = value[50];
+    entry.trial        = value[51];
     entry.gap          = int'(value[79:64]);
     return entry;
   endfunction

@@ -221,7 +221,7 @@ module fourstate_tb;
     end
     // The register version that ID must read, 1 unless given
     if (!$value$plusargs("id_version=%d", id_version)) begin
-      id_version = 8'd1;
+      id_version = 8'd2;
     end
 
     // Everything unknown, with the clocks running. The design's own

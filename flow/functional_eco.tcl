@@ -1,6 +1,11 @@
 # =============================================================================
-# eco1.tcl  SET_FREE interrupt as a functional ECO on release 1.0
+# functional_eco.tcl  Functional ECO on a routed database
 # =============================================================================
+
+# ECO_NAME names the variant and prefixes its cells, nets and reports.
+# ECO_CONES is the cone file that flow/eco_cones.py writes from the old and
+# new synthesized netlists.
+set ::eco $::env(ECO_NAME)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../eco/6_final.odb ../eco/6_final.sdc
@@ -41,16 +46,16 @@ proc chn_slack {stage} {
 proc chn_paths {stage} {
   foreach corner $::env(CORNERS) {
     report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco1_${stage}_${corner}_setup.rpt
+      -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/${::eco}_${stage}_${corner}_setup.rpt
     report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded \
-      -digits 3 > $::env(REPORTS_DIR)/eco1_${stage}_${corner}_hold.rpt
+      -digits 3 > $::env(REPORTS_DIR)/${::eco}_${stage}_${corner}_hold.rpt
     report_checks -path_delay max -corner $corner -through [get_pins -hierarchical u_regs.*/D] \
-      -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/eco1_${stage}_${corner}_regs.rpt
+      -group_path_count 5 -digits 3 > $::env(REPORTS_DIR)/${::eco}_${stage}_${corner}_regs.rpt
   }
 }
 
 proc chn_save {step} {
-  orfs_write_db $::env(RESULTS_DIR)/eco1_${step}.odb
+  orfs_write_db $::env(RESULTS_DIR)/${::eco}_${step}.odb
 }
 
 # Nets that gain or lose a pin are routed again
@@ -82,7 +87,7 @@ proc chn_connect {inst pin net} {
   chn_touch $net
 }
 
-chn_extract eco1_before
+chn_extract ${::eco}_before
 chn_slack "Release 1.0"
 chn_paths before
 
@@ -121,7 +126,7 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # The cone file names each net by how it is found in the layout: a pin of a
 # register or macro, a port, a released net of equal logic, or a new net.
-source $::env(ECO1_CONES)
+source $::env(ECO_CONES)
 set ::eco_new {}
 foreach entry $eco_added {
   dict set ::eco_new [lindex $entry 0] [lindex $entry 2]
@@ -137,7 +142,7 @@ proc chn_net {reference} {
       }
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "eco1_[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"]
+        set net [odb::dbNet_create $::block "${::eco}_[regsub -all {[^A-Za-z0-9_]} $name _]_$pin"]
         [$inst findITerm $pin] connect $net
       }
       return $net
@@ -349,7 +354,7 @@ while {[llength $work]} {
   dict unset ::touched [$net getName]
   odb::dbNet_destroy $net
 }
-set removed_file [open $::env(REPORTS_DIR)/eco1_removed.txt w]
+set removed_file [open $::env(REPORTS_DIR)/${::eco}_removed.txt w]
 foreach {name cell} $removed_gates {
   puts $removed_file "$name $cell"
 }
@@ -493,7 +498,7 @@ foreach entry $eco_added {
   set chain_in [[$best findITerm SCD] getNet]
   set q_net [[$inst findITerm Q] getNet]
   if {$q_net eq "NULL"} {
-    set q_net [odb::dbNet_create $block "eco1_scan_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+    set q_net [odb::dbNet_create $block "${::eco}_scan_[regsub -all {[^A-Za-z0-9_]} $name _]"]
     [$inst findITerm Q] connect $q_net
   }
   chn_connect $inst SCD $chain_in
@@ -514,7 +519,7 @@ chn_save scan
 set new_insts {}
 set new_names {}
 foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]] || [dict exists $::eco_new [$inst getName]]} {
+  if {[string match ${::eco}_* [$inst getName]] || [dict exists $::eco_new [$inst getName]]} {
     lappend new_insts $inst
     dict set new_names [$inst getName] 1
   }
@@ -597,7 +602,7 @@ proc chn_tree_nets {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-          || [string match eco1_* [$inst getName]]} continue
+          || [string match ${::eco}_* [$inst getName]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend nets $output
@@ -628,7 +633,7 @@ foreach inst $new_insts {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || $pin in {CLK RESET_B SCE SCD}
-        || [string match eco1_* [$net getName]]} continue
+        || [string match ${::eco}_* [$net getName]]} continue
     set best $net
     set best_distance 1e18
     foreach candidate [chn_tree_nets $net] {
@@ -674,7 +679,7 @@ set given_up 0
 set isolation_buffers {}
 dict for {name flag} $::touched {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [string match eco1_* $name] || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net isSpecial] || [string match ${::eco}_* $name] || [$net getSigType] ne "SIGNAL"} continue
   set new_loads {}
   set released_loads 0
   foreach iterm [$net getITerms] {
@@ -730,8 +735,8 @@ dict for {name flag} $::touched {
   }
   foreach group $groups {
     set index [llength $isolation_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master "eco1_isolation_$index"]
-    set output [odb::dbNet_create $block "eco1_isolation_net_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "${::eco}_isolation_$index"]
+    set output [odb::dbNet_create $block "${::eco}_isolation_net_$index"]
     chn_connect $buffer A $net
     chn_connect $buffer X $output
     foreach iterm $group {
@@ -795,9 +800,9 @@ proc chn_reroute {drc_report} {
   return $count
 }
 
-set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${::eco}_drc.rpt
 set rerouted [chn_reroute $drc_report]
-chn_extract eco1_routed
+chn_extract ${::eco}_routed
 chn_slack "After routing"
 chn_paths routed
 chn_save route
@@ -862,11 +867,11 @@ if {$setup_after < $setup_margin || $hold_after < 0} {
     }
   }
   incr rerouted [chn_reroute $drc_report]
-  chn_extract eco1_repaired
+  chn_extract ${::eco}_repaired
   chn_slack "After repair"
   chn_save repair
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::eco}_antennas.log
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -905,14 +910,14 @@ foreach filler $fillers {
   }
 }
 utl::info FLW 966 "$restored of [llength $fillers] fill cells kept their places."
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $::eco]_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
-chn_extract eco1_after
+chn_extract ${::eco}_after
 chn_slack "After the ECO"
 utl::info FLW 970 [format "Register read paths: %.3f ns at the slow corner after the ECO." [chn_regs_slack]]
 chn_paths after
