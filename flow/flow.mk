@@ -62,7 +62,7 @@ STAGE_2_3_floorplan_tapcell  := $(addprefix $(FLOW_ROOT)/flow/,tapcell.tcl floor
 STAGE_2_4_floorplan_pdn      := $(FLOW_ROOT)/flow/pdn.tcl
 STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl scan_stitch.tcl \
                                 buffer_tree.tcl floorplan_plan.tcl)
-STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl floorplan_plan.tcl)
+STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl pin_places.txt floorplan_plan.tcl)
 STAGE_3_3_place_gp           := $(addprefix $(FLOW_ROOT)/flow/,reset_tree.tcl buffer_tree.tcl)
 STAGE_4_1_cts                := $(addprefix $(FLOW_ROOT)/flow/,post_cts.tcl sram_clock.tcl) \
                                 $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc

@@ -1,5 +1,5 @@
 # =============================================================================
-# pins.tcl  Port regions by interface
+# pins.tcl  Port regions and the pin places of release 1.0
 # =============================================================================
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
@@ -57,4 +57,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set all_named [concat $formatter $downlink $corner $centre]
 if {[llength $all_named] != $signal_ports} {
   utl::error FLW 930 "$signal_ports signal ports, of which [llength $all_named] have a region."
+}
+
+# -----------------------------------------------------------------------------
+# Places of release 1.0
+# -----------------------------------------------------------------------------
+# Later releases drop into release 1.0's slot of the chip, so every signal
+# pin is fixed at its release 1.0 place, which must lie in its region above.
+# The pin placer then has nothing left to place.
+set places_file [file join [file dirname [info script]] pin_places.txt]
+set places [open $places_file]
+set placed {}
+while {[gets $places line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign $line name direction layer x0 y0 x1 y1
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} {
+    utl::error FLW 931 "$places_file names $name as an $direction port, which the design does not have."
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  lappend placed $name
+}
+close $places
+
+if {[llength [lsort -unique $placed]] != $signal_ports} {
+  utl::error FLW 932 "$places_file places [llength [lsort -unique $placed]] of the $signal_ports signal ports."
 }
