@@ -68,6 +68,12 @@ reason = "register port payload and read data are held still while the synchroni
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# Release 2.0 gives back at least 10% of release 1.1's 115.6 mW on the
+# workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 104.0
+
 # The chip grid is taken to cross the block with TopMetal2 straps every
 # 400 um (y = 220, 620 and 1020 um), so each TopMetal1 strap is fed only
 # where it meets them; feeding every strap along its length would hide the
