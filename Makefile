@@ -15,7 +15,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs bench-internal signoff clean
+        check-em docs bench-internal signoff clean power-table power-split
 
 all: place
 
@@ -77,6 +77,16 @@ check-slice: eco
 # Reads the current files of the last whole sign-off run.
 check-em:
 	python3 checks/em/check_em.py build/signoff/chn/ir/VDD.current.csv build/signoff/chn/ir/VSS.current.csv
+
+# Power of a sign-off run by unit and group, and of the workload's first
+# window and the gap after it, each in a power run of its own
+POWER_RUN ?= build/signoff/chn
+
+power-table:
+	python3 checks/power/power_table.py $(POWER_RUN)
+
+power-split: eco
+	JOBS=$(JOBS) checks/power/power_split.sh
 
 # Testbench runs with the checks that read state inside the design
 bench-internal:
