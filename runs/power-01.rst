@@ -40,21 +40,21 @@ their drivers. Cells of the clock network (reached from ``clk`` and
 ``cfg_clk`` through buffers, inverters and clock gates) form the clock
 tree. The table below, in mW, adds up to the run's figures in every group.
 
-======================================= ====== ===== ===== ===== ===== ======
-Unit                                    Cells  Clock Seq.  Comb. Macro Total
-======================================= ====== ===== ===== ===== ===== ======
-input and line queue                    907    --    1.16  0.03  --    1.19
-polyphase filter                        21,999 --    15.49 5.50  --    20.99
-FFT                                     10,450 --    9.88  2.26  --    12.14
-echo buffers                            8,922  --    6.58  1.61  1.15  9.33
-compressor                              59,266 --    18.68 17.04 --    35.71
-replica store                           867    --    1.16  0.01  0.21  1.38
-quantizer                               8,550  --    4.38  0.89  --    5.27
-packer and output FIFO                  1,651  --    1.34  0.12  0.14  1.59
-register file and port                  7,324  --    7.46  0.02  --    7.48
-clock tree                              2,272  22.31 --    --    --    22.31
-sum, and the run's figures              233,651 22.31 66.12 27.46 1.50 117.39
-======================================= ====== ===== ===== ===== ===== ======
+======================================== ======== ====== ====== ====== ====== =======
+Unit                                     Cells    Clock  Seq.   Comb.  Macro  Total
+======================================== ======== ====== ====== ====== ====== =======
+input and line queue                     907      --     1.16   0.03   --     1.19
+polyphase filter                         21,999   --     15.49  5.50   --     20.99
+FFT                                      10,450   --     9.88   2.26   --     12.14
+echo buffers                             8,922    --     6.58   1.61   1.15   9.33
+compressor                               59,266   --     18.68  17.04  --     35.71
+replica store                            867      --     1.16   0.01   0.21   1.38
+quantizer                                8,550    --     4.38   0.89   --     5.27
+packer and output FIFO                   1,651    --     1.34   0.12   0.14   1.59
+register file and port                   7,324    --     7.46   0.02   --     7.48
+clock tree                               2,272    22.31  --     --     --     22.31
+sum, and the run's figures               233,651  22.31  66.12  27.46  1.50   117.39
+======================================== ======== ====== ====== ====== ====== =======
 
 Leakage is 0.026 mW of the total. The cell counts include 111,427 fill,
 tap and antenna cells, which carry only leakage. The sequential group is
