@@ -19,7 +19,9 @@ module chn_fft8
   output logic [2:0]          sb_band,
   output logic [15:0]         sb_i,
   output logic [15:0]         sb_q,
-  output logic                sb_end
+  output logic                sb_end,
+
+  output logic                busy
 );
 
   localparam logic signed [15:0] ROTATION = 16'sd23170;
@@ -424,6 +426,13 @@ module chn_fft8
   end
 
   assign sb_end = end_mark[END_DELAY-1];
+
+  // ---------------------------------------------------------------------------
+  // Pipeline occupancy
+  // ---------------------------------------------------------------------------
+  // The output stages settle with their valid, and the collection lines and
+  // the frame hold change only with a branch output or while run is set.
+  assign busy = run | part_valid | split_valid | rotate_valid | bin_valid | sb_valid | (|end_mark);
 
   // ---------------------------------------------------------------------------
   // Assertions

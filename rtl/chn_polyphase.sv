@@ -23,7 +23,9 @@ module chn_polyphase
   output logic signed [30:0]  br_q,
   output logic [4:0]          br_shift,
   output logic                br_last,
-  output logic                br_cut
+  output logic                br_cut,
+
+  output logic                busy
 );
 
   localparam int BRANCHES = 8;
@@ -34,7 +36,10 @@ module chn_polyphase
   // Input stage
   // ---------------------------------------------------------------------------
   // The delay line holds 57 entries of 24 bits, so the shift enable is
-  // registered once for every eight entries to keep its load local.
+  // registered once for every eight entries to keep its load local. The
+  // sample register and the coefficient row load only with a sample, so
+  // that neither follows the idle port or a coefficient write while the
+  // channelizer clock is stopped.
   logic [SEGMENTS-1:0] shift_enable;
   logic                in_valid;
   logic                in_first;
@@ -60,9 +65,11 @@ module chn_polyphase
       in_first     <= ch_first;
       in_last      <= ch_last;
       in_cut       <= ch_cut;
-      in_i         <= ch_i;
-      in_q         <= ch_q;
       in_shift     <= ch_shift;
+      if (ch_valid) begin
+        in_i <= ch_i;
+        in_q <= ch_q;
+      end
     end
   end
 
@@ -158,7 +165,7 @@ module chn_polyphase
       for (int k = 0; k < BRANCHES; k++) begin
         tap_coef[k] <= '0;
       end
-    end else begin
+    end else if (in_valid) begin
       for (int k = 0; k < BRANCHES; k++) begin
         tap_coef[k] <= live[k] ? coef[128 * k + 16 * int'(branch) +: 16] : 16'sd0;
       end
@@ -270,6 +277,14 @@ module chn_polyphase
       br_cut    <= half_cut;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline occupancy
+  // ---------------------------------------------------------------------------
+  // A stage's data registers no longer change once the last valid or cut
+  // mark has left it, so the marks alone tell whether the unit holds work.
+  assign busy = in_valid | in_cut | tap_valid | tap_cut | product_valid | product_cut |
+                half_valid | half_cut | br_valid | br_cut;
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -128,6 +128,8 @@ module chn_top
   logic [15:0]   sb_i;
   logic [15:0]   sb_q;
   logic          sb_end;
+  logic          polyphase_busy;
+  logic          fft_busy;
 
   // Echo buffer reads
   logic          rd_en;
@@ -212,6 +214,37 @@ module chn_top
     .clk_gated   (clk_quant)
   );
 
+  // The channelizer gate opens on the edge at which the filter bank takes
+  // a sample or a cut mark from the input unit, because its enable reads
+  // the input unit's registered ch_valid and ch_cut and the cell latches it
+  // in the low phase before that edge.
+  localparam int CHANNEL_HOLD = 4;
+
+  logic       channel_work;
+  logic [2:0] channel_hold_count;
+  logic       channel_enable;
+  logic       clk_channel;
+
+  assign channel_work   = ch_valid || ch_cut || polyphase_busy || fft_busy;
+  assign channel_enable = channel_work || (channel_hold_count != '0);
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      channel_hold_count <= '0;
+    end else if (channel_work) begin
+      channel_hold_count <= 3'(CHANNEL_HOLD);
+    end else if (channel_hold_count != '0) begin
+      channel_hold_count <= channel_hold_count - 3'd1;
+    end
+  end
+
+  chn_clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (channel_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_channel)
+  );
+
   // ---------------------------------------------------------------------------
   // Front end
   // ---------------------------------------------------------------------------
@@ -260,7 +293,7 @@ module chn_top
   );
 
   chn_polyphase u_polyphase (
-    .clk       (clk),
+    .clk       (clk_channel),
     .reset_n   (core_reset_n),
     .ch_valid  (ch_valid),
     .ch_first  (ch_first),
@@ -276,11 +309,12 @@ module chn_top
     .br_q      (br_q),
     .br_shift  (br_shift),
     .br_last   (br_last),
-    .br_cut    (br_cut)
+    .br_cut    (br_cut),
+    .busy      (polyphase_busy)
   );
 
   chn_fft8 u_fft (
-    .clk       (clk),
+    .clk       (clk_channel),
     .reset_n   (core_reset_n),
     .br_valid  (br_valid),
     .br_branch (br_branch),
@@ -293,7 +327,8 @@ module chn_top
     .sb_band   (sb_band),
     .sb_i      (sb_i),
     .sb_q      (sb_q),
-    .sb_end    (sb_end)
+    .sb_end    (sb_end),
+    .busy      (fft_busy)
   );
 
   // ---------------------------------------------------------------------------
