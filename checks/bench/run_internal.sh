@@ -6,9 +6,10 @@
 # run_internal.sh [RTL_FOLDER]
 #
 # The internal checks read state inside the design (the compressor's sample
-# line during a core reset, the clock gate enable once every block has left),
-# so the sign-off command's bench, which stays at the ports, leaves them out.
-# RTL_FOLDER replaces rtl/ for a run on a changed copy of the design.
+# line during a core reset, the clock gate enable once every block has left,
+# the channelizer gate's edges against an ungated copy), so the sign-off
+# command's bench, which stays at the ports, leaves them out. RTL_FOLDER
+# replaces rtl/ for a run on a changed copy of the design.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
@@ -74,6 +75,13 @@ for source in $sources; do
   esac
 done
 echo "$sources" >> "$files"
+
+# Checks bound into the design
+bound="$here/chn_channelizer_gate_checks.sv"
+for source in $bound; do
+  [ -r "$source" ] || missing="$missing $source"
+  echo "$source" >> "$files"
+done
 if [ -n "$missing" ]; then
   fail inputs "missing:$missing"
   exit 1
