@@ -319,7 +319,7 @@ port accepts a transfer while the logic behind it is in reset.
 The block has full scan in ten chains, from ``scan_in[k]`` to ``scan_out[k]``.
 In functional operation ``test_mode`` and ``scan_en`` are held at 0. For scan
 shift both are held at 1, which bypasses the reset synchronizers and enables
-both clock gates (Interface Specification, section 8.3). ``rst_n`` and
+every clock gate (Interface Specification, section 8.3). ``rst_n`` and
 ``cfg_rst_n`` then drive the resets directly and must stay high while the
 chains shift.
 

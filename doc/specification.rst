@@ -265,8 +265,139 @@ The compressor and the quantizer each run on a clock behind a gate. Both gates
 are enabled while a descriptor waits, a line is active in the compressor (from
 its pop until its last block has left the quantizer), a buffer holds unread
 samples, or the compressor pipeline or the quantizer block store holds data,
-and for four cycles after. ``scan_en`` enables both gates. The SRAM read ports
-and their capture registers stay on the free-running clock.
+and for four cycles after. ``scan_en`` enables both gates. The polyphase
+filter and the FFT have a third gate of their own (section 5.8). The SRAM
+read ports and their capture registers stay on the free-running clock.
+
+5.8 Channelizer clock gate
+--------------------------
+
+The polyphase filter and the FFT run on ``clk_channel``, the output of a
+third ``chn_clock_gate`` (``u_channel_gate``) whose test enable is
+``scan_en``. The gate opens with the first sample of a line and closes once
+both units have drained after the last, so their clock stops between echo
+windows. The kit's gate cell latches ``enable`` OR ``scan_en`` while ``clk`` is
+low, and a rising edge of ``clk`` reaches the two units only if the latched
+value is 1. The gate is then said to be open on that edge.
+
+The enable ``channel_enable`` is 1 when any of the terms below is 1, or when
+the hold count is not 0. The hold count is a register on the free-running
+clock that is loaded with 4 in every cycle in which a term is 1 and counts
+down to 0 otherwise, so the gate stays open for four edges after the last
+term falls. Every term is a register output. The terms are listed below.
+
+====================== ============================================== ========================================
+Term                   Registers                                      Meaning
+====================== ============================================== ========================================
+sample to the filter   ``ch_valid`` of the input unit                 a sample leaves the input unit
+cut to the filter      ``ch_cut`` of the input unit                   a cut mark leaves the input unit
+filter stages          valid and cut marks of the input, tap,         a sample or cut mark inside the filter
+                       product, half sum and branch sum stages
+FFT frame              ``run``                                        a frame is read from the frame hold
+FFT output stages      ``part_valid``, ``split_valid``,               a subband sample on its way out
+                       ``rotate_valid``, ``bin_valid``, ``sb_valid``
+FFT end marks          the 14 stages of ``end_mark``                  a line end on its way to ``sb_end``
+====================== ============================================== ========================================
+
+The gating must not change any register of the two units against a
+free-running clock. Every register of both units is either loaded only with
+a valid mark, a frame or a cut mark, or loaded in every cycle from registers
+that stop changing once the marks have passed. When every term is 0, each
+register therefore already holds the value that the next edge would load. To
+keep this rule, the filter's input sample register loads only when
+``ch_valid`` is 1, and its coefficient row only when its input stage holds a
+sample. Both follow the port or the coefficient registers in no other cycle.
+
+The input unit stays on the free-running clock. It frames lines, counts
+stray samples and ignored or dropped lines and raises the register events in
+cycles in which the channelizer has no work, and its registered
+``ch_valid`` is the earliest signal from which the enable can be made. The
+echo unit also stays on it, because its write side shares the unread counts
+and line records with the read side that the compressor uses through the
+gaps, and its SRAM capture registers belong to the free-running tree.
+
+The first sample of a line is never lost, because the gate is open on the
+edge at which the filter's input stage takes it. Edge 0 is the rising edge of
+``clk`` at which the input port registers take the sample with ``adc_valid``
+and ``adc_sol`` at 1. The sequence is given below for an accepted line that
+starts with the gate closed.
+
+====== ========================================================================
+Edge   Event
+====== ========================================================================
+0      the port registers take the sample
+1      the input unit frames it and sets ``ch_valid`` and ``ch_first``, so
+       ``channel_enable`` rises and is latched in the low phase that follows
+2      first edge of ``clk_channel``, at which the filter's input stage takes
+       the sample
+3      the delay line shifts, and the coefficient row is loaded from
+       ``COEF0`` to ``COEF31`` for branch 7 with only tap 0 live
+4 to 6 products, half sums and the branch sum, with ``br_valid`` set at 6
+13     the eighth branch output (branch 0) completes the first frame
+14     the frame hold is loaded and ``run`` is set
+19     the first subband sample, with ``sb_valid``
+====== ========================================================================
+
+The gate closes as follows when the port registers take the last sample of a
+line at edge L and no further sample or start of line follows.
+
+============== ================================================================
+Edge           Event
+============== ================================================================
+L + 1          ``ch_valid`` with ``ch_last``
+L + 6          the last branch output, with ``br_last``, completes the last
+               frame
+L + 7          the frame hold is loaded, and the end mark enters ``end_mark``
+L + 19         the last subband sample, with ``sb_valid``
+L + 20         ``sb_end``
+L + 21         ``sb_end`` is cleared, every term is 0, and the hold count is 4
+L + 22 to 25   hold edges, on which no register of the two units changes
+L + 26         the first edge with the gate closed
+============== ================================================================
+
+The table below gives what each special case does to the gate and to the two
+units.
+
+============================== ==================================================================
+Case                           Behaviour
+============================== ==================================================================
+scan shift                     ``scan_en`` = 1 opens the gate on every edge, whatever the
+                               enable, so every flip-flop of both units shifts.
+scan capture                   With ``test_mode`` = 1 and ``scan_en`` = 0 the gate follows
+                               ``channel_enable``. Its terms and the hold count are scan
+                               flip-flops, so a pattern that loads a 1 into any of them
+                               captures into both units, and the units hold otherwise.
+                               ``test_mode`` does not act on the gate.
+core reset                     Every register of both units, ``ch_valid``, ``ch_cut`` and the
+                               hold count are cleared asynchronously, with no clock edge
+                               needed, so the reset acts with the gate closed. The enable is
+                               0 from the start of the reset, and the gate stays closed after
+                               the release until the first sample is framed. A reset in the
+                               middle of a line ends it with no end mark, as in the rest of
+                               the core.
+register port reset            It clears only the ``cfg_clk`` side of the register port. No
+                               term, no coefficient and no register of the two units changes,
+                               and the gate stays open or closed as before.
+coefficient write, gate        ``COEFk`` is a register of the register file on the free-running
+closed                         clock and takes the write. The filter's coefficient row still
+                               holds the row of the previous line's last sample, which no valid
+                               product reads. The row is loaded again at edge 3 of the next
+                               line from the new value, which is what a free-running clock
+                               gives, so the write acts from the next sample.
+start of line while the FFT    The FFT terms hold the gate open, and the hold count never
+drains                         reaches 0 between the lines. The new line's first sample enters
+                               at edge 2 and restarts the filter from zero state with its
+                               first mark (branch 7, tap 0 live), while the FFT reads the last
+                               frame of the previous line and sends its end mark. The new
+                               line's first frame completes eight branch outputs later, so the
+                               frames of the two lines never mix.
+short line ended by an         ``ch_cut`` alone, with ``ch_valid`` at 0, opens the gate at edge
+ignored or dropped start       2. The cut mark passes the filter stages to ``end_mark`` and
+of line                        leaves as ``sb_end``, after which the gate closes as above.
+ignored or dropped start of    Neither ``ch_valid`` nor ``ch_cut`` is set, and the gate stays
+line with no kept line open    closed. The input unit counts the line on the free-running
+                               clock.
+============================== ==================================================================
 
 6 Clocks and Resets
 ===================
@@ -502,9 +633,9 @@ technology LEF.
 ---------------
 
 ``clk`` enters at the middle of the south edge and ``cfg_clk`` in the south-east
-corner. Every tree keeps the fanout limit of 8. The compressor and quantizer
-branches sit behind their clock gates, whose test enable is ``scan_en``, and
-are balanced against the free-running leaves. The SRAM clocks and their
+corner. Every tree keeps the fanout limit of 8. The compressor, quantizer and
+channelizer branches sit behind their clock gates, whose test enable is
+``scan_en``, and are balanced against the free-running leaves. The SRAM clocks and their
 capture registers hang on the free-running tree in one leaf group.
 
 10.3 Scan
