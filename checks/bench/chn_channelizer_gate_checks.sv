@@ -216,6 +216,9 @@ module chn_channelizer_gate_checks
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Cycles are counted from the first sample on, so that the closed cycles
+  // are those of the gaps and drains and not of the set-up before traffic.
+  bit     traffic        = 1'b0;
   longint running_cycles = 0;
   longint idle_cycles    = 0;
   longint closed_cycles  = 0;
@@ -257,7 +260,8 @@ module chn_channelizer_gate_checks
     end
 
     // Closed cycles
-    if (core_reset_n) begin
+    traffic |= core_reset_n && taken;
+    if (core_reset_n && traffic) begin
       running_cycles++;
       if (!taken)
         idle_cycles++;
@@ -273,11 +277,12 @@ module chn_channelizer_gate_checks
   // ---------------------------------------------------------------------------
   final begin
     $display("FIGURE channel_gate_closed_cycles %0d", closed_cycles);
-    $display("channelizer gate: closed in %0d of %0d cycles out of reset, %0d of them without a sample or cut",
+    $display("channelizer gate: closed in %0d of %0d cycles from the first sample on, %0d of them without a sample or cut",
              closed_cycles, running_cycles, idle_cycles);
-    if (closed_cycles == 0 && (run_name == "workload" || run_name == "idle_drain")) begin
-      $display("BENCH FAIL cycle %0d run %s: channelizer gate: never closed", cycle, run_name);
-      $error("channelizer gate: never closed");
+    if ((run_name == "workload" || run_name == "idle_drain") && 2 * closed_cycles <= idle_cycles) begin
+      $display("BENCH FAIL cycle %0d run %s: channelizer gate: closed in %0d of %0d cycles without a sample or cut",
+               cycle, run_name, closed_cycles, idle_cycles);
+      $error("channelizer gate: closed in too few cycles");
     end
   end
 
