@@ -14,24 +14,26 @@ endif
 # Releases
 # -----------------------------------------------------------------------------
 # VIEWS_RELEASE picks the layout variant and the make target that builds it,
-# the sign-off configuration and run, and the views folder. Releases 1.0 and
-# 1.1 are built from their own commits.
+# the sign-off configuration and run, the views folder, and the pin places of
+# the release whose slot it fills. Releases 1.0 and 1.1 are built from their
+# own commits.
 VIEWS_RELEASE ?= 2.0
 
-VIEWS_VARIANT_2.0 ?= eco
-VIEWS_BUILD_2.0   ?= eco
-VIEWS_CONFIG_2.0  ?= signoff/chn.toml
-VIEWS_SIGNOFF_2.0 ?= $(VIEWS_ROOT)/build/signoff/views-2.0
+VIEWS_VARIANT_2.0        ?= eco
+VIEWS_BUILD_2.0          ?= eco
+VIEWS_CONFIG_2.0         ?= signoff/chn.toml
+VIEWS_SIGNOFF_2.0        ?= $(VIEWS_ROOT)/build/signoff/views-2.0
+VIEWS_REFERENCE_PINS_2.0 ?= $(VIEWS_ROOT)/flow/pin_places.txt
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
 $(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)
 endif
 
-VIEWS_VARIANT       := $(VIEWS_VARIANT_$(VIEWS_RELEASE))
-VIEWS_CONFIG        := $(VIEWS_CONFIG_$(VIEWS_RELEASE))
-VIEWS_SIGNOFF       := $(VIEWS_SIGNOFF_$(VIEWS_RELEASE))
-VIEWS_BUILD         := $(VIEWS_BUILD_$(VIEWS_RELEASE))
-VIEWS_REFERENCE_LEF := $(VIEWS_REFERENCE_LEF_$(VIEWS_RELEASE))
+VIEWS_VARIANT        := $(VIEWS_VARIANT_$(VIEWS_RELEASE))
+VIEWS_CONFIG         := $(VIEWS_CONFIG_$(VIEWS_RELEASE))
+VIEWS_SIGNOFF        := $(VIEWS_SIGNOFF_$(VIEWS_RELEASE))
+VIEWS_BUILD          := $(VIEWS_BUILD_$(VIEWS_RELEASE))
+VIEWS_REFERENCE_PINS := $(VIEWS_REFERENCE_PINS_$(VIEWS_RELEASE))
 
 VIEWS_DIR     := $(VIEWS_ROOT)/build/views/$(VIEWS_RELEASE)
 VIEWS_WORK    := $(VIEWS_DIR)/work
@@ -197,26 +199,21 @@ VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --views $(VIEWS_
   --layout $(VIEWS_LAYOUT) --signoff $(VIEWS_SIGNOFF) \
   --slow-libs "$(VIEWS_LIBS_slow)" --fast-libs "$(VIEWS_LIBS_fast)" \
   --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS) \
-  $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF))
+  $(if $(VIEWS_REFERENCE_PINS),--reference-pins $(VIEWS_REFERENCE_PINS))
 
-$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_LEF) \
+$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_PINS) \
     $(addprefix $(VIEWS_ROOT)/flow/,views_check.py views_spef.py views_rules.py views_liberty.tcl views_ports.tcl)
 	$(VIEWS_CHECK) --work $(VIEWS_WORK)/check > $@.new 2>&1; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
-
-ifneq ($(VIEWS_REFERENCE_LEF),)
-$(VIEWS_REFERENCE_LEF):
-	@echo "$@ is missing: write release 1.0's views first (make views VIEWS_RELEASE=1.0)"; exit 1
-endif
 
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
 # A timing model with one setup arc 0.1 ns late, an abstract with one pin
 # moved by 2 um, and a slow SPEF extracted with the flow's 2 ohm vias must
-# each fail their check, and so must the moved pin against release 1.0's
-# abstract where there is one. The outputs are kept.
-VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_LEF),release)
+# each fail their check, and so must the moved pin against the pin places of
+# the reference release where there is one. The outputs are kept.
+VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_PINS),release)
 
 $(VIEWS_DEV)/via/chn_top_slow.spef: $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
 	@mkdir -p $(@D)

@@ -691,34 +691,56 @@ def check_parasitics(options, layout, corner, report):
     return summary
 
 
+def read_pin_places(path, units):
+    """Release, die size and signal pins of a pin place table, in DBU."""
+    def dbu(value):
+        return int(round(float(value) * units))
+
+    release = die = None
+    pins = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#"):
+                match = re.search(r"release (\S+)$", line.strip())
+                release = match.group(1) if match else release
+                match = re.search(r"die ([0-9.]+) x ([0-9.]+) um", line)
+                die = (dbu(match.group(1)), dbu(match.group(2))) if match else die
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 7 or words[1] not in ("INPUT", "OUTPUT", "INOUT"):
+                raise CheckFailed(f"{path}:{number}: unparsed line {line.strip()!r}")
+            name, direction, layer = words[:3]
+            if name in pins:
+                raise CheckFailed(f"{path}:{number}: {name} listed twice")
+            pins[name] = {"direction": direction, "shapes": collections.Counter({(layer, *map(dbu, words[3:])): 1})}
+    if release is None or die is None or not pins:
+        raise CheckFailed(f"{path}: no release, die size or pins found")
+    return release, die, pins
+
+
 def check_lef_release(options, layout):
-    if not options.reference_lef:
-        raise CheckFailed("no reference abstract was given")
+    if not options.reference_pins:
+        raise CheckFailed("no reference pin table was given")
     units = layout["units"]
     ours = read_lef_macro(options.lef, units)
-    reference = read_lef_macro(options.reference_lef, units)
-    if ours["size"] != reference["size"]:
-        raise CheckFailed(f"size {ours['size']} against {reference['size']} in {options.reference_lef}")
-    compare_names(reference["pins"], ours["pins"], "pins against the reference abstract")
-    shapes = 0
-    for name, pin in sorted(reference["pins"].items()):
-        other = ours["pins"][name]
-        for key in ("direction", "use"):
-            if pin[key] != other[key]:
-                raise CheckFailed(f"{name}: {key} {other[key]}, {pin[key]} in the reference abstract")
-        if pin["shapes"] != other["shapes"]:
+    release, die, reference = read_pin_places(options.reference_pins, units)
+    if ours["size"] != die:
+        raise CheckFailed(f"size {ours['size']} against the die {die} of release {release}")
+    signal_pins = {name: pin for name, pin in ours["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    compare_names(reference, signal_pins, f"signal pins against release {release}'s")
+    for name, pin in sorted(reference.items()):
+        other = signal_pins[name]
+        if other["direction"] != pin["direction"]:
+            raise CheckFailed(f"{name}: direction {other['direction']}, {pin['direction']} in release {release}")
+        if other["shapes"] != pin["shapes"]:
             moved = sorted(set(other["shapes"]) ^ set(pin["shapes"]))[0]
+            where = "the LEF" if moved in other["shapes"] else f"release {release}"
             raise CheckFailed(f"{name}: shape on {moved[0]} at {[value / units for value in moved[1:]]} "
-                              f"is in only one of the two abstracts")
-        shapes += sum(pin["shapes"].values())
-    if sorted(ours["obs"]) != sorted(reference["obs"]):
-        raise CheckFailed(f"obstructions on {sorted(ours['obs'])}, {sorted(reference['obs'])} in the reference abstract")
-    for layer in reference["obs"]:
-        if collections.Counter(ours["obs"][layer]) != collections.Counter(reference["obs"][layer]):
-            raise CheckFailed(f"obstructions on {layer} differ from the reference abstract")
-    rectangles = sum(len(boxes) for boxes in reference["obs"].values())
-    return (f"{len(reference['pins'])} pins with {shapes} shapes and {rectangles} obstruction rectangles equal "
-            f"{options.reference_lef}'s in name, direction, layer and place")
+                              f"is only in {where}")
+    return (f"{len(reference)} signal pins equal release {release}'s in name, direction, layer and shape, "
+            f"no other signal pin, size {die[0] / units:.2f} x {die[1] / units:.2f} um as its die")
 
 
 # -----------------------------------------------------------------------------
@@ -988,7 +1010,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="checks to run, with commas between them")
-    parser.add_argument("--reference-lef", help="abstract of an earlier release, whose pins and obstructions must stay")
+    parser.add_argument("--reference-pins", help="pin place table of an earlier release, whose signal pins must stay")
     parser.add_argument("--plant", choices=["model", "lef", "via", "release"], help="check a copy with a fault planted in it")
     parser.add_argument("--planted-spef", help="slow SPEF extracted with a wrong via resistance, for --plant via")
     options = parser.parse_args()
@@ -1047,7 +1069,7 @@ def main():
     parasitics_report = []
     for corner in CORNERS:
         run(f"parasitics_{corner}", check_parasitics, corner, parasitics_report)
-    if options.reference_lef or options.plant == "release":
+    if options.reference_pins or options.plant == "release":
         run("lef_release", check_lef_release)
     run("sdc_text", check_sdc_text)
 
