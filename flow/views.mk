@@ -89,8 +89,11 @@ VIEWS_SIGNOFF_FILES := $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF_SPEFS) \
                        $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS), \
                          $(VIEWS_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
 
+# A failed run still leaves its parasitics and tables, so its report is
+# renamed to keep the next make call from taking the run as done.
 $(VIEWS_SIGNOFF_FILES) &: | $(VIEWS_BUILD)
-	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics,slack -j $(VIEWS_JOBS) --out $(VIEWS_SIGNOFF)
+	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics,slack -j $(VIEWS_JOBS) --out $(VIEWS_SIGNOFF) \
+	  || { mv -f $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/report_failed.json 2>/dev/null; exit 1; }
 
 # -----------------------------------------------------------------------------
 # GDS and netlist
