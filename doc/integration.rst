@@ -396,23 +396,31 @@ SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints, st
 The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
 layout, the sign-off configuration, the folder of the sign-off command's own
 run of its parasitics and timing checks on that layout, and the folder of the
-views, as listed below. Release 1.0 is the default.
+views. The current sources build release 2.0, the default. Releases 1.0 and
+1.1 are built from their own commit, as listed below.
 
-======= ================ ============================ ============================ ====================
-Release Layout variant   Sign-off configuration       Timing checks                Views
-======= ================ ============================ ============================ ====================
-1.0     ``eco``          ``signoff/chn.toml``         ``build/signoff/views-1.0``  ``build/views/1.0``
-1.1     ``eco1``         ``signoff/chn_eco1.toml``    ``build/signoff/views-1.1``  ``build/views/1.1``
-======= ================ ============================ ============================ ====================
+======= ======= ======== ========================= =========================== ===================
+Release Commit  Layout   Sign-off configuration    Timing checks               Views
+======= ======= ======== ========================= =========================== ===================
+1.0     0a96083 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-1.0`` ``build/views/1.0``
+1.1     0a96083 ``eco1`` ``signoff/chn_eco1.toml`` ``build/signoff/views-1.1`` ``build/views/1.1``
+2.0     current ``eco``  ``signoff/chn.toml``      ``build/signoff/views-2.0`` ``build/views/2.0``
+======= ======= ======== ========================= =========================== ===================
 
-Release 1.1 is a functional ECO of release 1.0 on the same outline, pins and
-grid. It reads register version 0x02 in ``ID`` and adds the SET_FREE
-interrupt (Interface Specification, section 7.3), with no change at the
-ports. Its abstract is checked against release 1.0's, and release 1.0's
-views must be written first. Each entry of the table can be changed on
-make's command line (``VIEWS_VARIANT_1.1``, ``VIEWS_CONFIG_1.1``,
-``VIEWS_SIGNOFF_1.1``, ``VIEWS_REFERENCE_LEF_1.1`` and the same for 1.0), and
-``VIEWS_DIR`` moves the views.
+At commit 0a96083 the views of release 1.0 are written by ``make views
+VIEWS_RELEASE=1.0`` and those of release 1.1 by ``make views
+VIEWS_RELEASE=1.1``, in that order, because release 1.1's abstract is
+checked against release 1.0's.
+
+Release 2.0 is a new layout of the current sources on release 1.0's outline,
+so that it fits the same slot of the chip. Every signal pin is fixed at its
+release 1.0 place, read from ``flow/pin_places.txt``, which
+``flow/pin_places.py`` writes from release 1.0's routed DEF. Its
+obstructions differ from release 1.0's, so its abstract is checked against
+that table and not against release 1.0's abstract. Each entry of the table
+can be changed on make's command line (``VIEWS_VARIANT_2.0``,
+``VIEWS_CONFIG_2.0``, ``VIEWS_SIGNOFF_2.0`` and ``VIEWS_REFERENCE_PINS_2.0``),
+and ``VIEWS_DIR`` moves the views.
 
 The hand-off SDC of each mode is written from the project's constraints with
 every budget resolved into numbers. It holds the clocks, uncertainty,
@@ -530,8 +538,9 @@ Item                Compared
 gds                 the GDS against the layout's, top cell and box within the die
 lef                 every pin shape, edge and layer against the DEF, obstructions, TopMetal2
 lef_gds             every LEF pin shape against the GDS pin boxes and labels
-lef_release         release 1.1 only: pin names, directions, shapes and layers, and every
-                    obstruction, against release 1.0's abstract
+lef_release         release 2.0: every signal pin's name, direction, layer and shape against
+                    release 1.0's pin places, no other signal pin, and the size against
+                    that table's die
 netlist             ports and instances against the DEF
 spef                nets and sections at each corner, slow capacitance above fast
 parasitics_CORNER   total and longest nets' capacitance and resistance against the sign-off
@@ -552,13 +561,23 @@ Planted fault                                                             Item t
 setup arc of ``adc_valid`` 0.1 ns longer in the slow model                ``model_slow``
 ``cfg_req`` moved 2 um in the LEF                                         ``lef_gds``
 slow SPEF extracted with 2 ohm on Via1 to Via4                            ``parasitics_slow``
-``cfg_req`` moved 2 um in the LEF, release 1.1 only                       ``lef_release``
+``cfg_req`` moved 2 um in the LEF, against release 1.0's pin places       ``lef_release``
 ========================================================================= ===================
 
 On release 1.0 the views check passed all 16 items, and each planted fault
 failed its item (the planted vias at 0.257 of the sign-off resistance). The
 release 1.1 settings were tried on release 1.0's layout and sign-off run,
 where all 17 items passed and all four planted faults failed.
+
+Release 2.0 has no passing views yet. On its first layout (routed DEF
+checksum 8537d8f2f1850fcc) the sign-off timing run failed setup at
+slow_1p08V_125C by 0.518 ns, on the register read path from
+``u_cfg_port.acc_addr[7]`` to ``u_regs.acc_rdata[26]``. The views written
+from that layout for trial passed 14 of the 17 items, ``lef_release``
+included. The slow constraints of both modes were 8.98 ps from sign-off on
+the ``clk`` port groups (``sdc_func_slow``, ``sdc_shift_slow``), and the slow
+model's ``dl_ready`` hold slack was 28.1 ps from the flat block
+(``model_slow``). Each of the four planted faults failed its item.
 
 DRC on the GDS ran the kit's main and extra rules without the density rules,
 and the SRAMs were checked only at their boundaries (run signoff-04).
