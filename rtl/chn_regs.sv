@@ -7,6 +7,7 @@ module chn_regs
 (
   input  logic          clk,
   input  logic          reset_n,
+  input  logic          scan_en,
 
   // Register port, clk side
   input  logic          acc_req,
@@ -52,7 +53,10 @@ module chn_regs
   output logic          irq_level
 );
 
-  localparam int         COUNTERS = 6;
+  localparam int         COUNTERS   = 6;
+  localparam int         COEF_WORDS = 32;
+  localparam int         BANK_WORDS = 4;
+  localparam int         COEF_BANKS = COEF_WORDS / BANK_WORDS;
   localparam logic [7:0] SET0_END = 8'(4 * TAPS);
   localparam logic [7:0] SET1_END = 8'(8 * TAPS);
 
@@ -143,8 +147,25 @@ module chn_regs
   // Settings
   // ---------------------------------------------------------------------------
   logic [STATUS_BITS-1:0] irq_enable;
+  logic                   settings_load;
+  logic                   settings_clk;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  assign settings_load = write_ctrl
+                      || write_line_len
+                      || write_rset
+                      || write_rshift
+                      || write_quant
+                      || write_chan_shift
+                      || write_irq_enable;
+
+  chn_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .clk_gated   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge reset_n) begin
     if (!reset_n) begin
       cfg_enable     <= 1'b0;
       cfg_line_len   <= LINE_LEN_RESET;
@@ -183,11 +204,26 @@ module chn_regs
   // ---------------------------------------------------------------------------
   // Polyphase coefficients
   // ---------------------------------------------------------------------------
-  logic [31:0] coef_word [32];
-  logic [31:0] coef_read;
+  logic [31:0]           coef_word [COEF_WORDS];
+  logic [31:0]           coef_read;
+  logic [COEF_BANKS-1:0] coef_bank_load;
+  logic [COEF_BANKS-1:0] coef_clk;
 
-  for (genvar word = 0; word < 32; word++) begin : gen_coef
-    always_ff @(posedge clk or negedge reset_n) begin
+  // A bank holds the four words of one polyphase tap, h[8k] to h[8k+7], whose
+  // registers are placed together above that tap
+  for (genvar bank = 0; bank < COEF_BANKS; bank++) begin : gen_coef_bank
+    assign coef_bank_load[bank] = write_coef && (acc_addr[4:2] == 3'(bank));
+
+    chn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (coef_bank_load[bank]),
+      .test_enable (scan_en),
+      .clk_gated   (coef_clk[bank])
+    );
+  end
+
+  for (genvar word = 0; word < COEF_WORDS; word++) begin : gen_coef
+    always_ff @(posedge coef_clk[word / BANK_WORDS] or negedge reset_n) begin
       if (!reset_n) begin
         coef_word[word] <= '0;
       end else if (write_coef && acc_addr[4:0] == 5'(word)) begin
@@ -200,7 +236,7 @@ module chn_regs
 
   always_comb begin
     coef_read = '0;
-    for (int word = 0; word < 32; word++) begin
+    for (int word = 0; word < COEF_WORDS; word++) begin
       if (acc_addr[4:0] == 5'(word)) begin
         coef_read = coef_word[word];
       end
@@ -261,16 +297,26 @@ module chn_regs
 
   for (genvar k = 0; k < COUNTERS; k++) begin : gen_counter
     logic counter_write;
+    logic counter_load;
+    logic counter_clk;
 
     assign counter_write = write && (acc_addr == ADDR_LINES_ACCEPTED + 8'(k));
+    assign counter_load  = counter_write || (counter_event[k] && (counter[k] != 16'hFFFF));
+
+    chn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_load),
+      .test_enable (scan_en),
+      .clk_gated   (counter_clk)
+    );
 
     // A write wins over an event in the same cycle
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge counter_clk or negedge reset_n) begin
       if (!reset_n) begin
         counter[k] <= '0;
       end else if (counter_write) begin
         counter[k] <= '0;
-      end else if (counter_event[k] && (counter[k] != 16'hFFFF)) begin
+      end else begin
         counter[k] <= counter[k] + 16'd1;
       end
     end
@@ -279,7 +325,19 @@ module chn_regs
   // ---------------------------------------------------------------------------
   // Replica address and store access
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic replica_load;
+  logic replica_clk;
+
+  assign replica_load = write_replica_addr || replica_access;
+
+  chn_clock_gate u_replica_gate (
+    .clk         (clk),
+    .enable      (replica_load),
+    .test_enable (scan_en),
+    .clk_gated   (replica_clk)
+  );
+
+  always_ff @(posedge replica_clk or negedge reset_n) begin
     if (!reset_n) begin
       replica_addr <= '0;
     end else if (write_replica_addr) begin
@@ -289,19 +347,23 @@ module chn_regs
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge replica_clk or negedge reset_n) begin
     if (!reset_n) begin
-      rp_req   <= 1'b0;
       rp_we    <= 1'b0;
       rp_addr  <= '0;
       rp_wdata <= '0;
+    end else if (replica_access) begin
+      rp_we    <= acc_we;
+      rp_addr  <= replica_addr;
+      rp_wdata <= acc_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      rp_req <= 1'b0;
     end else begin
       rp_req <= replica_access;
-      if (replica_access) begin
-        rp_we    <= acc_we;
-        rp_addr  <= replica_addr;
-        rp_wdata <= acc_wdata;
-      end
     end
   end
 
@@ -343,17 +405,33 @@ module chn_regs
   // ---------------------------------------------------------------------------
   // Completion
   // ---------------------------------------------------------------------------
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = local_access || rp_done;
+
+  chn_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      acc_done  <= 1'b0;
-      acc_rdata <= '0;
+      acc_done <= 1'b0;
     end else begin
-      acc_done <= local_access || rp_done;
-      if (local_access) begin
-        acc_rdata <= acc_we ? '0 : read_data;
-      end else if (rp_done) begin
-        acc_rdata <= rp_we ? '0 : rp_rdata;
-      end
+      acc_done <= read_load;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      acc_rdata <= '0;
+    end else if (local_access) begin
+      acc_rdata <= acc_we ? '0 : read_data;
+    end else begin
+      acc_rdata <= rp_we ? '0 : rp_rdata;
     end
   end
 

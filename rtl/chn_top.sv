@@ -457,6 +457,7 @@ module chn_top
   chn_regs u_regs (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
     .acc_req          (acc_req),
     .acc_we           (acc_we),
     .acc_addr         (acc_addr),
