@@ -11,12 +11,13 @@ module chn_sram_1p (
   output logic [31:0] rdata
 );
 
-  // A write does not read, so rdata keeps the last word read
+  // A write does not read, so rdata keeps the last word read. The read enable
+  // follows the select, so that no enable pin is raised while the store idles
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
     .A_MEN       (en),
     .A_WEN       (we),
-    .A_REN       (!we),
+    .A_REN       (en && !we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
