@@ -7,9 +7,10 @@
 #
 # The internal checks read state inside the design (the compressor's sample
 # line during a core reset, the clock gate enable once every block has left,
-# the channelizer gate's edges against an ungated copy), so the sign-off
-# command's bench, which stays at the ports, leaves them out. RTL_FOLDER
-# replaces rtl/ for a run on a changed copy of the design.
+# the channelizer gate's edges against an ungated copy, the SRAM pins and
+# the register banks), so the sign-off command's bench, which stays at the
+# ports, leaves them out. RTL_FOLDER replaces rtl/ for a run on a changed
+# copy of the design.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
@@ -18,6 +19,8 @@ work=${CHECK_WORK:-$root/build/checks/internal}
 rtl=${1:-$root/rtl}
 time_limit=600
 runs="workload core_reset idle_drain framing"
+checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv"
+checkers_bound=4
 
 mkdir -p "$work"
 results=$work/results.txt
@@ -77,10 +80,9 @@ done
 echo "$sources" >> "$files"
 
 # Checks bound into the design
-bound="$here/chn_channelizer_gate_checks.sv"
-for source in $bound; do
-  [ -r "$source" ] || missing="$missing $source"
-  echo "$source" >> "$files"
+for checker in $checkers; do
+  [ -r "$checker" ] || missing="$missing $checker"
+  echo "$checker" >> "$files"
 done
 if [ -n "$missing" ]; then
   fail inputs "missing:$missing"
@@ -100,6 +102,8 @@ for run in $runs; do
     fail "$run" "stopped after $time_limit s"
   elif [ "$status" -ne 0 ] || ! grep -q 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
     fail "$run" "status $status: $(grep -m1 -E 'BENCH FAIL|rror' "$log")"
+  elif [ "$(grep -c '^CHECK BOUND ' "$log")" -ne "$checkers_bound" ]; then
+    fail "$run" "$(grep -c '^CHECK BOUND ' "$log") of $checkers_bound bound checkers reported"
   else
     printf 'PASS %-12s %d s\n' "$run" $((SECONDS - start)) | tee -a "$results"
   fi
