@@ -69,17 +69,17 @@ module chn_regs_gate_checks
   settings_enable : assert property (@(posedge clk) disable iff (!reset_n)
     u_settings_gate.u_cell.GATE == settings_write)
     else $error("regs check: settings gate enable %b on a write of %b to %02x",
-                u_settings_gate.u_cell.GATE, acc_we, acc_addr);
+                $sampled(u_settings_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
   replica_enable : assert property (@(posedge clk) disable iff (!reset_n)
     u_replica_gate.u_cell.GATE == replica_write)
     else $error("regs check: replica gate enable %b on an access of %b to %02x",
-                u_replica_gate.u_cell.GATE, acc_we, acc_addr);
+                $sampled(u_replica_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
   read_enable : assert property (@(posedge clk) disable iff (!reset_n)
     u_read_gate.u_cell.GATE == read_write)
     else $error("regs check: read data gate enable %b on an access of %b to %02x",
-                u_read_gate.u_cell.GATE, acc_we, acc_addr);
+                $sampled(u_read_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
   for (genvar bank = 0; bank < COEF_WORDS / BANK_WORDS; bank++) begin : gen_bank_check
     logic bank_write;
@@ -90,7 +90,7 @@ module chn_regs_gate_checks
     coef_enable : assert property (@(posedge clk) disable iff (!reset_n)
       gen_coef_bank[bank].u_gate.u_cell.GATE == bank_write)
       else $error("regs check: coefficient bank %0d gate enable %b on a write of %b to %02x",
-                  bank, gen_coef_bank[bank].u_gate.u_cell.GATE, acc_we, acc_addr);
+                  bank, $sampled(gen_coef_bank[bank].u_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
     always @(posedge clk) begin
       if (reset_n && bank_write) begin
@@ -123,7 +123,7 @@ module chn_regs_gate_checks
     coef_change : assert property (@(posedge clk) disable iff (!reset_n)
       !$stable(coef_word[word]) |-> $past(write && (acc_addr == ADDR_COEF_FIRST + 8'(word))))
       else $error("regs check: COEF%0d changed from %08x to %08x with no write to it", word,
-                  $past(coef_word[word]), coef_word[word]);
+                  $past(coef_word[word]), $sampled(coef_word[word]));
   end
 
   setting_change : assert property (@(posedge clk) disable iff (!reset_n)

@@ -47,7 +47,8 @@ module chn_echo_access_checks
     // Port A writes only
     a_pins : assert property (@(posedge clk) disable iff (!reset_n)
       !a_read && (a_write == a_select))
-      else $error("echo check: buffer %0d port A select %b write %b read %b", k, a_select, a_write, a_read);
+      else $error("echo check: buffer %0d port A select %b write %b read %b", k,
+                  $sampled(a_select), $sampled(a_write), $sampled(a_read));
 
     // ev_drop marks the cycle in which a dropped sample would have been written
     a_sample : assert property (@(posedge clk) disable iff (!reset_n)
@@ -57,7 +58,8 @@ module chn_echo_access_checks
     // Port B reads only
     b_pins : assert property (@(posedge clk) disable iff (!reset_n)
       !b_write && (b_read == b_select))
-      else $error("echo check: buffer %0d port B select %b write %b read %b", k, b_select, b_write, b_read);
+      else $error("echo check: buffer %0d port B select %b write %b read %b", k,
+                  $sampled(b_select), $sampled(b_write), $sampled(b_read));
 
     b_request : assert property (@(posedge clk) disable iff (!reset_n)
       b_select |-> rd_en && (rd_band == 3'(k)) && !(closed[k] && (rd_index >= avail[k])))
@@ -125,15 +127,17 @@ module chn_output_access_checks (
 
   a_pins : assert property (@(posedge clk) disable iff (!reset_n)
     !a_read && (a_write == a_select))
-    else $error("output check: FIFO port A select %b write %b read %b", a_select, a_write, a_read);
+    else $error("output check: FIFO port A select %b write %b read %b",
+                $sampled(a_select), $sampled(a_write), $sampled(a_read));
 
   a_request : assert property (@(posedge clk) disable iff (!reset_n)
     a_select |-> fifo_write && (stored < 512))
-    else $error("output check: FIFO written without a word to store, or full (%0d words)", stored);
+    else $error("output check: FIFO written without a word to store, or full (%0d words)", $sampled(stored));
 
   b_pins : assert property (@(posedge clk) disable iff (!reset_n)
     !b_write && (b_read == b_select))
-    else $error("output check: FIFO port B select %b write %b read %b", b_select, b_write, b_read);
+    else $error("output check: FIFO port B select %b write %b read %b",
+                $sampled(b_select), $sampled(b_write), $sampled(b_read));
 
   b_request : assert property (@(posedge clk) disable iff (!reset_n)
     b_select |-> (stored > 0))
@@ -251,15 +255,15 @@ module chn_replica_access_checks
 
   pins : assert property (@(posedge clk) disable iff (!reset_n)
     (select == (write || read)) && !(write && read))
-    else $error("replica check: store select %b write %b read %b", select, write, read);
+    else $error("replica check: store select %b write %b read %b", $sampled(select), $sampled(write), $sampled(read));
 
   write_request : assert property (@(posedge clk) disable iff (!reset_n)
     (select && write) |-> write_owed && (address == write_address) && (write_data == write_word))
-    else $error("replica check: store written at %02x without a register write to it", address);
+    else $error("replica check: store written at %02x without a register write to it", $sampled(address));
 
   read_request : assert property (@(posedge clk) disable iff (!reset_n)
     (select && read) |-> (reads_owed > 0))
-    else $error("replica check: store read at %02x with no load or register read waiting", address);
+    else $error("replica check: store read at %02x with no load or register read waiting", $sampled(address));
 
   // The word read leaves as a coefficient word or as register read data
   read_used : assert property (@(posedge clk) disable iff (!reset_n)
