@@ -55,8 +55,6 @@ module chn_regs
 
   localparam int         COUNTERS   = 6;
   localparam int         COEF_WORDS = 32;
-  localparam int         BANK_WORDS = 4;
-  localparam int         COEF_BANKS = COEF_WORDS / BANK_WORDS;
   localparam logic [7:0] SET0_END = 8'(4 * TAPS);
   localparam logic [7:0] SET1_END = 8'(8 * TAPS);
 
@@ -206,27 +204,24 @@ module chn_regs
   // ---------------------------------------------------------------------------
   logic [31:0]           coef_word [COEF_WORDS];
   logic [31:0]           coef_read;
-  logic [COEF_BANKS-1:0] coef_bank_load;
-  logic [COEF_BANKS-1:0] coef_clk;
+  logic [COEF_WORDS-1:0] coef_load;
+  logic [COEF_WORDS-1:0] coef_clk;
 
-  // A bank holds the four words of one polyphase tap, h[8k] to h[8k+7], whose
-  // registers are placed together above that tap
-  for (genvar bank = 0; bank < COEF_BANKS; bank++) begin : gen_coef_bank
-    assign coef_bank_load[bank] = write_coef && (acc_addr[4:2] == 3'(bank));
+  // A gate for each word takes the place of the word's load multiplexers
+  for (genvar word = 0; word < COEF_WORDS; word++) begin : gen_coef
+    assign coef_load[word] = write_coef && (acc_addr[4:0] == 5'(word));
 
     chn_clock_gate u_gate (
       .clk         (clk),
-      .enable      (coef_bank_load[bank]),
+      .enable      (coef_load[word]),
       .test_enable (scan_en),
-      .clk_gated   (coef_clk[bank])
+      .clk_gated   (coef_clk[word])
     );
-  end
 
-  for (genvar word = 0; word < COEF_WORDS; word++) begin : gen_coef
-    always_ff @(posedge coef_clk[word / BANK_WORDS] or negedge reset_n) begin
+    always_ff @(posedge coef_clk[word] or negedge reset_n) begin
       if (!reset_n) begin
         coef_word[word] <= '0;
-      end else if (write_coef && acc_addr[4:0] == 5'(word)) begin
+      end else begin
         coef_word[word] <= acc_wdata;
       end
     end
@@ -342,7 +337,7 @@ module chn_regs
       replica_addr <= '0;
     end else if (write_replica_addr) begin
       replica_addr <= acc_wdata[7:0];
-    end else if (replica_access) begin
+    end else begin
       replica_addr <= replica_addr + 8'd1;
     end
   end
