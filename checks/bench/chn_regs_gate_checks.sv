@@ -38,7 +38,6 @@ module chn_regs_gate_checks
 
   localparam int COUNTERS   = 6;
   localparam int COEF_WORDS = 32;
-  localparam int BANK_WORDS = 4;
 
   initial $display("CHECK BOUND %m");
 
@@ -81,19 +80,18 @@ module chn_regs_gate_checks
     else $error("regs check: read data gate enable %b on an access of %b to %02x",
                 $sampled(u_read_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
-  for (genvar bank = 0; bank < COEF_WORDS / BANK_WORDS; bank++) begin : gen_bank_check
-    logic bank_write;
+  for (genvar word = 0; word < COEF_WORDS; word++) begin : gen_coef_check
+    logic word_write;
 
-    assign bank_write = write && (acc_addr >= ADDR_COEF_FIRST + 8'(BANK_WORDS * bank))
-                              && (acc_addr < ADDR_COEF_FIRST + 8'(BANK_WORDS * (bank + 1)));
+    assign word_write = write && (acc_addr == ADDR_COEF_FIRST + 8'(word));
 
     coef_enable : assert property (@(posedge clk) disable iff (!reset_n)
-      gen_coef_bank[bank].u_gate.u_cell.GATE == bank_write)
-      else $error("regs check: coefficient bank %0d gate enable %b on a write of %b to %02x",
-                  bank, $sampled(gen_coef_bank[bank].u_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
+      gen_coef[word].u_gate.u_cell.GATE == word_write)
+      else $error("regs check: COEF%0d gate enable %b on a write of %b to %02x",
+                  word, $sampled(gen_coef[word].u_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
     always @(posedge clk) begin
-      if (reset_n && bank_write) begin
+      if (reset_n && word_write) begin
         coef_opened++;
       end
     end
