@@ -399,6 +399,64 @@ line with no kept line open    closed. The input unit counts the line on the fre
                                clock.
 ============================== ==================================================================
 
+5.8 Register file clock gates
+-----------------------------
+
+The register file is written seldom, so almost all of its flip-flops run on
+clocks behind gates. Each bank has its own ``chn_clock_gate`` on ``clk``,
+enabled by the decode that loads the bank, with ``scan_en`` as its test enable.
+The banks are listed below, with the registers of the Interface
+Specification, section 7.1. A write or an access is a register port request
+in the cycle in which ``clk`` takes it, and ``k`` numbers the banks and the
+counters from 0.
+
+================= ===================================== ============ ============================================
+Bank              Registers                             Flip-flops   Gate enabled in the cycle of
+================= ===================================== ============ ============================================
+coefficient ``k`` COEFk, for k = 0 to 31                32 each      a write to 0x20 + k
+settings          CTRL, LINE_LEN, RSET, RSHIFT, QUANT,  40           a write to any of these addresses, legal
+                  CHAN_SHIFT, IRQ_ENABLE                             value or not
+counter ``k``     one of LINES_ACCEPTED to LINES_SHORT, 16 each      a write to that counter, or its event while
+                  for k = 0 to 5                                     it is below 0xFFFF
+replica           REPLICA_ADDR and the store access     49           a write to REPLICA_ADDR, or a read or write
+                  request (write flag, address, data)                of REPLICA_DATA
+read data         the access's read data                32           any access to another address than
+                                                                     REPLICA_DATA, or the store's completion
+================= ===================================== ============ ============================================
+
+The 41 gates hold 1,241 of the register file's 1,253 flip-flops. STATUS, the
+interrupt level, the previous SETS_BUSY value, the store request and the
+access completion stay on the free-running clock, because they change on
+their own or fall back to 0 in the next cycle.
+
+A bank of more than one register keeps a load enable for each register, so
+in the settings bank each register loads only on a write to its own address,
+and LINE_LEN and QUANT only on a legal value. The replica bank's payload
+loads only on an access to REPLICA_DATA. A bank of one register (a
+coefficient word, a counter, the read data) loads whenever its gate opens.
+Every register keeps its asynchronous reset, and no value seen at the ports
+changes.
+
+Each coefficient word has a gate of its own, because the gate then takes the
+place of the word's 32 load multiplexers. The slice placement stands each word
+in a column of its own above the polyphase tap that selects it, so a gated
+net reaches one column of 32 flip-flops, which the clock tree's fanout limit
+of 8 serves with four leaf buffers. Trial synthesis of three bank sizes gave
+the figures below, against 108,359 cells and 2,956,288 um2 before the
+register file had gates. Area includes the ten SRAMs.
+
+============== ========================= ========= ===============
+Words a bank   Gates in register file    Cells     Area (um2)
+============== ========================= ========= ===============
+1              41                        105,361   2,932,593
+4              17                        108,150   2,952,383
+8              13                        107,889   2,950,898
+============== ========================= ========= ===============
+
+With one word a bank, each bit of the write data drives the data input of
+all 32 words directly. Synthesis leaves the buffers of these 32 nets to
+layout, so the cell count of the first row does not yet hold them.
+
 6 Clocks and Resets
 ===================
 
