@@ -266,7 +266,9 @@ are enabled while a descriptor waits, a line is active in the compressor (from
 its pop until its last block has left the quantizer), a buffer holds unread
 samples, or the compressor pipeline or the quantizer block store holds data,
 and for four cycles after. ``scan_en`` enables both gates. The polyphase
-filter and the FFT have a third gate of their own (section 5.8). The SRAM
+filter and the FFT have a third gate of their own (section 5.8), and the
+register file has a gate for each bank of registers that only writes or
+rare events load (section 5.9). ``scan_en`` enables every gate. The SRAM
 read ports and their capture registers stay on the free-running clock.
 
 5.8 Channelizer clock gate
@@ -330,8 +332,9 @@ Edge   Event
        ``channel_enable`` rises and is latched in the low phase that follows
 2      first edge of ``clk_channel``, at which the filter's input stage takes
        the sample
-3      the delay line shifts, and the coefficient row is loaded from
-       ``COEF0`` to ``COEF31`` for branch 7 with only tap 0 live
+3      the delay line shifts, and the coefficient row of branch 7 is loaded:
+       tap 0 takes ``COEF3`` bits 31:16, and the seven other taps take 0,
+       because only tap 0 is live
 4 to 6 products, half sums and the branch sum, with ``br_valid`` set at 6
 13     the eighth branch output (branch 0) completes the first frame
 14     the frame hold is loaded and ``run`` is set
@@ -378,8 +381,10 @@ core reset                     Every register of both units, ``ch_valid``, ``ch_
 register port reset            It clears only the ``cfg_clk`` side of the register port. No
                                term, no coefficient and no register of the two units changes,
                                and the gate stays open or closed as before.
-coefficient write, gate        ``COEFk`` is a register of the register file on the free-running
-closed                         clock and takes the write. The filter's coefficient row still
+coefficient write, gate        ``COEFk`` is a register of the register file behind its own
+closed                         gate (section 5.9), which opens for the write, so the word takes
+                               the write whatever the channelizer gate does. The filter's
+                               coefficient row still
                                holds the row of the previous line's last sample, which no valid
                                product reads. The row is loaded again at edge 3 of the next
                                line from the new value, which is what a free-running clock
@@ -399,7 +404,7 @@ line with no kept line open    closed. The input unit counts the line on the fre
                                clock.
 ============================== ==================================================================
 
-5.8 Register file clock gates
+5.9 Register file clock gates
 -----------------------------
 
 The register file is written seldom, so almost all of its flip-flops run on

@@ -254,7 +254,7 @@ module chn_channelizer_gate_checks
                      free_sb_end));
 
     begin
-      string names = state_difference();
+      automatic string names = state_difference();
       if (names != "")
         fail({"registers differ from the ungated copy:", names});
     end
