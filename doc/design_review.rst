@@ -170,7 +170,65 @@ share the free-running ``clk``, the core reset and the scan enable of their
 neighbours. The ECO's layout, timing, equivalence and scan were not part of
 this review. They are covered by the ECO's sign-off run.
 
-3 Budgets That Held
+3 Change Review: Channelizer Clock Gate
+=======================================
+
+Release 2.0 stops the clock of the polyphase filter and the FFT between
+echo windows (Design Specification, section 5.8). The change was reviewed
+by working cases through the RTL and the specification cycle by cycle, and
+by directed simulation against the RTL before the change: a sample in the
+first cycle after the gate opens, with gaps of 0 to 40 cycles between lines
+so that a sample meets the hold count's last edge and the first closed
+edge; a start of line while the FFT drains; a core reset and a register
+port reset with the gate closed, in the middle of a line and during the
+drain, with a sample in the first cycle after the release; a coefficient
+write with the gate closed and in the middle of a line; scan shift and
+capture with the gate closed; short, ignored, dropped and stray lines; and
+the enable's timing. No fault was found in the RTL. The findings on the
+checks and the specification are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The check that compares every gated register with an ungated copy kept its result in a static variable with an initializer, which the language sets once at time zero. In a simulator that follows the standard the check can never fail, so a filter register loaded in every cycle would pass.
+     - minor
+     - The result is an automatic variable, evaluated in every cycle.
+     - ``make bench-internal``, seen failing on a filter sample register loaded in every cycle (``core_reset``, ``framing``)
+   * - G2
+     - No run wrote a coefficient while the gate was closed, so a coefficient row loaded in every cycle, against section 5.8, passed every run.
+     - minor
+     - A directed run, ``gate_cases``, works the review's cases through the block with every internal check bound in, a coefficient rewrite in a closed gap among them.
+     - ``gate_cases``, seen failing on the coefficient row loaded in every cycle
+   * - G3
+     - The first-sample table said that the coefficient row is loaded from every coefficient word at the third edge. The RTL loads one coefficient into tap 0 and zeros into the seven other taps.
+     - minor
+     - The table names the row as the RTL loads it.
+     - Design Specification, section 5.8
+
+Cases that showed no fault: the input unit's registered valid opens the
+gate in time for the filter's first edge, whatever the gap before it; the
+FFT's run, valid and end mark terms hold the gate open through a start of
+line during the drain; every gated register and every enable term clears
+with the asynchronous core reset, and the release comes with the enable at
+0; the register port reset reaches no enable term; a coefficient written
+with the gate closed is taken by the row at the next line's third edge, as
+with a free-running clock; ``scan_en`` opens the gate in shift, and in
+capture the enable comes from scan flip-flops; every enable term is a
+register output, so the enable cannot glitch while the clock is low. The
+register file's gates by bank (section 5.9) were examined only for their
+interaction with this gate: a coefficient word changes only at its own
+write edge, and the row samples it only with a sample. The timing of the
+path from the gated coefficient words to the gated filter was left to the
+layout's timing checks.
+
+4 Budgets That Held
 ===================
 
 The port budgets leave at least 2.5 ns after setup and port skew. SRAM input

@@ -7,6 +7,7 @@ module chn_regs_gate_checks
 (
   input logic        clk,
   input logic        reset_n,
+  input logic        scan_en,
   input logic        acc_req,
   input logic        acc_we,
   input logic [7:0]  acc_addr,
@@ -41,6 +42,16 @@ module chn_regs_gate_checks
 
   initial $display("CHECK BOUND %m");
 
+  // Shift opens every gate, and the banks then take whatever their inputs
+  // hold, so the checks rest from the first shift edge until two edges
+  // after the last. A disable term is read after the edge's own updates,
+  // hence the second edge.
+  logic [1:0] scan_recent;
+
+  always @(posedge clk) begin
+    scan_recent <= {scan_recent[0], scan_en};
+  end
+
   // ---------------------------------------------------------------------------
   // Decode from the ports
   // ---------------------------------------------------------------------------
@@ -65,17 +76,17 @@ module chn_regs_gate_checks
   int settings_opened;
   int coef_opened;
 
-  settings_enable : assert property (@(posedge clk) disable iff (!reset_n)
+  settings_enable : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     u_settings_gate.u_cell.GATE == settings_write)
     else $error("regs check: settings gate enable %b on a write of %b to %02x",
                 $sampled(u_settings_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
-  replica_enable : assert property (@(posedge clk) disable iff (!reset_n)
+  replica_enable : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     u_replica_gate.u_cell.GATE == replica_write)
     else $error("regs check: replica gate enable %b on an access of %b to %02x",
                 $sampled(u_replica_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
 
-  read_enable : assert property (@(posedge clk) disable iff (!reset_n)
+  read_enable : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     u_read_gate.u_cell.GATE == read_write)
     else $error("regs check: read data gate enable %b on an access of %b to %02x",
                 $sampled(u_read_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
@@ -85,7 +96,7 @@ module chn_regs_gate_checks
 
     assign word_write = write && (acc_addr == ADDR_COEF_FIRST + 8'(word));
 
-    coef_enable : assert property (@(posedge clk) disable iff (!reset_n)
+    coef_enable : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
       gen_coef[word].u_gate.u_cell.GATE == word_write)
       else $error("regs check: COEF%0d gate enable %b on a write of %b to %02x",
                   word, $sampled(gen_coef[word].u_gate.u_cell.GATE), $sampled(acc_we), $sampled(acc_addr));
@@ -99,11 +110,11 @@ module chn_regs_gate_checks
 
   for (genvar k = 0; k < COUNTERS; k++) begin : gen_counter_check
     // A saturated counter need not open its gate on an event
-    counter_enable : assert property (@(posedge clk) disable iff (!reset_n)
+    counter_enable : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
       gen_counter[k].u_gate.u_cell.GATE |-> (write && (acc_addr == ADDR_LINES_ACCEPTED + 8'(k))) || counter_event[k])
       else $error("regs check: counter %0d gate enabled with no write or event", k);
 
-    counter_change : assert property (@(posedge clk) disable iff (!reset_n)
+    counter_change : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
       !$stable(counter[k]) |-> $past(write && (acc_addr == ADDR_LINES_ACCEPTED + 8'(k)) || counter_event[k]))
       else $error("regs check: counter %0d changed with no write or event", k);
   end
@@ -118,13 +129,13 @@ module chn_regs_gate_checks
   // Register changes
   // ---------------------------------------------------------------------------
   for (genvar word = 0; word < COEF_WORDS; word++) begin : gen_word_check
-    coef_change : assert property (@(posedge clk) disable iff (!reset_n)
+    coef_change : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
       !$stable(coef_word[word]) |-> $past(write && (acc_addr == ADDR_COEF_FIRST + 8'(word))))
       else $error("regs check: COEF%0d changed from %08x to %08x with no write to it", word,
                   $past(coef_word[word]), $sampled(coef_word[word]));
   end
 
-  setting_change : assert property (@(posedge clk) disable iff (!reset_n)
+  setting_change : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     (!$stable(cfg_enable)     |-> $past(write && (acc_addr == ADDR_CTRL)))
     and (!$stable(cfg_line_len)   |-> $past(write && (acc_addr == ADDR_LINE_LEN)))
     and (!$stable(cfg_rset)       |-> $past(write && (acc_addr == ADDR_RSET)))
@@ -135,12 +146,12 @@ module chn_regs_gate_checks
     and (!$stable(irq_enable)     |-> $past(write && (acc_addr == ADDR_IRQ_ENABLE))))
     else $error("regs check: a line setting or IRQ_ENABLE changed with no write to it");
 
-  replica_change : assert property (@(posedge clk) disable iff (!reset_n)
+  replica_change : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     (!$stable(replica_addr) |-> $past(replica_write))
     and (!$stable({rp_we, rp_addr, rp_wdata}) |-> $past(acc_req && (acc_addr == ADDR_REPLICA_DATA))))
     else $error("regs check: replica address or store access payload changed with no access");
 
-  read_change : assert property (@(posedge clk) disable iff (!reset_n)
+  read_change : assert property (@(posedge clk) disable iff (!reset_n || scan_en || (|scan_recent))
     !$stable(acc_rdata) |-> $past(read_write))
     else $error("regs check: read data changed with no access or store completion");
 

@@ -18,7 +18,9 @@ root=$(cd "$here/../.." && pwd -P)
 work=${CHECK_WORK:-$root/build/checks/internal}
 rtl=${1:-$root/rtl}
 time_limit=600
-runs="workload core_reset idle_drain framing"
+# Runs of the project's testbench, and the directed clock gate cases, as
+# TOP:RUN
+runs="chn_tb:workload chn_tb:core_reset chn_tb:idle_drain chn_tb:framing chn_gate_cases_tb:gate_cases"
 checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv"
 checkers_bound=4
 
@@ -79,8 +81,8 @@ for source in $sources; do
 done
 echo "$sources" >> "$files"
 
-# Checks bound into the design
-for checker in $checkers; do
+# Checks bound into the design, and the directed bench
+for checker in $checkers "$here/chn_gate_cases_tb.sv"; do
   [ -r "$checker" ] || missing="$missing $checker"
   echo "$checker" >> "$files"
 done
@@ -93,10 +95,12 @@ fi
 # Runs
 # -----------------------------------------------------------------------------
 # The bench reads its cases from tests/cases below the folder it starts in.
-for run in $runs; do
+for entry in $runs; do
+  top=${entry%%:*}
+  run=${entry#*:}
   log=$work/$run.log
   start=$SECONDS
-  (cd "$root" && timeout $time_limit $simulator -f "$files" --top chn_tb --seed 1 +test=$run) > "$log" 2>&1
+  (cd "$root" && timeout $time_limit $simulator -f "$files" --top "$top" --seed 1 +test=$run) > "$log" 2>&1
   status=$?
   if [ "$status" -eq 124 ]; then
     fail "$run" "stopped after $time_limit s"
