@@ -74,6 +74,7 @@ export GPL_TIMING_DRIVEN = 0
 # Port budgets follow the tree, so the constraints are read again once it is
 # built and timing is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 
 # The cells' fanout limit of 8 holds on clock nets too.

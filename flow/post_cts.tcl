@@ -1,8 +1,9 @@
 # =============================================================================
-# post_cts.tcl  SRAM leaf groups, constraints against the tree, then repair
+# post_cts.tcl  SRAM groups, gate balance, constraints, then repair
 # =============================================================================
 
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] gate_balance.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now and timing is repaired against them.
