@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl  Setup and hold repair on the routed database
+# eco.tcl  Power recovery, setup and hold repair on the routed database
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,6 +30,12 @@ proc chn_slack {stage} {
   }
 }
 
+proc chn_power {stage} {
+  lassign [sta::design_power [sta::find_corner slow]] internal switching leakage total
+  utl::info FLW 982 [format "%s, slow corner without activity: %.3f mW (internal %.3f, switching %.3f)." \
+    $stage [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+}
+
 chn_extract 6_0_eco_before
 chn_slack "Before the ECO"
 
@@ -45,6 +51,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Power recovery sizes down the cells that are larger than their paths
+# need, while setup keeps recovery_margin at the slow corner. The register
+# read path, which the flow reads about 0.5 ns better than sign-off, has no
+# cell to size, so the margin guards the logic paths alone.
+set recovery_margin 0.25
+chn_power "Before power recovery"
+repair_timing -recover_power 100 -setup_margin $recovery_margin -verbose
+chn_power "After power recovery"
+chn_slack "After power recovery"
+
 repair_timing_helper
 
 # Unchanged cells are locked while the new and resized ones are legalized,
