@@ -65,7 +65,7 @@ STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl s
 STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl pin_places.txt floorplan_plan.tcl)
 STAGE_3_3_place_gp           := $(addprefix $(FLOW_ROOT)/flow/,reset_tree.tcl buffer_tree.tcl)
 STAGE_4_1_cts                := $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl post_cts.tcl sram_clock.tcl \
-                                gate_balance.tcl) \
+                                clock_balance.tcl) \
                                 $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc
 STAGE_5_1_grt                := $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl global_route_finish.tcl \
                                 route_overflow.tcl)

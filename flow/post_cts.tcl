@@ -1,9 +1,9 @@
 # =============================================================================
-# post_cts.tcl  SRAM groups, gate balance, constraints, then repair
+# post_cts.tcl  SRAM groups, tree balance, constraints, then repair
 # =============================================================================
 
 source [file join [file dirname [info script]] sram_clock.tcl]
-source [file join [file dirname [info script]] gate_balance.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again now and timing is repaired against them.

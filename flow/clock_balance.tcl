@@ -1,0 +1,130 @@
+# =============================================================================
+# clock_balance.tcl  Taps and gated branches hung to match the mean
+# =============================================================================
+
+# The subtrees below the trunk differ in depth: a column dense with
+# registers takes a level more than a sparse one, and a clock gate's subtree
+# spans its whole unit. The input of every tap and clock gate therefore
+# moves up the trunk to the net that brings the mean arrival of its
+# registers closest to that of all free-running registers. Needs the
+# procedures and settings of sram_clock.tcl.
+
+proc chn_register_arrivals {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[chn_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      set pin [chn_sta_pin $iterm]
+      if {[llength $pin] && [get_property $pin is_register_clock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc chn_mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# A tap is a trunk buffer whose output drives no other trunk buffer.
+proc chn_is_tap {inst} {
+  if {![string match clock_trunk_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_trunk_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Mean arrival of the registers on the free-running tree, found from the
+# root above the given branches
+proc chn_free_mean {branches} {
+  set roots {}
+  foreach branch $branches {
+    set net [[$branch findITerm [expr {[$branch findITerm GCLK] ne "NULL" ? "CLK" : "A"}]] getNet]
+    while {[set driver [chn_driver $net]] ne "" && [chn_tree_cell [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set roots [$net getName] $net
+  }
+  chn_mean [concat {*}[lmap net [dict values $roots] {chn_register_arrivals $net}]]
+}
+
+# The branch's clock input moves to the net up the trunk, of the same
+# polarity and with room under the fanout limit, that brings its registers'
+# mean arrival closest to the target.
+proc chn_hang {branch target fanout} {
+  set is_gate [expr {[$branch findITerm GCLK] ne "NULL"}]
+  set clock [$branch findITerm [expr {$is_gate ? "CLK" : "A"}]]
+  set here [$clock getNet]
+  set branch_mean [chn_mean [chn_register_arrivals [[$branch findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]]]
+  set branch_arrival [get_property [chn_sta_pin $clock] arrival_max_rise]
+
+  set best $here
+  set best_offset [expr {$branch_mean - $target}]
+  set net $here
+  set parity 0
+  while {[set driver [chn_driver $net]] ne "" && [chn_tree_cell [$driver getInst]]} {
+    set input [[$driver getInst] findITerm A]
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [$input getNet]
+    if {$parity || [chn_input_loads $net] >= $fanout} continue
+    set offset [expr {$branch_mean - ($branch_arrival - [get_property [chn_sta_pin $input] arrival_max_rise]) - $target}]
+    if {abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+
+  # The trunk buffers are dont_touch, which also bars their pins from moving.
+  if {$best ne $here} {
+    set cell [get_cells [$branch getName]]
+    set kept [$branch isDoNotTouch]
+    unset_dont_touch $cell
+    $clock disconnect
+    $clock connect $best
+    if {$kept} {
+      set_dont_touch $cell
+    }
+  }
+  utl::info FLW 992 [format "%s: on %s, registers %+.3f ns from the free-running mean of %.3f ns." \
+    [$branch getName] [$best getName] $best_offset $target]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set taps [lmap inst [$block getInsts] {expr {[chn_is_tap $inst] ? $inst : [continue]}}]
+
+# -----------------------------------------------------------------------------
+# Taps, then gates against the free-running mean that the taps leave
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+set free_mean [chn_free_mean [concat $taps $gates]]
+foreach tap $taps {
+  chn_hang $tap $free_mean $group_fanout
+}
+
+estimate_parasitics -placement
+set free_mean [chn_free_mean [concat $taps $gates]]
+foreach gate $gates {
+  chn_hang $gate $free_mean $group_fanout
+}
