@@ -52,13 +52,90 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Power recovery sizes down the cells that are larger than their paths
-# need, while setup keeps recovery_margin at the slow corner. The register
-# read path, which the flow reads about 0.5 ns better than sign-off, has no
-# cell to size, so the margin guards the logic paths alone.
-set recovery_margin 0.25
+# -----------------------------------------------------------------------------
+# Power recovery
+# -----------------------------------------------------------------------------
+# Each logic cell whose worst path keeps recovery_slack at the slow corner
+# goes down one drive strength. Then, in rounds, every such change on a
+# path that has fallen under recovery_margin is taken back. The margin
+# covers the flow's optimism against sign-off's maximum-RC corner, which
+# is about 0.6 ns on the register read path (register port address to
+# register read data), whose nets are long.
+set recovery_slack  1.0
+set recovery_margin 0.7
+
+proc chn_weaker_cells {} {
+  set families {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(sg13g2_\w+)_(\d+)$} [$master getName] -> family drive]} {
+        dict lappend families $family $drive
+      }
+    }
+  }
+  set weaker {}
+  dict for {family drives} $families {
+    set drives [lsort -integer $drives]
+    for {set index 1} {$index < [llength $drives]} {incr index} {
+      dict set weaker ${family}_[lindex $drives $index] ${family}_[lindex $drives [expr {$index - 1}]]
+    }
+  }
+  return $weaker
+}
+
+proc chn_output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+    set slack [get_property [chn_pin $iterm] slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc chn_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 chn_power "Before power recovery"
-repair_timing -recover_power 100 -setup_margin $recovery_margin -verbose
+set weaker [chn_weaker_cells]
+set recovered {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![dict exists $weaker $cell] || [$inst isDoNotTouch]
+      || [string match sg13g2_*lgcp_* $cell] || [string match sg13g2_fill_* $cell]} continue
+  set slack [chn_output_slack $inst]
+  if {$slack eq "" || $slack < $recovery_slack} continue
+  set name [get_full_name [get_cells [$inst getName]]]
+  replace_cell [get_cells [$inst getName]] [dict get $weaker $cell]
+  dict set recovered $name $cell
+}
+set changed [dict size $recovered]
+
+set round 0
+while {$round < 10} {
+  set restored 0
+  foreach end [find_timing_paths -path_delay max -slack_max $recovery_margin \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $recovered $name]} {
+        replace_cell [get_cells $name] [dict get $recovered $name]
+        dict unset recovered $name
+        incr restored
+      }
+    }
+  }
+  incr round
+  if {!$restored} break
+}
+utl::info FLW 983 "Power recovery: [dict size $recovered] cells one drive strength down,\
+  [expr {$changed - [dict size $recovered]}] taken back in $round rounds."
 chn_power "After power recovery"
 chn_slack "After power recovery"
 
