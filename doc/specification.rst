@@ -696,10 +696,24 @@ technology LEF.
 ---------------
 
 ``clk`` enters at the middle of the south edge and ``cfg_clk`` in the south-east
-corner. Every tree keeps the fanout limit of 8. The compressor, quantizer and
-channelizer branches sit behind their clock gates, whose test enable is
-``scan_en``, and are balanced against the free-running leaves. The SRAM clocks and their
-capture registers hang on the free-running tree in one leaf group.
+corner. Every tree keeps the fanout limit of 8.
+
+The top of the ``clk`` tree is a trunk along the middle of the core. An entry
+buffer beside the port drives a root buffer at the centre, and three levels
+of buffers, each halving the width that the one above serves, carry the
+clock west and east to eight taps, one in the middle of each eighth of the
+core width. Every register and SRAM clock pin is first given to the tap of
+its column. Each clock gate is placed at the centre of its registers, so a
+gate that is off stops its whole subtree, and the tree builder builds the
+subtrees below the taps and the gates with leaves at 0.15 ns slew at the
+slow corner. Because these subtrees differ in depth, each tap and then each
+gate is moved up the trunk to the net that brings the mean arrival of its
+registers closest to that of the free-running registers.
+
+The compressor, quantizer and channelizer branches and the register file's
+banks sit behind their clock gates, whose test enable is ``scan_en``. The
+SRAM clocks and their capture registers hang on the free-running tree in one
+leaf group.
 
 10.3 Scan
 ---------
