@@ -6,8 +6,9 @@
 # registers takes a level more than a sparse one, and a clock gate's subtree
 # spans its whole unit. The input of every tap and clock gate therefore
 # moves up the trunk to the net that brings the mean arrival of its
-# registers closest to that of all free-running registers. Needs the
-# procedures and settings of sram_clock.tcl.
+# registers closest to that of all free-running registers, and one left
+# early gets delay buffers in front of it. Needs the procedures and settings
+# of sram_clock.tcl.
 
 proc chn_register_arrivals {net} {
   set arrivals {}
@@ -94,19 +95,52 @@ proc chn_hang {branch target fanout} {
     }
   }
 
-  # The trunk buffers are dont_touch, which also bars their pins from moving.
   if {$best ne $here} {
-    set cell [get_cells [$branch getName]]
-    set kept [$branch isDoNotTouch]
-    unset_dont_touch $cell
-    $clock disconnect
-    $clock connect $best
-    if {$kept} {
-      set_dont_touch $cell
-    }
+    chn_reconnect $clock $best
   }
   utl::info FLW 992 [format "%s: on %s, registers %+.3f ns from the free-running mean of %.3f ns." \
     [$branch getName] [$best getName] $best_offset $target]
+}
+
+# The trunk buffers are dont_touch, which also bars their pins from moving.
+proc chn_reconnect {iterm net} {
+  set cell [get_cells [[$iterm getInst] getName]]
+  set kept [[$iterm getInst] isDoNotTouch]
+  unset_dont_touch $cell
+  $iterm disconnect
+  $iterm connect $net
+  if {$kept} {
+    set_dont_touch $cell
+  }
+}
+
+# The trunk levels are about 0.2 ns apart, so a branch can stay early by up
+# to that much. Buffers in front of its clock input, one at a time, take up
+# what is left beyond the limit.
+proc chn_trim {branch target limit cell} {
+  global block db
+  set is_gate [expr {[$branch findITerm GCLK] ne "NULL"}]
+  set clock [$branch findITerm [expr {$is_gate ? "CLK" : "A"}]]
+  set output [[$branch findITerm [expr {$is_gate ? "GCLK" : "X"}]] getNet]
+  set added 0
+  while {$added < 3} {
+    estimate_parasitics -placement
+    set offset [expr {[chn_mean [chn_register_arrivals $output]] - $target}]
+    if {$offset > -$limit} break
+    set name clock_delay_[$branch getId]_$added
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
+    $buffer setLocation {*}[$branch getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock getNet]
+    [$buffer findITerm X] connect $net
+    chn_reconnect $clock $net
+    set_dont_touch [get_cells ${name}_buffer]
+    incr added
+  }
+  utl::info FLW 993 [format "%s: %d delay buffers, registers %+.3f ns from the free-running mean." \
+    [$branch getName] $added $offset]
 }
 
 set gates [lmap inst [$block getInsts] {
@@ -117,14 +151,18 @@ set taps [lmap inst [$block getInsts] {expr {[chn_is_tap $inst] ? $inst : [conti
 # -----------------------------------------------------------------------------
 # Taps, then gates against the free-running mean that the taps leave
 # -----------------------------------------------------------------------------
-estimate_parasitics -placement
-set free_mean [chn_free_mean [concat $taps $gates]]
-foreach tap $taps {
-  chn_hang $tap $free_mean $group_fanout
-}
+set trim_limit 0.06
+set trim_cell  sg13g2_buf_2
 
-estimate_parasitics -placement
-set free_mean [chn_free_mean [concat $taps $gates]]
-foreach gate $gates {
-  chn_hang $gate $free_mean $group_fanout
+foreach branches [list $taps $gates] {
+  estimate_parasitics -placement
+  set free_mean [chn_free_mean [concat $taps $gates]]
+  foreach branch $branches {
+    chn_hang $branch $free_mean $group_fanout
+  }
+  estimate_parasitics -placement
+  set free_mean [chn_free_mean [concat $taps $gates]]
+  foreach branch $branches {
+    chn_trim $branch $free_mean $trim_limit $trim_cell
+  }
 }
