@@ -63,6 +63,7 @@ global_route -start_incremental
 # register read data), whose nets are long.
 set recovery_slack  1.0
 set recovery_margin 0.7
+set recovery_load   0.1e-12
 
 proc chn_weaker_cells {} {
   set families {}
@@ -83,11 +84,25 @@ proc chn_weaker_cells {} {
   return $weaker
 }
 
-proc chn_output_slack {inst} {
+# Worst setup slack at the cell's outputs, or "" for a cell that keeps its
+# size: one in the clock tree, one that drives an SRAM pin, and one whose
+# load exceeds load_limit, so that the weaker cell stays well inside its
+# capacitance limit and the slew limits of the SRAM inputs.
+proc chn_output_slack {inst corner load_limit} {
   set worst ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return ""
+      }
+    }
+    set sta_net [get_nets [$net getName]]
+    if {[$sta_net wire_capacitance $corner max] + [$sta_net pin_capacitance $corner max] > $load_limit} {
       return ""
     }
     set slack [get_property [chn_pin $iterm] slack_max]
@@ -109,7 +124,7 @@ foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {![dict exists $weaker $cell] || [$inst isDoNotTouch]
       || [string match sg13g2_*lgcp_* $cell] || [string match sg13g2_fill_* $cell]} continue
-  set slack [chn_output_slack $inst]
+  set slack [chn_output_slack $inst [sta::find_corner slow] $recovery_load]
   if {$slack eq "" || $slack < $recovery_slack} continue
   set name [get_full_name [get_cells [$inst getName]]]
   replace_cell [get_cells [$inst getName]] [dict get $weaker $cell]
