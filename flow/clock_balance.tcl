@@ -54,7 +54,8 @@ proc chn_is_tap {inst} {
 }
 
 # Mean arrival of the registers on the free-running tree, found from the
-# root above the given branches
+# port net above the given branches. A branch behind another gate leads to
+# that gate's output, which is no root.
 proc chn_free_mean {branches} {
   set roots {}
   foreach branch $branches {
@@ -62,7 +63,9 @@ proc chn_free_mean {branches} {
     while {[set driver [chn_driver $net]] ne "" && [chn_tree_cell [$driver getInst]]} {
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    dict set roots [$net getName] $net
+    if {$driver eq ""} {
+      dict set roots [$net getName] $net
+    }
   }
   chn_mean [concat {*}[lmap net [dict values $roots] {chn_register_arrivals $net}]]
 }

@@ -96,10 +96,14 @@ set taps [dict get $levels $trunk_levels]
 # -----------------------------------------------------------------------------
 # Each gate is placed at the centre of its registers and hangs on the
 # nearest trunk net one level above the taps, because the gate and its
-# subtree take about one level more than a tap's own subtree.
+# subtree take about one level more than a tap's own subtree. A gate behind
+# another gate stays where it is, and every gated net gets its own subtree.
 set tree_nets {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
+  lappend tree_nets [$gated getName]
+  if {[lsearch -exact $sinks [$gate findITerm CLK]] < 0} continue
+
   set x 0.0
   set y 0.0
   set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -121,7 +125,6 @@ foreach gate $gates {
     }
   }
   [$gate findITerm CLK] connect $best
-  lappend tree_nets [$gated getName]
   utl::info FLW 990 [format "%s: %d registers, placed at (%.0f, %.0f) on %s." \
     [$gate getName] [llength $loads] $x $y [$best getName]]
 }
