@@ -3,9 +3,10 @@
 # windows.sh  Echo window times of the workload run
 # =============================================================================
 #
-# Runs the testbench's workload on the RTL with a monitor bound to the
-# formatter port and prints each window's first and last sample time and the
-# run's end, in ns, for the power figures of windows and gaps.
+# Runs the testbench's workload on the RTL with monitors bound into the
+# design, and prints each window's first and last sample time and the run's
+# end, in ns, for the power figures of windows and gaps, and the
+# compressor's sample line shifts with and without a kept product.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
@@ -38,6 +39,7 @@ files=$work/files.f
 design = json.load(open(sys.argv[1]))
 print("\n".join(design["files"] + design["bench"]["files"]))' "$root/design.json"
   echo "$here/window_monitor.sv"
+  echo "$here/shift_monitor.sv"
 } > "$files"
 
 log=$work/workload.log
@@ -48,4 +50,4 @@ if [ "$status" -ne 0 ] || ! grep -q 'BENCH PASS' "$log" || ! grep -q '^WINDOW ' 
   echo "FAIL windows: status $status, see $log"
   exit 1
 fi
-grep -E '^(WINDOW|END) ' "$log"
+grep -E '^(WINDOW|END|SHIFTS) ' "$log"
