@@ -7,3 +7,9 @@
 # mode by its own case analysis.
 set chn_scan_free 1
 source [file join [file dirname [info script]] chn_func.sdc]
+
+# Data slew in the flow
+# Sign-off's worst paths ran through data nets with 1.3 to 1.9 ns of slew,
+# where the flow's delays fall furthest below sign-off's, so the flow's
+# repair holds every data net to 0.75 ns.
+set_max_transition 0.75 [current_design]
