@@ -94,19 +94,26 @@ set taps [dict get $levels $trunk_levels]
 # -----------------------------------------------------------------------------
 # Clock gates at the roots of their groups
 # -----------------------------------------------------------------------------
-# Each gate is placed at the centre of its registers and hangs on the
-# nearest trunk net one level above the taps, because the gate and its
-# subtree take about one level more than a tap's own subtree. A gate behind
-# another gate stays where it is, and every gated net gets its own subtree.
+# Each gate of a unit is placed at the centre of its registers and hangs on
+# the nearest trunk net one level above the taps, because the gate and its
+# subtree take about one level more than a tap's own subtree. A gate of a
+# register bank, with no more registers than one level of leaves takes,
+# stays a sink of its column's tap, so that the dozens of bank gates do not
+# crowd the trunk beyond the fanout limit. A gate behind another gate stays
+# where it is, and every gated net gets its own subtree.
+set bank_registers [expr {$::env(CTS_CLUSTER_SIZE) * $::env(CTS_CLUSTER_SIZE)}]
 set tree_nets {}
+set rooted {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   lappend tree_nets [$gated getName]
   if {[lsearch -exact $sinks [$gate findITerm CLK]] < 0} continue
+  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $bank_registers} continue
+  lappend rooted $gate
 
   set x 0.0
   set y 0.0
-  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   foreach iterm $loads {
     lassign [chn_middle [$iterm getInst]] load_x load_y
     set x [expr {$x + $load_x / [llength $loads]}]
@@ -133,7 +140,7 @@ foreach gate $gates {
 # Sinks onto the taps of their columns
 # -----------------------------------------------------------------------------
 foreach iterm $sinks {
-  if {[lsearch -exact $gates [$iterm getInst]] >= 0} continue
+  if {[lsearch -exact $rooted [$iterm getInst]] >= 0} continue
   lassign [chn_middle [$iterm getInst]] x y
   foreach item $taps {
     lassign $item net from to
