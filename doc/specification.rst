@@ -754,5 +754,7 @@ die at 0 0 3757.92 1243.62 and the core at 9.60 11.34 3748.32 1232.28 um,
 and the specification's limits hold the die area between 4,670,000 and
 4,677,000 um2. The derivation from the netlist's cell area is kept as a
 report of the floorplan step, which the floorplan check compares with the
-fixed outline and with the 63% starting utilization (62.8% on the frozen
-netlist).
+fixed outline. The frozen netlist filled 62.8% of the free area at the
+start, against the 63% that sized the outline. A later netlist must fit the
+fixed outline at no more than 64%, and release 2.0's, 2,998 cells smaller
+at synthesis, fills 61.9%.

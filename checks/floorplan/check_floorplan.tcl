@@ -197,9 +197,13 @@ if {![dict exists $outline cell_area_um2] || ![dict exists $outline core_area]} 
                        eq [lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {format %.2f $value}]}]
   set derived [expr {[dict exists $outline derived_core_area]
                      ? "derived from this netlist: core {[dict get $outline derived_core_area]}" : "no derived outline"}]
-  report utilization [expr {$same_core && abs($start - $utilization_target) <= $utilization_slack}] \
-    [format "%.1f%% of %.0f um2 free at the start (target %.0f%%), %.1f%% placed; outline of this core: %s; %s" \
+  # The outline was sized to the target on the frozen netlist and is fixed
+  # in the flow settings since, so a later netlist must only fit it: a
+  # smaller one leaves the core emptier and changes nothing else.
+  report utilization [expr {$same_core && $start <= $utilization_target + $utilization_slack}] \
+    [format "%.1f%% of %.0f um2 free at the start (target %.0f%% at the freeze, at most %.0f%% since), %.1f%% placed; outline of this core: %s; %s" \
        [expr {100 * $start}] $free_area [expr {100 * $utilization_target}] \
+       [expr {100 * ($utilization_target + $utilization_slack)}] \
        [expr {100 * $placed_area / $free_area}] [expr {$same_core ? "yes" : "no"}] $derived]
 }
 
