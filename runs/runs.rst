@@ -25,6 +25,10 @@ signoff-04  ebd03ac release 1.0      +0.080    0         +0.122    0        0   
 signoff-05  d8dc419 release 1.0      +0.080    0         +0.122    0        0     4.67 mm2 die    signoff-05.rst
 eco1-01     bf922a8 release 1.1 ECO  +0.192    0         +0.122    0        0     4.67 mm2 die    eco1-01.rst
 eco1-02     0a96083 sign-off again   +0.192    0         +0.122    0        0     4.67 mm2 die    eco1-02.rst
+power-01    0b918e4 power, folded    +0.143    0         +0.122    0        --    4.67 mm2 die    power-01.rst
+clock-01    66bec31 clock trunk      +0.258    0         +0.119    0        --    4.67 mm2 die    clock-01.rst
+power-02    ca195a6 clock gates      -0.499    -1.443    +0.111    0        --    4.67 mm2 die    power-02.rst
+power-03    ac142ef release 2.0 flow +0.511    0         +0.118    0        --    4.67 mm2 die    power-03.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -35,6 +39,13 @@ functional ECO of release 1.1 on that layout (DEF checksum
 f9235ca25488535c), with its trials in its record. eco1-02 rebuilt both
 layouts with the same checksums on a new machine and signed release 1.1 off
 again with the kit's extra DRC rules.
+
+power-01 measured the power of register version 0x02 folded into the RTL,
+laid out with the flow of release 1.0. clock-01 holds the clock trunk's
+trials on that design, power-02 the clock gates of the channelizer and the
+register file with the tree of release 1.0, and power-03 the layouts that
+decided release 2.0's flow. Their timing comes from the sign-off command's
+checks run alone with ``--only``; they ran no DRC.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of

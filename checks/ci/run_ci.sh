@@ -28,8 +28,9 @@ step() {
 # -----------------------------------------------------------------------------
 # CI has the machine to itself. The testbench lane runs the sign-off
 # command at eight jobs beside the layout lane, whose flow keeps its own
-# pinned thread count, so its results do not move. The routed checks then
-# run at ten jobs beside the project's own checks of the layout.
+# pinned thread count, so its results do not move. The placed design's
+# checks run beside routing, and the routed checks at ten jobs beside the
+# project's own checks of the layout.
 function_lane() {
   export JOBS=8
   step model-self-test  make check-model
@@ -42,9 +43,18 @@ layout_lane() {
   export JOBS=8
   step synthesis        make synth
   step placement        make place
-  step floorplan-check  make check-floorplan
-  step early-placed     make early-place
+  placed_checks_lane &
   step routing          make eco
+  wait
+}
+
+# The placed design's checks run beside routing, off the critical path.
+# Placement is already made, so their make calls leave the flow alone
+# while routing runs.
+placed_checks_lane() {
+  export JOBS=4
+  step floorplan-check  make -o place check-floorplan
+  step early-placed     make -o place early-place
 }
 
 routed_checks_lane() {
