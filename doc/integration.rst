@@ -20,25 +20,31 @@ pins faces its neighbour. Its ports and registers are specified in the
 Hintonia-CHN Interface Specification, and its internals in the Hintonia-CHN
 Design Specification.
 
-Figures in these notes come from runs on one layout, which every later
-build has rebuilt bit for bit from a clean checkout (the routed DEF's
-checksum was compared). Run route-01 made the routed layout. Run signoff-02
-is a whole sign-off run on it that fed the grid along every supply strap.
-Run signoff-03 is the clean ``make signoff`` that fed the grid only where
-the assumed chip grid crosses the block (section 4), and run signoff-04 is
-the release run, from which the hand-off views were written. The main
-figures are given below.
+These notes describe release 2.0, a new layout of the current sources on
+release 1.0's outline, with every signal pin at its release 1.0 place, a
+clock trunk along the strip and clock gates on the channelizer and the
+register banks. Run power-03 made the routed layout (DEF checksum
+19319cd060862e8d), and the sign-off command's timing, clock, electrical,
+parasitics, power, placement and routing checks ran on it, each with
+``--only`` in a run of its own. Figures from these runs name run power-03.
+The static drop and the grid currents of section 4 have not yet been
+computed on release 2.0's layout, so that section still gives release 1.0's
+figures, from run signoff-02 (a whole sign-off run that fed the grid along
+every supply strap) and run signoff-03 (fed only where the assumed chip grid
+crosses the block). Where release 1.0's figure helps to judge a change, it is
+given beside release 2.0's. The main figures are given below.
 
 ====================== ====================================================== ==========
 Quantity               Value                                                  Run
 ====================== ====================================================== ==========
-die                    3,757.92 x 1,243.62 um (4.673 mm2)                     route-01
-cells                  122,636 placed, of which 99,993 logic cells            signoff-02
-memories               nine 512x32 two-port and one 256x32 single-port SRAM   route-01
-clocks                 ``clk`` 7.843 ns (127.5 MHz), ``cfg_clk`` 20 ns        signoff-02
-supply                 ``VDD`` and ``VSS``, 1.20 V (1.08 V slow, 1.32 V fast)  signoff-02
-power on the workload  115.6 mW at typ_1p20V_25C, of which clock 20.3 mW      signoff-02
-signal layers          Metal1 to Metal5                                       signoff-02
+die                    3,757.92 x 1,243.62 um (4.673 mm2)                     power-03
+cells                  124,491 placed, of which 97,888 logic cells            power-03
+memories               nine 512x32 two-port and one 256x32 single-port SRAM   power-03
+clocks                 ``clk`` 7.843 ns (127.5 MHz), ``cfg_clk`` 20 ns        power-03
+supply                 ``VDD`` and ``VSS``, 1.20 V (1.08 V slow, 1.32 V fast)  power-03
+power on the workload  95.67 mW at typ_1p20V_25C, of which clock 15.05 mW     power-03
+                       (release 1.0: 115.6 mW and 20.3 mW)
+signal layers          Metal1 to Metal5                                       power-03
 ====================== ====================================================== ==========
 
 The abstract obstructs Metal1 to Metal5 over the whole block, and the supply
@@ -53,56 +59,70 @@ on Metal2 at the south edge (section 8).
 ---------------
 
 ``clk`` enters at the middle of the south edge, between the replica store and
-echo buffer 6, and ``cfg_clk`` enters at the south-east corner. The ``clk``
-tree has 1,962 buffers in 10 to 16 levels, with the compressor and the
-quantizer behind their clock gates, and the ``cfg_clk`` tree has 23 buffers in
-8 levels. No tree drives more than 8 loads from one buffer. The two clocks are
-asynchronous to each other in functional operation.
+echo buffer 6, and ``cfg_clk`` enters at the south-east corner. The top of
+the ``clk`` tree is a trunk along the middle of the core, from an entry
+buffer at the port to a root at the centre and through three halving levels
+to eight column taps. The channelizer, the compressor and the quantizer sit
+behind clock gates hung on the trunk, and each of the 41 register bank
+gates is a sink of its column's tap (Design Specification, sections 5.7 to
+5.9 and 10.2). The ``clk`` tree has 2,158 buffers in 3 to 11 levels, and the
+``cfg_clk`` tree has 20 buffers in 7 levels. No tree drives more than 8 loads
+from one buffer. The two clocks are asynchronous to each other in functional
+operation.
 
-The trees measured on the routed database of run signoff-04 by the project's
+The trees measured on the routed database of run power-03 by the project's
 clock report (``make check-clock``) are given below. These figures use the
-flow's nominal extraction and late arrivals. Skew is the spread over every
+layout tool's extraction and late arrivals. Skew is the spread over every
 register of the clock.
 
 =========== ================= ========= ========= ========= ========= =========
 Clock       Corner            Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 =========== ================= ========= ========= ========= ========= =========
-``clk``     slow_1p08V_125C   12,583    1.529     1.815     1.941     0.412
-``clk``     fast_1p32V_m40C   12,583    0.694     0.809     0.861     0.167
-``cfg_clk`` slow_1p08V_125C   85        0.709     0.711     0.714     0.004
-``cfg_clk`` fast_1p32V_m40C   85        0.375     0.377     0.378     0.004
+``clk``     slow_1p08V_125C   12,590    1.369     2.279     2.562     1.193
+``clk``     fast_1p32V_m40C   12,590    0.657     0.988     1.147     0.490
+``cfg_clk`` slow_1p08V_125C   85        0.730     0.732     0.734     0.004
+``cfg_clk`` fast_1p32V_m40C   85        0.383     0.385     0.386     0.003
 =========== ================= ========= ========= ========= ========= =========
 
-Each of the ten SRAMs is clocked 0.28 to 0.32 ns (slow) and 0.12 to 0.14 ns
-(fast) ahead of its capture registers, and the gated branches stay
-within 0.035 ns of the mean of the free-running leaves.
+The mean ``clk`` arrival is 0.46 ns later at the slow corner and 0.18 ns later
+at the fast corner than in release 1.0 (1.815 and 0.809 ns), so a chip tree
+balanced for release 1.0 must be balanced again (section 2.3). Most of the
+``clk`` skew lies between the register bank branches, whose mean arrivals
+range from 0.82 ns before to 0.38 ns after the mean of the free-running
+registers at the slow corner, and from 0.30 ns before to 0.19 ns after it at
+the fast corner. The channelizer, compressor and quantizer branches arrive
+0.12, 0.12 and 0.18 ns after that mean at the slow corner and 0.06, 0.01 and
+0.07 ns after it at the fast corner. Each of the ten SRAMs is clocked 0.28 to
+0.35 ns (slow) and 0.12 to 0.16 ns (fast) ahead of its capture registers.
+Every path between these branches met sign-off timing (run power-03).
 
 2.2 Arrival at the port registers
 ---------------------------------
 
 The port registers are the registers on a timed path to or from a signal port
-in the functional mode (157 for ``clk`` and 79 for ``cfg_clk`` in the sign-off
+in the functional mode (157 for ``clk`` and 78 for ``cfg_clk`` in the sign-off
 command's count). Their clock arrivals were taken from the per-register
-arrivals of run signoff-02, which are midway between the early and the late
-arrival, with the sign-off command's extraction (maximum RC at the slow
-corner, minimum at the fast corner) and 5% derates. The reference is the mean
-arrival over every register of the clock, from which the port budgets count,
-and the port skew is the largest distance of a port register from it. The
-figures are listed below.
+arrivals of the sign-off command's timing run on the layout of run power-03,
+which are midway between the early and the late arrival, with the sign-off
+command's extraction (maximum RC at the slow corner, minimum at the fast
+corner) and 5% derates. The reference is the mean arrival over every register
+of the clock, from which the port budgets count, and the port skew is the
+largest distance of a port register from it. The figures are listed below.
 
 =========== ================= ========= ========= ========= ============== ==============
 Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns)
 =========== ================= ========= ========= ========= ============== ==============
-``clk``     slow_1p08V_125C   1.573     1.827     1.967     1.859          0.285
-``clk``     fast_1p32V_m40C   0.693     0.781     0.856     0.812          0.120
-``cfg_clk`` slow_1p08V_125C   0.768     0.772     0.776     0.772          0.004
-``cfg_clk`` fast_1p32V_m40C   0.407     0.414     0.419     0.414          0.007
+``clk``     slow_1p08V_125C   1.909     2.274     2.505     2.347          0.438
+``clk``     fast_1p32V_m40C   0.792     0.978     1.042     0.990          0.197
+``cfg_clk`` slow_1p08V_125C   0.793     0.795     0.798     0.796          0.002
+``cfg_clk`` fast_1p32V_m40C   0.419     0.424     0.426     0.424          0.005
 =========== ================= ========= ========= ========= ============== ==============
 
 The sign-off command holds the port skew within 0.5 ns for ``clk`` and 0.6 ns
 for ``cfg_clk``. The earliest port register of ``clk`` is the echo buffer
-capture register that starts scan chain 1, and the latest are the input
-registers of the formatter samples.
+capture register that starts scan chain 6, and the latest at the slow corner
+is the line descriptor queue register that ends scan chain 3 and drives
+``scan_out[3]``.
 
 2.3 Balancing the block
 -----------------------
@@ -110,42 +130,50 @@ registers of the formatter samples.
 The port budgets of section 3 count from the reference of section 2.2, the
 mean clock arrival at the registers of the block. The chip clock tree must
 therefore treat each clock pin of the block as a sink with that insertion
-delay, 1.859 ns for ``clk`` and 0.772 ns for ``cfg_clk`` at the slow corner
-and 0.812 ns and 0.414 ns at the fast corner. The chip registers that face the
-ports are then clocked together with the registers inside. The ``clk`` tree
-of the block is 2.3 times as deep at the slow corner as at the fast corner,
-so a chip tree balanced at the slow corner differs at the fast corner, and
-the hold of section 3 must be checked there with the fast timing view.
+delay, 2.347 ns for ``clk`` and 0.796 ns for ``cfg_clk`` at the slow corner
+and 0.990 ns and 0.424 ns at the fast corner. Release 1.0 needed 1.859 and
+0.772 ns at the slow corner and 0.812 and 0.414 ns at the fast corner, so the
+``clk`` pin must be clocked 0.488 ns earlier against the chip registers than
+for release 1.0 at the slow corner, and 0.178 ns earlier at the fast corner.
+The chip registers that face the ports are then clocked together with the
+registers inside. The ``clk`` tree of the block is 2.4 times as deep at the
+slow corner as at the fast corner, so a chip tree balanced at the slow corner
+differs at the fast corner, and the hold of section 3 must be checked there
+with the fast timing view.
 
-The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path`` on
-the clock pins (``clk`` 1.960 and 1.238 ns in the slow view, 0.787 and
-0.507 ns in the fast view, at a 0.1 ns clock transition). The minimum comes from the SRAM clock pins, which
-lead their capture registers by design, so the block should be balanced to
-the mean above and not to the minimum.
+Release 1.0's timing views carry ``max_clock_tree_path`` and
+``min_clock_tree_path`` on the clock pins (``clk`` 1.960 and 1.238 ns in the
+slow view, 0.787 and 0.507 ns in the fast view, at a 0.1 ns clock
+transition). Release 2.0's views have not yet passed the views check
+(section 7.4), so their figures are not given here. The minimum comes from
+the SRAM clock pins, which lead their capture registers by design, and in
+release 2.0 also from the early register bank branches, so the block should
+be balanced to the mean above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
 (``-reference_pin``), a register clock pin whose arrival is nearest the mean
 at both corners, so that a session with the netlist and SPEF of the block
-times the ports as they were signed off. The pins and their arrivals with
-the sign-off command's extraction are listed below.
+times the ports as they were signed off. Release 2.0's reference pins are
+chosen when its views are written. The pins of release 1.0 and their
+arrivals with the sign-off command's extraction are listed below.
 
 =========== ============================================== ============ ============
-Clock       Reference pin                                  Slow (ns)    Fast (ns)
+Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns)
 =========== ============================================== ============ ============
 ``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
 ``cfg_clk`` ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.773        0.414
 =========== ============================================== ============ ============
 
 Loaded alone with the netlist, the sign-off parasitics and one corner's
-libraries, the hand-off SDC gives the worst port slack of every port group
-within 1.24 ps of the sign-off run, in both modes at both corners (the views
-check of ``make views``).
+libraries, release 1.0's hand-off SDC gave the worst port slack of every
+port group within 1.24 ps of the sign-off run, in both modes at both corners
+(the views check of ``make views``).
 
 3 Port Timing
 =============
 
 The block was signed off with the functional budgets below, counted from the
-reference arrival of the port's clock (run signoff-02). The minimum of 0 on
+reference arrival of the port's clock (run power-03). The minimum of 0 on
 every input means that the input must not change before that edge.
 
 ============== ========================================= =========== ========= ========== =========
@@ -175,24 +203,28 @@ output comes straight from a register.
 
 Because the clock tree of the block delays the clock to the registers, the
 inputs need hold time at the pins. The hold required after the rising edge at
-the clock pin is listed below, from the release 1.0 timing views of section 7
-at a transition of about 0.1 ns on the clock and on the input (the worst bit
-of each group). A negative figure means that the input may change that long
+the clock pin is listed below for the worst bit of each group, with release
+1.0's slow and fast figures beside it. The release 2.0 figures come from a timing session
+on the sign-off parasitics of run power-03 with the functional constraints,
+which gave the sign-off hold slack of every input, and are the early clock
+arrival at the reference less that slack and the 50 ps hold uncertainty.
+Release 1.0's figures were read from its timing views at a transition of
+about 0.1 ns. A negative figure means that the input may change that long
 before the edge.
 
-============== ========================================= =========== ========== ==========
-Interface      Inputs                                    Clock       Hold, slow Hold, fast
-                                                                     (ns)       (ns)
-============== ========================================= =========== ========== ==========
-formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.37       0.53
+============== ========================================= =========== ========== ========== ============
+Interface      Inputs                                    Clock       Hold, slow Hold, fast Release 1.0
+                                                                     (ns)       (ns)       (ns)
+============== ========================================= =========== ========== ========== ============
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.67       0.74       1.37, 0.53
                ``adc_q``
-downlink       ``dl_ready``                              ``clk``     1.15       0.44
-scan           ``scan_in``                               ``clk``     1.17       0.45
-core reset     ``rst_n``, release                        ``clk``     0.62       0.24
-register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.52      -0.13
+downlink       ``dl_ready``                              ``clk``     1.63       0.72       1.15, 0.44
+scan           ``scan_in``                               ``clk``     1.70       0.74       1.17, 0.45
+core reset     ``rst_n``, release                        ``clk``     1.01       0.50       0.62, 0.24
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.83      -0.19      -0.52, -0.13
                ``cfg_wdata``
-register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.47      -0.93
-============== ========================================= =========== ========== ==========
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.19      -0.67      -2.47, -0.93
+============== ========================================= =========== ========== ========== ============
 
 A chip tree balanced as in section 2.3 supplies this hold, because the chip
 registers that drive the inputs are then clocked at the reference arrival
@@ -202,20 +234,20 @@ The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
 the constraints with ``set_max_delay -from`` and ``-to`` a clock, and their
 hold is dropped. The timing models leave out exceptions that use ``-to`` or
 ``-through``, so ``rst_n`` carries setup and hold arcs against ``cfg_clk``
-(about +1.58 and -1.27 ns at the slow corner) where the block has only the
-20 ns bound. The chip's constraints must repeat the two crossing bounds of
-the hand-off SDC for the block's clock pins, or ``rst_n`` is timed as a
-synchronous ``cfg_clk`` input.
+(about +1.58 and -1.27 ns in release 1.0's slow model) where the block has
+only the 20 ns bound. The chip's constraints must repeat the two crossing
+bounds of the hand-off SDC for the block's clock pins, or ``rst_n`` is timed
+as a synchronous ``cfg_clk`` input.
 
 Each port's wire inside the block is lumped into the model's pin
-capacitance. On the long port nets (``scan_in``, the register port inputs) a
-chip driver into that lumped load reads up to 108 ps of setup pessimism and
-85 ps of hold optimism against the flat block at the slow corner, so those
-ports are best judged with a transition at the pin, or with the netlist and
-SPEF. With a 0.1 ns transition the models give every port slack within
-9.3 ps of the flat block at the slow corner and 3.2 ps at the fast corner.
-The models carry the block's derates, which the chip's own derates must not
-repeat (section 7.2).
+capacitance. In release 1.0's models, on the long port nets (``scan_in``, the
+register port inputs), a chip driver into that lumped load read up to 108 ps
+of setup pessimism and 85 ps of hold optimism against the flat block at the
+slow corner, so those ports are best judged with a transition at the pin, or
+with the netlist and SPEF. With a 0.1 ns transition those models gave every
+port slack within 9.3 ps of the flat block at the slow corner and 3.2 ps at
+the fast corner. The models carry the block's derates, which the chip's own
+derates must not repeat (section 7.2).
 
 4 Power
 =======
