@@ -272,18 +272,21 @@ power section of the sign-off configuration (written by
 ``flow/power_sources.py`` from the routed DEF). A chip grid at a wider pitch
 or with fewer feeds must have the drop run again with its own points.
 
-At the workload's 115.6 mW the block draws about 96 mA at 1.20 V, an average
-of 0.66 mA for each ``VDD`` feed point. No TopMetal1 segment beside a feed
-carries more than 0.96 mA (run signoff-03), so no feed point takes more than about
-1.9 mA, which a single TopVia2 cut carries at under a quarter of the LEF's DC
-limit.
+At the workload's 95.67 mW (run power-03) the block draws about 80 mA at
+1.20 V, an average of 0.54 mA for each ``VDD`` feed point. The grid currents
+of release 2.0 have not been computed yet. In release 1.0, at 115.6 mW, no
+TopMetal1 segment beside a feed carried more than 0.96 mA (run signoff-03),
+so no feed point took more than about 1.9 mA, which a single TopVia2 cut
+carries at under a quarter of the LEF's DC limit.
 
 4.2 Static drop
 ---------------
 
 The static drop inside the block is listed below for both ways of feeding
 the grid, with ideal sources at the feed points and the activity of the
-workload at the typical corner.
+workload at the typical corner. Both runs are release 1.0's, on its layout
+at 115.6 mW. Release 2.0 keeps the grid and the feed points, and its drop has
+not been computed yet.
 
 =========== ============================================== ================== ==================
 Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
@@ -301,11 +304,12 @@ pads to the TopMetal1 straps.
 4.3 Current density
 -------------------
 
-The grid's currents from run signoff-03 were judged against the DC current limits
-of the technology LEF by the project's grid current check
-(``checks/em/check_em.py``). The LEF's limits hold at 105 C, and the slow
-corner is 125 C. The ratios below are the worst current of each part of the
-grid against its limit, over both nets, with the estimate at 125 C.
+The grid's currents from run signoff-03, on release 1.0's layout, were judged
+against the DC current limits of the technology LEF by the project's grid
+current check (``checks/em/check_em.py``). The LEF's limits hold at 105 C,
+and the slow corner is 125 C. The ratios below are the worst current of each
+part of the grid against its limit, over both nets, with the estimate at
+125 C.
 
 ================================= ================ ==================
 Part of the grid                  105 C (LEF)      125 C (estimate)
@@ -359,41 +363,46 @@ Shift runs at 25 MHz, with ``clk`` and ``cfg_clk`` driven from one tester
 waveform (40 ns period, rising at 0 and falling at 20 ns). Chain 9 passes
 from ``clk`` flip-flops into ``cfg_clk`` flip-flops with no lockup latch, so
 the two clock pins must see the same edge. In ``shift`` the worst hold from
-``clk`` to ``cfg_clk`` is 0.54 ns at the fast corner and 1.55 ns at the slow
-corner, taken from a timing session on the parasitics of run signoff-02 with
-the shift constraints. ``cfg_clk`` must therefore not reach its pin later than
-``clk`` by that much. An earlier ``cfg_clk`` costs only setup slack, of which
-``shift`` has at least 22.8 ns (run signoff-02).
+``clk`` to ``cfg_clk`` is 0.76 ns at the fast corner and 2.09 ns at the slow
+corner, taken from a timing session on the parasitics of run power-03 with
+the shift constraints (release 1.0: 0.54 and 1.55 ns). ``cfg_clk`` must
+therefore not reach its pin later than ``clk`` by that much. An earlier
+``cfg_clk`` costs only setup slack, of which ``shift`` has at least 22.5 ns
+(run power-03).
 
-The chains of the routed netlist, traced by the project's scan check, are
-listed below with the flip-flop that drives each ``scan_out``. Every chain
-ends on a flip-flop with a reset, so ``scan_out`` is 0 after a core reset.
+The chains of the placed netlist of run power-03, traced by the project's
+scan check, are listed below with the flip-flop that drives each
+``scan_out``.
 
 ===== =========== ==================================================================== ===========
 Chain Flip-flops  Last flip-flop                                                       Clock
 ===== =========== ==================================================================== ===========
-0     1,267       ``u_polyphase.delay_i[25][11]$_DFFE_PN0P_``                          ``clk``
-1     1,267       ``u_regs.acc_rdata[20]$_DFFE_PN0P_``                                 ``clk``
-2     1,267       ``u_polyphase.br_cut$_DFF_PN0_``                                     ``clk``
-3     1,267       ``u_fft.rotate_even_q[0]$_DFF_PN0_``                                 ``clk``
-4     1,267       ``u_replica.load_addr[6]$_DFFE_PN0P_``                               ``clk``
-5     1,267       ``u_compressor.u_datapath.stage1_carry_q[2][26]$_DFF_PN0_``          ``clk``
-6     1,267       ``u_compressor.u_datapath.stage1_sum_q[3][12]$_DFF_PN0_``            ``clk``
-7     1,267       ``u_compressor.u_datapath.stage_tag[1][19]$_DFF_PN0_``               ``clk``
-8     1,266       ``u_packer.fifo_word[2]$_DFFE_PN0P_``                                ``clk``
-9     1,266       ``u_core_reset_cfg_sync.stages[1]$_DFF_PN0_``                        ``cfg_clk``
+0     1,268       ``u_polyphase.delay_q[16][0]$_DFFE_PN0P_``                           ``clk``
+1     1,268       ``u_polyphase.delay_i[48][0]$_DFFE_PN0P_``                           ``clk``
+2     1,268       ``u_fft.pair_diff_q[2][0]$_DFFE_PN0P_``                              ``clk``
+3     1,268       ``u_queue.entry[3][25]$_DFFE_PN0P_``                                 ``clk``
+4     1,268       ``u_compressor.desc[2]$_DFFE_PN0P_``                                 ``clk``
+5     1,267       ``u_compressor.u_datapath.stage1_carry_i[2][0]$_DFF_PN0_``           ``clk``
+6     1,267       ``u_compressor.slot_0[32]$_DFF_PN0_``                                ``clk``
+7     1,267       ``u_echo.record[2][1][10]$_DFFE_PN0P_``                              ``clk``
+8     1,267       ``u_echo.record[5][4][7]$_DFFE_PN0P_``                               ``clk``
+9     1,267       ``u_cfg_reset_sync.stages[1]$_DFF_PN0_``                             ``cfg_clk``
 ===== =========== ==================================================================== ===========
 
-Release 1.1 adds four flip-flops, two each in chains 2 and 3, which then
-hold 1,269 flip-flops. The ends of the chains are those of release 1.0.
+Every chain ends on a flip-flop with a reset. The ends of chains 0 to 8 are
+cleared by the core reset. Chain 9 ends on the second stage of the register
+port's reset synchronizer, which only ``cfg_rst_n`` clears, so
+``scan_out[9]`` is 0 during a register port reset and not during a core
+reset alone. In release 1.0 that chain ended on the ``cfg_clk`` stage of the
+core reset (``u_core_reset_cfg_sync.stages[1]``).
 
-The 12,668 flip-flops of release 1.0 each sit on exactly one chain. The 85 ``cfg_clk``
-flip-flops are the last 85 of chain 9 (positions 1,182 to 1,266), so
-``scan_out[9]`` is timed on ``cfg_clk`` and the other nine on ``clk``. A shift
-simulation of the routed netlist passed through every chain, with no wrong
-bit out of 2,566 per chain (the same check). Only shift is constrained for test. Capture, with
-``test_mode`` at 1 and ``scan_en`` at 0, has no mode of its own in the
-block's constraints and was not timed.
+The 12,675 flip-flops of release 2.0 each sit on exactly one chain. The 85
+``cfg_clk`` flip-flops are the last 85 of chain 9 (positions 1,183 to
+1,267), so ``scan_out[9]`` is timed on ``cfg_clk`` and the other nine on
+``clk``. A shift simulation of the placed netlist passed through every chain,
+with no wrong bit out of 2,568 per chain (the same check). Only shift is
+constrained for test. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0,
+has no mode of its own in the block's constraints and was not timed.
 
 7 Views
 =======
