@@ -121,7 +121,7 @@ $(VIEWS_DIR)/chn_top.lef: $(VIEWS_LAYOUT).def $(VIEWS_ROOT)/flow/views_abstract.
 # Stand-alone constraints of each mode
 # -----------------------------------------------------------------------------
 # Both corners are loaded in one session, so that the reference pin of each
-# budget is the register nearest the mean clock arrival at every corner.
+# clock and the offset of its budgets hold at every corner.
 $(VIEWS_DIR)/chn_top_%.sdc: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_ROOT)/flow/views_sdc.tcl \
     $(VIEWS_LAYOUT).def $(VIEWS_SIGNOFF_SPEFS)
 	@mkdir -p $(@D) $(VIEWS_WORK)

@@ -7,8 +7,8 @@ set_thread_count $::env(VIEWS_THREADS)
 # -----------------------------------------------------------------------------
 # Both corners, final layout and sign-off parasitics
 # -----------------------------------------------------------------------------
-# The reference pin must sit at the mean arrival at every corner, so both
-# corners are loaded here. Their parasitics are the sign-off run's.
+# The reference pin is measured against the mean arrival at every corner, so
+# both corners are loaded here. Their parasitics are the sign-off run's.
 set corners $::env(VIEWS_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -89,6 +89,121 @@ foreach command $sdc_commands {
 }
 rename get_property {}
 rename views_get_property get_property
+
+# -----------------------------------------------------------------------------
+# Reference pin and offsets of each clock's budgets
+# -----------------------------------------------------------------------------
+# On a deep tree no single register sits at the mean arrival at both corners
+# (11 ps off at best on release 2.0). The pin is chosen instead whose distance
+# from the mean is the same at both corners, and each delay takes that
+# distance, late arrivals for -max and early ones for -min.
+proc views_arrivals {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} continue
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set gate 1 }
+    }
+    if {$gate} continue
+    set times {}
+    foreach corner $::corners {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+          || ![string is double -strict $early] || ![string is double -strict $late]} {
+        set times {}
+        break
+      }
+      lappend times $early $late
+    }
+    if {[llength $times]} {
+      dict set found [get_full_name $pin] $times
+    }
+  }
+  return $found
+}
+
+set references {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals [views_arrivals $name]
+  if {![dict size $arrivals]} continue
+  set count [dict size $arrivals]
+  set sums [lrepeat [expr {2 * [llength $corners]}] 0.0]
+  dict for {pin times} $arrivals {
+    set sums [lmap sum $sums time $times { expr {$sum + $time} }]
+  }
+  set targets [lmap sum $sums { expr {$sum / $count} }]
+
+  # Means of the midpoints must agree with the helper's
+  foreach corner $corners {early late} [lrange $targets 0 end] {
+    set mid [expr {($early + $late) / 2}]
+    if {abs($mid - [dict get $means $name $corner]) > 1e-4} {
+      error "$name at $corner: mean arrival $mid against [dict get $means $name $corner]"
+    }
+  }
+
+  set best {}
+  dict for {pin times} $arrivals {
+    set gaps [lmap target $targets time $times { expr {$target - $time} }]
+    set early_gaps [lmap {early late} $gaps { set early }]
+    set late_gaps [lmap {early late} $gaps { set late }]
+    set spread [expr {max([tcl::mathfunc::max {*}$early_gaps] - [tcl::mathfunc::min {*}$early_gaps],
+                          [tcl::mathfunc::max {*}$late_gaps] - [tcl::mathfunc::min {*}$late_gaps]) / 2}]
+    set early_offset [expr {([tcl::mathfunc::max {*}$early_gaps] + [tcl::mathfunc::min {*}$early_gaps]) / 2}]
+    set late_offset [expr {([tcl::mathfunc::max {*}$late_gaps] + [tcl::mathfunc::min {*}$late_gaps]) / 2}]
+    lappend best [list $spread $pin $early_offset $late_offset]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] spread pin early_offset late_offset
+  dict set references $name [dict create pin $pin early $early_offset late $late_offset spread $spread]
+  puts [format "reference %s %s: early %+.4f ns, late %+.4f ns, within %.4f ns at every corner" \
+    $name $pin $early_offset $late_offset $spread]
+}
+
+# Inputs arrive later and outputs are required later by the offset
+set moved {}
+foreach call $calls {
+  lassign $call line command arguments
+  set position [lsearch -exact $arguments -reference_pin]
+  if {$position < 0} {
+    lappend moved $call
+    continue
+  }
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  if {![dict exists $references $clock]} {
+    error "line $line: no reference pin for clock $clock"
+  }
+  set reference [dict get $references $clock]
+  set sides [lmap word $arguments { if {$word in {-max -min}} { set word } else continue }]
+  if {[llength $sides] != 1 || $command ni {set_input_delay set_output_delay}} {
+    error "line $line: $command needs exactly one of -max and -min for its offset"
+  }
+  set offset [dict get $reference [expr {$sides eq "-max" ? "late" : "early"}]]
+  if {$command eq "set_output_delay"} {
+    set offset [expr {-$offset}]
+  }
+  set values {}
+  set skip 0
+  set delay -1
+  foreach word $arguments {
+    if {$skip} {
+      set skip 0
+    } elseif {$word in {-clock -reference_pin}} {
+      set skip 1
+    } elseif {$delay < 0 && [string is double -strict $word]} {
+      set delay [llength $values]
+    }
+    lappend values $word
+  }
+  if {$delay < 0} {
+    error "line $line: $command has no delay value"
+  }
+  lset values $delay [format %.4f [expr {[lindex $values $delay] + $offset}]]
+  lset values [expr {$position + 1}] [get_pins [dict get $reference pin]]
+  lappend moved [list $line $command $values]
+}
+set calls $moved
 
 # -----------------------------------------------------------------------------
 # Words of a recorded call as SDC text
@@ -243,17 +358,24 @@ foreach line $lines {
     lassign $call command arguments
     if {!$referenced && [lsearch -exact $arguments -reference_pin] >= 0} {
       set referenced 1
-      puts $target "# Budgets count from the clock pin of the register nearest the mean clock"
-      puts $target "# arrival at every corner, so the clocks must be propagated."
+      puts $target "# Budgets count from the mean clock arrival. Each clock's reference pin is"
+      puts $target "# the register whose distance from the mean is the same at every corner,"
+      puts $target "# and each delay below carries that distance, so the clocks must be"
+      puts $target "# propagated."
       set entry [format "#   %-10s" "Mean (ns)"]
       foreach corner $corners {
         append entry [format %-18s $corner]
       }
+      append entry [format "%-15s%s" "Early offset" "Late offset"]
       puts $target [string trimright $entry]
       dict for {clock values} $means {
         set entry [format "#   %-10s" $clock]
         foreach corner $corners {
           append entry [format %-18.4f [dict get $values $corner]]
+        }
+        if {[dict exists $references $clock]} {
+          set reference [dict get $references $clock]
+          append entry [format "%-15s%s" [format %+.4f [dict get $reference early]] [format %+.4f [dict get $reference late]]]
         }
         puts $target [string trimright $entry]
       }
