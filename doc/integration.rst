@@ -151,13 +151,6 @@ release 2.0 also from the early register bank branches, so the block should
 be balanced to the mean above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
-(``-reference_pin``), a register clock pin whose arrival is nearest the mean
-at both corners, so that a session with the netlist and SPEF of the block
-times the ports as they were signed off. Release 2.0's reference pins are
-chosen when its views are written. The pins of release 1.0 and their
-arrivals with the sign-off command's extraction are listed below.
-
-=========== ============================================== ============ ============
 Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns)
 =========== ============================================== ============ ============
 ``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
@@ -168,6 +161,27 @@ Loaded alone with the netlist, the sign-off parasitics and one corner's
 libraries, release 1.0's hand-off SDC gave the worst port slack of every
 port group within 1.24 ps of the sign-off run, in both modes at both corners
 (the views check of ``make views``).
+=======
+(``-reference_pin``), so that a session with the netlist and SPEF of the
+block times the ports as they were signed off. On release 2.0's clock tree no
+register sits within 11 ps of the mean at both corners, so the pin is the
+register whose distance from the mean is the same at both corners, and every
+delay of its clock carries that distance (late arrivals for ``-max``, early
+ones for ``-min``, added to input delays and taken from output delays). The
+pins, their arrivals and the offsets with the sign-off command's extraction
+are listed below.
+
+=========== ============================================== ========== ========== ============= ============
+Clock       Reference pin                                  Slow (ns)  Fast (ns)  Early offset  Late offset
+=========== ============================================== ========== ========== ============= ============
+``clk``     ``u_fft.pair_diff_i[0][10]$_DFFE_PN0P_/CLK``    2.381      1.020      -0.0282       -0.0312
+``cfg_clk`` ``u_cfg_reset_sync.stages[0]$_DFF_PN0_/CLK``    0.796      0.424      -0.0001       -0.0001
+=========== ============================================== ========== ========== ============= ============
+
+Loaded alone with the netlist, the sign-off parasitics and one corner's
+libraries, the hand-off SDC gives the worst port slack of every port group
+within 0.58 ps of the sign-off run on release 2.0, in both modes at both
+corners (the views check of ``make views``).
 
 3 Port Timing
 =============
