@@ -56,10 +56,7 @@ Port            Dir   Width Clock     Function
 
 In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in``
 is ignored. ``scan_out`` is driven by the last flip-flop of each chain, which
-has a reset. Chains 0 to 8 end on ``clk`` flip-flops, so their outputs are 0
-after a core reset. Chain 9 ends on a ``cfg_clk`` flip-flop of a reset
-synchronizer, so its output follows the register port reset. It is 0 while
-``cfg_rst_n`` is low and a defined level at every other time.
+has a reset, so it is 0 after a core reset.
 
 3 Sample Input
 ==============
