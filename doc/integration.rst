@@ -384,9 +384,8 @@ therefore not reach its pin later than ``clk`` by that much. An earlier
 ``cfg_clk`` costs only setup slack, of which ``shift`` has at least 22.5 ns
 (run power-03).
 
-The chains of the placed netlist of run power-03, traced by the project's
-scan check, are listed below with the flip-flop that drives each
-``scan_out``.
+The chains of the placed netlist, traced by the project's scan check, are
+listed below with the flip-flop that drives each ``scan_out``.
 
 ===== =========== ==================================================================== ===========
 Chain Flip-flops  Last flip-flop                                                       Clock
@@ -400,15 +399,17 @@ Chain Flip-flops  Last flip-flop                                                
 6     1,267       ``u_compressor.slot_0[32]$_DFF_PN0_``                                ``clk``
 7     1,267       ``u_echo.record[2][1][10]$_DFFE_PN0P_``                              ``clk``
 8     1,267       ``u_echo.record[5][4][7]$_DFFE_PN0P_``                               ``clk``
-9     1,267       ``u_cfg_reset_sync.stages[1]$_DFF_PN0_``                             ``cfg_clk``
+9     1,267       ``u_core_reset_cfg_sync.stages[1]$_DFF_PN0_``                        ``cfg_clk``
 ===== =========== ==================================================================== ===========
 
-Every chain ends on a flip-flop with a reset. The ends of chains 0 to 8 are
-cleared by the core reset. Chain 9 ends on the second stage of the register
-port's reset synchronizer, which only ``cfg_rst_n`` clears, so
-``scan_out[9]`` is 0 during a register port reset and not during a core
-reset alone. In release 1.0 that chain ended on the ``cfg_clk`` stage of the
-core reset (``u_core_reset_cfg_sync.stages[1]``).
+Every chain ends on a flip-flop that the core reset clears, so every
+``scan_out`` is 0 during a core reset. Chain 9 ends on the second ``cfg_clk``
+stage of the core reset's synchronizer, as in release 1.0. The chain ends
+above are those of run signoff-06, whose stitch may end a chain only on a
+flip-flop that ``rst_n`` clears. The first layout of release 2.0 (run
+power-03) had ended chain 9 on the register port's reset synchronizer,
+which only ``cfg_rst_n`` clears, and the testbench found ``scan_out[9]`` at
+1 during a core reset on its final netlist.
 
 The 12,675 flip-flops of release 2.0 each sit on exactly one chain. The 85
 ``cfg_clk`` flip-flops are the last 85 of chain 9 (positions 1,183 to

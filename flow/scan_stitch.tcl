@@ -97,15 +97,40 @@ foreach inst [$block getInsts] {
   dict set flops [$inst getName] clock $clock
 }
 
-# A chain may end only on a flip-flop with a reset that is not the first
-# stage of a synchronizer, so that scan_out is known after a reset. Nor may
-# it end on an SRAM capture register, whose clock the SRAM's leaf group
-# sets apart from the tree's mean arrival, from which scan_out is timed.
+# The ports whose reset reaches a reset net, through buffers, the reset
+# synchronizers' flip-flops and their test bypass multiplexers
+proc chn_reset_ports {net {depth 0}} {
+  lassign [chn_source $net] kind object
+  if {$kind eq "port"} {
+    return [list $object]
+  }
+  if {$depth > 8} {
+    return {}
+  }
+  if {$kind eq "register"} {
+    set reset [$object findITerm RESET_B]
+    return [expr {$reset eq "NULL" || [$reset getNet] eq "NULL" ? {} : [chn_reset_ports [$reset getNet] [incr depth]]}]
+  }
+  set ports {}
+  if {$kind eq "logic"} {
+    foreach iterm [$object getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {S S0 S1} || [$iterm getNet] eq "NULL"} continue
+      lappend ports {*}[chn_reset_ports [$iterm getNet] [expr {$depth + 1}]]
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+# A chain may end only on a flip-flop that the core reset clears and that is
+# not the first stage of a synchronizer, so that scan_out is 0 through a
+# core reset. Nor may it end on an SRAM capture register, whose clock the
+# SRAM's leaf group sets apart from the tree's mean arrival, from which
+# scan_out is timed.
 dict for {name flop} $flops {
   set inst [dict get $flop inst]
   set reset [$inst findITerm RESET_B]
   set has_reset [expr {$reset ne "NULL" && [$reset getNet] ne "NULL"
-                       && [lindex [chn_source [$reset getNet]] 0] ni {tie none}}]
+                       && "rst_n" in [chn_reset_ports [$reset getNet]]}]
   lassign [chn_source [[$inst findITerm D] getNet]] kind source
   set first_stage 0
   if {$kind eq "register" && [dict get $flops [$source getName] clock] ne [dict get $flop clock]} {
