@@ -151,17 +151,6 @@ release 2.0 also from the early register bank branches, so the block should
 be balanced to the mean above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
-Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns)
-=========== ============================================== ============ ============
-``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
-``cfg_clk`` ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.773        0.414
-=========== ============================================== ============ ============
-
-Loaded alone with the netlist, the sign-off parasitics and one corner's
-libraries, release 1.0's hand-off SDC gave the worst port slack of every
-port group within 1.24 ps of the sign-off run, in both modes at both corners
-(the views check of ``make views``).
-=======
 (``-reference_pin``), so that a session with the netlist and SPEF of the
 block times the ports as they were signed off. On release 2.0's clock tree no
 register sits within 11 ps of the mean at both corners, so the pin is the
@@ -182,6 +171,16 @@ Loaded alone with the netlist, the sign-off parasitics and one corner's
 libraries, the hand-off SDC gives the worst port slack of every port group
 within 0.58 ps of the sign-off run on release 2.0, in both modes at both
 corners (the views check of ``make views``).
+
+Release 1.0's hand-off SDC used the reference pins below, and gave the worst
+port slack of every port group within 1.24 ps of its sign-off run.
+
+=========== ============================================== ============ ============
+Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns)
+=========== ============================================== ============ ============
+``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
+``cfg_clk`` ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.773        0.414
+=========== ============================================== ============ ============
 
 3 Port Timing
 =============
