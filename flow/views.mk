@@ -163,37 +163,49 @@ $(VIEWS_WORK)/func_model.sdc: $(VIEWS_ROOT)/constraints/chn_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # -----------------------------------------------------------------------------
-# Timing views and parasitics, one session a corner
+# Parasitics, one session a corner
 # -----------------------------------------------------------------------------
-# The layout tool leaves the session's derates out of the models' delay arcs,
-# so they are applied to the written model afterwards.
-VIEWS_TIMING_INPUTS := $(VIEWS_LAYOUT).def $(VIEWS_WORK)/func_model.sdc $(VIEWS_ROOT)/flow/views.tcl
+VIEWS_SPEF_INPUTS := $(VIEWS_LAYOUT).def $(VIEWS_ROOT)/flow/views.tcl
 
-# views_timing CORNER_NAME, RC, VIAS, SPEF, MODEL, LOG
-define views_timing
-	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$1 VIEWS_CORNER_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$1)))" \
-	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_RULES=$(VIEWS_WORK)/rc_$2.rules VIEWS_CUT_RESISTANCE="$$(cat $3)" \
-	VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$4 \
-	VIEWS_LIBRARY_NAME=chn_top_$1 VIEWS_LIBERTY=$5 \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views.tcl > $6 2>&1 \
-	  || { cat $6; rm -f $4 $5; exit 1; }
+# views_spef CORNER_NAME, RC, VIAS, SPEF, LOG
+define views_spef
+	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=$1 \
+	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_RULES=$(VIEWS_WORK)/rc_$2.rules VIEWS_CUT_RESISTANCE="$$(cat $3)" VIEWS_SPEF=$4 \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views.tcl > $5 2>&1 \
+	  || { cat $5; rm -f $4; exit 1; }
 endef
 
-# views_model CORNER_NAME
+$(VIEWS_DIR)/chn_top_slow.spef: $(VIEWS_SPEF_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
+	$(call views_spef,slow_1p08V_125C,max,$(VIEWS_WORK)/rc_max.vias,$@,$(VIEWS_WORK)/spef_slow.log)
+
+$(VIEWS_DIR)/chn_top_fast.spef: $(VIEWS_SPEF_INPUTS) $(VIEWS_WORK)/rc_min.rules $(VIEWS_WORK)/rc_min.vias
+	$(call views_spef,fast_1p32V_m40C,min,$(VIEWS_WORK)/rc_min.vias,$@,$(VIEWS_WORK)/spef_fast.log)
+
+# -----------------------------------------------------------------------------
+# Timing views, one session a corner
+# -----------------------------------------------------------------------------
+# The models are measured in the timer that sign-off uses. The layout tool's
+# delay on one a22oi arc of the dl_ready hold path fell 26 ps below the
+# library's, and its models carried that error.
+VIEWS_MODEL_INPUTS := $(VIEWS_DIR)/chn_top.v $(VIEWS_WORK)/func_model.sdc \
+                      $(VIEWS_ROOT)/flow/views_model.tcl $(VIEWS_ROOT)/flow/views_derate.py
+
+# views_model CORNER_NAME, SPEF
 define views_model
+	VIEWS_CORNER_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$1)))" VIEWS_NETLIST=$(VIEWS_DIR)/chn_top.v \
+	VIEWS_SPEF=$2 VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc \
+	VIEWS_LIBRARY_NAME=chn_top_$1 VIEWS_LIBERTY=$(VIEWS_WORK)/chn_top_$1.lib \
+	  $(VIEWS_STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views_model.tcl \
+	  > $(VIEWS_WORK)/model_$1.log 2>&1 || { cat $(VIEWS_WORK)/model_$1.log; exit 1; }
 	python3 $(VIEWS_ROOT)/flow/views_derate.py --sdc $(VIEWS_WORK)/func_model.sdc \
 	  $(VIEWS_WORK)/chn_top_$1.lib $(VIEWS_DIR)/chn_top_$1.lib
 endef
 
-$(VIEWS_DIR)/chn_top_slow_1p08V_125C.lib $(VIEWS_DIR)/chn_top_slow.spef &: \
-    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias $(VIEWS_ROOT)/flow/views_derate.py
-	$(call views_timing,slow_1p08V_125C,max,$(VIEWS_WORK)/rc_max.vias,$(VIEWS_DIR)/chn_top_slow.spef,$(VIEWS_WORK)/chn_top_slow_1p08V_125C.lib,$(VIEWS_WORK)/timing_slow.log)
-	$(call views_model,slow_1p08V_125C)
+$(VIEWS_DIR)/chn_top_slow_1p08V_125C.lib: $(VIEWS_MODEL_INPUTS) $(VIEWS_DIR)/chn_top_slow.spef
+	$(call views_model,slow_1p08V_125C,$(VIEWS_DIR)/chn_top_slow.spef)
 
-$(VIEWS_DIR)/chn_top_fast_1p32V_m40C.lib $(VIEWS_DIR)/chn_top_fast.spef &: \
-    $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_min.rules $(VIEWS_WORK)/rc_min.vias $(VIEWS_ROOT)/flow/views_derate.py
-	$(call views_timing,fast_1p32V_m40C,min,$(VIEWS_WORK)/rc_min.vias,$(VIEWS_DIR)/chn_top_fast.spef,$(VIEWS_WORK)/chn_top_fast_1p32V_m40C.lib,$(VIEWS_WORK)/timing_fast.log)
-	$(call views_model,fast_1p32V_m40C)
+$(VIEWS_DIR)/chn_top_fast_1p32V_m40C.lib: $(VIEWS_MODEL_INPUTS) $(VIEWS_DIR)/chn_top_fast.spef
+	$(call views_model,fast_1p32V_m40C,$(VIEWS_DIR)/chn_top_fast.spef)
 
 # -----------------------------------------------------------------------------
 # Checks of the views
@@ -218,10 +230,10 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_
 # the reference release where there is one. The outputs are kept.
 VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_PINS),release)
 
-$(VIEWS_DEV)/via/chn_top_slow.spef: $(VIEWS_TIMING_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
+$(VIEWS_DEV)/via/chn_top_slow.spef: $(VIEWS_SPEF_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
 	@mkdir -p $(@D)
 	sed -E 's/(^| )(Via[1-4]) [0-9.]+/\1\2 2/g' $(VIEWS_WORK)/rc_max.vias > $(@D)/rc_max.vias
-	$(call views_timing,slow_1p08V_125C,max,$(@D)/rc_max.vias,$@,$(@D)/chn_top_slow_1p08V_125C.lib,$(@D)/timing_slow.log)
+	$(call views_spef,slow_1p08V_125C,max,$(@D)/rc_max.vias,$@,$(@D)/spef_slow.log)
 
 views-check-bad: $(VIEWS_DIR)/check.txt $(VIEWS_DEV)/via/chn_top_slow.spef
 	@for fault in $(VIEWS_PLANTS); do \

@@ -1,17 +1,9 @@
 # =============================================================================
-# views.tcl  Timing view and parasitics of one corner
+# views.tcl  Parasitics of one corner
 # =============================================================================
 
 set_thread_count $::env(VIEWS_THREADS)
 
-# -----------------------------------------------------------------------------
-# Corner libraries and final layout
-# -----------------------------------------------------------------------------
-# Only this corner's libraries and extraction are loaded, so that no figure
-# of the other corner can reach its model.
-foreach library $::env(VIEWS_CORNER_LIBS) {
-  read_liberty $library
-}
 read_db $::env(VIEWS_DB)
 
 # -----------------------------------------------------------------------------
@@ -30,22 +22,3 @@ foreach {layer ohms} $::env(VIEWS_CUT_RESISTANCE) {
 define_process_corner -ext_model_index 0 $::env(VIEWS_CORNER)
 extract_parasitics -ext_model_file $::env(VIEWS_RULES)
 write_spef $::env(VIEWS_SPEF)
-read_spef $::env(VIEWS_SPEF)
-
-# -----------------------------------------------------------------------------
-# Functional constraints
-# -----------------------------------------------------------------------------
-# The constraints are read after the parasitics, because the port budgets
-# count from the mean arrival of the extracted tree.
-set ::clock_tree_built 1
-source $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-
-# -----------------------------------------------------------------------------
-# Timing model
-# -----------------------------------------------------------------------------
-write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) -cell_name chn_top $::env(VIEWS_LIBERTY)

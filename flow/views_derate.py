@@ -8,9 +8,9 @@ import collections
 import re
 import sys
 
-# The layout tool writes each delay arc twice, the early one with an
-# sdf_cond, and leaves the session's derates out of both. Its checks and
-# clock tree paths already carry them.
+# The model holds each delay arc twice, the early one with an sdf_cond, and
+# both are measured without the session's derates. Its checks and clock
+# tree paths already carry them.
 EARLY_MARK = "Early times stand in the groups with an sdf_cond."
 DELAY_ARCS = {"rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall",
               "three_state_enable", "three_state_disable", "preset", "clear"}
