@@ -144,11 +144,12 @@ with the fast timing view.
 Release 1.0's timing views carry ``max_clock_tree_path`` and
 ``min_clock_tree_path`` on the clock pins (``clk`` 1.960 and 1.238 ns in the
 slow view, 0.787 and 0.507 ns in the fast view, at a 0.1 ns clock
-transition). Release 2.0's views have not yet passed the views check
-(section 7.4), so their figures are not given here. The minimum comes from
-the SRAM clock pins, which lead their capture registers by design, and in
-release 2.0 also from the early register bank branches, so the block should
-be balanced to the mean above and not to the minimum.
+transition). At the same transition release 2.0's views give 2.395 and
+0.984 ns in the slow view and 0.980 and 0.430 ns in the fast view, with the
+late derate on the maximum and the early derate on the minimum. The minimum
+comes from the SRAM clock pins, which lead their capture registers by
+design, and in release 2.0 also from the early register bank branches, so
+the block should be balanced to the mean above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
 (``-reference_pin``), so that a session with the netlist and SPEF of the
@@ -245,12 +246,13 @@ and their clock-to-output delay comes on top.
 
 The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
 the constraints with ``set_max_delay -from`` and ``-to`` a clock, and their
-hold is dropped. The timing models leave out exceptions that use ``-to`` or
-``-through``, so ``rst_n`` carries setup and hold arcs against ``cfg_clk``
-(about +1.58 and -1.27 ns in release 1.0's slow model) where the block has
-only the 20 ns bound. The chip's constraints must repeat the two crossing
-bounds of the hand-off SDC for the block's clock pins, or ``rst_n`` is timed
-as a synchronous ``cfg_clk`` input.
+hold is dropped. The timing models carry the register check behind a
+crossing bound in place of the bound, so ``rst_n`` carries a setup arc
+against ``cfg_clk`` (about +1.60 ns in release 2.0's slow model at a 0.1 ns
+transition, and setup and hold arcs of about +1.58 and -1.27 ns in release
+1.0's) where the block has only the 20 ns bound. The chip's constraints must
+repeat the two crossing bounds of the hand-off SDC for the block's clock
+pins, or ``rst_n`` is timed as a synchronous ``cfg_clk`` input.
 
 Each port's wire inside the block is lumped into the model's pin
 capacitance. In release 1.0's models, on the long port nets (``scan_in``, the
@@ -487,22 +489,39 @@ OpenSTA-compatible session.
 7.2 Timing models
 -----------------
 
-Each timing model is written from the functional constraints in a session
-with only its own corner loaded, so it holds no shift arcs. It carries setup
-and hold at each of the 81 clocked inputs, clock to output at the 77 outputs,
-and at ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and
-the minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry
-no arcs, because both are held constant in the functional mode. The slow
-model's minimum ``clk`` period is 7.807 ns.
+Each timing model is measured by OpenSTA, the timer of the sign-off command,
+on the views' netlist with its own corner's SPEF and libraries and the
+functional constraints without the driving cell, so it holds no shift arcs.
+Only one corner is loaded in a session, because with both corners loaded the
+fast model takes the slow corner's delays. The model carries setup and hold
+at each of the 81 clocked inputs, clock to output at the 77 outputs, and at
+``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and the
+minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry no
+arcs, because both are held constant in the functional mode. The slow
+model's minimum ``clk`` period is 7.178 ns.
+
+Each setup or hold arc is the worst margin over the registers that its port
+reaches, counted with the capture clock's latency, and recovery and removal
+at the reset synchronizers count as setup and hold. The arcs are tables over
+four clock and four input transitions (0.02, 0.1, 0.3 and 0.8 ns). Clock to
+output is measured at the same clock transitions and at six loads from 1 to
+300 fF, and the clock tree paths and pulse widths at the same clock
+transitions. Up to release 2.0's first views the layout tool wrote the
+models, but its delay on one a22oi arc of the ``dl_ready`` hold path was
+26 ps below the library's table, and the slow model missed the flat block's
+``dl_ready`` hold slack by 25.8 ps. OpenSTA's own ``write_timing_model`` is
+not used either, because it drops the derates and writes only the late
+clock-to-output arcs.
 
 The models carry the sign-off derates of 0.95 early and 1.05 late, on cells
-and wires alike. The setup and hold arcs are written with them. Every
-clock-to-output arc is written as an early group, marked by an ``sdf_cond``,
-and a late group, and the layout tool writes both without the derates, so
-the view scripts scale the early group by 0.95 and the late group by 1.05.
-The late arcs of the slow model thus serve setup at the slow corner and the
-early arcs of the fast model hold at the fast corner, and each model's other
-group serves the other check at its own corner. The library's ``comment``
+and wires alike. The setup and hold arcs, the clock tree paths and the
+pulse widths are measured with them. Every clock-to-output arc is written as
+an early group, marked by an ``sdf_cond``, and a late group, both measured
+without the derates, so the view scripts scale the early group by 0.95 and
+the late group by 1.05. The late arcs of the slow model thus serve setup at
+the slow corner and the early arcs of the fast model hold at the fast
+corner, and each model's other group serves the other check at its own
+corner. The library's ``comment``
 states the two factors. Without them the models' clock-to-output read up to
 281 ps short of the flat block at the slow corner.
 
@@ -624,15 +643,14 @@ failed its item (the planted vias at 0.257 of the sign-off resistance). The
 release 1.1 settings were tried on release 1.0's layout and sign-off run,
 where all 17 items passed and all four planted faults failed.
 
-Release 2.0 has no passing views yet. On its first layout (routed DEF
-checksum 8537d8f2f1850fcc) the sign-off timing run failed setup at
-slow_1p08V_125C by 0.518 ns, on the register read path from
-``u_cfg_port.acc_addr[7]`` to ``u_regs.acc_rdata[26]``. The views written
-from that layout for trial passed 14 of the 17 items, ``lef_release``
-included. The slow constraints of both modes were 8.98 ps from sign-off on
-the ``clk`` port groups (``sdc_func_slow``, ``sdc_shift_slow``), and the slow
-model's ``dl_ready`` hold slack was 28.1 ps from the flat block
-(``model_slow``). Each of the four planted faults failed its item.
+On release 2.0 (routed DEF checksum 19319cd060862e8d) the views check passed
+all 17 items, and each planted fault failed its item (the planted vias at
+0.251 of the sign-off resistance, the planted ``adc_valid`` arc 100.0 ps off
+the flat block). Both models gave every port slack within 0.05 ps of the
+flat block. That agreement holds at the check's 0.1 ns transition and 20 fF
+load, which are points of the models' tables, and was not measured between
+them. Before the models were measured in OpenSTA, ``model_slow`` failed on
+this layout with the ``dl_ready`` hold 25.8 ps from the flat block.
 
 DRC on the GDS ran the kit's main and extra rules without the density rules,
 and the SRAMs were checked only at their boundaries (run signoff-04).
