@@ -29,6 +29,7 @@ power-01    0b918e4 power, folded    +0.143    0         +0.122    0        --  
 clock-01    66bec31 clock trunk      +0.258    0         +0.119    0        --    4.67 mm2 die    clock-01.rst
 power-02    ca195a6 clock gates      -0.499    -1.443    +0.111    0        --    4.67 mm2 die    power-02.rst
 power-03    ac142ef release 2.0 flow +0.511    0         +0.118    0        --    4.67 mm2 die    power-03.rst
+signoff-06  20ef75f release 2.0      +0.431    0         +0.085    0        0     4.67 mm2 die    signoff-06.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place

@@ -5,138 +5,192 @@ Hintonia-CHN is the channelizer of a spaceborne SAR data processor: an
 FFT, range compression of each subband against a programmed replica
 (20 complex taps), and a block-adaptive quantizer that codes 32-sample blocks
 at 2 to 6 bits behind a 32-bit valid/ready downlink stream. It is one flat
-block, `chn_top`, in IHP SG13G2 at 127.5 MHz, with about 108,000 cells and ten
+block, `chn_top`, in IHP SG13G2 at 127.5 MHz, with about 106,000 cells and ten
 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 adds the SET_FREE
-interrupt as a functional ECO on release 1.0's routed layout. `make
-signoff-eco1` gave SIGNOFF PASS with the release bars in run eco1-01
-(commit bf922a8), after the record run of the same layout (commit d8dc419).
-Release 1.0 is still rebuilt bit for bit (routed DEF checksum
-4a57944d48180a27) and gave SIGNOFF PASS with the release bars again in run
-signoff-05 (commit d8dc419). The own checks passed in both runs. On a new
-machine, run eco1-02 (commit 0a96083) rebuilt both routed DEFs with the same
-checksums from a clean clone, passed CI and wrote every view of both
-releases again with the same checksums, the GDS files' time stamps aside;
-its sign-off run without the release bars gave SIGNOFF PASS with the kit's
-extra DRC rules as well.
+**Status: release 2.0, SIGNOFF PASS.** Release 2.0 (register version 0x02,
+95.3 mW on the workload against release 1.1's 115.6 mW) is laid out on
+release 1.0's outline and pins. `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of commit 20ef75f gave SIGNOFF PASS with the release bars, 30
+checks passed, and every own check passed (run signoff-06). Releases 1.0
+and 1.1 stay signed off and are rebuilt bit for bit from commit 0a96083.
+Open: the views' stand-alone SDC at the slow corner, CI's 30-minute aim and
+a shallower clock tree (section "Closed and open").
 
-The code of release 1.1 (the patch, the ECO stage, its sign-off
-configuration and its checks) is that of commit 0a96083, which CI passed on
-a clean clone; the commits after it change only records and documents.
+## Releases
 
-## Release 1.1
+Each release is rebuilt from its commit with the make command below. The
+checksum is the SHA-256 of the routed DEF (first 16 digits).
 
-Software that reloads one replica set while lines still use the other had
-to poll `SETS_BUSY`. Register version 0x02 adds STATUS bit 6, SET_FREE, set
-when a bit of `SETS_BUSY` falls and enabled onto `cfg_irq` by `IRQ_ENABLE`
-bit 6 (Hintonia-CHN Interface Specification, section 7.3, which also gives
-the order in which software clears it and reads `SETS_BUSY`). The ports,
-pins, outline, power grid and clock tree are those of release 1.0.
+| Release | Function | Commit | Rebuild and sign-off | Routed DEF | Sign-off run |
+|---|---|---|---|---|---|
+| 2.0 | register version 0x02, power revision | 20ef75f (views: c76855d) | `make signoff SIGNOFF_ARGS=--release` (layout alone: `make eco`) | ae8c162b6b0fdea1 | signoff-06 (commit 20ef75f) |
+| 1.1 | register version 0x02 (SET_FREE) as a functional ECO on release 1.0 | 0a96083 | `make signoff-eco1 SIGNOFF_ARGS=--release` (layout alone: `make eco1`) | f9235ca25488535c | eco1-01 (commit bf922a8), eco1-02 |
+| 1.0 | register version 0x01 | 0a96083 (RTL of ae26d5c) | `make signoff SIGNOFF_ARGS=--release` (layout alone: `make eco`) | 4a57944d48180a27 | signoff-05 (commit d8dc419) |
 
-The change was made as a functional ECO, so `rtl/`, `tb/`, `model/` and
-the flow stay at release 1.0 and rebuild it bit for bit:
+Both routed DEFs of releases 1.0 and 1.1 were rebuilt with these checksums
+from a clean clone of commit 0a96083 in run eco1-02 and again on the
+machine of run signoff-06. Their views are written in such a clone with `make
+views VIEWS_RELEASE=1.0` or `1.1`.
 
-- `eco/chn_eco1.patch` holds the RTL, model, case generator and testbench
-  changes. make applies it to a copy under `build/eco1`, regenerates the
-  copy's cases, and synthesizes the copy with the released script.
-- `flow/eco_cones.py` finds the four changed and four added registers by
-  simulating both synthesized netlists, and `flow/eco1.tcl` works on
-  release 1.0's routed database as the flow variant `eco1`: it brings in
-  173 gates and the four flip-flops, removes 108 dead gates, stitches the
-  flip-flops into chains 2 and 3, buffers the released nets that the new
-  gates would slow down, places the new cells with every released cell
-  locked, and reroutes only the touched nets. Run eco1-01 gives its figures
-  and the trials that decided it.
-- `signoff/chn_eco1.toml` signs the ECO off with the same limits, a
-  `[frozen]` table against release 1.0 (ports, pins, pin order, outline,
-  placement and clock tree kept; the four flip-flops and the 108 removed
-  gates excepted) and goals on the ECO's size.
+## Release 2.0
 
-The picture below shows the ECO's cells, highlighted, in the part of the
-block that holds them (x from 115 to 1,295 um, y from 782 to 937 um).
+Release 2.0 is the next base layer of the block: register version 0x02 in
+the RTL, the outline, pins and pin order of release 1.0, every target of the
+specification, and 18% (95.3 mW against 115.6 mW) less power on the workload. Run power-01
+measured the folded design before any change and ranked the causes by unit;
+the changes follow that ranking.
 
-![Cells of the ECO](runs/eco1-cells.png)
+- **Release 1.1 folded in.** The SET_FREE patch is part of `rtl/`,
+  `model/`, `tb/` and `tests/cases/`. The ECO variant and its patch are
+  retired; the functional ECO stage stays as a general script
+  (`flow/functional_eco.tcl` with `flow/eco_cones.py`, `make
+  functional-eco`), not run at this release.
+- **Pins of release 1.0.** The pin placer had moved the formatter, downlink
+  and scan pins with the new netlist, so the flow now fixes every signal
+  pin at its release 1.0 place, from a table written from release 1.0's
+  routed DEF (`flow/pin_places.txt`).
+- **Channelizer clock gate.** The polyphase filter and the FFT stop their
+  clock once they have drained after a window's last sample, and the input
+  unit's registered valid opens the gate in time for the next sample
+  (Design Specification, section 5.8). The change was reviewed case by case
+  (Plan Review, section 3); the review found three faults in the checks and
+  the text and none in the RTL.
+- **Register file clock gates.** The 32 coefficient words, the line
+  settings, the six counters, the replica access and the read data sit
+  behind 41 gates opened by their own writes or events (section 5.9). One
+  word a bank replaces each word's load multiplexers, so the netlist is
+  2,998 cells smaller. The replica store's read enable is now raised only
+  with its select; every other SRAM select was already tied to an access.
+- **Clock trunk.** The top of the clock tree is a trunk along the strip, an
+  entry buffer, a root in the middle and three halving levels to eight
+  column taps, with the units' gates at the roots of their groups and every
+  tap and gate hung on the trunk net that balances it (section 10.2, run
+  clock-01).
+- **Data slew in the flow.** Sign-off's worst paths, the register read
+  paths, ran through weak cells with 1.3 to 1.9 ns of slew on long nets,
+  where the flow's delays fell 0.5 to 0.6 ns below sign-off's. The flow now
+  holds data nets to 0.75 ns (run power-03).
+- **Sizing after routing.** The routed ECO sizes cells down by slack, a
+  strength at a time, and takes back any change on a path left under
+  0.7 ns (run clock-01). It gives little here, 0.06 mW, because the repair
+  after the tree has already sized most cells down.
+- **Compressor operands** were measured and left alone: 14% of the
+  sample line's shifts feed no kept product, which bounds the gain at about
+  2.3 mW against isolation gates on the compressor's timing paths (run
+  power-02).
 
-The frozen check of run eco1-01 counted 234 cells added (4 flip-flops, 173
-gates, 57 buffers), 108 removed, none moved or resized, and 749 nets
-rerouted. The worst setup path, release 1.0's register read path, went from
-+0.080 to +0.192 ns.
+## Power
 
-The views of release 1.1 were written by `make views VIEWS_RELEASE=1.1`
-from the ECO layout and checked like release 1.0's (Hintonia-CHN
-Integration Notes, section 7); its LEF equals release 1.0's in pins and
-obstructions. The checksums come from run eco1-01; run eco1-02 wrote the
-same views again, and its planted faults failed their checks on release
-1.1's layout.
+Power is the sign-off command's `power_mw` on the testbench's workload (two
+12,288-sample windows at 60% duty) at the typical corner, split by unit and
+group with `make power-table` (`checks/power/power_table.py`), which adds
+up to the run's figures. All values are in mW.
 
-| View | File | SHA-256 (first 16 digits) |
+| Unit | power-01 (folded design, release 1.0 flow) | power-02 (gates, release 1.0 tree) | signoff-06 (release 2.0) |
+|---|---|---|---|
+| input and line queue | 1.19 | 1.19 | 1.20 |
+| polyphase filter | 20.99 | 16.84 | 16.88 |
+| FFT | 12.14 | 9.17 | 9.35 |
+| echo buffers | 9.33 | 9.18 | 8.86 |
+| compressor | 35.71 | 35.51 | 35.49 |
+| replica store | 1.38 | 1.18 | 1.20 |
+| quantizer | 5.27 | 5.23 | 5.30 |
+| packer and output FIFO | 1.59 | 1.60 | 1.59 |
+| register file and port | 7.48 | 0.72 | 0.72 |
+| clock tree | 22.31 | 16.25 | 14.71 |
+| **total** | **117.39** | **96.85** | **95.32** |
+
+| Group | power-01 | power-02 | signoff-06 |
+|---|---|---|---|
+| clock | 22.31 | 16.25 | 14.71 |
+| sequential | 66.12 | 51.87 | 50.58 |
+| combinational | 27.46 | 27.43 | 28.73 |
+| macro | 1.50 | 1.30 | 1.30 |
+| leakage | 0.026 | 0.026 | 0.026 |
+
+Release 1.1's sign-off figure was 115.6 mW (run eco1-01). In run power-01
+the first window took 165.9 mW and the gap after it 79.7 mW, 20.9 mW of
+which were the filter bank and the FFT clocked without a sample (run
+power-01, section 3).
+
+## Clock Tree
+
+The figures below come from the project's clock report (`make check-clock`)
+on release 1.0's layout and on release 2.0's, and from the power runs.
+Latencies are at the registers, minimum, mean and maximum, in ns.
+
+| Figure | Release 1.0 | Release 2.0 |
 |---|---|---|
-| GDS | `chn_top.gds` | 97893337eddcc83b |
-| LEF | `chn_top.lef` | e7e24facd0682c83 |
-| Netlist | `chn_top.v` | 4ecfd0653733290e |
-| Liberty, slow | `chn_top_slow_1p08V_125C.lib` | 9d352c9958274c1b |
-| Liberty, fast | `chn_top_fast_1p32V_m40C.lib` | 70d86aeacc0e12c7 |
-| SPEF, slow | `chn_top_slow.spef` | 11d2a993e69dbdd8 |
-| SPEF, fast | `chn_top_fast.spef` | eca17eab7e188edd |
-| SDC, functional | `chn_top_func.sdc` | 226946e98feeced4 |
-| SDC, shift | `chn_top_shift.sdc` | 66d5918172db3153 |
+| clock tree buffers on `clk` | 1,962 | 2,158 |
+| levels from the port to a register | 10 to 16 | 3 to 11 |
+| clock gates | 2 | 44 |
+| latency at the slow corner | 1.529 / 1.815 / 1.941 | 1.369 / 2.279 / 2.562 |
+| skew over every register, slow | 0.412 | 1.193 |
+| latency at the fast corner | 0.694 / 0.809 / 0.861 | 0.657 / 0.988 / 1.147 |
+| skew over every register, fast | 0.167 | 0.490 |
+| port skew at sign-off, `clk`, slow | 0.286 (run signoff-05) | met (clocks check, signoff-06) |
+| clock power on the workload | 20.3 mW (run signoff-02) | 14.71 mW (run signoff-06) |
 
-## Release 1.0
-
-Release 1.0 is commit 26c6ea7, signed off in runs signoff-03 and signoff-04.
-Its views are now written with the kit's via and wire resistance at each
-corner and with derated timing models, so the SPEF and Liberty views differ
-from those first released. The checksums below come from run eco1-01, in
-which the views of both releases were written; the GDS carries the time it
-was written, so its checksum changes on each rebuild.
-
-| View | File | SHA-256 (first 16 digits) |
-|---|---|---|
-| GDS | `chn_top.gds` | c5a22350825ca02d |
-| LEF | `chn_top.lef` | e7e24facd0682c83 |
-| Netlist | `chn_top.v` | 2300dcd31cb1e37f |
-| Liberty, slow | `chn_top_slow_1p08V_125C.lib` | abff92593b431904 (first released as d4d3070ce71d4532) |
-| Liberty, fast | `chn_top_fast_1p32V_m40C.lib` | ae665aba9a0ae135 (first released as 53ab9371a53537a0) |
-| SPEF, slow | `chn_top_slow.spef` | 60f86d1f6fbf3974 (first released as 0b26fcab4662d4b3) |
-| SPEF, fast | `chn_top_fast.spef` | c6cf13f84193e0d6 (first released as b38355a92ebeec52) |
-| SDC, functional | `chn_top_func.sdc` | 6dfa437176e55582 |
-| SDC, shift | `chn_top_shift.sdc` | 7e9eb82b26cddc17 |
-
-The integration notes (`doc/integration.rst`) give the clock latency and
-skew, the hold that each input needs at the clock pin, the chip grid that
-the block expects, its share of the drop budget, the scan chains and the pin
-table.
+The trunk cut the clock power by a third with the gates, but the tree came
+out deeper than release 1.0's: the balance of taps and gates is judged on
+placement estimates at the tree, which read the tree 0.6 to 0.9 ns
+shallower than the extracted routes. The chip must balance the larger
+insertion (Integration Notes, section 2.3), and a shallower tree is left
+open.
 
 ## Targets and results
 
 The table below holds each target of the specification against the
-measured result of each release, with the run that gave it (records in
-`runs/`). Release 1.0's layout is rebuilt bit for bit from a clean checkout
-(routed DEF checksum 4a57944d48180a27) from the RTL of commit ae26d5c, and
-release 1.1's (checksum f9235ca25488535c) from that layout and the patch.
+measured result of release 2.0 beside release 1.1's, with the runs that
+gave them (records in `runs/`).
 
-| Target | Specification | Release 1.0 (run signoff-05, commit d8dc419) | Release 1.1 (run eco1-01, commit bf922a8) |
+| Target | Specification | Release 1.1 (run eco1-01, commit bf922a8) | Release 2.0 (runs power-03 and signoff-06, commit 20ef75f) |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 testbench runs pass on RTL, synthesized and final netlists | the same, with the version 0x02 testbench |
+| Function | bit-exact against the model | 12 of 12 testbench runs pass on RTL, synthesized and final netlists | the same, and the internal checks and directed clock gate cases of `make bench-internal` |
 | Throughput | 12,288-sample windows, 60% duty, no loss | 12,288 samples, 60%, 2 windows, 0 lost | the same |
-| Core clock | 127.5 MHz at slow_1p08V_125C, 5% OCV, 235 ps | setup slack +0.080 ns | +0.192 ns |
-| Hold | at every corner, 50 ps | +0.122 ns (fast), +0.423 ns (slow) | +0.122 ns (fast), +0.423 ns (slow) |
+| Core clock | 127.5 MHz at slow_1p08V_125C, 5% OCV, 235 ps | setup slack +0.192 ns | +0.431 ns |
+| Hold | at every corner, 50 ps | +0.122 ns (fast), +0.423 ns (slow) | +0.085 ns (fast), +0.328 ns (slow) |
 | Register port | 50 MHz, asynchronous | met, crossings bounded and listed | the same |
-| Scan shift | 25 MHz, ten chains | setup +22.8 ns, hold +0.122 ns; chains of 1,266 to 1,267 | setup +22.8 ns, hold +0.122 ns; chains of 1,266 to 1,269 |
-| Port budgets | 3.1 ns, 3.5 ns, 9 ns from mean arrival | met; port skew 0.286 ns | met |
-| Outline | about 3:1, 63% start utilization; die area 4,670,000 to 4,677,000 um2 | 3,757.92 x 1,243.62 um (4,673,424 um2), 62.8% | the same outline |
+| Scan shift | 25 MHz, ten chains | setup +22.8 ns, hold +0.122 ns; chains of 1,266 to 1,269 | setup +22.4 ns, hold +0.085 ns; chains of 1,267 and 1,268 |
+| Port budgets | 3.1 ns, 3.5 ns, 9 ns from mean arrival | met; port skew 0.287 ns | met (clocks check) |
+| Outline and pins | about 3:1, 63% start utilization; die area 4,670,000 to 4,677,000 um2 | 3,757.92 x 1,243.62 um (4,673,424 um2), 62.8%; release 1.0's pins | the same outline, 61.9% at the start; release 1.0's pins and pin order |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (routing check) | met |
-| Static IR drop | 3% per rail | 0.155% (VDD), 0.141% (VSS), fed at chip-grid crossings every 400 um | 0.155% (VDD), 0.141% (VSS) |
-| Grid current | within the LEF's DC limits | worst 0.35 of the limit at 105 C (own check) | worst 0.35 of the limit at 105 C (own check) |
+| Static IR drop | 3% per rail | 0.155% (VDD), 0.141% (VSS), fed at chip-grid crossings every 400 um | 0.13% (VDD), 0.10% (VSS) in signoff-06, fed at chip-grid crossings every 400 um |
+| Grid current | within the LEF's DC limits | worst 0.35 of the limit at 105 C (own check) | worst 0.349 of the limit at 105 C, 1,096,426 items (own check on signoff-06's current files) |
 | Slice placement | every slice register within 10 um of its site | 8,298 of 8,298 at 0 um (own check) | the same |
-| Frozen layout | ports, pins, outline, placement and clock tree of release 1.0 | -- | kept; 234 cells added, 108 removed, 0 moved or resized, 749 nets rerouted |
-| DRC, LVS | clean | DRC clean (main rules; extra rules in signoff-03), LVS clean | DRC clean (main rules; extra rules in eco1-02), LVS clean |
-| Coverage, mutants | at least 90%, 85% and 70% | 99.87% of lines, 99.78% of branches; 28 of 30 mutants, 19 of 20 in control logic | 99.87% of lines, 99.78% of branches; 28 of 30 mutants, 19 of 20 in control logic |
-| Size | about 105,000 cells | 108,406 standard cells after synthesis and ten SRAMs | 108,349 after synthesis of the patched RTL; the layout keeps release 1.0's netlist with 234 cells added and 108 removed |
-| Power | (no target) | 115.6 mW on the workload at the typical corner | 115.6 mW |
+| DRC, LVS | clean | DRC clean (main rules; extra rules in eco1-02), LVS clean | DRC clean (main rules), LVS clean (signoff-06) |
+| Coverage, mutants | at least 90%, 85% and 70% | 99.87% of lines, 99.78% of branches; 28 of 30 mutants, 19 of 20 in control logic | coverage passed; 28 of 30 mutants, 18 of 20 in control logic |
+| Size | about 105,000 cells | 108,349 after synthesis of the patched RTL; the layout keeps release 1.0's netlist with 234 cells added and 108 removed | 105,682 standard cells after synthesis and ten SRAMs |
+| Power | at most 104.0 mW (release 2.0 goal) | 115.6 mW on the workload at the typical corner | 95.32 mW on the workload at the typical corner |
+
+## Views
+
+`make views` writes the hand-off views of release 2.0 into
+`build/views/2.0` and checks them (Integration Notes, section 7): the SPEF
+against the sign-off command's extraction at both corners, the timing
+models within 15 ps of the flat block, and the LEF's signal pins equal to
+release 1.0's in name, direction, layer and place. `make views-check-bad`
+plants a fault in each and sees it fail. On the layout of run power-03 (DEF
+19319cd060862e8d) all 17 items passed and each planted fault failed its
+check. On the final layout (DEF ae8c162b6b0fdea1) 15 items passed and the
+stand-alone SDC's slow-corner items failed: one port group is 5.15 ps off
+sign-off against a 2.0 ps tolerance, so the views of release 2.0 are not
+yet released. The checksums below are those of the final layout's views.
+
+| View | File | SHA-256 (first 16 digits) |
+|---|---|---|
+| GDS | `chn_top.gds` | 790901791302beaa |
+| LEF | `chn_top.lef` | 87a3a95a876e9fb8 |
+| Netlist | `chn_top.v` | a000800a47af6b57 |
+| Liberty, slow | `chn_top_slow_1p08V_125C.lib` | 08218e326e81c623 |
+| Liberty, fast | `chn_top_fast_1p32V_m40C.lib` | 962d8adbda3b96b0 |
+| SPEF, slow | `chn_top_slow.spef` | 1cb1faa24318fb14 |
+| SPEF, fast | `chn_top_fast.spef` | ad9e760b7bec6fd1 |
+| SDC, functional | `chn_top_func.sdc` | 3c8483d88ca6db9e |
+| SDC, shift | `chn_top_shift.sdc` | 48bade052322873f |
 
 ## Building
 
@@ -148,20 +202,19 @@ run synthesis, layout, simulation and equivalence checking are named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, documents, testbench and mutants of both releases, internal checks, synthesis, placement, floorplan check, early sign-off on the placed design, routing and the ECO, then the routed checks, clock tree, scan, reset state, slice placement and equivalence checks of both layouts; ends with `N passed, N failed` |
-| `make signoff` | rebuilds release 1.0 from a clean checkout and runs the own checks, the sign-off command and the grid current check; `SIGNOFF_ARGS=--release` applies the release bars |
-| `make signoff-eco1` | rebuilds release 1.0 and the ECO of release 1.1 and runs the own checks, the ECO's sign-off configuration and the grid current check on the ECO layout |
-| `make views`, `make views VIEWS_RELEASE=1.1` | writes and checks the hand-off views of a release in `build/views/RELEASE`; `make views-check-bad` shows the model, LEF, SPEF and release checks failing on planted faults |
-| `make eco1`, `make bench-eco1` | the ECO stage through routing and GDS; the patched testbench with mutants |
-| `make bench` | the twelve testbench runs through the sign-off command |
-| `make bench-internal` | testbench runs with the checks that read state inside the design |
+| `make ci` | the test command: model self-test, documents, testbench with mutants and coverage, internal checks, synthesis, placement, floorplan check, early sign-off on the placed design and routing, then the routed checks beside the clock tree, scan, reset state, slice placement and equivalence checks; ends with `N passed, N failed` |
+| `make signoff` | rebuilds release 2.0 from a clean checkout and runs the own checks, the sign-off command and the grid current check; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make views`, `make views-check-bad` | writes and checks the hand-off views in `build/views/2.0`; shows the model, LEF, SPEF and release pin checks failing on planted faults |
+| `make bench`, `make function` | the twelve testbench runs through the sign-off command; with mutants and coverage |
+| `make bench-internal` | testbench runs and the directed clock gate cases with the checks that read state inside the design |
+| `make power-table`, `make power-split` | power of a sign-off run by unit and group; power of the workload's first window and of the gap after it |
 | `make cases` | writes the test cases again from the reference model |
 | `make synth`, `make place`, `make route`, `make eco` | the flow, each stage saved and restarted where its inputs changed |
-| `make check-floorplan`, `make check-scan`, `make check-fourstate`, `make check-slice`, `make check-em` | own checks of the floorplan and scan targets, the scan chains, the reset state, the slice placement and the grid's current density |
+| `make functional-eco ECO_NAME=... ECO_NETLIST=...` | a functional ECO of a changed netlist on the routed database, as a flow variant (last run as release 1.1's ECO) |
+| `make check-floorplan`, `make check-scan`, `make check-fourstate`, `make check-slice`, `make check-em`, `make check-clock` | own checks of the floorplan and scan targets, the scan chains, the reset state, the slice placement, the grid's current density and the clock tree |
 | `make equiv-synth`, `make equiv-layout` | equivalence of the synthesized and the layout netlist with the RTL |
 | `make congestion-map` | congestion and placement density maps of the routed layout |
 | `make docs` | builds every document and fails on any warning |
-| `make runs/eco1-cells.png` | draws the ECO's cells in the routed block |
 
 `build/` should be a link to a folder outside the checkout; every result is
 rebuilt from the committed files.
@@ -170,104 +223,120 @@ rebuilt from the committed files.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `tb/` | self-checking top-level testbench of release 1.0 |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, case generator and occupancy model |
 | `tests/cases/` | generated stimulus and expected output of each run |
-| `eco/` | the patch of register version 0x02 (release 1.1) |
 | `constraints/` | SDC for the functional and shift modes, and the flow's copy |
-| `flow/` | flow settings, floorplan, macro, pin, power grid, scan, slice placement, repair and ECO scripts, the hand-off views and the congestion map |
-| `checks/` | the project's own checks (floorplan, scan, four-state, internal testbench checks, clock, slice, grid current, equivalence, documents, CI) |
-| `signoff/` | sign-off configurations of both releases and the specification's limits |
-| `doc/` | specification, interface, integration notes, verification plan and plan review |
-| `runs/` | table of runs, run records, the layout, ECO and congestion pictures and the sign-off record |
+| `flow/` | flow settings, floorplan, macro, pin, power grid, scan, slice placement, clock trunk, repair and ECO scripts, the hand-off views and the congestion map |
+| `checks/` | the project's own checks (floorplan, scan, four-state, internal testbench checks and directed gate cases, clock, slice, grid current, equivalence, power table, documents, CI) |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, integration notes, verification plan and reviews |
+| `runs/` | table of runs, run records, the layout and congestion pictures and the sign-off record |
 | `tools/` | the tool-specific settings, scripts and versions |
 
 ## Closed and open
 
-Release 1.0: the RTL is frozen at commit ae26d5c and the outline is fixed in
-the flow settings. `make signoff` from a clean checkout gave SIGNOFF PASS in
-runs signoff-03 (with the kit's extra DRC rules), signoff-04 (release 1.0)
-and signoff-05 (after the ECO's commits).
+Release 2.0 (SIGNOFF PASS, run signoff-06):
 
-Release 1.1: `make signoff-eco1` gave SIGNOFF PASS with the release bars in
-run eco1-01, frozen against release 1.0, and run eco1-02 rebuilt it bit
-for bit on a new machine and gave SIGNOFF PASS again with the kit's extra
-DRC rules. Nothing is listed in
-`signoff/pending` for either release.
+- Closed: register version 0x02 in the RTL; the outline, pins and pin order
+  of release 1.0 (routed pins equal `flow/pin_places.txt`, written from
+  release 1.0's DEF); every target of the specification and SIGNOFF PASS
+  with the release bars in run signoff-06 (30 checks); the power goal of at
+  most 104.0 mW in the sign-off configuration (95.32 mW); the slice
+  placement (8,298 of 8,298 registers at their sites) and every own check of
+  `make signoff`, the grid current at worst 0.349 of the LEF's limit.
+- Open: the views' stand-alone SDC at the slow corner on the final layout
+  (5.15 ps against 2.0 ps); CI's 30-minute aim, not shown (2,467 s beside
+  the sign-off run); a clock tree as shallow as release 1.0's. Nothing is
+  listed in `signoff/pending`, because the sign-off command passed.
+
+Release 1.1 and release 1.0 are closed at commit 0a96083 (runs eco1-01,
+eco1-02 and signoff-05), and nothing was listed in `signoff/pending` for
+either.
 
 Own checks that stand beside the sign-off command: the floorplan and scan
 targets (`checks/floorplan`), the scan chains (`checks/scan`), the reset
 state (`checks/fourstate`), the clock tree by leaf group (`checks/clock`),
 the slice placement (`checks/slice`), the grid's DC current density
-(`checks/em`) and the equivalence of the layout netlist with the RTL
-(`checks/equiv`), run by `make signoff` and `make signoff-eco1` on each
-release's layout and passing in runs signoff-05 and eco1-01; the hand-off
-views (`flow/views_check.py`), passing for both releases in run eco1-01;
-and the internal testbench checks (`checks/bench`) and the documents
-(`checks/docs`), passing in CI.
+(`checks/em`), the equivalence of the synthesized and layout netlists with
+the RTL (`checks/equiv`), run by `make signoff` and passing in run signoff-06;
+the internal testbench checks and the directed clock gate cases
+(`checks/bench`) and the documents (`checks/docs`), passing in CI; and the
+hand-off views (`flow/views_check.py`), run by `make views`.
 
-CI (`make ci`, called by `.ci/run`) passed on a clean clone of commit
-0a96083 with an empty home folder and the machine to itself: 26 of 26
-steps in 2,853 s. It runs the testbench with mutants of both releases
-(with coverage for release 1.0), the internal testbench checks, synthesis,
-placement, the floorplan check, the early sign-off of the placed design,
-routing and the ECO stage, and then on each release's layout the sign-off
-command's routing, antenna, grid, macro, parasitics, slack and constraint
-checks (with the frozen table for release 1.1), the clock tree, scan, reset
-state, slice placement and equivalence checks. The two routed checks ran
-side by side for 1,416 s and 1,552 s, most of it the router's own DRC, and
-keep CI above its 30-minute aim. Left to `make signoff` and `make
-signoff-eco1`: DRC, LVS, static drop and the grid current check, gate-level
-simulation, the RTL, structure, crossing, clock, electrical, SDC, exception,
-size, placement, power and rebuild checks, release 1.1's coverage and its
-goals, and the record; the hand-off views are left to `make views`.
+CI (`make ci`, called by `.ci/run`) passed on a clean clone of commit 20ef75f with an empty home folder: 16 of
+16 steps in 2,467 s (run signoff-06, section 6). It ran beside the whole
+sign-off run of signoff-06 and the views' work, not alone, and its critical
+path was synthesis (49 s), placement (183 s), routing (726 s) and the routed
+checks of the sign-off command (1,508 s), most of them the router's own DRC
+check. The layout lane and the testbench lane (792 s with mutants and
+coverage) run side by side, and the placed design's checks now run beside
+routing. It runs the testbench with mutants and coverage, the internal
+checks and the directed gate cases, synthesis, placement, the floorplan
+check, the early sign-off of the placed design, routing and the routed ECO,
+and on the layout the sign-off command's routing, antenna, grid, macro,
+parasitics, slack and constraint checks beside the clock tree, scan, reset
+state, slice placement and equivalence checks. Left to `make signoff`: DRC,
+LVS, static drop and the grid current check, gate-level simulation, the
+RTL, structure, crossing, clock, electrical, SDC, exception, size,
+placement, power, goals and record checks; the hand-off views are left to
+`make views`. CI was not measured alone on this commit, so its 30-minute
+aim is not shown and stays open. The routed checks are the longest step,
+and their router DRC check alone ends 1,176 s after the start of a sign-off
+run on this layout (run power-03's record run, beside other checks).
 
 Known weaknesses, left as they are:
 
-- Three mutants survive the sign-off command's mutant check in both
-  releases (Hintonia-CHN Verification, section 3.1): the compressor's
-  sample line never reset, the gate enable forced on, and the compressor's
-  busy term inverted. The internal testbench checks catch all three, but the
-  sign-off count does not include them.
+- The clock tree of release 2.0 is later than release 1.0's (mean
+  insertion 2.28 against 1.82 ns at the slow corner), because the script
+  that balances the trunk's taps and gates judges them on placement
+  estimates, which read the tree 0.6 ns shallower than its routes. The
+  register bank branches lie 0.82 ns early to 0.38 ns late against the
+  mean. Sign-off's port skew and clock checks pass, and each `clk` input
+  needs 0.3 to 0.5 ns more hold at the pin than in release 1.0
+  (Integration Notes, sections 2 and 3).
+- The flow's data nets are held to 0.75 ns of slew because the flow's own
+  extraction reads long, weakly driven nets 0.5 to 0.6 ns faster than
+  sign-off's. That costs about 1.3 mW (run power-03).
+- Sizing by slack after routing recovers only 0.06 mW (run clock-01).
+- Operand isolation of the compressor's tap multipliers was not built; the
+  workload's products without a valid result bound its gain at about
+  2.3 mW (run power-02).
+- Surviving mutants in the testbench lane: the compressor's sample line
+  never reset, the compressor's busy term inverted, and, new with the
+  channelizer gate, a bit of its hold count and its FFT end-mark term stuck
+  at 1, both of which only hold the gate open (Hintonia-CHN Verification,
+  section 2.7). The internal checks catch the last two.
 - The quantizer's lower exponent clamp is unreachable, shown in the
   verification plan, and stays the one uncovered branch.
+- The testbench is fixed, and the checks new in this release stand beside
+  it in `checks/bench`, run by `make bench-internal` in the simulator only
+  and not by the sign-off command. The register bank checks rest during
+  scan shift, which opens every gate.
 - The sign-off command allows twelve testbench runs, so the SET_FREE checks
-  are part of the `core_reset` run rather than a run of their own. A STATUS
-  write in the exact cycle of the event cannot be aimed from the ports; it
-  is swept across the event and judged against STRAY, which follows the same
-  rule (Hintonia-CHN Verification, section 2.8). Both bits of `SETS_BUSY` falling in
-  one cycle cannot happen and is not tested.
-- The ECO finds the changed registers by simulating both netlists on random
-  words, which is not a proof; the equivalence check of the ECO layout with
-  the patched RTL is.
-- The layout tool ignored `set_timing_derate` in the ECO's sessions, so the
-  ECO's repair target on the register read paths rests on the offset
-  measured between the flow's extraction and sign-off's (run eco1-01).
-- The kit's extra DRC rules were run on release 1.0 (signoff-03) and on
-  release 1.1 (eco1-02), each in a run without the release bars, which
-  leave them out at this size. The density rules were not run on either
-  release, and the SRAMs are checked only at their boundaries.
+  are part of the `core_reset` run rather than a run of their own, and a
+  STATUS write in the exact cycle of the event is swept across it (Hintonia-CHN
+  Verification, section 2.8).
+- Chain 9 ends on the register port's reset synchronizer, so its
+  `scan_out` follows `cfg_rst_n`, not the core reset (Interface
+  Specification, section 2).
+- The kit's extra DRC rules and the density rules were not run on release
+  2.0; a release run leaves the extra rules out at this size. The SRAMs are
+  checked only at their boundaries.
 - The static drop is measured at the typical corner, fed at assumed
   chip-grid crossings every 400 um. The LEF's current limits hold for 105 C;
   the margin at 125 C is an estimate with an assumed activation energy.
 - The timing models leave out the register port's crossing bounds, which
-  the chip's constraints must repeat (Integration Notes, section 7.2). The
-  block's inputs need about 1.3 ns of hold at the slow corner because the
-  clock tree is 1.86 ns deep.
-- The views' and sign-off's extractions agree within the tolerances of the
-  views' SPEF check, but the sign-off extraction takes one resistance for
-  all corners, so the fast views' resistance sits below it by design
-  (Integration Notes, section 7.3). Neither applies the metals' temperature
-  coefficients.
-- Each make of release 1.0's layout merges the `base` variant's GDS again
-  (about 30 s), because the stock flow's merge target depends on a target
-  that is always remade. The released GDS files are the `eco` and `eco1`
-  variants', which are written only when their DEF changes.
+  the chip's constraints must repeat (Integration Notes, section 7.2).
 - The global-route reserves are below the usual IHP values (Metal2 0.45,
-  Metal3 0.35). The congestion comes from the tap multipliers' wires through
-  the compressor and the via stacks under the straps, not from placement
-  density (run signoff-03).
-- The block is 108,406 standard cells after synthesis against the planned
-  105,000, because pipelining for the placed clock added about 2,700 cells after
-  `TAPS` was chosen.
+  Metal3 0.35, Metal4 0.15, Metal5 0.10). The platform's own setting is 0.05
+  on every layer; 0.65 on Metal2 and 0.50 on Metal3 are a guide to the
+  detailed router's run time, not the kit's figure. At those reserves the
+  design of run clock-01 overflows on 79 gcell edges by one track each, all
+  in the middle band, most at the west end of the compressor.
+- Each make of the layout merges the `base` variant's GDS again (about
+  30 s), because the stock flow's merge target depends on a target that is
+  always remade. The released GDS is the `eco` variant's.
+- The functional ECO stage (`make functional-eco`) was last run as release
+  1.1's ECO and is not run at this release.
