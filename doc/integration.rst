@@ -643,14 +643,22 @@ failed its item (the planted vias at 0.257 of the sign-off resistance). The
 release 1.1 settings were tried on release 1.0's layout and sign-off run,
 where all 17 items passed and all four planted faults failed.
 
-On release 2.0 (routed DEF checksum 19319cd060862e8d) the views check passed
-all 17 items, and each planted fault failed its item (the planted vias at
+On the first layout of release 2.0 (run power-03, routed DEF checksum
+19319cd060862e8d) the views check passed all 17 items, and each planted fault failed its item (the planted vias at
 0.251 of the sign-off resistance, the planted ``adc_valid`` arc 100.0 ps off
 the flat block). Both models gave every port slack within 0.05 ps of the
 flat block. That agreement holds at the check's 0.1 ns transition and 20 fF
 load, which are points of the models' tables, and was not measured between
 them. Before the models were measured in OpenSTA, ``model_slow`` failed on
 this layout with the ``dl_ready`` hold 25.8 ps from the flat block.
+
+On the signed-off layout (run signoff-06, routed DEF checksum
+ae8c162b6b0fdea1), whose scan stitch differs, 15 items passed and
+``sdc_func_slow`` and ``sdc_shift_slow`` failed: one port group's worst
+slack is 5.15 ps from sign-off's against a tolerance of 2.0 ps, because no
+register keeps the same distance from the mean at both corners closely
+enough on this tree. The views of release 2.0 are not released until that
+item passes, and the planted faults were not run on this layout.
 
 DRC on the GDS ran the kit's main and extra rules without the density rules,
 and the SRAMs were checked only at their boundaries (run signoff-04).
