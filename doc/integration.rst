@@ -655,9 +655,8 @@ this layout with the ``dl_ready`` hold 25.8 ps from the flat block.
 On the signed-off layout (run signoff-06, routed DEF checksum
 ae8c162b6b0fdea1), whose scan stitch differs, 15 items passed and
 ``sdc_func_slow`` and ``sdc_shift_slow`` failed: one port group's worst
-slack is 5.15 ps from sign-off's against a tolerance of 2.0 ps, because no
-register keeps the same distance from the mean at both corners closely
-enough on this tree. The views of release 2.0 are not released until that
+slack is 5.15 ps from sign-off's against a tolerance of 2.0 ps. The cause
+was not looked into on this layout. The views of release 2.0 are not released until that
 item passes, and the planted faults were not run on this layout.
 
 DRC on the GDS ran the kit's main and extra rules without the density rules,
