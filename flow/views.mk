@@ -120,18 +120,30 @@ $(VIEWS_DIR)/chn_top.lef: $(VIEWS_LAYOUT).def $(VIEWS_ROOT)/flow/views_abstract.
 # -----------------------------------------------------------------------------
 # Stand-alone constraints of each mode
 # -----------------------------------------------------------------------------
-# Both corners are loaded in one session, so that the reference pin of each
-# clock and the offset of its budgets hold at every corner.
-$(VIEWS_DIR)/chn_top_%.sdc: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_ROOT)/flow/views_sdc.tcl \
-    $(VIEWS_LAYOUT).def $(VIEWS_SIGNOFF_SPEFS)
-	@mkdir -p $(@D) $(VIEWS_WORK)
-	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-	VIEWS_LIBS_slow_1p08V_125C="$(VIEWS_LIBS_slow)" VIEWS_LIBS_fast_1p32V_m40C="$(VIEWS_LIBS_fast)" \
-	VIEWS_SPEF_slow_1p08V_125C=$(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	VIEWS_SPEF_fast_1p32V_m40C=$(VIEWS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_CONSTRAINTS=$< VIEWS_SDC_OUT=$@ \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views_sdc.tcl \
-	  > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { cat $(VIEWS_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+# The budgets are measured in the timer that sign-off uses, on the views'
+# netlist with sign-off's parasitics, one corner a session: the fast corner
+# first, then the slow one, whose session chooses each clock's reference pin
+# from both corners' arrivals and writes the file.
+VIEWS_SDC_INPUTS := $(VIEWS_DIR)/chn_top.v $(VIEWS_ROOT)/flow/views_sdc.tcl $(VIEWS_SIGNOFF_SPEFS)
+
+# views_sdc MODE, CORNER_NAME, OUTPUT ARRIVALS, LOG, OTHER CORNERS' ARRIVALS, SDC
+define views_sdc
+	VIEWS_CORNER=$2 VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$2)))" \
+	VIEWS_NETLIST=$(VIEWS_DIR)/chn_top.v VIEWS_TOP=chn_top VIEWS_SPEF=$(VIEWS_SIGNOFF)/parasitics/$2.spef \
+	VIEWS_CONSTRAINTS=$(VIEWS_ROOT)/constraints/chn_$1.sdc VIEWS_ARRIVALS_OUT=$3 \
+	$(if $6,VIEWS_ARRIVALS_IN="$(strip $5)" VIEWS_SDC_OUT=$6) \
+	  $(VIEWS_STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views_sdc.tcl \
+	  > $4 2>&1 || { cat $4; rm -f $3 $6; exit 1; }
+endef
+
+$(VIEWS_WORK)/arrivals_%_fast.tsv: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_SDC_INPUTS)
+	@mkdir -p $(@D)
+	$(call views_sdc,$*,fast_1p32V_m40C,$@,$(VIEWS_WORK)/sdc_$*_fast.log,,)
+
+$(VIEWS_DIR)/chn_top_%.sdc: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_SDC_INPUTS) $(VIEWS_WORK)/arrivals_%_fast.tsv
+	@mkdir -p $(@D)
+	$(call views_sdc,$*,slow_1p08V_125C,$(VIEWS_WORK)/arrivals_$*_slow.tsv,$(VIEWS_WORK)/sdc_$*.log,\
+	  $(VIEWS_WORK)/arrivals_$*_fast.tsv,$@)
 
 # -----------------------------------------------------------------------------
 # Corner extraction rules

@@ -2,52 +2,55 @@
 # views_sdc.tcl  Stand-alone mode constraints with the budgets resolved
 # =============================================================================
 
-set_thread_count $::env(VIEWS_THREADS)
+# Sign-off times each corner in a session of its own, and there the budget
+# helper counts every port budget from the register nearest that corner's
+# mean clock arrival, a few ps away from the mean itself. The stand-alone
+# file must give the same budgets with one reference pin at both corners.
+#
+# The budgets are therefore measured as sign-off measures them: in its
+# timer, one corner a session, on the views' netlist with sign-off's
+# parasitics. Each session writes to VIEWS_ARRIVALS_OUT the mean arrival of
+# every clock, the helper's reference register and the arrival at every
+# register of its own corner. The session that writes the file
+# (VIEWS_SDC_OUT) also reads the other corners' measurements from
+# VIEWS_ARRIVALS_IN, one file a corner.
+#
+# Before, both corners were loaded in the layout tool, whose helper counts
+# no SRAM clock pin, and the budgets aimed at the mean: the slow corner's
+# port slacks came out 5.15 ps off sign-off's on release 2.0.
 
 # -----------------------------------------------------------------------------
-# Both corners, final layout and sign-off parasitics
+# One corner, final netlist and sign-off parasitics
 # -----------------------------------------------------------------------------
-# The reference pin is measured against the mean arrival at every corner, so
-# both corners are loaded here. Their parasitics are the sign-off run's.
+set corner  $::env(VIEWS_CORNER)
 set corners $::env(VIEWS_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library $::env(VIEWS_LIBS_$corner) {
-    read_liberty -corner $corner $library
-  }
+if {$corner ni $corners} {
+  error "corner $corner is none of $corners"
 }
-read_db $::env(VIEWS_DB)
-foreach corner $corners {
-  read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
+foreach library $::env(VIEWS_LIBS) {
+  read_liberty $library
 }
+read_verilog $::env(VIEWS_NETLIST)
+link_design $::env(VIEWS_TOP)
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 
 # -----------------------------------------------------------------------------
 # Constraints, read once with every call recorded
 # -----------------------------------------------------------------------------
-# The layout tool reports the SRAMs as memories, not as macros, so the budget
-# helper would count their clock pins into the mean arrival. Sign-off leaves
-# macros out, so they are reported as macros while the constraints are read.
-rename get_property views_get_property
-proc get_property {args} {
-  set value [views_get_property {*}$args]
-  if {[lindex $args end] eq "is_macro" && !$value} {
-    set value [views_get_property {*}[lrange $args 0 end-1] is_memory]
-  }
-  return $value
-}
-
 set constraints [file normalize $::env(VIEWS_CONSTRAINTS)]
 set calls {}
 
 # Only calls made from the constraints file itself are kept, not those that
-# the helper makes while it measures the tree.
+# the helper makes while it measures the tree. The call is passed on in the
+# caller's frame, because the timer reads the command text of the frames
+# above it as lists.
 proc views_record {command args} {
   set frame [info frame -1]
   if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq $::constraints} {
     lappend ::calls [list [dict get $frame line] $command $args]
   }
-  uplevel 1 [list views_sdc_$command {*}$args]
+  tailcall views_sdc_$command {*}$args
 }
 
 set sdc_commands {
@@ -74,52 +77,117 @@ foreach command $sdc_commands {
 cd [file dirname [file dirname $constraints]]
 source $constraints
 
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach corner $corners {
-    dict set means $name $corner [mean_clock_arrival $name $corner]
-  }
-}
-
 foreach command $sdc_commands {
   if {[info commands views_sdc_$command] ne ""} {
     rename $command {}
     rename views_sdc_$command $command
   }
 }
-rename get_property {}
-rename views_get_property get_property
 
 # -----------------------------------------------------------------------------
-# Reference pin and offsets of each clock's budgets
+# Mean arrival and register arrivals of this corner
 # -----------------------------------------------------------------------------
-# On a deep tree no single register sits at the mean arrival at both corners
-# (11 ps off at best on release 2.0). The pin is chosen instead whose distance
-# from the mean is the same at both corners, and each delay takes that
-# distance, late arrivals for -max and early ones for -min.
+# The registers are those whose mean the budget helper takes in this timer:
+# the rising-edge registers of the clock, SRAMs among them, without clock
+# gates. The mean of their midpoints is held to the helper's below.
 proc views_arrivals {clock} {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_memory]} continue
     set gate 0
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
       if {[sta::is_clock $out]} { set gate 1 }
     }
     if {$gate} continue
-    set times {}
-    foreach corner $::corners {
-      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
-          || ![string is double -strict $early] || ![string is double -strict $late]} {
-        set times {}
-        break
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no rising arrival of $clock at [get_full_name $pin]: $text"
+    }
+    dict set found [get_full_name $pin] [list $early $late [get_property $cell is_memory]]
+  }
+  return $found
+}
+
+set measured [open $::env(VIEWS_ARRIVALS_OUT) w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $measured [join [list mean $name $corner [mean_clock_arrival $name]] \t]
+  set words [at_mean_arrival $name]
+  set position [lsearch -exact $words -reference_pin]
+  if {$position < 0} {
+    error "$name: the helper gives no reference pin: $words"
+  }
+  puts $measured [join [list reference $name $corner [get_full_name [lindex $words [expr {$position + 1}]]]] \t]
+  dict for {pin times} [views_arrivals $name] {
+    puts $measured [join [list arrival $name $corner $pin {*}$times] \t]
+  }
+}
+close $measured
+if {![info exists ::env(VIEWS_SDC_OUT)]} {
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Every corner's measurements
+# -----------------------------------------------------------------------------
+# means: clock -> corner -> mean. arrivals: clock -> pin -> corner -> {early late}.
+set files [concat $::env(VIEWS_ARRIVALS_IN) [list $::env(VIEWS_ARRIVALS_OUT)]]
+set seen {}
+set memories {}
+set signoff_pins {}
+foreach path $files {
+  set source [open $path r]
+  foreach line [split [string trimright [read $source] \n] \n] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      mean {
+        lassign $fields - name found value
+        dict set means $name $found $value
+        dict set seen $found 1
       }
-      lappend times $early $late
+      arrival {
+        lassign $fields - name found pin early late memory
+        if {![string is boolean -strict $memory]} {
+          error "$path: unparsed line: $line"
+        }
+        dict set arrivals $name $pin $found [list $early $late]
+        if {$memory} {
+          dict set memories $pin 1
+        }
+      }
+      reference {
+        lassign $fields - name found pin
+        dict set signoff_pins $name $found $pin
+      }
+      default {
+        error "$path: unparsed line: $line"
+      }
     }
-    if {[llength $times]} {
-      dict set found [get_full_name $pin] $times
+  }
+  close $source
+}
+if {[lsort [dict keys $seen]] ne [lsort $corners]} {
+  error "measurements of corners [dict keys $seen], not of $corners"
+}
+
+# -----------------------------------------------------------------------------
+# Reference pin and offsets of each clock's budgets
+# -----------------------------------------------------------------------------
+# The helper's reference registers differ between the corners. The pin is
+# chosen whose distance from them is the same at both corners, and each
+# delay takes that distance, late arrivals for -max and early ones for
+# -min. Only registers measured at every corner take part.
+proc views_times {clock} {
+  set found {}
+  if {![dict exists $::arrivals $clock]} {
+    return $found
+  }
+  dict for {pin by_corner} [dict get $::arrivals $clock] {
+    if {[dict size $by_corner] != [llength $::corners]} {
+      error "$clock: $pin is not measured at every corner"
     }
+    dict set found $pin [concat {*}[lmap corner $::corners { dict get $by_corner $corner }]]
   }
   return $found
 }
@@ -127,11 +195,11 @@ proc views_arrivals {clock} {
 set references {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set arrivals [views_arrivals $name]
-  if {![dict size $arrivals]} continue
-  set count [dict size $arrivals]
+  set times_of [views_times $name]
+  if {![dict size $times_of]} continue
+  set count [dict size $times_of]
   set sums [lrepeat [expr {2 * [llength $corners]}] 0.0]
-  dict for {pin times} $arrivals {
+  dict for {pin times} $times_of {
     set sums [lmap sum $sums time $times { expr {$sum + $time} }]
   }
   set targets [lmap sum $sums { expr {$sum / $count} }]
@@ -144,8 +212,25 @@ foreach clock [all_clocks] {
     }
   }
 
+  # Sign-off times each corner alone, and there the helper counts the
+  # budgets from the register nearest that corner's mean, a few ps off it.
+  # The arrivals of that register at each corner are the targets.
+  set targets {}
+  foreach corner $corners {
+    if {![dict exists $signoff_pins $name $corner]} {
+      error "$name: no reference pin of the helper at $corner"
+    }
+    set pin [dict get $signoff_pins $name $corner]
+    if {![dict exists $::arrivals $name $pin $corner]} {
+      error "$name: the helper's reference pin $pin at $corner is no register measured here"
+    }
+    lappend targets {*}[dict get $::arrivals $name $pin $corner]
+  }
+
+  # An SRAM's clock pin counts into the mean but is no reference.
   set best {}
-  dict for {pin times} $arrivals {
+  dict for {pin times} $times_of {
+    if {[dict exists $memories $pin]} continue
     set gaps [lmap target $targets time $times { expr {$target - $time} }]
     set early_gaps [lmap {early late} $gaps { set early }]
     set late_gaps [lmap {early late} $gaps { set late }]
@@ -358,10 +443,10 @@ foreach line $lines {
     lassign $call command arguments
     if {!$referenced && [lsearch -exact $arguments -reference_pin] >= 0} {
       set referenced 1
-      puts $target "# Budgets count from the mean clock arrival. Each clock's reference pin is"
-      puts $target "# the register whose distance from the mean is the same at every corner,"
-      puts $target "# and each delay below carries that distance, so the clocks must be"
-      puts $target "# propagated."
+      puts $target "# Budgets count from the register nearest the mean clock arrival at each"
+      puts $target "# corner. Each clock's reference pin is the register whose distance from"
+      puts $target "# those is the same at every corner, and each delay below carries that"
+      puts $target "# distance, so the clocks must be propagated."
       set entry [format "#   %-10s" "Mean (ns)"]
       foreach corner $corners {
         append entry [format %-18s $corner]
