@@ -84,6 +84,7 @@ proc chn_hang {branch target fanout} {
   set best_offset [expr {$branch_mean - $target}]
   set net $here
   set parity 0
+  lassign [chn_location $branch] x y
   while {[set driver [chn_driver $net]] ne "" && [chn_tree_cell [$driver getInst]]} {
     set input [[$driver getInst] findITerm A]
     if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
@@ -91,7 +92,22 @@ proc chn_hang {branch target fanout} {
     }
     set net [$input getNet]
     if {$parity || [chn_input_loads $net] >= $fanout} continue
-    set offset [expr {$branch_mean - ($branch_arrival - [get_property [chn_sta_pin $input] arrival_max_rise]) - $target}]
+
+    # A delay buffer's net is no place for a branch, and a branch far from a
+    # trunk buffer comes through a drop buffer, which takes about the trunk
+    # buffer's own delay.
+    set above [chn_driver $net]
+    if {$above eq "" || [string match clock_delay_* [[$above getInst] getName]]} continue
+    set arrival [get_property [chn_sta_pin $input] arrival_max_rise]
+    if {[chn_is_trunk [$above getInst]] && ![chn_is_trunk $branch]} {
+      lassign [chn_location [$above getInst]] above_x above_y
+      if {abs($x - $above_x) + abs($y - $above_y) > $::drop_reach} {
+        set above_in [get_property [chn_sta_pin [[$above getInst] findITerm A]] arrival_max_rise]
+        set above_out [get_property [chn_sta_pin $above] arrival_max_rise]
+        set arrival [expr {2 * $above_out - $above_in}]
+      }
+    }
+    set offset [expr {$branch_mean - ($branch_arrival - $arrival) - $target}]
     if {abs($offset) < abs($best_offset)} {
       set best $net
       set best_offset $offset
@@ -110,8 +126,12 @@ proc chn_reconnect {iterm net} {
   set cell [get_cells [[$iterm getInst] getName]]
   set kept [[$iterm getInst] isDoNotTouch]
   unset_dont_touch $cell
+  set old [$iterm getNet]
   $iterm disconnect
-  $iterm connect $net
+  chn_attach $iterm $net
+  if {[string match clock_drop_* [$old getName]]} {
+    chn_prune $old
+  }
   if {$kept} {
     set_dont_touch $cell
   }

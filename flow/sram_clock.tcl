@@ -14,12 +14,19 @@
 
 # The flow sources this file inside a procedure, so the state that the
 # procedures below share is global.
-global block db dbu row_height
+global block db dbu row_height drop_cell drop_reach drops drop_count
 
 set group_lead   0.25
 set group_fanout 8
 set group_cell   sg13g2_buf_16
 set leaf_cell    sg13g2_buf_8
+
+# A load more than drop_reach from a trunk buffer hangs on a drop buffer
+# beside it, so that the trunk nets stay short.
+set drop_cell  sg13g2_buf_16
+set drop_reach 100.0
+set drops      {}
+set drop_count 0
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -56,6 +63,65 @@ proc chn_center {iterms} {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
   }
   list $x $y
+}
+
+proc chn_location {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc chn_is_trunk {inst} {
+  string match clock_trunk_* [$inst getName]
+}
+
+# Connects a clock input to a net. A load that another trunk buffer does not
+# own, more than drop_reach from the trunk buffer that drives the net, is
+# given to a drop buffer beside that buffer. Loads in one eighth of the core
+# share a drop buffer, up to eight of them. The trunk net then carries only
+# short wires, and the long wire to a distant branch is the drop buffer's,
+# whose delay counts into that branch alone: before, such wires on the root
+# and entry nets made every tap 0.2 to 0.5 ns later after routing.
+proc chn_attach {iterm net} {
+  global block db dbu drop_cell drop_reach drops drop_count
+  set driver [chn_driver $net]
+  set inst [$iterm getInst]
+  if {$driver eq "" || ![chn_is_trunk [$driver getInst]] || [chn_is_trunk $inst]} {
+    $iterm connect $net
+    return
+  }
+  lassign [chn_location $inst] x y
+  lassign [chn_location [$driver getInst]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $drop_reach} {
+    $iterm connect $net
+    return
+  }
+  set core [$block getCoreArea]
+  set eighth [expr {([$core xMax] - [$core xMin]) / 8.0 / $dbu}]
+  set column [expr {int(($x - [$core xMin] / double($dbu)) / $eighth)}]
+  set index 0
+  while {1} {
+    set key [$net getName]/$column/$index
+    if {![dict exists $drops $key] || [$block findNet [dict get $drops $key]] eq "NULL"} {
+      set name clock_drop_$drop_count
+      incr drop_count
+      set master [$db findMaster $drop_cell]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {round($driver_x * $dbu - [$master getWidth] / 2.0)}] [expr {round($driver_y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set_dont_touch [get_cells $name]
+      dict set drops $key [$output getName]
+      utl::info FLW 994 [format "%s: drop buffer beside %s for column %d." $name [[$driver getInst] getName] $column]
+    }
+    set output [$block findNet [dict get $drops $key]]
+    if {[chn_input_loads $output] < 8} break
+    incr index
+  }
+  $iterm connect $output
 }
 
 # A tree cell left with no load goes, and so do its parents in turn.
@@ -168,7 +234,7 @@ foreach macro $macros {
   set group [chn_clock_buffer $group_cell ${prefix}_group_buffer $pin_x $capture_y $toward]
   set group_net [odb::dbNet_create $block ${prefix}_group]
   $group_net setSigType CLOCK
-  [$group findITerm A] connect $root
+  chn_attach [$group findITerm A] $root
   [$group findITerm X] connect $group_net
 
   # Leaf buffers, each for eight neighbouring capture registers
@@ -192,7 +258,7 @@ foreach macro $macros {
   # SRAM clock pins on the root net
   foreach iterm $clock_pins {
     $iterm disconnect
-    $iterm connect $root
+    chn_attach $iterm $root
   }
   foreach old [lsort -unique $old_nets] {
     chn_prune $old
