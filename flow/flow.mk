@@ -18,7 +18,7 @@ ECO_IMAGE    := $(FLOW_WORK)/eco.png
 PICTURE_EXE  ?= openroad
 
 .PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs \
-        congestion-map FORCE
+        congestion-map route-reserves FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -194,6 +194,25 @@ CLOCK_VARIANT ?= base
 CLOCK_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)
 CLOCK_SDC      = $(if $(filter 4_1_cts,$(CLOCK_STAGE)),4_cts,$(CLOCK_STAGE)).sdc
 CLOCK_REPORT   = $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/$(CLOCK_VARIANT)/clock_$(CLOCK_STAGE)$(if $(CLOCK_CORNER),_$(CLOCK_CORNER)).txt
+
+# -----------------------------------------------------------------------------
+# Global-route reserves, as a measurement
+# -----------------------------------------------------------------------------
+# The global route of the built tree at other Metal2 and Metal3 reserves, run
+# once with congestion allowed; the log's last congestion table counts the
+# overflow of each layer.
+RESERVES_METAL2 ?= 0.65
+RESERVES_METAL3 ?= 0.50
+RESERVES_DIR     = $(FLOW_WORK)/reserves/$(RESERVES_METAL2)_$(RESERVES_METAL3)
+
+route-reserves: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/route_reserves.tcl $(FLOW_ROOT)/flow/fastroute.tcl
+	@mkdir -p $(RESERVES_DIR)
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 RESERVES_DB=$< RESERVES_THREADS=4 \
+	RESERVES_METAL2=$(RESERVES_METAL2) RESERVES_METAL3=$(RESERVES_METAL3) \
+	RESERVES_REPORT=$(RESERVES_DIR)/congestion.rpt \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/route_reserves.tcl > $(RESERVES_DIR)/route.log 2>&1 \
+	  || { cat $(RESERVES_DIR)/route.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p' $(RESERVES_DIR)/route.log
 
 check-clock:
 	@mkdir -p $(dir $(CLOCK_REPORT))
