@@ -15,7 +15,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs bench-internal signoff clean power-table power-split
+        check-em docs bench-internal signoff clean power-table power-split port-figures
 
 all: place
 
@@ -87,6 +87,30 @@ power-table:
 
 power-split: eco
 	JOBS=$(JOBS) checks/power/power_split.sh
+
+# Port register arrivals of a sign-off run, and the hold that its inputs
+# need at the pins, from one timing session a mode and corner on that run's
+# netlist and parasitics
+PORT_RUN  ?= build/signoff/chn
+PORT_WORK ?= build/port_figures/$(notdir $(PORT_RUN))
+PORT_STA  ?= sta
+
+PORT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(PORT_WORK)/$(mode)_$(corner).tsv))
+
+# A session's stem is MODE_CORNER, for example func_slow_1p08V_125C.
+port_mode   = $(firstword $(subst _, ,$1))
+port_corner = $(patsubst $(call port_mode,$1)_%,%,$1)
+
+$(PORT_WORK)/%.tsv: $(ROOT)/flow/port_hold.tcl $(PORT_RUN)/layout/final.v
+	@mkdir -p $(@D)
+	PORT_LIBS="$(VIEWS_LIBS_$(word 2,$(subst _, ,$*)))" PORT_NETLIST=$(PORT_RUN)/layout/final.v \
+	PORT_SPEF=$(PORT_RUN)/parasitics/$(call port_corner,$*).spef \
+	PORT_CONSTRAINTS=$(ROOT)/constraints/chn_$(call port_mode,$*).sdc PORT_OUT=$@ \
+	  $(PORT_STA) -threads 1 -no_init -no_splash -exit $(ROOT)/flow/port_hold.tcl > $(PORT_WORK)/$*.log 2>&1 \
+	  || { cat $(PORT_WORK)/$*.log; rm -f $@; exit 1; }
+
+port-figures: $(PORT_SESSIONS)
+	python3 flow/port_figures.py $(PORT_RUN) $(PORT_WORK)
 
 # Testbench runs with the checks that read state inside the design
 bench-internal:
