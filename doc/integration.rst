@@ -23,28 +23,25 @@ Design Specification.
 These notes describe release 2.0, a new layout of the current sources on
 release 1.0's outline, with every signal pin at its release 1.0 place, a
 clock trunk along the strip and clock gates on the channelizer and the
-register banks. Run power-03 made the routed layout (DEF checksum
-19319cd060862e8d), and the sign-off command's timing, clock, electrical,
-parasitics, power, placement and routing checks ran on it, each with
-``--only`` in a run of its own. Figures from these runs name run power-03.
-The static drop and the grid currents of section 4 have not yet been
-computed on release 2.0's layout, so that section still gives release 1.0's
-figures, from run signoff-02 (a whole sign-off run that fed the grid along
-every supply strap) and run signoff-03 (fed only where the assumed chip grid
-crosses the block). Where release 1.0's figure helps to judge a change, it is
-given beside release 2.0's. The main figures are given below.
+register banks. The final layout is that of run signoff-07 (routed DEF
+checksum e8f6c19429ccf5cb), a whole sign-off run with the release bars that
+gave SIGNOFF PASS, and every figure of release 2.0 below is from that run
+unless another run is named. Where release 1.0's figure helps to judge a
+change, it is given beside release 2.0's. The main figures are given below.
 
 ====================== ====================================================== ==========
 Quantity               Value                                                  Run
 ====================== ====================================================== ==========
-die                    3,757.92 x 1,243.62 um (4.673 mm2)                     power-03
-cells                  124,491 placed, of which 97,888 logic cells            power-03
-memories               nine 512x32 two-port and one 256x32 single-port SRAM   power-03
-clocks                 ``clk`` 7.843 ns (127.5 MHz), ``cfg_clk`` 20 ns        power-03
-supply                 ``VDD`` and ``VSS``, 1.20 V (1.08 V slow, 1.32 V fast)  power-03
-power on the workload  95.67 mW at typ_1p20V_25C, of which clock 15.05 mW     power-03
+die                    3,757.92 x 1,243.62 um (4.673 mm2)                     signoff-07
+cells                  124,363 placed, of which 97,888 logic cells            signoff-07
+memories               nine 512x32 two-port and one 256x32 single-port SRAM   signoff-07
+clocks                 ``clk`` 7.843 ns (127.5 MHz), ``cfg_clk`` 20 ns        signoff-07
+supply                 ``VDD`` and ``VSS``, 1.20 V (1.08 V slow, 1.32 V fast)  signoff-07
+power on the workload  95.64 mW at typ_1p20V_25C, of which clock 14.97 mW     signoff-07
                        (release 1.0: 115.6 mW and 20.3 mW)
-signal layers          Metal1 to Metal5                                       power-03
+worst slack            setup +0.488 ns (slow), hold +0.123 ns (fast)          signoff-07
+static drop            0.121% on ``VDD``, 0.101% on ``VSS``                   signoff-07
+signal layers          Metal1 to Metal5                                       signoff-07
 ====================== ====================================================== ==========
 
 The abstract obstructs Metal1 to Metal5 over the whole block, and the supply
@@ -60,17 +57,31 @@ on Metal2 at the south edge (section 8).
 
 ``clk`` enters at the middle of the south edge, between the replica store and
 echo buffer 6, and ``cfg_clk`` enters at the south-east corner. The top of
-the ``clk`` tree is a trunk along the middle of the core, from an entry
-buffer at the port to a root at the centre and through three halving levels
-to eight column taps. The channelizer, the compressor and the quantizer sit
-behind clock gates hung on the trunk, and each of the 41 register bank
-gates is a sink of its column's tap (Design Specification, sections 5.7 to
-5.9 and 10.2). The ``clk`` tree has 2,158 buffers in 3 to 11 levels, and the
-``cfg_clk`` tree has 20 buffers in 7 levels. No tree drives more than 8 loads
-from one buffer. The two clocks are asynchronous to each other in functional
-operation.
+the ``clk`` tree is a trunk of 16 buffers along the middle of the core, from
+an entry buffer at the port to a root at the centre and through three
+halving levels to eight column taps. A branch, SRAM group or clock gate more
+than 100 um from the trunk buffer that feeds it hangs on a drop buffer
+placed beside that buffer, shared by up to eight such loads in one eighth of
+the core. The trunk nets then carry only short wires, and the long wire to
+a distant branch delays that branch alone. The final layout has 15 drop
+buffers. The channelizer, the compressor and the quantizer sit behind clock
+gates hung on the trunk, and each of the 41 register bank gates hangs on the
+trunk net that brings its registers closest to the mean arrival of the
+free-running registers. Each SRAM and its capture registers form a leaf
+group of their own, in which the SRAM clock leads the registers by two
+buffers (Design Specification, sections 5.7 to 5.9 and 10.2). Six small
+delay buffers trim branches that the trunk levels left early. The ``clk``
+tree has 2,197 buffers in 5 to 11 levels, and the ``cfg_clk`` tree has 19
+buffers in 7 levels. No tree drives more than 8 loads from one buffer. The
+two clocks are asynchronous to each other in functional operation.
 
-The trees measured on the routed database of run power-03 by the project's
+Before the drop buffers, long wires on the root and entry nets made every
+tap 0.2 to 0.5 ns later after routing. Against the layout of run
+signoff-06, the drop buffers brought the mean register latency at the slow
+corner from 1.941 to 1.595 ns and the skew from 1.495 to 0.393 ns (run
+clock-02).
+
+The trees measured on the routed database of run signoff-07 by the project's
 clock report (``make check-clock``) are given below. These figures use the
 layout tool's extraction and late arrivals. Skew is the spread over every
 register of the clock.
@@ -78,68 +89,76 @@ register of the clock.
 =========== ================= ========= ========= ========= ========= =========
 Clock       Corner            Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 =========== ================= ========= ========= ========= ========= =========
-``clk``     slow_1p08V_125C   12,590    1.369     2.279     2.562     1.193
-``clk``     fast_1p32V_m40C   12,590    0.657     0.988     1.147     0.490
-``cfg_clk`` slow_1p08V_125C   85        0.730     0.732     0.734     0.004
-``cfg_clk`` fast_1p32V_m40C   85        0.383     0.385     0.386     0.003
+``clk``     slow_1p08V_125C   12,590    1.302     1.595     1.695     0.393
+``clk``     fast_1p32V_m40C   12,590    0.586     0.706     0.746     0.160
+``cfg_clk`` slow_1p08V_125C   85        1.013     1.018     1.019     0.006
+``cfg_clk`` fast_1p32V_m40C   85        0.464     0.465     0.466     0.001
 =========== ================= ========= ========= ========= ========= =========
 
-The mean ``clk`` arrival is 0.46 ns later at the slow corner and 0.18 ns later
-at the fast corner than in release 1.0 (1.815 and 0.809 ns), so a chip tree
-balanced for release 1.0 must be balanced again (section 2.3). Most of the
-``clk`` skew lies between the register bank branches, whose mean arrivals
-range from 0.82 ns before to 0.38 ns after the mean of the free-running
-registers at the slow corner, and from 0.30 ns before to 0.19 ns after it at
-the fast corner. The channelizer, compressor and quantizer branches arrive
-0.12, 0.12 and 0.18 ns after that mean at the slow corner and 0.06, 0.01 and
-0.07 ns after it at the fast corner. Each of the ten SRAMs is clocked 0.28 to
-0.35 ns (slow) and 0.12 to 0.16 ns (fast) ahead of its capture registers.
-Every path between these branches met sign-off timing (run power-03).
+The mean ``clk`` arrival is 0.22 ns earlier at the slow corner and 0.10 ns
+earlier at the fast corner than in release 1.0 (1.815 and 0.809 ns), so a
+chip tree balanced for release 1.0 must be balanced again (section 2.3).
+Most of the ``clk`` skew lies between the unit branches and the
+free-running registers, whose mean arrival is 1.460 ns at the slow corner
+and 0.656 ns at the fast corner. The channelizer, compressor and quantizer
+branches arrive 0.214, 0.164 and 0.112 ns after that mean at the slow corner
+and 0.078, 0.045 and 0.082 ns after it at the fast corner. The register
+bank branches lie from 0.017 ns before to 0.084 ns after it at the slow
+corner and from 0.011 ns before to 0.037 ns after it at the fast corner,
+except the branch of coefficient word 12 at 0.153 and 0.061 ns after it.
+Each of the ten SRAMs is clocked 0.278 to 0.323 ns (slow) and 0.120 to
+0.143 ns (fast) ahead of its capture registers. Every path between these
+branches met sign-off timing (run signoff-07).
 
 2.2 Arrival at the port registers
 ---------------------------------
 
 The port registers are the registers on a timed path to or from a signal port
-in the functional mode (157 for ``clk`` and 78 for ``cfg_clk`` in the sign-off
+in the functional mode (157 for ``clk`` and 79 for ``cfg_clk`` in the sign-off
 command's count). Their clock arrivals were taken from the per-register
-arrivals of the sign-off command's timing run on the layout of run power-03,
-which are midway between the early and the late arrival, with the sign-off
-command's extraction (maximum RC at the slow corner, minimum at the fast
-corner) and 5% derates. The reference is the mean arrival over every register
-of the clock, from which the port budgets count, and the port skew is the
-largest distance of a port register from it. The figures are listed below.
+arrivals of the sign-off command's timing run in run signoff-07, which are
+midway between the early and the late arrival, with the sign-off command's
+extraction (maximum RC at the slow corner, minimum at the fast corner) and
+5% derates. The port skew is the largest distance of a port register from
+the mean arrival over every register of the clock. The reference is the
+register that the sign-off command's budget helper picks at that corner,
+the one nearest the mean, and the port budgets count from its arrival,
+which lies within 0.1 ps of the mean. The figures, given by ``make
+port-figures`` on the run, are listed below.
 
 =========== ================= ========= ========= ========= ============== ==============
 Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns)
 =========== ================= ========= ========= ========= ============== ==============
-``clk``     slow_1p08V_125C   1.909     2.274     2.505     2.347          0.438
-``clk``     fast_1p32V_m40C   0.792     0.978     1.042     0.990          0.197
-``cfg_clk`` slow_1p08V_125C   0.793     0.795     0.798     0.796          0.002
-``cfg_clk`` fast_1p32V_m40C   0.419     0.424     0.426     0.424          0.005
+``clk``     slow_1p08V_125C   1.342     1.482     1.708     1.622          0.280
+``clk``     fast_1p32V_m40C   0.609     0.660     0.745     0.707          0.098
+``cfg_clk`` slow_1p08V_125C   1.074     1.077     1.079     1.077          0.003
+``cfg_clk`` fast_1p32V_m40C   0.451     0.455     0.460     0.455          0.005
 =========== ================= ========= ========= ========= ============== ==============
 
 The sign-off command holds the port skew within 0.5 ns for ``clk`` and 0.6 ns
-for ``cfg_clk``. The earliest port register of ``clk`` is the echo buffer
-capture register that starts scan chain 6, and the latest at the slow corner
-is the line descriptor queue register that ends scan chain 3 and drives
-``scan_out[3]``.
+for ``cfg_clk``. The earliest port register of ``clk`` is the formatter
+input register ``u_input.in_i[5]`` at both corners. The latest is the
+polyphase filter register that ends scan chain 1 and drives ``scan_out[1]``
+at the slow corner, and the quantizer register that starts scan chain 9 at
+the fast corner.
 
 2.3 Balancing the block
 -----------------------
 
 The port budgets of section 3 count from the reference of section 2.2, the
-mean clock arrival at the registers of the block. The chip clock tree must
-therefore treat each clock pin of the block as a sink with that insertion
-delay, 2.347 ns for ``clk`` and 0.796 ns for ``cfg_clk`` at the slow corner
-and 0.990 ns and 0.424 ns at the fast corner. Release 1.0 needed 1.859 and
-0.772 ns at the slow corner and 0.812 and 0.414 ns at the fast corner, so the
-``clk`` pin must be clocked 0.488 ns earlier against the chip registers than
-for release 1.0 at the slow corner, and 0.178 ns earlier at the fast corner.
-The chip registers that face the ports are then clocked together with the
-registers inside. The ``clk`` tree of the block is 2.4 times as deep at the
-slow corner as at the fast corner, so a chip tree balanced at the slow corner
-differs at the fast corner, and the hold of section 3 must be checked there
-with the fast timing view.
+register nearest the mean clock arrival at each corner. The chip clock tree
+must therefore treat each clock pin of the block as a sink with that
+insertion delay, 1.622 ns for ``clk`` and 1.077 ns for ``cfg_clk`` at the
+slow corner and 0.707 ns and 0.455 ns at the fast corner. Release 1.0
+needed 1.859 and 0.772 ns at the slow corner and 0.812 and 0.414 ns at the
+fast corner. Against the chip registers, the ``clk`` pin must therefore be
+clocked 0.237 ns later than for release 1.0 at the slow corner and 0.105 ns
+later at the fast corner, and the ``cfg_clk`` pin 0.305 ns and 0.041 ns
+earlier. The chip registers that face the ports are then clocked together
+with the registers inside. The ``clk`` tree of the block is 2.3 times as deep
+at the slow corner as at the fast corner, so a chip tree balanced at the
+slow corner differs at the fast corner, and the hold of section 3 must be
+checked there with the fast timing view.
 
 Release 1.0's timing views carry ``max_clock_tree_path`` and
 ``min_clock_tree_path`` on the clock pins (``clk`` 1.960 and 1.238 ns in the
