@@ -206,7 +206,7 @@ Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns
 =============
 
 The block was signed off with the functional budgets below, counted from the
-reference arrival of the port's clock (run power-03). The minimum of 0 on
+reference arrival of the port's clock (run signoff-07). The minimum of 0 on
 every input means that the input must not change before that edge.
 
 ============== ========================================= =========== ========= ========== =========
@@ -237,27 +237,37 @@ output comes straight from a register.
 Because the clock tree of the block delays the clock to the registers, the
 inputs need hold time at the pins. The hold required after the rising edge at
 the clock pin is listed below for the worst bit of each group, with release
-1.0's slow and fast figures beside it. The release 2.0 figures come from a timing session
-on the sign-off parasitics of run power-03 with the functional constraints,
-which gave the sign-off hold slack of every input, and are the early clock
-arrival at the reference less that slack and the 50 ps hold uncertainty.
-Release 1.0's figures were read from its timing views at a transition of
-about 0.1 ns. A negative figure means that the input may change that long
-before the edge.
+1.0's slow and fast figures beside it. The release 2.0 figures are given by
+``make port-figures`` on run signoff-07. A timing session at each corner on
+the run's final netlist and parasitics with the functional constraints gives
+the worst hold or removal slack from every input. Each figure is the port's
+arrival in that session, which is the early clock arrival at the reference
+pin with the minimum input delay of 0, less that slack and the 50 ps hold
+uncertainty. The sessions agree with the sign-off run's reference arrivals
+and with every input slack that its timing tables list within 1 ps. Those
+tables keep only the worst path of each endpoint, and they list no hold path
+from 41 of the 42 register port inputs. Release 1.0's figures were read from
+its timing views at a transition of about 0.1 ns. A negative figure means
+that the input may change that long before the edge.
 
 ============== ========================================= =========== ========== ========== ============
 Interface      Inputs                                    Clock       Hold, slow Hold, fast Release 1.0
                                                                      (ns)       (ns)       (ns)
 ============== ========================================= =========== ========== ========== ============
-formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.67       0.74       1.37, 0.53
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.06       0.50       1.37, 0.53
                ``adc_q``
-downlink       ``dl_ready``                              ``clk``     1.63       0.72       1.15, 0.44
-scan           ``scan_in``                               ``clk``     1.70       0.74       1.17, 0.45
-core reset     ``rst_n``, release                        ``clk``     1.01       0.50       0.62, 0.24
-register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.83      -0.19      -0.52, -0.13
+downlink       ``dl_ready``                              ``clk``     0.94       0.44       1.15, 0.44
+scan           ``scan_in``                               ``clk``     0.87       0.45       1.17, 0.45
+core reset     ``rst_n``, release                        ``clk``     0.47       0.27       0.62, 0.24
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.46      -0.14      -0.52, -0.13
                ``cfg_wdata``
-register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.19      -0.67      -2.47, -0.93
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.08      -0.70      -2.47, -0.93
 ============== ========================================= =========== ========== ========== ============
+
+The worst bits are ``adc_i[5]``, ``scan_in[8]`` and ``cfg_wdata[26]`` at
+both corners. Each ``clk`` input group now needs 0.15 to 0.31 ns less hold
+at the slow corner than in release 1.0, because the tree is shallower, and
+within 0.03 ns of release 1.0's hold at the fast corner.
 
 A chip tree balanced as in section 2.3 supplies this hold, because the chip
 registers that drive the inputs are then clocked at the reference arrival
@@ -397,12 +407,15 @@ Shift runs at 25 MHz, with ``clk`` and ``cfg_clk`` driven from one tester
 waveform (40 ns period, rising at 0 and falling at 20 ns). Chain 9 passes
 from ``clk`` flip-flops into ``cfg_clk`` flip-flops with no lockup latch, so
 the two clock pins must see the same edge. In ``shift`` the worst hold from
-``clk`` to ``cfg_clk`` is 0.76 ns at the fast corner and 2.09 ns at the slow
-corner, taken from a timing session on the parasitics of run power-03 with
-the shift constraints (release 1.0: 0.54 and 1.55 ns). ``cfg_clk`` must
-therefore not reach its pin later than ``clk`` by that much. An earlier
-``cfg_clk`` costs only setup slack, of which ``shift`` has at least 22.5 ns
-(run power-03).
+``clk`` to ``cfg_clk`` is 0.36 ns at the fast corner and 0.90 ns at the slow
+corner (release 1.0: 0.54 and 1.55 ns), on the path into the first stage of
+the acknowledge synchronizer. It is taken from a timing session on the final
+netlist and parasitics of run signoff-07 with the shift constraints (``make
+port-figures``). ``cfg_clk`` must therefore not reach its pin later than
+``clk`` by that much. The margin is smaller than release 1.0's because
+``cfg_clk`` now reaches its registers later and ``clk`` earlier (section
+2.3). An earlier ``cfg_clk`` costs only setup slack, of which ``shift`` has
+at least 22.7 ns (run signoff-07).
 
 The chains of the placed netlist, traced by the project's scan check, are
 listed below with the flip-flop that drives each ``scan_out``.
@@ -425,8 +438,9 @@ Chain Flip-flops  Last flip-flop                                                
 Every chain ends on a flip-flop that the core reset clears, so every
 ``scan_out`` is 0 during a core reset. Chain 9 ends on the second ``cfg_clk``
 stage of the core reset's synchronizer, as in release 1.0. The chain ends
-above are those of run signoff-06, whose stitch may end a chain only on a
-flip-flop that ``rst_n`` clears. The first layout of release 2.0 (run
+above are those of runs signoff-06 and signoff-07, whose stitch may end a
+chain only on a flip-flop that ``rst_n`` clears. The first layout of
+release 2.0 (run
 power-03) had ended chain 9 on the register port's reset synchronizer,
 which only ``cfg_rst_n`` clears, and the testbench found ``scan_out[9]`` at
 1 during a core reset on its final netlist.
