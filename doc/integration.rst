@@ -316,59 +316,63 @@ power section of the sign-off configuration (written by
 ``flow/power_sources.py`` from the routed DEF). A chip grid at a wider pitch
 or with fewer feeds must have the drop run again with its own points.
 
-At the workload's 95.67 mW (run power-03) the block draws about 80 mA at
-1.20 V, an average of 0.54 mA for each ``VDD`` feed point. The grid currents
-of release 2.0 have not been computed yet. In release 1.0, at 115.6 mW, no
-TopMetal1 segment beside a feed carried more than 0.96 mA (run signoff-03),
-so no feed point took more than about 1.9 mA, which a single TopVia2 cut
-carries at under a quarter of the LEF's DC limit.
+At the workload's 95.64 mW (run signoff-07) the block draws about 80 mA at
+1.20 V, an average of 0.54 mA for each ``VDD`` feed point. No TopMetal1
+segment carried more than 0.72 mA on ``VDD`` or 0.69 mA on ``VSS`` (run
+signoff-07), so no feed point took more than about 1.4 mA, which a single
+TopVia2 cut carries at under a fifth of the LEF's DC limit. In release 1.0,
+at 115.6 mW, the largest was 0.96 mA (run signoff-03).
 
 4.2 Static drop
 ---------------
 
-The static drop inside the block is listed below for both ways of feeding
-the grid, with ideal sources at the feed points and the activity of the
-workload at the typical corner. Both runs are release 1.0's, on its layout
-at 115.6 mW. Release 2.0 keeps the grid and the feed points, and its drop has
-not been computed yet.
+The static drop inside the block is listed below, with ideal sources at
+the feed points and the activity of the workload at the typical corner.
+Release 2.0's drop was computed in run signoff-07 with the 147 and 150
+chip-grid feed points of section 4.1 that the sign-off configuration lists.
+Release 1.0's runs, on its layout at 115.6 mW, are given beside it, one of
+them fed along every TopMetal1 strap.
 
-=========== ============================================== ================== ==================
-Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
-=========== ============================================== ================== ==================
-signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
-signoff-03  the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
-=========== ============================================== ================== ==================
+======= =========== ============================================== ================== ==================
+Release Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
+======= =========== ============================================== ================== ==================
+2.0     signoff-07  the 147 and 150 chip-grid crossings            0.121% (1.45 mV)   0.101% (1.21 mV)
+1.0     signoff-03  the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
+1.0     signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
+======= =========== ============================================== ================== ==================
 
 The specification's limit of 3% per rail covers the chip and the block
 together, because their drops add. The block's share is its drop with the
-chip-grid feed (run signoff-03), 0.155% on ``VDD`` and 0.141% on ``VSS``, which
-leaves the chip grid 2.845% on ``VDD`` and 2.859% on ``VSS`` from the supply
-pads to the TopMetal1 straps.
+chip-grid feed (run signoff-07), 0.121% on ``VDD`` and 0.101% on ``VSS``,
+which leaves the chip grid 2.879% on ``VDD`` and 2.899% on ``VSS`` from the
+supply pads to the TopMetal1 straps.
 
 4.3 Current density
 -------------------
 
-The grid's currents from run signoff-03, on release 1.0's layout, were judged
-against the DC current limits of the technology LEF by the project's grid
-current check (``checks/em/check_em.py``). The LEF's limits hold at 105 C,
-and the slow corner is 125 C. The ratios below are the worst current of each
-part of the grid against its limit, over both nets, with the estimate at
-125 C.
+The grid's currents from run signoff-07 were judged against the DC current
+limits of the technology LEF by the project's grid current check (``make
+check-em``), which passed all 1,095,270 wire and via items of both
+nets. The LEF's limits hold at 105 C, and the slow corner is 125 C. The
+ratios below are the worst current of each part of the grid against its
+limit, over both nets, with the estimate at 125 C and release 1.0's ratio
+at 105 C (run signoff-03).
 
-================================= ================ ==================
-Part of the grid                  105 C (LEF)      125 C (estimate)
-================================= ================ ==================
-Metal1 links into cell pins       0.347            0.69
-Metal1 rails                      0.147            0.29
-Via1 to Via4                      0.029            0.06
-TopMetal1 straps                  0.029            0.06
-TopVia1                           0.021            0.04
-Metal4 links into SRAM pins       0.017            0.03
-Metal5 straps                     0.002            0.004
-================================= ================ ==================
+================================= ================ ================== ==================
+Part of the grid                  105 C (LEF)      125 C (estimate)   Release 1.0, 105 C
+================================= ================ ================== ==================
+Metal1 links into cell pins       0.330            0.66               0.347
+Metal1 rails                      0.123            0.25               0.147
+Via1 to Via4                      0.029            0.06               0.029
+TopMetal1 straps                  0.022            0.04               0.029
+TopVia1                           0.021            0.04               0.021
+Metal4 links into SRAM pins       0.011            0.02               0.017
+Metal5 straps                     0.001            0.003              0.002
+================================= ================ ================== ==================
 
 The links into cell and SRAM pins lie outside the grid's own shapes and are
-judged at the layer's minimum width. The whole run with every strap fed
+judged at the layer's minimum width. The worst link is a ``VDD`` link into a
+cell pin. On release 1.0's layout, the whole run with every strap fed
 (signoff-02) gave 0.344 at worst, with no current in TopMetal1.
 
 The estimate at 125 C uses Black's equation, in which the time to failure is
@@ -377,8 +381,8 @@ limits give at 105 C (378.15 K), the allowed density at 125 C (398.15 K) is
 the 105 C limit times exp(-(Ea / nk)(1/378.15 K - 1/398.15 K)). With an
 activation energy Ea of 0.9 eV and a current exponent n of 2, both assumed
 because the kit gives neither, the factor is 0.50. Every ratio then doubles,
-and the worst link stands at about 0.69 of its limit, a margin of about 30%.
-With 0.7 eV the factor would be 0.58 and the worst link 0.60. The currents
+and the worst link stands at about 0.66 of its limit, a margin of about 34%.
+With 0.7 eV the factor would be 0.58 and the worst link 0.57. The currents
 come from the workload's power at the typical corner and were not recomputed
 at 125 C.
 
@@ -440,10 +444,9 @@ Every chain ends on a flip-flop that the core reset clears, so every
 stage of the core reset's synchronizer, as in release 1.0. The chain ends
 above are those of runs signoff-06 and signoff-07, whose stitch may end a
 chain only on a flip-flop that ``rst_n`` clears. The first layout of
-release 2.0 (run
-power-03) had ended chain 9 on the register port's reset synchronizer,
-which only ``cfg_rst_n`` clears, and the testbench found ``scan_out[9]`` at
-1 during a core reset on its final netlist.
+release 2.0 (run power-03) had ended chain 9 on the register port's reset
+synchronizer, which only ``cfg_rst_n`` clears, and the testbench found
+``scan_out[9]`` at 1 during a core reset on its final netlist.
 
 The 12,675 flip-flops of release 2.0 each sit on exactly one chain. The 85
 ``cfg_clk`` flip-flops are the last 85 of chain 9 (positions 1,183 to
