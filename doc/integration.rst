@@ -163,34 +163,49 @@ checked there with the fast timing view.
 Release 1.0's timing views carry ``max_clock_tree_path`` and
 ``min_clock_tree_path`` on the clock pins (``clk`` 1.960 and 1.238 ns in the
 slow view, 0.787 and 0.507 ns in the fast view, at a 0.1 ns clock
-transition). At the same transition release 2.0's views give 2.395 and
-0.984 ns in the slow view and 0.980 and 0.430 ns in the fast view, with the
-late derate on the maximum and the early derate on the minimum. The minimum
-comes from the SRAM clock pins, which lead their capture registers by
-design, and in release 2.0 also from the early register bank branches, so
-the block should be balanced to the mean above and not to the minimum.
+transition). At the same transition release 2.0's views give 1.803 and
+0.970 ns in the slow view and 0.728 and 0.404 ns in the fast view for
+``clk``, and 1.053 and 0.948 ns and 0.407 and 0.366 ns for ``cfg_clk``, with
+the late derate on the maximum and the early derate on the minimum (layout
+of run signoff-07). The minimum of ``clk`` comes from the SRAM clock pins,
+which lead their capture registers by design, so the block should be
+balanced to the reference above and not to the minimum.
 
 The hand-off SDC gives each budget with its reference pin
 (``-reference_pin``), so that a session with the netlist and SPEF of the
-block times the ports as they were signed off. On release 2.0's clock tree no
-register sits within 11 ps of the mean at both corners, so the pin is the
-register whose distance from the mean is the same at both corners, and every
-delay of its clock carries that distance (late arrivals for ``-max``, early
-ones for ``-min``, added to input delays and taken from output delays). The
-pins, their arrivals and the offsets with the sign-off command's extraction
-are listed below.
+block times the ports as they were signed off. The SDC is written in
+OpenSTA, the timer of the sign-off command, with one corner in a session,
+on the views' netlist and the sign-off parasitics. In each session the
+sign-off command's budget helper picks the register nearest the mean
+arrival at that corner, and the budgets of that corner are aimed at its
+arrival. One pin must serve both corners, so the reference pin is the
+register whose distance from the two picks is the same at both corners, and
+every delay of its clock carries that distance (late arrivals for ``-max``,
+early ones for ``-min``, added to input delays and taken from output
+delays). The pins, their arrivals with the sign-off command's extraction
+and the offsets are listed below.
 
 =========== ============================================== ========== ========== ============= ============
 Clock       Reference pin                                  Slow (ns)  Fast (ns)  Early offset  Late offset
 =========== ============================================== ========== ========== ============= ============
-``clk``     ``u_fft.pair_diff_i[0][10]$_DFFE_PN0P_/CLK``    2.381      1.020      -0.0282       -0.0312
-``cfg_clk`` ``u_cfg_reset_sync.stages[0]$_DFF_PN0_/CLK``    0.796      0.424      -0.0001       -0.0001
+``clk``     ``u_regs.coef_word[12][31]$_DFF_PN0_/CLK``      1.633      0.720      -0.0119       -0.0132
+``cfg_clk`` ``u_cfg_port.payload_wdata[28]$_DFFE_PP_/CLK``  1.079      0.457      -0.0017       -0.0019
 =========== ============================================== ========== ========== ============= ============
+
+The ``clk`` pin lies in the branch of coefficient word 12, about 12 ps after
+the helper's picks, and its distance from them agrees between the corners
+within 0.7 ps. At the slow corner the helper in the SDC's session picked
+``u_compressor.shadow_state[0]``, where the sign-off run's own session had
+picked ``u_compressor.u_datapath.stage1_carry_i[4][7]``. Without the layout
+database the helper counts the 19 SRAM clock pins into the mean, which the
+sign-off run leaves out, so the mean ``clk`` arrival in the SDC's session
+is 0.67 ps lower.
 
 Loaded alone with the netlist, the sign-off parasitics and one corner's
 libraries, the hand-off SDC gives the worst port slack of every port group
-within 0.58 ps of the sign-off run on release 2.0, in both modes at both
-corners (the views check of ``make views``).
+within 1.38 ps of the sign-off run at the slow corner and within 0.40 ps at
+the fast corner, in both modes (the views check of ``make views`` on the
+layout of run signoff-07).
 
 Release 1.0's hand-off SDC used the reference pins below, and gave the worst
 port slack of every port group within 1.24 ps of its sign-off run.
@@ -277,7 +292,7 @@ The register port's crossings between ``clk`` and ``cfg_clk`` are bounded in
 the constraints with ``set_max_delay -from`` and ``-to`` a clock, and their
 hold is dropped. The timing models carry the register check behind a
 crossing bound in place of the bound, so ``rst_n`` carries a setup arc
-against ``cfg_clk`` (about +1.60 ns in release 2.0's slow model at a 0.1 ns
+against ``cfg_clk`` (about +1.40 ns in release 2.0's slow model at a 0.1 ns
 transition, and setup and hold arcs of about +1.58 and -1.27 ns in release
 1.0's) where the block has only the 20 ns bound. The chip's constraints must
 repeat the two crossing bounds of the hand-off SDC for the block's clock
@@ -534,7 +549,7 @@ at each of the 81 clocked inputs, clock to output at the 77 outputs, and at
 ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and the
 minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry no
 arcs, because both are held constant in the functional mode. The slow
-model's minimum ``clk`` period is 7.178 ns.
+model's minimum ``clk`` period is 7.192 ns (layout of run signoff-07).
 
 Each setup or hold arc is the worst margin over the registers that its port
 reaches, counted with the capture clock's latency, and recovery and removal
@@ -611,28 +626,32 @@ Via1 to Via4 (1.000 to 1.227 at the slow corner, 0.250 to 0.830 at the fast
 corner). The views check holds the total and each of the 100 longest nets to
 that band, with 5% and 10% beyond it for the extractors' own geometry, and
 holds capacitance within 3% in total and 12% on each of those nets. The
-figures on release 1.0 against the sign-off extraction of the same layout
-are listed below, before and after the kit's resistances were applied.
+figures against the sign-off extraction of the same layout are listed
+below, for release 1.0 before and after the kit's resistances were applied,
+and for release 2.0 on the layout of run signoff-07.
 
-================= ================================ ============== ==============
-Corner            Figure, views over sign-off       Before         After
-================= ================================ ============== ==============
-slow_1p08V_125C   total capacitance                1.013          1.013
-slow_1p08V_125C   total resistance                 0.260          1.021
-slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145
-slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097
-fast_1p32V_m40C   total capacitance                1.016          1.016
-fast_1p32V_m40C   total resistance                 0.203          0.334
-fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747
-fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100
-================= ================================ ============== ==============
+================= ================================ ============== ============== ==============
+Corner            Figure, views over sign-off      Release 1.0,   Release 1.0,   Release 2.0
+                                                   before         after
+================= ================================ ============== ============== ==============
+slow_1p08V_125C   total capacitance                1.013          1.013          1.016
+slow_1p08V_125C   total resistance                 0.260          1.021          1.020
+slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145 1.043 to 1.140
+slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097 0.951 to 1.014
+fast_1p32V_m40C   total capacitance                1.016          1.016          1.018
+fast_1p32V_m40C   total resistance                 0.203          0.334          0.331
+fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747 0.416 to 0.732
+fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100 0.953 to 1.017
+================= ================================ ============== ============== ==============
 
-The total capacitance is 1,360.0 pF against 1,342.1 pF at the slow corner.
-The register port outputs read up to 10% more capacitance than the sign-off
-extraction, because the layout tool's extractor finds more coupling on them
-(18 against 7 fF on ``cfg_rdata[28]``) while their ground capacitance agrees
-within 4%. The views' SPEF suits chip-level timing at the block's corners,
-but a chip-level sign-off should extract the block again, as the sign-off run
+The total capacitance of release 2.0 at the slow corner is 1,287.6 pF
+against 1,267.9 pF in the sign-off extraction (release 1.0: 1,360.0 pF
+against 1,342.1 pF). In release 1.0 the register port outputs read up to
+10% more capacitance than the sign-off extraction, because the layout
+tool's extractor finds more coupling on them (18 against 7 fF on
+``cfg_rdata[28]``) while their ground capacitance agrees within 4%. The
+views' SPEF suits chip-level timing at the block's corners, but a
+chip-level sign-off should extract the block again, as the sign-off run
 did.
 
 7.4 Checks
@@ -679,24 +698,45 @@ failed its item (the planted vias at 0.257 of the sign-off resistance). The
 release 1.1 settings were tried on release 1.0's layout and sign-off run,
 where all 17 items passed and all four planted faults failed.
 
-On the first layout of release 2.0 (run power-03, routed DEF checksum
-19319cd060862e8d) the views check passed all 17 items, and each planted fault failed its item (the planted vias at
-0.251 of the sign-off resistance, the planted ``adc_valid`` arc 100.0 ps off
-the flat block). Both models gave every port slack within 0.05 ps of the
-flat block. That agreement holds at the check's 0.1 ns transition and 20 fF
-load, which are points of the models' tables, and was not measured between
-them. Before the models were measured in OpenSTA, ``model_slow`` failed on
-this layout with the ``dl_ready`` hold 25.8 ps from the flat block.
+On the final layout of release 2.0 (run signoff-07, routed DEF checksum
+e8f6c19429ccf5cb) the views check passed all 17 items and failed none, and
+each planted fault failed its item (the planted vias at 0.251 of the
+sign-off resistance, the planted ``adc_valid`` arc 100.0 ps off the flat
+block). Both models gave every one of the 316 port slacks within 0.05 ps of
+the flat block. That agreement holds at the check's 0.1 ns transition and
+20 fF load, which are points of the models' tables, and was not measured
+between them. The stand-alone SDC gave every port group's worst slack
+within 1.38 ps of sign-off at the slow corner and 0.40 ps at the fast
+corner.
 
-On the signed-off layout (run signoff-06, routed DEF checksum
-ae8c162b6b0fdea1), whose scan stitch differs, 15 items passed and
-``sdc_func_slow`` and ``sdc_shift_slow`` failed: one port group's worst
-slack is 5.15 ps from sign-off's against a tolerance of 2.0 ps. The cause
-was not looked into on this layout. The views of release 2.0 are not released until that
-item passes, and the planted faults were not run on this layout.
+Two earlier layouts of release 2.0 failed an item. On the layout of run
+power-03, ``model_slow`` missed the ``dl_ready`` hold by 25.8 ps before the
+models were measured in OpenSTA (section 7.2). On the layout of run
+signoff-06, ``sdc_func_slow`` and ``sdc_shift_slow`` missed one port group's
+worst slack by 5.15 ps, when the SDC's budgets still counted from the mean
+arrival, measured in the layout tool with both corners loaded.
 
-DRC on the GDS ran the kit's main and extra rules without the density rules,
-and the SRAMs were checked only at their boundaries (run signoff-04).
+The checksums of release 2.0's views, written from the final layout of run
+signoff-07, are listed below.
+
+================ ==================================== ==========================
+View             File                                 SHA-256 (first 16 digits)
+================ ==================================== ==========================
+GDS              ``chn_top.gds``                      7fd69062acec7912
+LEF              ``chn_top.lef``                      222778b565dc0744
+Netlist          ``chn_top.v``                        65978108dbb9940b
+Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      1a6e503032634358
+Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      6cbb9f9254d8bbbd
+SPEF, slow       ``chn_top_slow.spef``                7cd999837b8cfa23
+SPEF, fast       ``chn_top_fast.spef``                4bdb1be8ed1af2d1
+SDC, ``func``    ``chn_top_func.sdc``                 1330dd757587c2b6
+SDC, ``shift``   ``chn_top_shift.sdc``                00007c7b5e20e227
+================ ==================================== ==========================
+
+DRC on release 2.0's GDS ran the kit's main rules in run signoff-07. The
+kit's extra rules, which a release run leaves out at this size, and the
+density rules were not run, and the SRAMs were checked only at their
+boundaries. Release 1.0's GDS also passed the extra rules (run signoff-03).
 
 8 Pins
 ======
