@@ -30,6 +30,9 @@ clock-01    66bec31 clock trunk      +0.258    0         +0.119    0        --  
 power-02    ca195a6 clock gates      -0.499    -1.443    +0.111    0        --    4.67 mm2 die    power-02.rst
 power-03    ac142ef release 2.0 flow +0.511    0         +0.118    0        --    4.67 mm2 die    power-03.rst
 signoff-06  20ef75f release 2.0      +0.431    0         +0.085    0        0     4.67 mm2 die    signoff-06.rst
+clock-02    b4e7775 short trunk nets +0.488    0         +0.123    0        --    4.67 mm2 die    clock-02.rst
+signoff-07  63bf0b0 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
+signoff-08  cc21525 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -47,6 +50,13 @@ trials on that design, power-02 the clock gates of the channelizer and the
 register file with the tree of release 1.0, and power-03 the layouts that
 decided release 2.0's flow. Their timing comes from the sign-off command's
 checks run alone with ``--only``; they ran no DRC.
+
+signoff-06 signed off the first layout of release 2.0 (DEF checksum
+ae8c162b6b0fdea1). clock-02 found why its clock tree came out deeper than
+planned and kept the trunk's nets short. signoff-07 signed off the new
+layout (DEF checksum e8f6c19429ccf5cb) at the code commit, and signoff-08
+rebuilt it at the release commit, after the sign-off record was written on
+it.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of
