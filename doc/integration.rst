@@ -734,7 +734,8 @@ SDC, ``shift``   ``chn_top_shift.sdc``                00007c7b5e20e227
 ================ ==================================== ==========================
 
 DRC on release 2.0's GDS ran the kit's main rules in run signoff-07. The
-kit's extra rules, which a release run leaves out at this size, and the
+kit's extra rules, which a release run leaves out at this size, passed in a
+DRC check of their own on the same layout (run signoff-07, section 6). The
 density rules were not run, and the SRAMs were checked only at their
 boundaries. Release 1.0's GDS also passed the extra rules (run signoff-03).
 

@@ -73,3 +73,8 @@ clone of commit bba028a took 2,438 s and failed one step: the ECO's routed
 checks also ran the goals check, which judges the specification's testbench
 and die area goals that only a whole run measures, so commit 0a96083 left
 it to ``make signoff-eco1``.
+
+On a clean clone of commit 8483991 CI took 1,746 s alone (16 of 16 steps).
+On the machine of run signoff-07 it took 846 s on a clean clone of commit
+5beafb6 (16 of 16 steps, routing 150 s and routed checks 523 s), beside one
+single-threaded DRC job.

@@ -118,3 +118,18 @@ reset's recovery from ``rst_n``.
 * The sign-off command's RTL check settles 416 of its 40,919 compare points
   on random cycles only. The project's own equivalence check proves the
   layout netlist equal to the RTL in full.
+
+6 DRC with the Kit's Extra Rules
+================================
+
+A release run of this size runs only the kit's main DRC rules, so the drc
+check was run alone without the release bars on signoff-07's layout
+(``signoff run signoff/chn.toml --only drc -j 4`` in a folder of its own).
+It ran the main and the extra rules, 862 KLayout rules in all, and passed
+in 4,741 s:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4741 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
