@@ -196,7 +196,12 @@ sign-off's budget helper picks at each corner. `make views-check-bad` plants
 a fault in each and sees it fail. On the layout of run signoff-07 (DEF
 e8f6c19429ccf5cb) all 17 items passed, the SDC's port slacks within
 1.38 ps of sign-off's at the slow corner and 0.40 ps at the fast corner,
-and each of the four planted faults (timing model, LEF against GDS, parasitics, release pins) failed its check. The checksums of these views follow.
+and each of the four planted faults (timing model, LEF against GDS,
+parasitics, release pins) failed its check. A second `make views` on the
+layout of run signoff-08 gave the same checksum for every view but the GDS,
+whose structure dates differ; KLayout's layout comparison found the two GDS
+files equal, and the `base` variant's GDS different. The checksums of the
+views follow.
 
 | View | File | SHA-256 (first 16 digits) |
 |---|---|---|
