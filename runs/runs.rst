@@ -33,6 +33,7 @@ signoff-06  20ef75f release 2.0      +0.431    0         +0.085    0        0   
 clock-02    b4e7775 short trunk nets +0.488    0         +0.123    0        --    4.67 mm2 die    clock-02.rst
 signoff-07  63bf0b0 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
 signoff-08  cc21525 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
+signoff-09  225d2a9 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -56,7 +57,8 @@ ae8c162b6b0fdea1). clock-02 found why its clock tree came out deeper than
 planned and kept the trunk's nets short. signoff-07 signed off the new
 layout (DEF checksum e8f6c19429ccf5cb) at the code commit, and signoff-08
 rebuilt it at the release commit, after the sign-off record was written on
-it.
+it. signoff-09 repeated the release run at a later commit that added only
+the port figures report and records.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of

@@ -3,9 +3,9 @@
    signoff-07.rst  Release 2.0 sign-off with the short trunk nets
    ============================================================================
 
-===========================================
-Runs signoff-07 and signoff-08: Release 2.0
-===========================================
+==========================================
+Runs signoff-07 to signoff-09: Release 2.0
+==========================================
 
 1 Runs
 ======
@@ -31,6 +31,13 @@ SIGNOFF PASS with the release bars, 30 checks passed and the new record
 compared (22 of 22). It rebuilt the same routed DEF, and every figure of
 its report equals signoff-07's but the RTL simulation's run time. Every own
 check passed again.
+
+Run signoff-09 is the same command once more, in a fresh clone of commit
+225d2a9, which adds the port figures report (``make port-figures``), the
+documents and these records to commit cc21525. It took 1,965 s (01:52 to
+02:25 UTC), alone on the machine, and gave SIGNOFF PASS with the release
+bars, 30 checks passed, every own check passing, the same routed DEF and
+the same figures.
 
 2 Result
 ========

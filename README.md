@@ -15,7 +15,8 @@ SRAMs.
 release 1.0's outline and pins, with a clock tree 0.22 ns shallower than
 release 1.0's. `make signoff SIGNOFF_ARGS=--release` in a clean clone of
 commit cc21525 gave SIGNOFF PASS with the release bars, 30 checks passed, and
-every own check passed (run signoff-08, the same layout as run signoff-07).
+every own check passed (run signoff-08, the same layout as run signoff-07),
+and so did the same command at commit 225d2a9 (run signoff-09).
 Releases 1.0 and 1.1 stay signed off and are rebuilt bit for bit from
 commit 0a96083. What is closed and open is listed in section "Closed and
 open".
@@ -27,7 +28,7 @@ checksum is the SHA-256 of the routed DEF (first 16 digits).
 
 | Release | Function | Commit | Rebuild and sign-off | Routed DEF | Sign-off run |
 |---|---|---|---|---|---|
-| 2.0 | register version 0x02, power revision | cc21525 | `make signoff SIGNOFF_ARGS=--release` (layout alone: `make eco`; views: `make views`) | e8f6c19429ccf5cb | signoff-08 (commit cc21525), signoff-07 (commit 63bf0b0) |
+| 2.0 | register version 0x02, power revision | cc21525 | `make signoff SIGNOFF_ARGS=--release` (layout alone: `make eco`; views: `make views`) | e8f6c19429ccf5cb | signoff-08 (commit cc21525), signoff-07 (commit 63bf0b0), signoff-09 (commit 225d2a9) |
 | 1.1 | register version 0x02 (SET_FREE) as a functional ECO on release 1.0 | 0a96083 | `make signoff-eco1 SIGNOFF_ARGS=--release` (layout alone: `make eco1`) | f9235ca25488535c | eco1-01 (commit bf922a8), eco1-02 |
 | 1.0 | register version 0x01 | 0a96083 (RTL of ae26d5c) | `make signoff SIGNOFF_ARGS=--release` (layout alone: `make eco`) | 4a57944d48180a27 | signoff-05 (commit d8dc419) |
 
