@@ -85,7 +85,8 @@ set_reset_inputs {rst_n cfg_rst_n}
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff $root/constraints/chn_func.sdc
+# The one netlist serves both grades, so it is built for the fast one.
+read_sdc -read_dir /opt/signoff $root/constraints/chn_func_fast.sdc
 
 # -----------------------------------------------------------------------------
 # Build and write
