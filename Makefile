@@ -5,6 +5,10 @@
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONFIG  := signoff/chn.toml
 SIGNOFF ?= signoff
+# The one layout is signed off at both speed grades, standard (127.5 MHz)
+# and fast (150 MHz). GRADE picks one for the single-grade targets.
+GRADES  := standard fast
+GRADE   ?= fast
 JOBS    ?= 4
 # --record writes the run's figures to runs/signoff.csv, --release applies
 # the release bars.
@@ -31,29 +35,35 @@ check-model:
 # -----------------------------------------------------------------------------
 # Function: testbench, mutants and coverage
 # -----------------------------------------------------------------------------
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+# The testbench at each grade's period; mutants and coverage at the
+# standard grade's
+bench: $(addprefix bench-,$(GRADES))
 
-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+bench-%:
+	$(SIGNOFF) run $(CONFIG) -D grade=$* --only lock,design,bench -j $(JOBS) --out build/signoff/bench-$*
+
+function: bench-fast
+	$(SIGNOFF) run $(CONFIG) -D grade=standard --only lock,design,bench,mutants,coverage -j $(JOBS) \
+	  --out build/signoff/function
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) -D grade=standard --only coverage -j $(JOBS) --out build/signoff/coverage
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------
 early-synth: synth
-	$(SIGNOFF) run $(CONFIG) --early build/synth/chn_top.v -j $(JOBS) --out build/signoff/early-synth
+	$(SIGNOFF) run $(CONFIG) -D grade=$(GRADE) --early build/synth/chn_top.v -j $(JOBS) --out build/signoff/early-synth
 
 early-place: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early-place
+	$(SIGNOFF) run $(CONFIG) -D grade=$(GRADE) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early-place
 
 # The routed layout's checks that CI runs: a router DRC marker, an unrouted
 # net, an illegal macro, an unconnected supply, an unconstrained endpoint or
-# negative slack fails unless signoff/pending lists it.
+# negative slack fails unless signoff/pending lists it. The fast grade's
+# constraints are the tighter ones.
 routed-checks: eco
-	$(SIGNOFF) run $(CONFIG) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained \
+	$(SIGNOFF) run $(CONFIG) -D grade=$(GRADE) --only lock,routing,antenna,grid,macros,parasitics,slack,constrained \
 	  -j $(JOBS) --out build/signoff/routed
 
 # -----------------------------------------------------------------------------
@@ -74,13 +84,14 @@ check-fourstate: synth place
 check-slice: eco
 	python3 checks/slice/check_slice.py --def $(ECO_RESULTS)/6_final.def
 
-# Reads the current files of the last whole sign-off run.
+# Reads the current files of the last whole sign-off run at the fast
+# grade, whose currents are the higher.
 check-em:
-	python3 checks/em/check_em.py build/signoff/chn/ir/VDD.current.csv build/signoff/chn/ir/VSS.current.csv
+	python3 checks/em/check_em.py build/signoff/chn-fast/ir/VDD.current.csv build/signoff/chn-fast/ir/VSS.current.csv
 
 # Power of a sign-off run by unit and group, and of the workload's first
 # window and the gap after it, each in a power run of its own
-POWER_RUN ?= build/signoff/chn
+POWER_RUN ?= build/signoff/chn-$(GRADE)
 
 power-table:
 	python3 checks/power/power_table.py $(POWER_RUN)
@@ -91,7 +102,7 @@ power-split: eco
 # Port register arrivals of a sign-off run, and the hold that its inputs
 # need at the pins, from one timing session a mode and corner on that run's
 # netlist and parasitics
-PORT_RUN  ?= build/signoff/chn
+PORT_RUN  ?= build/signoff/chn-$(GRADE)
 PORT_WORK ?= build/port_figures/$(notdir $(PORT_RUN))
 PORT_STA  ?= sta
 
@@ -129,7 +140,8 @@ ci:
 signoff: eco check-floorplan check-scan check-fourstate check-slice equiv-synth equiv-layout
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=slow
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=fast
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(CONFIG) -D grade=standard -j $(JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(CONFIG) -D grade=fast -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check-em
 
 # The README's picture of the routed block

@@ -2,11 +2,12 @@
 # chn_flow.sdc  Layout constraints with the scan enable free
 # =============================================================================
 
-# The functional constraints with scan_en left free, so that placement and
-# repair also time the shift paths, hold above all. Sign-off holds each
-# mode by its own case analysis.
+# The fast grade's functional constraints with scan_en left free, so that
+# placement and repair also time the shift paths, hold above all. Sign-off
+# holds each mode by its own case analysis. The one layout serves both
+# grades, so it is made at the fast grade's period.
 set chn_scan_free 1
-source [file join [file dirname [info script]] chn_func.sdc]
+source [file join [file dirname [info script]] chn_func_fast.sdc]
 
 # Data slew in the flow
 # Sign-off's worst paths ran through data nets with 1.3 to 1.9 ns of slew,

@@ -2,7 +2,11 @@
 # chn_func.sdc  Functional mode constraints
 # =============================================================================
 
-set clk_period     7.843
+# The standard grade's clk period, 127.5 MHz. The fast grade's file sets
+# its own period first and then reads this file.
+if {![info exists clk_period]} {
+  set clk_period 7.843
+}
 set cfg_clk_period 20.0
 
 # -----------------------------------------------------------------------------
@@ -19,7 +23,7 @@ if {![info exists chn_scan_free]} {
 }
 
 # -----------------------------------------------------------------------------
-# Clock clk, 127.5 MHz
+# Clock clk
 # -----------------------------------------------------------------------------
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.235 [get_clocks clk]

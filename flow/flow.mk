@@ -5,7 +5,7 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_ROOT)/tools/tools.mk
 
-DESIGN_JSON  ?= $(FLOW_ROOT)/design.json
+DESIGN_JSON  ?= $(FLOW_ROOT)/designs/chn-standard.json
 SYNTH_DIR    := $(FLOW_ROOT)/build/synth
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/base
@@ -16,14 +16,17 @@ FINAL_IMAGE  := $(FLOW_WORK)/final.png
 ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/eco
 ECO_IMAGE    := $(FLOW_WORK)/eco.png
 PICTURE_EXE  ?= openroad
+# The layout is made at the fast grade's period.
+FLOW_SDC     := $(addprefix $(FLOW_ROOT)/constraints/,chn_flow.sdc chn_func_fast.sdc chn_func.sdc)
 
 .PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs \
+        grade-report \
         congestion-map route-reserves FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-# The file list is rewritten only when design.json names other sources, so
+# The file list is rewritten only when the design description names other sources, so
 # that an unchanged list leaves the netlist alone. The list is written under
 # the process number first, because CI's lanes pass through here together.
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -38,7 +41,7 @@ $(SYNTH_DIR)/chn_top.f: FORCE
 	  cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@
 
 $(SYNTH_DIR)/chn_top.v: $(SYNTH_DIR)/chn_top.f $(addprefix $(FLOW_ROOT)/,$(RTL_FILES)) \
-                        $(FLOW_ROOT)/$(SYNTH_SCRIPT) $(FLOW_ROOT)/constraints/chn_func.sdc
+                        $(FLOW_ROOT)/$(SYNTH_SCRIPT) $(FLOW_SDC)
 	cd $(FLOW_ROOT) && $(SYNTH_CMD) $(SYNTH_DIR)/chn_top.f $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1; \
 	  status=$$?; cat $(SYNTH_DIR)/synth.log; [ $$status -eq 0 ] || rm -f $@; exit $$status
 
@@ -53,7 +56,8 @@ synth: $(SYNTH_DIR)/chn_top.v
 # outputs and the hook scripts are old, so that a new time stamp alone
 # starts nothing.
 STAGE_1_synth                := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-                                $(FLOW_RESULTS)/chn_func.sdc $(FLOW_ROOT)/flow/config.mk \
+                                $(FLOW_RESULTS)/chn_func.sdc $(FLOW_RESULTS)/chn_func_fast.sdc \
+                                $(FLOW_ROOT)/flow/config.mk \
                                 $(FLOW_ROOT)/tools/tools.mk
 STAGE_2_1_floorplan          := $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floorplan_plan.tcl \
                                 scan_swap.tcl make_tracks.tcl fastroute.tcl)
@@ -65,8 +69,7 @@ STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl s
 STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl pin_places.txt floorplan_plan.tcl)
 STAGE_3_3_place_gp           := $(addprefix $(FLOW_ROOT)/flow/,reset_tree.tcl buffer_tree.tcl)
 STAGE_4_1_cts                := $(addprefix $(FLOW_ROOT)/flow/,clock_trunk.tcl post_cts.tcl sram_clock.tcl \
-                                clock_balance.tcl) \
-                                $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc
+                                clock_balance.tcl) $(FLOW_SDC)
 STAGE_5_1_grt                := $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl global_route_finish.tcl \
                                 route_overflow.tcl)
 STAGE_5_2_route              := $(addprefix $(FLOW_ROOT)/flow/,route_gate.tcl fastroute.tcl route_overflow.tcl)
@@ -80,7 +83,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
          OPENROAD_EXE=$(OPENROAD_EXE) $(addprefix -o ,$(OLD_INPUTS))
 
-# chn_flow.sdc reads chn_func.sdc from its own folder, so both are copied.
+# chn_flow.sdc reads the functional files from its own folder, so all three
+# are copied.
 # Each call writes its stamps under its own process number, because CI runs
 # checks side by side whose targets all pass through here.
 flow-inputs: $(SYNTH_DIR)/chn_top.v
@@ -91,6 +95,8 @@ flow-inputs: $(SYNTH_DIR)/chn_top.v
 	  || cp $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	@cmp -s $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc \
 	  || cp $(FLOW_ROOT)/constraints/chn_func.sdc $(FLOW_RESULTS)/chn_func.sdc
+	@cmp -s $(FLOW_ROOT)/constraints/chn_func_fast.sdc $(FLOW_RESULTS)/chn_func_fast.sdc \
+	  || cp $(FLOW_ROOT)/constraints/chn_func_fast.sdc $(FLOW_RESULTS)/chn_func_fast.sdc
 	@$(foreach stage,$(STAGES), \
 	  sha256sum $(STAGE_$(stage)) | sed 's| $(FLOW_ROOT)/| |' > $(FLOW_STAMPS)/$(stage).new.$$$$; \
 	  if ! cmp -s $(FLOW_STAMPS)/$(stage).new.$$$$ $(FLOW_STAMPS)/$(stage).sha256; then \
@@ -125,8 +131,7 @@ final: flow-inputs
 # -----------------------------------------------------------------------------
 # The ECO reads the final database of the base flow and writes its own as
 # another variant, whose final report and GDS the flow then makes.
-ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,eco.tcl config.mk) \
-              $(FLOW_ROOT)/constraints/chn_flow.sdc $(FLOW_ROOT)/constraints/chn_func.sdc
+ECO_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,eco.tcl config.mk) $(FLOW_SDC)
 
 eco: final
 	@$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(ECO_IMAGE)
@@ -213,6 +218,18 @@ route-reserves: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/route_reserves.tcl $
 	  $(OPENROAD_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/route_reserves.tcl > $(RESERVES_DIR)/route.log 2>&1 \
 	  || { cat $(RESERVES_DIR)/route.log; exit 1; }
 	sed -n '/Final congestion report/,/^Total/p' $(RESERVES_DIR)/route.log
+
+# -----------------------------------------------------------------------------
+# Failing paths by unit and class on the global routes
+# -----------------------------------------------------------------------------
+GRADE_SDC    ?= chn_func_fast.sdc
+GRADE_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/grade_report.txt
+
+grade-report:
+	test -s $(FLOW_RESULTS)/5_1_grt.odb
+	GRADE_SDC=$(GRADE_SDC) GRADE_REPORT=$(GRADE_REPORT) \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/grade_report.tcl RUN_LOG_NAME_STEM=grade_report run > /dev/null
+	sed -n '1,/^Startpoint/p' $(GRADE_REPORT)
 
 check-clock:
 	@mkdir -p $(dir $(CLOCK_REPORT))

@@ -2,9 +2,14 @@
 # chn.toml  Sign-off configuration of the chn block
 # ============================================================================
 
-include = "signoff/chn.limits.toml"
-design  = "design.json"
+# One layout, signed off at two speed grades: signoff run ... -D grade=fast
+name     = "chn-$grade"
+include  = ["signoff/chn.limits.toml", "signoff/chn-$grade.toml"]
+design   = "designs/chn-$grade.json"
 patience = 3
+
+[vars]
+grade = "standard"
 
 [files]
 synth = "build/synth/chn_top.v"
@@ -16,7 +21,7 @@ gds   = "build/flow/results/ihp-sg13g2/chn_top/eco/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/chn_func.sdc"]
+sdc  = ["constraints/$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -68,12 +73,6 @@ reason = "register port payload and read data are held still while the synchroni
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Release 2.0 gives back at least 10% of release 1.1's 115.6 mW on the
-# workload at the typical corner.
-[[goal]]
-figure = "power_mw"
-max = 104.0
-
 # The chip grid is taken to cross the block with TopMetal2 straps every
 # 400 um (y = 220, 620 and 1020 um), so each TopMetal1 strap is fed only
 # where it meets them; feeding every strap along its length would hide the

@@ -69,9 +69,9 @@ design = json.load(open(sys.argv[1]))
 print("\n".join(["+define+" + value for value in design.get("defines") or []]
                 + [os.path.join(sys.argv[2], os.path.basename(path)) for path in design["files"]]
                 + [os.path.join(sys.argv[3], path) for path in design["bench"]["files"]]))' \
-  "$root/design.json" "$rtl" "$root")
+  "$root/designs/chn-standard.json" "$rtl" "$root")
 if [ $? -ne 0 ] || [ -z "$sources" ]; then
-  missing="$missing design.json"
+  missing="$missing designs/chn-standard.json"
 fi
 for source in $sources; do
   case $source in

@@ -85,7 +85,7 @@ import shutil
 import sys
 
 root, target = sys.argv[1], sys.argv[2]
-with open(os.path.join(root, os.environ.get("DESIGN_JSON", "design.json"))) as handle:
+with open(os.path.join(root, os.environ.get("DESIGN_JSON", "designs/chn-standard.json"))) as handle:
     design = json.load(handle)
 
 lines = []
@@ -104,7 +104,7 @@ with open(os.path.join(target, "rtl.f"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print(design["top"])
 EOF
-) 2>> "$run/run.log" || fail "design.json or its sources could not be read"
+) 2>> "$run/run.log" || fail "the design description or its sources could not be read"
 
 # -----------------------------------------------------------------------------
 # Netlist

@@ -35,7 +35,7 @@ END
 # scan outputs after a reset.
 # DESIGN_JSON names another design description, such as an ECO's patched
 # one, and FOURSTATE_PLUSARGS its register version (+id_version=N)
-design_json=$root/${DESIGN_JSON:-design.json}
+design_json=$root/${DESIGN_JSON:-designs/chn-standard.json}
 views=("$@")
 if [ ${#views[@]} -eq 0 ]; then
   placed=$root/build/checks/chn_top_placed.v
@@ -86,7 +86,7 @@ print("\n".join(["+incdir+" + sys.argv[2] + "/" + folder for folder in design.ge
                 + ["+define+" + value for value in design.get("defines") or []]
                 + [sys.argv[2] + "/" + path for path in design["files"]]))' "$design_json" "$root")
     if [ $? -ne 0 ] || [ -z "$sources" ]; then
-      missing="$missing design.json"
+      missing="$missing designs/chn-standard.json"
     fi
     echo "$sources" >> "$folder/files.f"
   else

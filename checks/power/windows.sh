@@ -37,7 +37,7 @@ files=$work/files.f
   done
   python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
-print("\n".join(design["files"] + design["bench"]["files"]))' "$root/design.json"
+print("\n".join(design["files"] + design["bench"]["files"]))' "$root/designs/chn-standard.json"
   echo "$here/window_monitor.sv"
   echo "$here/shift_monitor.sv"
 } > "$files"
