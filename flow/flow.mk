@@ -20,7 +20,7 @@ PICTURE_EXE  ?= openroad
 FLOW_SDC     := $(addprefix $(FLOW_ROOT)/constraints/,chn_flow.sdc chn_func_fast.sdc chn_func.sdc)
 
 .PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs \
-        grade-report \
+        grade-report unit-area \
         congestion-map route-reserves FORCE
 
 # -----------------------------------------------------------------------------
@@ -230,6 +230,14 @@ grade-report:
 	GRADE_SDC=$(GRADE_SDC) GRADE_REPORT=$(GRADE_REPORT) \
 	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/grade_report.tcl RUN_LOG_NAME_STEM=grade_report run > /dev/null
 	sed -n '1,/^Startpoint/p' $(GRADE_REPORT)
+
+# Scan-counted cell area of the synthesized netlist by unit
+UNIT_AREA_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,\
+                    RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+
+unit-area: $(SYNTH_DIR)/chn_top.v
+	python3 $(FLOW_ROOT)/flow/unit_area.py $< $(UNIT_AREA_LIBS)
 
 check-clock:
 	@mkdir -p $(dir $(CLOCK_REPORT))
