@@ -733,6 +733,11 @@ SDC, ``func``    ``chn_top_func.sdc``                 1330dd757587c2b6
 SDC, ``shift``   ``chn_top_shift.sdc``                00007c7b5e20e227
 ================ ==================================== ==========================
 
+A second ``make views`` on the layout of run signoff-08 gave the same
+checksum for every view but the GDS, whose structure dates differ.
+KLayout's layout comparison found the two GDS files equal, and the ``base``
+variant's GDS different from both.
+
 DRC on release 2.0's GDS ran the kit's main rules in run signoff-07. The
 kit's extra rules, which a release run leaves out at this size, passed in a
 DRC check of their own on the same layout (run signoff-07, section 6). The

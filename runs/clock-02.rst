@@ -35,9 +35,10 @@ included: after extraction the slow-corner arrivals at the trunk inputs
 were 0.292 ns (root), 0.747 ns (1_0), 1.122 ns (2_0) and 1.831 ns (tap
 3_0), against 1.286 ns at tap 3_4, whose net was short. The placement
 estimate had read tap 3_0 at 0.91 ns, and a branch hung on a delay buffer's
-net stacked a second long wire behind the first. The balance log showed the
-register bank gates from 0.95 ns early to 1.0 ns late against the
-free-running mean.
+net stacked a second long wire behind the first. Over the tree, the routes
+read 0.6 to 0.9 ns deeper than the placement estimates on which it had been
+balanced. The balance log showed the register bank gates from 0.95 ns
+early to 1.0 ns late against the free-running mean.
 
 2 Change
 ========
@@ -64,23 +65,33 @@ the balance log put the bank gates from 0.048 ns early to 0.203 ns late.
 3 Clock Tree Before and After
 =============================
 
-The figures below come from the clock report (``make check-clock`` on the
-routed ``eco`` database) of run signoff-06's layout and of the layout of
-commit b4e7775. Latencies are the minimum, mean and maximum arrival at the
-registers of ``clk``, in ns, and skew is their spread.
+The tree of commit b4e7775 is set below beside release 1.0's and run
+signoff-06's. Buffers, levels and latencies come from the clock report
+(``make check-clock`` on the routed ``eco`` database). Run signoff-07
+rebuilt this layout with the same clock report figures, and its sign-off
+run gave the port skew and the clock power of the last column. Latencies
+are the minimum, mean and maximum arrival at the registers of ``clk``, in
+ns, and skew is their spread.
 
-=============================================== ======================= =======================
-Figure                                          signoff-06              commit b4e7775
-=============================================== ======================= =======================
-clock tree buffers on ``clk``                   2,213                   2,197
-levels from the port to a register              3 to 11                 5 to 11
-latency, slow                                   1.197 / 1.941 / 2.692   1.302 / 1.595 / 1.695
-skew, slow                                      1.495                   0.393
-latency, fast                                   0.589 / 0.911 / 1.220   0.586 / 0.706 / 0.746
-skew, fast                                      0.631                   0.160
-register bank gates against the mean, slow      -0.634 to +0.859        -0.017 to +0.153
-register bank gates against the mean, fast      --                      -0.011 to +0.061
-=============================================== ======================= =======================
+=========================================== ===================== ===================== =====================
+Figure                                      Release 1.0           signoff-06            b4e7775, signoff-07
+=========================================== ===================== ===================== =====================
+clock tree buffers on ``clk``               1,962                 2,213                 2,197
+levels from the port to a register          10 to 16              3 to 11               5 to 11
+clock gates                                 2                     44                    44
+latency, slow                               1.529 / 1.815 / 1.941 1.197 / 1.941 / 2.692 1.302 / 1.595 / 1.695
+skew, slow                                  0.412                 1.495                 0.393
+latency, fast                               0.694 / 0.809 / 0.861 0.589 / 0.911 / 1.220 0.586 / 0.706 / 0.746
+skew, fast                                  0.167                 0.631                 0.160
+register bank gates against the mean, slow  --                    -0.634 to +0.859      -0.017 to +0.153
+register bank gates against the mean, fast  --                    --                    -0.011 to +0.061
+port skew at sign-off, ``clk``, slow        0.286 (signoff-05)    met (clocks check)    0.280 (limit 0.5)
+clock power on the workload (mW)            20.3 (signoff-02)     14.71                 14.97
+=========================================== ===================== ===================== =====================
+
+The drop buffers take 0.35 ns off the mean insertion at the slow corner and
+bring the skew to about a quarter of run signoff-06's, for 0.26 mW more
+clock power.
 
 With the change the channelizer gate's registers arrive 0.214 ns, the
 compressor's 0.164 ns and the quantizer's 0.112 ns after the free-running

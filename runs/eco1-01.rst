@@ -27,7 +27,8 @@ of the patched RTL, which synthesis restructures throughout (about 32,000
 lines differ once gate names are set aside), so the cones are compared by
 function: both netlists are simulated on the same 65,536 random words at
 every register, port and macro, and a register whose next state differs is
-changed. The result is the expected one.
+changed. The result is the expected one. Synthesis of the patched RTL gives
+108,349 cells, against release 1.0's 108,406.
 
 ==================================== ======
 Item                                 Count

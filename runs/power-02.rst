@@ -14,8 +14,9 @@ Commit ca195a6 adds the two RTL changes that run power-01 put first: the
 channelizer's own clock gate, which stops the polyphase filter and the FFT
 between windows (Design Specification, section 5.8), and the register
 file's clock gates by bank, opened by the writes (section 5.9), with the
-replica store's read enable raised only with its select. The pins were
-already fixed at release 1.0's places. ``make eco`` laid the design out
+replica store's read enable raised only with its select. Every other SRAM
+select was already tied to an access. The pins were already fixed at
+release 1.0's places. ``make eco`` laid the design out
 with the tree and repair of release 1.0 (routed DEF a46fbb1f58d59a8c), and
 the sign-off command's power check and timing checks ran on it with
 ``--only``, each in a folder of its own.

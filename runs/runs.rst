@@ -43,7 +43,9 @@ signoff-05 were each one ``make signoff`` from a fresh clone. eco1-01 is the
 functional ECO of release 1.1 on that layout (DEF checksum
 f9235ca25488535c), with its trials in its record. eco1-02 rebuilt both
 layouts with the same checksums on a new machine and signed release 1.1 off
-again with the kit's extra DRC rules.
+again with the kit's extra DRC rules. Both layouts were rebuilt with the
+same checksums again on the machines of runs signoff-06 and signoff-07
+(``make eco1`` at commit 0a96083, which builds both).
 
 power-01 measured the power of register version 0x02 folded into the RTL,
 laid out with the flow of release 1.0. clock-01 holds the clock trunk's
@@ -78,5 +80,19 @@ it to ``make signoff-eco1``.
 
 On a clean clone of commit 8483991 CI took 1,746 s alone (16 of 16 steps).
 On the machine of run signoff-07 it took 846 s on a clean clone of commit
-5beafb6 (16 of 16 steps, routing 150 s and routed checks 523 s), beside one
-single-threaded DRC job.
+5beafb6 with an empty home folder (16 of 16 steps), beside one
+single-threaded DRC job of run signoff-07's extra-rules check. Its critical
+path was synthesis (10 s), placement (39 s), routing (150 s) and the routed
+checks of the sign-off command (523 s). The testbench lane with mutants and
+coverage took 307 s.
+
+At that commit CI ran the testbench with mutants and coverage, the internal
+checks and the directed gate cases, synthesis, placement, the floorplan
+check, the early sign-off of the placed design, routing and the routed ECO.
+On the layout it ran the sign-off command's routing, antenna, grid, macro,
+parasitics, slack and constraint checks beside the clock tree, scan, reset
+state, slice placement and equivalence checks. DRC, LVS, the static drop,
+the grid current check, gate-level simulation and the RTL, structure,
+crossing, clock, electrical, SDC, exception, size, placement, power, goals
+and record checks were left to ``make signoff``, and the hand-off views to
+``make views``.

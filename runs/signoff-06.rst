@@ -73,7 +73,7 @@ LEF limit at 105 C). The static drop was 0.132% (1.58 mV) on ``VDD`` and
 below release 1.1's 115.6 mW, under the goal of 104.0 mW. By group: clock
 14.71, sequential 50.58, combinational 28.73 and macro 1.30 mW, with
 0.026 mW of leakage. ``make power-table POWER_RUN=build/signoff/chn`` gives
-the units (README, section Power).
+the units (Runs signoff-07 to signoff-09, section 3).
 
 4 Worst Paths
 =============

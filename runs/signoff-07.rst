@@ -85,8 +85,42 @@ logic, with the survivors of run signoff-06.
 below release 1.1's 115.6 mW, under the goal of 104.0 mW. By group: clock
 14.97, sequential 50.59, combinational 28.78 and macro 1.30 mW, with
 0.026 mW of leakage. Against run signoff-06 the clock tree takes 0.26 mW
-more, for the drop buffers and their wires. ``make power-table
-POWER_RUN=build/signoff/chn`` gives the units (README, section Power).
+more, for the drop buffers and their wires.
+
+``make power-table POWER_RUN=build/signoff/chn`` splits the run's power by
+unit and group, and the split adds up to the run's figures. The units are
+listed below beside the folded design before any change (run power-01), the
+clock gates on release 1.0's tree (run power-02) and the first trunk (run
+signoff-06), in mW. Every figure is the sign-off command's ``power_mw`` on
+the workload at the typical corner.
+
+====================== ======== ======== ========== ==========
+Unit                   power-01 power-02 signoff-06 signoff-07
+====================== ======== ======== ========== ==========
+input and line queue   1.19     1.19     1.20       1.17
+polyphase filter       20.99    16.84    16.88      16.93
+FFT                    12.14    9.17     9.35       9.38
+echo buffers           9.33     9.18     8.86       8.83
+compressor             35.71    35.51    35.49      35.50
+replica store          1.38     1.18     1.20       1.19
+quantizer              5.27     5.23     5.30       5.35
+packer and output FIFO 1.59     1.60     1.59       1.59
+register file and port 7.48     0.72     0.72       0.73
+clock tree             22.31    16.25    14.71      14.97
+total                  117.39   96.85    95.32      95.64
+====================== ======== ======== ========== ==========
+
+The groups of the same runs follow, in mW.
+
+============= ======== ======== ========== ==========
+Group         power-01 power-02 signoff-06 signoff-07
+============= ======== ======== ========== ==========
+clock         22.31    16.25    14.71      14.97
+sequential    66.12    51.87    50.58      50.59
+combinational 27.46    27.43    28.73      28.78
+macro         1.50     1.30     1.30       1.30
+leakage       0.026    0.026    0.026      0.026
+============= ======== ======== ========== ==========
 
 The clocks check read a mean ``clk`` arrival of 1.622 ns at the slow corner
 and 0.707 ns at the fast corner, a port skew of 0.280 ns (limit 0.5) and a
