@@ -21,6 +21,17 @@ set group_fanout 8
 set group_cell   sg13g2_buf_16
 set leaf_cell    sg13g2_buf_8
 
+# The two-port read takes up to 7.0 ns at the slow corner with the derate,
+# more than the fast grade's period. Delay cells ahead of each group buffer
+# make the capture registers' clock later than the SRAM clock by read_lead.
+# The SRAM clock stays where it was, because its input paths (dl_ready into
+# the FIFO read enable, the echo read addresses) have 0.1 to 0.6 ns to spare,
+# while the capture registers' outputs have about 3 ns.
+set read_lead   1.0
+set delay_cell  sg13g2_dlygate4sd1_1
+set delay_limit 6
+set lead_groups {}
+
 # A load more than drop_reach from a trunk buffer hangs on a drop buffer
 # beside it, so that the trunk nets stay short.
 set drop_cell  sg13g2_buf_16
@@ -266,4 +277,47 @@ foreach macro $macros {
   global_connect
   utl::info FLW 962 [format "%s: group on %s, %.3f ns ahead of the earliest capture register,\
     %d leaf buffers." [$macro getName] [$root getName] [expr {$earliest - $arrival}] $leaves]
+  lappend lead_groups [list $macro $group $clock_pins $captures]
+}
+
+# -----------------------------------------------------------------------------
+# Read lead
+# -----------------------------------------------------------------------------
+proc chn_lead {clock_pins captures} {
+  set sram [tcl::mathfunc::max {*}[lmap iterm $clock_pins {get_property [chn_sta_pin $iterm] arrival_max_rise}]]
+  set capture [tcl::mathfunc::min {*}[lmap iterm $captures {get_property [chn_sta_pin $iterm] arrival_max_rise}]]
+  expr {$capture - $sram}
+}
+
+estimate_parasitics -placement
+foreach item $lead_groups {
+  lassign $item macro group clock_pins captures
+  set count 0
+  set lead [chn_lead $clock_pins $captures]
+  while {$lead < $read_lead && $count < $delay_limit} {
+    set input [$group findITerm A]
+    set net [$input getNet]
+    lassign [chn_location $group] x y
+    set name "[$group getName]_delay_$count"
+    set master [$db findMaster $delay_cell]
+    set delay [odb::dbInst_create $block $master $name]
+    $delay setLocation [expr {round($x * $dbu - [$master getWidth])}] [expr {round($y * $dbu)}]
+    $delay setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    $input connect $output
+    global_connect
+    estimate_parasitics -placement
+    set lead [chn_lead $clock_pins $captures]
+    incr count
+  }
+  if {$lead < $read_lead} {
+    utl::warn FLW 963 [format "%s: read lead %.3f ns after %d delay cells, short of %.3f ns." \
+      [$macro getName] $lead $count $read_lead]
+  } else {
+    utl::info FLW 964 [format "%s: read lead %.3f ns with %d delay cells." [$macro getName] $lead $count]
+  }
 }
