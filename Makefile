@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/views.mk
 
-.PHONY: all ci cases check-model bench function coverage early-synth early-place \
+.PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
         check-em docs bench-internal signoff clean power-table power-split port-figures
 
@@ -35,6 +35,10 @@ check-model:
 # -----------------------------------------------------------------------------
 # Function: testbench, mutants and coverage
 # -----------------------------------------------------------------------------
+# The grades' descriptions, constraints and goals name the same periods.
+check-grades:
+	python3 checks/grades/check_grades.py
+
 # The testbench at each grade's period; mutants and coverage at the
 # standard grade's
 bench: $(addprefix bench-,$(GRADES))

@@ -34,6 +34,7 @@ step() {
 function_lane() {
   export JOBS=8
   step model-self-test  make check-model
+  step speed-grades     make check-grades
   step documents        make docs
   step function         make function
   step internal-checks  make bench-internal
