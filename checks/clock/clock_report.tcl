@@ -82,9 +82,10 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Clock networks
 # -----------------------------------------------------------------------------
-# Each clock is traced from its port through buffers, inverters and clock
-# gates. A sink is a register or macro clock pin, and it belongs to the
-# free-running tree or to the gate that it stands behind.
+# Each clock is traced from its port through buffers, inverters, delay
+# cells (ahead of the SRAM capture registers) and clock gates. A sink is a
+# register or macro clock pin, and it belongs to the free-running tree or to
+# the gate that it stands behind.
 proc chn_trace {port} {
   set sinks {}
   set buffers 0
@@ -100,9 +101,9 @@ proc chn_trace {port} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       set pin  [[$iterm getMTerm] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[1-3])_} $cell -> kind]} {
         incr buffers
-        set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+        set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet] [expr {$depth + 1}] $group
         }

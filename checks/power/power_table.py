@@ -27,7 +27,7 @@ PORT_UNITS = [("adc_", "input"), ("dl_", "output"), ("cfg_", "registers")]
 GROUPS = ["clock", "sequential", "combinational", "macro"]
 CLOCK_PORTS = ["clk", "cfg_clk"]
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dff|dll|dlh|sdfb|dfrbp|sdfrbp)")
-CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|slgcp|lgcp|mux2)")
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[1-3]|slgcp|lgcp|mux2)")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
