@@ -228,7 +228,50 @@ write edge, and the row samples it only with a sample. The timing of the
 path from the gated coefficient words to the gated filter was left to the
 layout's timing checks.
 
-4 Budgets That Held
+4 Change Review: 150 MHz Speed Grade
+====================================
+
+Release 3.0 signs the one layout off at two grades, 127.5 MHz and 150 MHz.
+The plan of the grade was reviewed against the requirements, the limits and
+release 2.0's documents before work started, and its findings (S1 to S5)
+changed the plan. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The two-port read takes 6.56 to 6.86 ns at the slow corner, 7.00 ns with the derate. With 235 ps of uncertainty and the capture setup, every read misses 6.667 ns by about 0.6 ns at release 2.0's SRAM clock lead of 0.28 to 0.32 ns, whatever the RTL does.
+     - serious
+     - The SRAM reads are a class of their own in the first measurement, and the clock plan gives each SRAM a read lead of 1.0 ns over its capture registers, with the SRAM input budgets derived (Design Specification, section 8). The lead is made on the capture side, since the SRAM inputs had 0.13 to 0.6 ns to spare and the capture outputs about 3 ns.
+     - runs grade-01 and clock-03; sign-off setup at the slow corner through every ``B_DOUT`` and hold into the SRAMs at the fast corner, both grades
+   * - S2
+     - The record of the sign-off figures keys its rows by configuration name, and period, slack and power differ between the grades by 15 to 18%, against a 2% tolerance.
+     - serious
+     - The configuration's name carries the grade (``chn-standard``, ``chn-fast``), and each grade records its own rows.
+     - the record check at both grades
+   * - S3
+     - One power bound of 104.0 mW would also bind the fast grade, which needs about 112 mW at release 2.0's energy per cycle.
+     - serious
+     - One goal on ``power_mw * period_ns`` of at most 815.7 pJ, release 2.0's goal as energy per cycle.
+     - the goals check at both grades
+   * - S4
+     - At 64% of the free area the fixed outline holds about 57,000 um2 more than release 2.0's netlist, about 900 scan flip-flops, which pipelining three slice-placed datapaths can exceed.
+     - minor
+     - The first measurement gives the scan-counted area by unit (``make unit-area``), and each change is weighed against that budget, changes without area first. The clock plan cost about 6,100 um2, and no register was added.
+     - the floorplan check at every landing (62.1% at the start)
+   * - S5
+     - The specification's clock limit is a longest period (7.843 ns), so a fast grade whose description drifted to a slower period would still pass.
+     - serious
+     - The fast grade's configuration has a goal on ``period_ns`` of at most 6.667 ns, and ``make check-grades`` holds each grade's description, constraints and goal to one period.
+     - the goals check at the fast grade; ``make check-grades`` in CI
+
+5 Budgets That Held
 ===================
 
 The port budgets leave at least 2.5 ns after setup and port skew. SRAM input

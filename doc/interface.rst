@@ -18,8 +18,10 @@ ports and in the registers. The arithmetic of each stage is defined in the
 Hintonia-CHN Design Specification, section 4, and is bit-exact.
 
 Data enters at the west edge and leaves at the east edge. The block has two
-clocks, ``clk`` (127.5 MHz) and ``cfg_clk`` (50 MHz), which are asynchronous
-to each other.
+clocks, ``clk`` and ``cfg_clk`` (50 MHz), which are asynchronous to each
+other. ``clk`` runs at up to 127.5 MHz in the standard grade and up to
+150 MHz in the fast grade. The grades share one design, so every latency and
+rule of this document, counted in ``clk`` cycles, holds at both.
 
 2 Ports
 =======
@@ -30,7 +32,7 @@ every cycle, including cycles in which its valid or acknowledge is low.
 =============== ===== ===== ========= ============================================
 Port            Dir   Width Clock     Function
 =============== ===== ===== ========= ============================================
-``clk``         in    1               core clock, 127.5 MHz
+``clk``         in    1               core clock, 127.5 or 150 MHz by grade
 ``rst_n``       in    1     async     core reset, active low
 ``adc_valid``   in    1     clk       sample valid
 ``adc_sol``     in    1     clk       start of line, with the first sample

@@ -14,8 +14,9 @@ Hintonia-CHN is the channelizer of a spaceborne SAR data processor. It splits
 the single receive channel into eight critically sampled subbands, range
 compresses each subband against a programmed replica and codes the result with
 a block-adaptive quantizer. It is one flat block, ``chn`` with top module
-``chn_top``, in IHP SG13G2, closed at 127.5 MHz at the slow corner
-(slow_1p08V_125C) with on-chip variation. Data enters at the west edge from
+``chn_top``, in IHP SG13G2, closed at the slow corner (slow_1p08V_125C)
+with on-chip variation in two speed grades of one layout: the standard grade
+at 127.5 MHz and the fast grade at 150 MHz. Data enters at the west edge from
 the ADC formatter and leaves at the east edge toward the downlink formatter.
 
 What is seen at the ports and in the registers is given in the Hintonia-CHN
@@ -465,17 +466,27 @@ layout, so the cell count of the first row does not yet hold them.
 6 Clocks and Resets
 ===================
 
-The block has two clocks, asynchronous to each other, and two modes.
+The block has two clocks, asynchronous to each other, and two modes. The
+functional mode has two speed grades, which differ only in the ``clk``
+period. One netlist and one layout serve both, and the grade is a test-time
+bin, so the layout is built and repaired at the fast grade's period.
 
-======== ============================= ========= ====================
-Mode     Case analysis                 ``clk``   ``cfg_clk``
-======== ============================= ========= ====================
-func     test_mode = 0, scan_en = 0    7.843 ns  20 ns, asynchronous
-shift    test_mode = 1, scan_en = 1    40 ns     40 ns, same waveform
-======== ============================= ========= ====================
+======== ============================= ======================= ====================
+Mode     Case analysis                 ``clk``                 ``cfg_clk``
+======== ============================= ======================= ====================
+func     test_mode = 0, scan_en = 0    7.843 ns standard grade 20 ns, asynchronous
+                                       6.667 ns fast grade
+shift    test_mode = 1, scan_en = 1    40 ns                   40 ns, same waveform
+======== ============================= ======================= ====================
 
 Setup uncertainty is 235 ps and hold uncertainty 50 ps on every clock in every
-mode, with 5% on-chip variation on cells and nets.
+mode, with 5% on-chip variation on cells and nets. The port budgets are
+delays outside the block, so they are the same at both grades, and so are
+the register port's 50 MHz and the 25 MHz of scan shift. The budgets that
+are a share of the period (``rst_n``, ``test_mode``, ``scan_en`` and
+``scan_in``, a quarter of it) and the one-period bound on the crossing into
+``clk`` are tighter at the fast grade, so every path of the standard grade
+is also covered by the fast grade's timing.
 
 The register port crosses between the domains as follows. The ``cfg_clk``
 side captures address, write enable and data when it accepts a request, in
@@ -600,12 +611,43 @@ replica store     RM_IHPSG13_1P_256x32_c2_bm_bist   1     416.64 x 118.78
 Port A of each two-port macro only writes and port B only reads, so no
 address is ever written and read in one cycle (the echo buffers never write
 into the unread or history region, and the FIFO never reads an empty word).
-The two-port read takes 6.64 to 6.67 ns from clock to data at the slow corner,
-7.00 ns with the 5% derate. With 235 ps of uncertainty and the capture
-register's setup, about 0.26 ns is left, so every SRAM output drives only a
+The two-port read takes 6.56 to 6.86 ns from clock to data at the slow
+corner, 7.00 ns with the 5% derate, so every SRAM output drives only a
 capture register placed beside its pins, which loads every cycle on the
-free-running clock. The clock tree clocks each SRAM no later than its capture
-registers.
+free-running clock. The read does not fit the fast grade's period from a
+common clock edge. The clock tree therefore clocks each SRAM's capture
+registers later than the SRAM by the read lead ``L``, and the read must meet
+
+  T + L - 0.235 - t_setup - t_ocv >= 7.00 ns
+
+where T is the period, t_setup the capture flip-flop's setup (about
+0.30 ns) and t_ocv the derate on the unshared clock paths (about 0.05 ns).
+At T = 6.667 ns the lead must be at least 0.92 ns. It is set to 1.0 ns at
+the slow corner, which gives the standard grade 1.18 ns more. At the fast
+corner the lead is about half as large, and the read data's hold at the
+capture register is held by the read's own delay (at least 2.35 ns from
+clock to data, 2.23 ns with the derate).
+
+The lead is made by delaying the capture registers, not by an earlier SRAM
+clock, because the SRAM inputs keep their clock then. Their budgets at the
+fast grade (setup at the slow corner, hold at both corners) are listed
+below, from the global routes of run clock-03. ``dl_ready`` reaches the
+FIFO's read decision, the nearest to its limit.
+
+============================= ========== ============ ============
+SRAM inputs                   Setup (ns) Hold slow    Hold fast
+============================= ========== ============ ============
+address                       +0.839     +0.247       +0.101
+write data                    +3.926     +0.129       +0.057
+write enable                  +3.905     +0.524       +0.170
+read enable                   +0.835     +0.903       +0.308
+macro enable                  +0.512     +0.524       +0.170
+============================= ========== ============ ============
+
+The capture registers' own outputs then have 1.0 ns less, and they had
++2.96 ns (echo), +4.90 ns (FIFO) and +4.47 ns (replica store) before the
+lead. Their scan inputs come from flip-flops clocked 1.0 ns earlier, so the
+hold repair adds delay on those paths.
 
 9 Floorplan
 ===========
@@ -713,7 +755,10 @@ registers closest to that of the free-running registers.
 The compressor, quantizer and channelizer branches and the register file's
 banks sit behind their clock gates, whose test enable is ``scan_en``. The
 SRAM clocks and their capture registers hang on the free-running tree in one
-leaf group.
+leaf group. The SRAM clock pins sit on the group's root net, and the capture
+registers two buffers below it, behind delay cells that are added one at a
+time until the capture registers lag the SRAM by the read lead of section 8
+on the placement estimate (three cells a group).
 
 10.3 Scan
 ---------
