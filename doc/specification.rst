@@ -769,6 +769,9 @@ within one flip-flop. The ``cfg_clk`` flip-flops sit at the scan-out end of
 chain 9, so shift needs no lockup latch, and that chain's ``scan_out`` is timed
 on ``cfg_clk`` in ``shift``. No chain ends on a synchronizer's first stage or on
 an SRAM capture register, and every chain ends on a flip-flop with a reset.
+No chain starts on an SRAM capture register either, because ``scan_in`` is
+timed from the mean clock arrival and a capture register's clock lags it by
+the read lead.
 ``scan_en`` is distributed by a buffer tree built by location.
 
 11 RTL Freeze

@@ -147,6 +147,10 @@ dict for {name flop} $flops {
   set captures_sram [expr {$kind eq "logic" && [[$source getMaster] isBlock]}]
   dict set flops $name can_end [expr {$has_reset && !$first_stage && !$drives_port && !$captures_sram
                                       && $q ne "NULL"}]
+
+  # scan_in is timed from the mean arrival too, and a capture register's
+  # clock lags it by the SRAM read lead.
+  dict set flops $name can_start [expr {!$captures_sram}]
 }
 
 # -----------------------------------------------------------------------------
@@ -202,6 +206,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$tail != $last} {
     set name [lindex $order $tail]
     set order [linsert [lreplace $order $tail $tail] end $name]
+  }
+
+  # Move the nearest flip-flop that may start a chain to its start
+  set head 0
+  while {$head < [llength $order] && ![dict get $flops [lindex $order $head] can_start]} {
+    incr head
+  }
+  if {$head == [llength $order]} {
+    utl::error FLW 927 "Chain $chain has no flip-flop that may start it."
+  }
+  if {$head != 0} {
+    set name [lindex $order $head]
+    set order [linsert [lreplace $order $head $head] 0 $name]
   }
   lappend chains $order
 }
