@@ -14,16 +14,17 @@ endif
 # Releases
 # -----------------------------------------------------------------------------
 # VIEWS_RELEASE picks the layout variant and the make target that builds it,
-# the sign-off configuration and run, the views folder, and the pin places of
-# the release whose slot it fills. Releases 1.0 and 1.1 are built from their
-# own commits.
-VIEWS_RELEASE ?= 2.0
+# the sign-off configuration, its speed grades and runs, the views folder,
+# and the pin places of the release whose slot it fills. Releases 1.0, 1.1
+# and 2.0 are built from their own commits.
+VIEWS_RELEASE ?= 3.0
 
-VIEWS_VARIANT_2.0        ?= eco
-VIEWS_BUILD_2.0          ?= eco
-VIEWS_CONFIG_2.0         ?= signoff/chn.toml
-VIEWS_SIGNOFF_2.0        ?= $(VIEWS_ROOT)/build/signoff/views-2.0
-VIEWS_REFERENCE_PINS_2.0 ?= $(VIEWS_ROOT)/flow/pin_places.txt
+VIEWS_VARIANT_3.0        ?= eco
+VIEWS_BUILD_3.0          ?= eco
+VIEWS_CONFIG_3.0         ?= signoff/chn.toml
+VIEWS_GRADES_3.0         ?= standard fast
+VIEWS_SIGNOFF_3.0        ?= $(VIEWS_ROOT)/build/signoff/views-3.0
+VIEWS_REFERENCE_PINS_3.0 ?= $(VIEWS_ROOT)/flow/pin_places.txt
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
 $(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)
@@ -31,9 +32,19 @@ endif
 
 VIEWS_VARIANT        := $(VIEWS_VARIANT_$(VIEWS_RELEASE))
 VIEWS_CONFIG         := $(VIEWS_CONFIG_$(VIEWS_RELEASE))
+VIEWS_GRADES         := $(VIEWS_GRADES_$(VIEWS_RELEASE))
 VIEWS_SIGNOFF        := $(VIEWS_SIGNOFF_$(VIEWS_RELEASE))
 VIEWS_BUILD          := $(VIEWS_BUILD_$(VIEWS_RELEASE))
 VIEWS_REFERENCE_PINS := $(VIEWS_REFERENCE_PINS_$(VIEWS_RELEASE))
+
+# Constraints of each mode and grade: the file that is read first, then the
+# files that it reads. The fast grade's file sets its period and reads the
+# standard grade's.
+VIEWS_MODES                  := func shift
+VIEWS_SOURCES_func_standard  := constraints/chn_func.sdc
+VIEWS_SOURCES_func_fast      := constraints/chn_func_fast.sdc constraints/chn_func.sdc
+VIEWS_SOURCES_shift_standard := constraints/chn_shift.sdc
+VIEWS_SOURCES_shift_fast     := constraints/chn_shift.sdc
 
 VIEWS_DIR     := $(VIEWS_ROOT)/build/views/$(VIEWS_RELEASE)
 VIEWS_WORK    := $(VIEWS_DIR)/work
@@ -45,9 +56,10 @@ VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_LAYOUT  := $(FLOW_WORK)/results/ihp-sg13g2/chn_top/$(VIEWS_VARIANT)/6_final
 VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
+VIEWS_SDCS  := $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),chn_top_$(mode)_$(grade).sdc))
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,chn_top.gds chn_top.lef chn_top.v \
                  chn_top_slow_1p08V_125C.lib chn_top_fast_1p32V_m40C.lib \
-                 chn_top_slow.spef chn_top_fast.spef chn_top_func.sdc chn_top_shift.sdc)
+                 chn_top_slow.spef chn_top_fast.spef $(VIEWS_SDCS))
 
 .PHONY: views views-check-bad
 
@@ -76,24 +88,32 @@ VIEWS_SRAM_LEFS := $(VIEWS_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 VIEWS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # -----------------------------------------------------------------------------
-# Sign-off run
+# Sign-off runs, one a grade
 # -----------------------------------------------------------------------------
 # The budgets of the stand-alone constraints are resolved on the sign-off
-# command's parasitics, and their port slack is checked against its timing.
-# Both come from a run of those checks alone, in a folder of its own, so that
-# a whole sign-off run's folder is never emptied.
+# command's parasitics, and their port slack is checked against its timing
+# at the same grade. Both come from a run of those checks alone, in a folder
+# of its own, so that a whole sign-off run's folder is never emptied.
 SIGNOFF ?= signoff
 
-VIEWS_SIGNOFF_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
-VIEWS_SIGNOFF_FILES := $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF_SPEFS) \
-                       $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS), \
-                         $(VIEWS_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
+views_signoff_spefs = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF)-$1/parasitics/$(corner).spef)
+views_signoff_files = $(VIEWS_SIGNOFF)-$1/report.json $(call views_signoff_spefs,$1) \
+                      $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                        $(VIEWS_SIGNOFF)-$1/timing/$(mode)/$(corner)/sta.tsv))
+VIEWS_SIGNOFF_FILES := $(foreach grade,$(VIEWS_GRADES),$(call views_signoff_files,$(grade)))
 
-# A failed run still leaves its parasitics and tables, so its report is
-# renamed to keep the next make call from taking the run as done.
-$(VIEWS_SIGNOFF_FILES) &: | $(VIEWS_BUILD)
-	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(VIEWS_CONFIG) --only parasitics,slack -j $(VIEWS_JOBS) --out $(VIEWS_SIGNOFF) \
-	  || { mv -f $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/report_failed.json 2>/dev/null; exit 1; }
+# A run that fails only on timing misses has measured every path, and its
+# tables serve the views. Any other failure leaves parasitics and tables that
+# may be partial, so its report is renamed to keep the next make call from
+# taking the run as done.
+define views_signoff_rule
+$(call views_signoff_files,$1) &: $(VIEWS_LAYOUT).def | $(VIEWS_BUILD)
+	cd $(VIEWS_ROOT) && $(SIGNOFF) run $(VIEWS_CONFIG) -D grade=$1 --only parasitics,slack -j $(VIEWS_JOBS) \
+	  --out $(VIEWS_SIGNOFF)-$1 \
+	  || $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --measured-run $(VIEWS_SIGNOFF)-$1 \
+	  || { mv -f $(VIEWS_SIGNOFF)-$1/report.json $(VIEWS_SIGNOFF)-$1/report_failed.json 2>/dev/null; exit 1; }
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_signoff_rule,$(grade))))
 
 # -----------------------------------------------------------------------------
 # GDS and netlist
@@ -118,32 +138,36 @@ $(VIEWS_DIR)/chn_top.lef: $(VIEWS_LAYOUT).def $(VIEWS_ROOT)/flow/views_abstract.
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || { cat $(VIEWS_WORK)/abstract.log; rm -f $@; exit 1; }
 
 # -----------------------------------------------------------------------------
-# Stand-alone constraints of each mode
+# Stand-alone constraints of each mode and grade
 # -----------------------------------------------------------------------------
 # The budgets are measured in the timer that sign-off uses, on the views'
-# netlist with sign-off's parasitics, one corner a session: the fast corner
-# first, then the slow one, whose session chooses each clock's reference pin
-# from both corners' arrivals and writes the file.
-VIEWS_SDC_INPUTS := $(VIEWS_DIR)/chn_top.v $(VIEWS_ROOT)/flow/views_sdc.tcl $(VIEWS_SIGNOFF_SPEFS)
+# netlist with the grade's sign-off parasitics, one corner a session: the
+# fast corner first, then the slow one, whose session chooses each clock's
+# reference pin from both corners' arrivals and writes the file.
 
-# views_sdc MODE, CORNER_NAME, OUTPUT ARRIVALS, LOG, OTHER CORNERS' ARRIVALS, SDC
+# views_sdc MODE_GRADE, GRADE, CORNER_NAME, OUTPUT ARRIVALS, LOG, OTHER CORNERS' ARRIVALS, SDC
 define views_sdc
-	VIEWS_CORNER=$2 VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$2)))" \
-	VIEWS_NETLIST=$(VIEWS_DIR)/chn_top.v VIEWS_TOP=chn_top VIEWS_SPEF=$(VIEWS_SIGNOFF)/parasitics/$2.spef \
-	VIEWS_CONSTRAINTS=$(VIEWS_ROOT)/constraints/chn_$1.sdc VIEWS_ARRIVALS_OUT=$3 \
-	$(if $6,VIEWS_ARRIVALS_IN="$(strip $5)" VIEWS_SDC_OUT=$6) \
+	VIEWS_CORNER=$3 VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LIBS="$(VIEWS_LIBS_$(firstword $(subst _, ,$3)))" \
+	VIEWS_NETLIST=$(VIEWS_DIR)/chn_top.v VIEWS_TOP=chn_top VIEWS_SPEF=$(VIEWS_SIGNOFF)-$2/parasitics/$3.spef \
+	VIEWS_CONSTRAINTS=$(VIEWS_ROOT)/$(firstword $(VIEWS_SOURCES_$1)) VIEWS_ARRIVALS_OUT=$4 \
+	$(if $7,VIEWS_ARRIVALS_IN="$(strip $6)" VIEWS_SDC_OUT=$7) \
 	  $(VIEWS_STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views_sdc.tcl \
-	  > $4 2>&1 || { cat $4; rm -f $3 $6; exit 1; }
+	  > $5 2>&1 || { cat $5; rm -f $4 $7; exit 1; }
 endef
 
-$(VIEWS_WORK)/arrivals_%_fast.tsv: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_SDC_INPUTS)
-	@mkdir -p $(@D)
-	$(call views_sdc,$*,fast_1p32V_m40C,$@,$(VIEWS_WORK)/sdc_$*_fast.log,,)
+# views_sdc_rules MODE, GRADE
+define views_sdc_rules
+$(VIEWS_WORK)/arrivals_$1_$2_fast.tsv: $(addprefix $(VIEWS_ROOT)/,$(VIEWS_SOURCES_$1_$2)) $(VIEWS_DIR)/chn_top.v \
+    $(VIEWS_ROOT)/flow/views_sdc.tcl $(call views_signoff_spefs,$2)
+	@mkdir -p $$(@D)
+	$$(call views_sdc,$1_$2,$2,fast_1p32V_m40C,$$@,$(VIEWS_WORK)/sdc_$1_$2_fast.log,,)
 
-$(VIEWS_DIR)/chn_top_%.sdc: $(VIEWS_ROOT)/constraints/chn_%.sdc $(VIEWS_SDC_INPUTS) $(VIEWS_WORK)/arrivals_%_fast.tsv
-	@mkdir -p $(@D)
-	$(call views_sdc,$*,slow_1p08V_125C,$(VIEWS_WORK)/arrivals_$*_slow.tsv,$(VIEWS_WORK)/sdc_$*.log,\
-	  $(VIEWS_WORK)/arrivals_$*_fast.tsv,$@)
+$(VIEWS_DIR)/chn_top_$1_$2.sdc: $(VIEWS_WORK)/arrivals_$1_$2_fast.tsv
+	@mkdir -p $$(@D)
+	$$(call views_sdc,$1_$2,$2,slow_1p08V_125C,$(VIEWS_WORK)/arrivals_$1_$2_slow.tsv,$(VIEWS_WORK)/sdc_$1_$2.log,\
+	  $(VIEWS_WORK)/arrivals_$1_$2_fast.tsv,$$@)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_sdc_rules,$(mode),$(grade)))))
 
 # -----------------------------------------------------------------------------
 # Corner extraction rules
@@ -223,7 +247,10 @@ $(VIEWS_DIR)/chn_top_fast_1p32V_m40C.lib: $(VIEWS_MODEL_INPUTS) $(VIEWS_DIR)/chn
 # Checks of the views
 # -----------------------------------------------------------------------------
 VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --views $(VIEWS_DIR) \
-  --layout $(VIEWS_LAYOUT) --signoff $(VIEWS_SIGNOFF) \
+  --layout $(VIEWS_LAYOUT) \
+  $(foreach grade,$(VIEWS_GRADES),--grade $(grade) $(VIEWS_SIGNOFF)-$(grade)) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES), \
+    --constraints $(mode)_$(grade)=$(firstword $(VIEWS_SOURCES_$(mode)_$(grade))))) \
   --slow-libs "$(VIEWS_LIBS_slow)" --fast-libs "$(VIEWS_LIBS_fast)" \
   --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS) \
   $(if $(VIEWS_REFERENCE_PINS),--reference-pins $(VIEWS_REFERENCE_PINS))

@@ -434,19 +434,24 @@ def group_worst(rows, ports):
 
 
 def signoff_rows(path):
-    """Endpoint rows and port names of a sign-off timing table."""
+    """Endpoint rows and port names of a sign-off timing table, which must be complete."""
     rows, ports = [], set()
+    ended = False
     with open(path) as table:
         for line in table:
             words = line.rstrip("\n").split("\t")
-            if words[0] == "slack":
+            if ended:
+                raise CheckFailed(f"{path}: text after the end record")
+            if words == ["end"]:
+                ended = True
+            elif words[0] == "slack":
                 if len(words) != 7:
                     raise CheckFailed(f"{path}: unparsed slack line {line.strip()[:80]!r}")
                 rows.append((words[1], words[4], words[5], words[6]))
             elif words[0] == "port":
                 ports.add(words[1])
-    if not rows or not ports:
-        raise CheckFailed(f"{path}: no slack or port lines")
+    if not rows or not ports or not ended:
+        raise CheckFailed(f"{path}: no slack or port lines, or no end record")
     return rows, ports
 
 
@@ -674,21 +679,26 @@ def check_spef(options, layout):
 
 
 def check_parasitics(options, layout, corner, report):
-    signoff_record(options, layout)
     if "lengths" not in layout:
         try:
             layout["lengths"] = net_lengths(options.layout + ".def")
         except SpefError as failure:
             raise CheckFailed(str(failure))
-    signoff = spef(os.path.join(options.signoff, "parasitics", f"{CORNERS[corner]}.spef"))
-    failures, summary, lines = compare(CORNERS[corner], RC_CORNERS[corner], spef(options.spefs[corner])["nets"],
-                                       signoff["nets"], layout["lengths"])
-    with open(os.path.join(options.work, f"parasitics_{corner}.txt"), "w") as table:
-        table.write("\n".join(lines + failures) + "\n")
-    report.append((lines[:14] + lines[-3:], os.path.join(options.work, f"parasitics_{corner}.txt")))
-    if failures:
-        raise CheckFailed(f"{len(failures)} figures outside their tolerance, first {failures[0]}")
-    return summary
+    summaries = []
+    for grade in options.grades:
+        signoff_record(options, layout, grade)
+        signoff = spef(os.path.join(options.signoff[grade], "parasitics", f"{CORNERS[corner]}.spef"))
+        failures, summary, lines = compare(CORNERS[corner], RC_CORNERS[corner], spef(options.spefs[corner])["nets"],
+                                           signoff["nets"], layout["lengths"])
+        path = os.path.join(options.work, f"parasitics_{corner}_{grade}.txt")
+        with open(path, "w") as table:
+            table.write("\n".join(lines + failures) + "\n")
+        report.append((lines[:14] + lines[-3:], path))
+        if failures:
+            raise CheckFailed(f"against the {grade} grade's run, {len(failures)} figures outside their tolerance, "
+                              f"first {failures[0]}")
+        summaries.append(f"{grade}: {summary}")
+    return "; ".join(summaries)
 
 
 def read_pin_places(path, units):
@@ -748,8 +758,8 @@ def check_lef_release(options, layout):
 # -----------------------------------------------------------------------------
 def check_sdc_text(options, layout):
     found = []
-    for mode in MODES:
-        path = os.path.join(options.views, f"chn_top_{mode}.sdc")
+    for mode, grade in options.sdc_keys:
+        path = options.sdcs[(mode, grade)]
         commands = collections.Counter()
         pending = ""
         with open(path) as sdc:
@@ -775,57 +785,110 @@ def check_sdc_text(options, layout):
                        "set_false_path", "set_propagated_clock"):
             if not commands[needed]:
                 raise CheckFailed(f"{path}: no {needed}")
-        found.append(f"{mode} {sum(commands.values())} commands")
+        found.append(f"{mode} {grade} {sum(commands.values())} commands")
     return ", ".join(found) + ", no source, variable or machine path"
 
 
-def signoff_record(options, layout):
-    """The sign-off run's report, which must be of this layout and these constraints."""
-    report_path = os.path.join(options.signoff, "report.json")
+# A run whose only failures are timing misses has measured every path, and
+# its tables serve the views as well as a passing run's. Any other failure
+# leaves them in doubt.
+MEASURED_MISS = re.compile(r"^-\d+(\.\d+)?(e-?\d+)? ns \(at least ")
+
+
+def signoff_misses(report, where):
+    """The timing misses of a run of the parasitics and slack checks; any other failure raises."""
+    checks = report.get("checks", {})
+    if set(checks) != {"parasitics", "slack"}:
+        raise CheckFailed(f"{where} ran the checks {sorted(checks)}, not parasitics and slack")
+    if checks["parasitics"].get("status") != "pass":
+        raise CheckFailed(f"{where}: the parasitics check did not pass")
+    misses = []
+    for item in checks["slack"].get("items", []):
+        if item.get("status") == "pass":
+            continue
+        if item.get("status") != "fail" or not MEASURED_MISS.match(item.get("text", "")):
+            raise CheckFailed(f"{where}: slack item {item.get('name')} is no measured miss: {item.get('text', '')[:80]!r}")
+        misses.append(f"{item['name']} {item['text'].split(',')[0]}")
+    if not checks["slack"].get("items"):
+        raise CheckFailed(f"{where}: the slack check has no items")
+    if checks["slack"].get("status") != ("fail" if misses else "pass"):
+        raise CheckFailed(f"{where}: the slack check's status {checks['slack'].get('status')} does not fit its items")
+    return misses
+
+
+def measured_run(folder):
+    """Exit status of make's sign-off rule for a run that ended in failure."""
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as report_file:
+            misses = signoff_misses(json.load(report_file), path)
+    except (CheckFailed, OSError, ValueError) as failure:
+        print(f"views: the sign-off run in {folder} is not complete: {failure}")
+        return 1
+    if not misses:
+        print(f"views: the sign-off run in {folder} failed without a timing miss")
+        return 1
+    print(f"views: the sign-off run in {folder} measured every path and kept its tables, with timing misses: "
+          + "; ".join(misses))
+    return 0
+
+
+def signoff_record(options, layout, grade):
+    """A grade's sign-off report, which must be of this layout, that grade and its constraints."""
+    report_path = os.path.join(options.signoff[grade], "report.json")
     with open(report_path) as report_file:
         report = json.load(report_file)
+    if report.get("name") != f"chn-{grade}":
+        raise CheckFailed(f"{report_path} is of configuration {report.get('name')!r}, not chn-{grade}")
+    signoff_misses(report, report_path)
     inputs = report.get("inputs", {})
     layout_key = os.path.relpath(options.layout + ".def", options.root)
     if inputs.get(layout_key) != layout["def_hash"]:
         raise CheckFailed(f"{report_path} is of another layout than {layout_key}")
     for mode in MODES:
-        key = f"constraints/chn_{mode}.sdc"
+        key = options.constraints[(mode, grade)]
         if inputs.get(key) != sha256(os.path.join(options.root, key)):
             raise CheckFailed(f"{report_path} is of other constraints than {key}")
+    for key, value in inputs.items():
+        if key.startswith("constraints/") and value != sha256(os.path.join(options.root, key)):
+            raise CheckFailed(f"{report_path} read another {key}")
     return report
 
 
-def sdc_sessions(options, layout):
+def sdc_sessions(options, layout, wanted):
     sessions = {}
-    for mode in MODES:
+    for mode, grade in options.sdc_keys:
         for corner, name in CORNERS.items():
-            key = f"sdc_{mode}_{corner}"
+            key = f"sdc_{mode}_{grade}_{corner}"
+            if wanted is not None and key not in wanted:
+                continue
             sessions[key] = ("views_ports.tcl", {
                 "VIEWS_LIBS": " ".join(options.libs[corner]),
                 "VIEWS_NETLIST": os.path.join(options.views, "chn_top.v"), "VIEWS_TOP": "chn_top",
-                "VIEWS_SDC": os.path.join(options.views, f"chn_top_{mode}.sdc"),
-                "VIEWS_SPEF": os.path.join(options.signoff, "parasitics", f"{name}.spef"),
+                "VIEWS_SDC": options.sdcs[(mode, grade)],
+                "VIEWS_SPEF": os.path.join(options.signoff[grade], "parasitics", f"{name}.spef"),
                 "VIEWS_ENDPOINTS": os.path.join(options.work, f"{key}.endpoints")},
                 os.path.join(options.work, f"{key}.log"))
     return sessions
 
 
-def check_sdc_timing(options, layout, mode, corner, outcome, table):
+def check_sdc_timing(options, layout, mode, grade, corner, outcome, table):
     if isinstance(outcome, Exception):
         raise outcome
-    signoff_record(options, layout)
+    signoff_record(options, layout, grade)
     name = CORNERS[corner]
-    rows, ports = signoff_rows(os.path.join(options.signoff, "timing", mode, name, "sta.tsv"))
+    rows, ports = signoff_rows(os.path.join(options.signoff[grade], "timing", mode, name, "sta.tsv"))
     reference = group_worst(rows, ports)
     ours = group_worst([(side, slack, end, start) for side, role, slack, end, start in
-                        read_rows(os.path.join(options.work, f"sdc_{mode}_{corner}.endpoints"), "endpoint", 6)], ports)
+                        read_rows(os.path.join(options.work, f"sdc_{mode}_{grade}_{corner}.endpoints"), "endpoint", 6)],
+                       ports)
     if set(reference) != set(ours):
         raise CheckFailed(f"port groups differ: sign-off {sorted(reference)}, stand-alone {sorted(ours)}")
     worst = 0.0
     for key in sorted(reference, key=lambda key: ([group for group, _ in PORT_GROUPS].index(key[0]), key[1])):
         difference = (ours[key][0] - reference[key][0]) * 1e3
         worst = max(worst, abs(difference))
-        table.append((mode, name, key[0], "setup" if key[1] == "max" else "hold",
+        table.append((mode, grade, name, key[0], "setup" if key[1] == "max" else "hold",
                       reference[key][0], ours[key][0], difference))
     if worst > SDC_TOLERANCE_PS:
         raise CheckFailed(f"a port group's worst slack differs from sign-off by {worst:.2f} ps, more than {SDC_TOLERANCE_PS} ps")
@@ -835,22 +898,23 @@ def check_sdc_timing(options, layout, mode, corner, outcome, table):
 # -----------------------------------------------------------------------------
 # Checks of the timing models
 # -----------------------------------------------------------------------------
-def model_constraints(options):
-    """The functional constraints with every input driven by a fixed transition."""
-    path = os.path.join(options.work, "model_func.sdc")
-    with open(os.path.join(options.views, "chn_top_func.sdc")) as source:
+def model_constraints(options, grade):
+    """A grade's functional constraints with every input driven by a fixed transition."""
+    path = os.path.join(options.work, f"model_func_{grade}.sdc")
+    source_path = options.sdcs[("func", grade)]
+    with open(source_path) as source:
         text = source.read()
     text, count = re.subn(r"^set_driving_cell .*$", f"set_input_transition {MODEL_TRANSITION_NS} [all_inputs]", text, flags=re.M)
     if count != 1:
-        raise CheckFailed(f"chn_top_func.sdc has {count} set_driving_cell lines, not one")
+        raise CheckFailed(f"{os.path.basename(source_path)} has {count} set_driving_cell lines, not one")
     with open(path, "w") as target:
         target.write(text)
     return path
 
 
-def probe_constraints(options, corner, flat_rows):
+def probe_constraints(options, corner, grade, flat_rows):
     """Constraints of the probe: the flat block's port arrivals, no reference pins."""
-    with open(os.path.join(options.work, "model_func.sdc")) as source:
+    with open(os.path.join(options.work, f"model_func_{grade}.sdc")) as source:
         lines = [re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", line.rstrip("\n")) for line in source
                  if not line.startswith(("set_input_delay", "set_output_delay"))]
     # The model's delay arcs carry the block's derates, so the probe holds
@@ -865,7 +929,7 @@ def probe_constraints(options, corner, flat_rows):
             lines.append(f"set_output_delay -clock {clock} -{side} 0 [get_ports {{{port}}}]")
         else:
             lines.append(f"set_input_delay -clock {clock} -{side} {row['arrival']:.6f} [get_ports {{{port}}}]")
-    path = os.path.join(options.work, f"probe_{corner}.sdc")
+    path = os.path.join(options.work, f"probe_{corner}_{grade}.sdc")
     with open(path, "w") as target:
         target.write("\n".join(lines) + "\n")
     return path
@@ -924,12 +988,12 @@ def check_liberty(options, layout, corner, library):
             "; rst_n also has setup and hold against cfg_clk")
 
 
-def check_model(options, layout, corner, flat_outcome, probe_outcome, table):
+def check_model(options, layout, corner, grade, flat_outcome, probe_outcome, table):
     for outcome in (flat_outcome, probe_outcome):
         if isinstance(outcome, Exception):
             raise outcome
-    flat = port_rows(os.path.join(options.work, f"model_flat_{corner}.ports"))
-    model = port_rows(os.path.join(options.work, f"model_probe_{corner}.ports"))
+    flat = port_rows(os.path.join(options.work, f"model_flat_{corner}_{grade}.ports"))
+    model = port_rows(os.path.join(options.work, f"model_probe_{corner}_{grade}.ports"))
     compared, crossings, worst = 0, [], (0.0, None)
     for key, row in sorted(flat.items()):
         port, side, clock = key
@@ -947,7 +1011,7 @@ def check_model(options, layout, corner, flat_outcome, probe_outcome, table):
         compared += 1
         if abs(difference) >= abs(worst[0]):
             worst = (difference, key)
-        table.append((CORNERS[corner], port_group(port), port, "setup" if side == "max" else "hold", row["slack"], slack, difference))
+        table.append((CORNERS[corner], grade, port_group(port), port, "setup" if side == "max" else "hold", row["slack"], slack, difference))
     if abs(worst[0]) > MODEL_TOLERANCE_PS:
         port, side, clock = worst[1]
         raise CheckFailed(f"{port} {'setup' if side == 'max' else 'hold'}: the model's slack differs from the "
@@ -998,10 +1062,18 @@ def plant_lef(options):
 # Main
 # -----------------------------------------------------------------------------
 def main():
+    if sys.argv[1:2] == ["--measured-run"]:
+        if len(sys.argv) != 3:
+            print("usage: views_check.py --measured-run FOLDER")
+            return 2
+        return measured_run(sys.argv[2])
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--layout", required=True, help="the final layout's path without its extension")
-    parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("GRADE", "RUN"),
+                        help="a speed grade and the folder of its sign-off run")
+    parser.add_argument("--constraints", action="append", required=True, metavar="MODE_GRADE=FILE",
+                        help="the constraints file of a mode and grade that sign-off reads first")
     parser.add_argument("--work", required=True)
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
@@ -1016,6 +1088,21 @@ def main():
     options = parser.parse_args()
     options.root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     options.libs = {"slow": options.slow_libs.split(), "fast": options.fast_libs.split()}
+    options.grades = [grade for grade, _ in options.grade]
+    options.signoff = dict(options.grade)
+    entries, options.constraints = options.constraints, {}
+    for entry in entries:
+        key, _, path = entry.partition("=")
+        mode, _, grade = key.partition("_")
+        if mode not in MODES or grade not in options.signoff or not path:
+            parser.error(f"--constraints {entry}: no mode and grade of this check")
+        options.constraints[(mode, grade)] = path
+    options.sdc_keys = [(mode, grade) for mode in MODES for grade in options.grades]
+    missing = [f"{mode}_{grade}" for mode, grade in options.sdc_keys if (mode, grade) not in options.constraints]
+    if missing:
+        parser.error(f"no constraints given for {', '.join(missing)}")
+    options.sdcs = {(mode, grade): os.path.join(options.views, f"chn_top_{mode}_{grade}.sdc")
+                    for mode, grade in options.sdc_keys}
     options.macro_lefs = options.macro_lefs.split()
     options.lef = os.path.join(options.views, "chn_top.lef")
     options.models = {corner: os.path.join(options.views, f"chn_top_{name}.lib") for corner, name in CORNERS.items()}
@@ -1025,7 +1112,7 @@ def main():
 
     if options.plant == "model":
         options.models["slow"] = plant_model(options)
-        options.only = "model_slow"
+        options.only = ",".join(f"model_slow_{grade}" for grade in options.grades)
     elif options.plant == "lef":
         options.lef = plant_lef(options)
         options.only = "lef_gds"
@@ -1074,83 +1161,104 @@ def main():
     run("sdc_text", check_sdc_text)
 
     # Stand-alone constraints against sign-off, and the flat block for the models
-    sessions = {}
-    if wanted is None or any(name.startswith("sdc_") and name != "sdc_text" for name in wanted):
-        sessions.update(sdc_sessions(options, layout))
-    model_corners = [corner for corner in CORNERS if wanted is None or f"model_{corner}" in wanted]
-    try:
-        model_sdc = model_constraints(options) if model_corners else None
-    except (CheckFailed, OSError) as failure:
-        results.append(("model", "FAIL", f"could not write the model's constraints: {failure}"))
-        model_corners = []
-    for corner in model_corners:
-        sessions[f"model_flat_{corner}"] = ("views_ports.tcl", {
+    # Each grade's constraints against its sign-off run, and the models
+    # against the flat block under each grade's constraints
+    sessions = sdc_sessions(options, layout, wanted)
+    model_keys = [(corner, grade) for corner in CORNERS for grade in options.grades
+                  if wanted is None or f"model_{corner}_{grade}" in wanted]
+    model_sdcs = {}
+    for grade in sorted({grade for _, grade in model_keys}):
+        try:
+            model_sdcs[grade] = model_constraints(options, grade)
+        except (CheckFailed, OSError) as failure:
+            results.append((f"model_{grade}", "FAIL", f"could not write the model's constraints: {failure}"))
+    model_keys = [(corner, grade) for corner, grade in model_keys if grade in model_sdcs]
+    for corner, grade in model_keys:
+        label = f"{corner}_{grade}"
+        sessions[f"model_flat_{label}"] = ("views_ports.tcl", {
             "VIEWS_LIBS": " ".join(options.libs[corner]),
             "VIEWS_NETLIST": os.path.join(options.views, "chn_top.v"), "VIEWS_TOP": "chn_top",
-            "VIEWS_SDC": model_sdc, "VIEWS_SPEF": options.spefs[corner],
-            "VIEWS_PORTS": os.path.join(options.work, f"model_flat_{corner}.ports")},
-            os.path.join(options.work, f"model_flat_{corner}.log"))
+            "VIEWS_SDC": model_sdcs[grade], "VIEWS_SPEF": options.spefs[corner],
+            "VIEWS_PORTS": os.path.join(options.work, f"model_flat_{label}.ports")},
+            os.path.join(options.work, f"model_flat_{label}.log"))
     outcomes = run_all(options, sessions)
 
-    for mode in MODES:
+    for mode, grade in options.sdc_keys:
         for corner in CORNERS:
-            key = f"sdc_{mode}_{corner}"
+            key = f"sdc_{mode}_{grade}_{corner}"
             if key in outcomes:
-                run(key, check_sdc_timing, mode, corner, outcomes[key], sdc_table)
+                run(key, check_sdc_timing, mode, grade, corner, outcomes[key], sdc_table)
 
     probes = {}
-    for corner in model_corners:
-        flat = outcomes[f"model_flat_{corner}"]
+    for corner, grade in model_keys:
+        label = f"{corner}_{grade}"
+        flat = outcomes[f"model_flat_{label}"]
         if isinstance(flat, Exception):
             continue
         try:
-            sdc = probe_constraints(options, corner, port_rows(os.path.join(options.work, f"model_flat_{corner}.ports")))
+            sdc = probe_constraints(options, corner, grade,
+                                    port_rows(os.path.join(options.work, f"model_flat_{label}.ports")))
         except CheckFailed as failure:
-            outcomes[f"model_flat_{corner}"] = failure
+            outcomes[f"model_flat_{label}"] = failure
             continue
-        probes[f"model_probe_{corner}"] = ("views_ports.tcl", {
+        probes[f"model_probe_{label}"] = ("views_ports.tcl", {
             "VIEWS_LIBS": f"{options.libs[corner][0]} {options.models[corner]}",
             "VIEWS_NETLIST": os.path.join(options.work, "views_probe.v"), "VIEWS_TOP": "views_probe",
-            "VIEWS_SDC": sdc, "VIEWS_PORTS": os.path.join(options.work, f"model_probe_{corner}.ports")},
-            os.path.join(options.work, f"model_probe_{corner}.log"))
+            "VIEWS_SDC": sdc, "VIEWS_PORTS": os.path.join(options.work, f"model_probe_{label}.ports")},
+            os.path.join(options.work, f"model_probe_{label}.log"))
     outcomes.update(run_all(options, probes))
     for corner in CORNERS:
         run(f"liberty_{corner}", check_liberty, corner, options.models[corner])
-    for corner in model_corners:
-        run(f"model_{corner}", check_model, corner, outcomes[f"model_flat_{corner}"],
-            outcomes.get(f"model_probe_{corner}", CheckFailed("the probe was not run")), model_table)
+    for corner, grade in model_keys:
+        label = f"{corner}_{grade}"
+        run(f"model_{label}", check_model, corner, grade, outcomes[f"model_flat_{label}"],
+            outcomes.get(f"model_probe_{label}", CheckFailed("the probe was not run")), model_table)
 
-    if not results:
-        print(f"FAIL  no check named {options.only}")
+    unknown = sorted(wanted - {name for name, _, _ in results}) if wanted is not None else []
+    if not results or unknown:
+        print(f"FAIL  no check named {', '.join(unknown) or options.only}")
         return 1
     width = max(len(name) for name, _, _ in results)
     for name, verdict, detail in results:
         print(f"{verdict}  {name:<{width}}  {detail}")
     failed = [name for name, verdict, _ in results if verdict != "PASS"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    for grade in options.grades:
+        path = os.path.join(options.signoff[grade], "report.json")
+        try:
+            with open(path) as report_file:
+                misses = signoff_misses(json.load(report_file), path)
+        except (CheckFailed, OSError, ValueError):
+            continue
+        if misses:
+            print(f"note: the chn-{grade} sign-off run misses timing, which these checks do not judge: "
+                  + "; ".join(misses))
 
     for lines, path in parasitics_report:
         print(f"\nParasitics against sign-off, the ten longest nets (all {LONGEST_NETS} in {path})\n")
         print("\n".join(lines))
     if sdc_table:
         print("\nWorst port slack by group, sign-off against the stand-alone constraints (ns)\n")
-        print(f"{'Mode':<6} {'Corner':<16} {'Ports':<17} {'Check':<6} {'Sign-off':>9} {'Stand-alone':>11} {'Diff (ps)':>9}")
+        print(f"{'Mode':<6} {'Grade':<9} {'Corner':<16} {'Ports':<17} {'Check':<6} {'Sign-off':>9} {'Stand-alone':>11} "
+              f"{'Diff (ps)':>9}")
         for row in sdc_table:
-            print(f"{row[0]:<6} {row[1]:<16} {row[2]:<17} {row[3]:<6} {row[4]:9.4f} {row[5]:11.4f} {row[6]:9.2f}")
+            print(f"{row[0]:<6} {row[1]:<9} {row[2]:<16} {row[3]:<17} {row[4]:<6} {row[5]:9.4f} {row[6]:11.4f} "
+                  f"{row[7]:9.2f}")
     if model_table:
         print("\nWorst port slack by group, flat block against the timing model (ns)\n")
-        print(f"{'Corner':<16} {'Ports':<17} {'Check':<6} {'Block':>8} {'Model':>8} {'Largest diff (ps)':>18}")
+        print(f"{'Corner':<16} {'Grade':<9} {'Ports':<17} {'Check':<6} {'Block':>8} {'Model':>8} {'Largest diff (ps)':>18}")
         grouped = collections.OrderedDict()
-        for corner, group, port, check, block, model, difference in model_table:
-            entry = grouped.setdefault((corner, group, check), [None, None, 0.0])
+        for corner, grade, group, port, check, block, model, difference in model_table:
+            entry = grouped.setdefault((corner, grade, group, check), [None, None, 0.0])
             entry[0] = block if entry[0] is None else min(entry[0], block)
             entry[1] = model if entry[1] is None else min(entry[1], model)
             entry[2] = difference if abs(difference) > abs(entry[2]) else entry[2]
         order = [group for group, _ in PORT_GROUPS]
         corners = list(CORNERS.values())
-        for (corner, group, check), (block, model, difference) in sorted(
-                grouped.items(), key=lambda item: (corners.index(item[0][0]), order.index(item[0][1]), item[0][2] != "setup")):
-            print(f"{corner:<16} {group:<17} {check:<6} {block:8.4f} {model:8.4f} {difference:18.1f}")
+        for (corner, grade, group, check), (block, model, difference) in sorted(
+                grouped.items(), key=lambda item: (corners.index(item[0][0]), options.grades.index(item[0][1]),
+                                                   order.index(item[0][2]), item[0][3] != "setup")):
+            print(f"{corner:<16} {grade:<9} {group:<17} {check:<6} {block:8.4f} {model:8.4f} {difference:18.1f}")
     return 1 if failed else 0
 
 

@@ -38,17 +38,23 @@ set ::clock_tree_built 1
 # -----------------------------------------------------------------------------
 # Constraints, read once with every call recorded
 # -----------------------------------------------------------------------------
+# The file named may read others of its folder, as the fast grade's file
+# reads the standard grade's.
 set constraints [file normalize $::env(VIEWS_CONSTRAINTS)]
+set constraints_dir [file dirname $constraints]
 set calls {}
 
-# Only calls made from the constraints file itself are kept, not those that
-# the helper makes while it measures the tree. The call is passed on in the
+# Only calls made from the constraints files are kept, not those that the
+# helper makes while it measures the tree. The call is passed on in the
 # caller's frame, because the timer reads the command text of the frames
 # above it as lists.
 proc views_record {command args} {
   set frame [info frame -1]
-  if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq $::constraints} {
-    lappend ::calls [list [dict get $frame line] $command $args]
+  if {[dict get $frame type] eq "source"} {
+    set file [file normalize [dict get $frame file]]
+    if {[file dirname $file] eq $::constraints_dir} {
+      lappend ::calls [list $file [dict get $frame line] $command $args]
+    }
   }
   tailcall views_sdc_$command {*}$args
 }
@@ -83,6 +89,14 @@ foreach command $sdc_commands {
     rename views_sdc_$command $command
   }
 }
+
+# The stand-alone file follows the one file that holds every call, in its
+# order and with its comments.
+set body [lsort -unique [lmap call $calls { lindex $call 0 }]]
+if {[llength $body] != 1} {
+  error "constraint calls come from [llength $body] files, {$body}, and the writer follows one"
+}
+set calls [lmap call $calls { lrange $call 1 end }]
 
 # -----------------------------------------------------------------------------
 # Mean arrival and register arrivals of this corner
@@ -367,11 +381,14 @@ foreach call $calls {
 set source [open $constraints r]
 set lines [split [read $source] \n]
 close $source
-
 set description ""
 foreach line [lrange $lines 0 5] {
   regexp {^#\s*\S+\.sdc\s+(.+)$} $line -> description
 }
+
+set source [open $body r]
+set lines [split [read $source] \n]
+close $source
 set target [open $::env(VIEWS_SDC_OUT) w]
 set rule "# [string repeat - 77]"
 puts $target "# [string repeat = 77]"
