@@ -105,27 +105,32 @@ power-split: eco
 
 # Port register arrivals of a sign-off run, and the hold that its inputs
 # need at the pins, from one timing session a mode and corner on that run's
-# netlist and parasitics
-PORT_RUN  ?= build/signoff/chn-$(GRADE)
-PORT_WORK ?= build/port_figures/$(notdir $(PORT_RUN))
-PORT_STA  ?= sta
+# netlist and parasitics with the constraints of the run's grade
+PORT_GRADE ?= $(GRADE)
+PORT_RUN   ?= build/signoff/chn-$(PORT_GRADE)
+PORT_WORK  ?= build/port_figures/$(notdir $(PORT_RUN))
+PORT_STA   ?= sta
 
+PORT_SOURCES_func  = $(VIEWS_SOURCES_func_$(PORT_GRADE))
+PORT_SOURCES_shift = $(VIEWS_SOURCES_shift_$(PORT_GRADE))
 PORT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(PORT_WORK)/$(mode)_$(corner).tsv))
 
 # A session's stem is MODE_CORNER, for example func_slow_1p08V_125C.
 port_mode   = $(firstword $(subst _, ,$1))
 port_corner = $(patsubst $(call port_mode,$1)_%,%,$1)
 
-$(PORT_WORK)/%.tsv: $(ROOT)/flow/port_hold.tcl $(PORT_RUN)/layout/final.v
+$(PORT_WORK)/%.tsv: $(ROOT)/flow/port_hold.tcl $(PORT_RUN)/layout/final.v \
+    $(addprefix $(ROOT)/,$(sort $(PORT_SOURCES_func) $(PORT_SOURCES_shift)))
+	@test -n "$(PORT_SOURCES_func)" || { echo "port-figures: PORT_GRADE=$(PORT_GRADE) is no grade"; exit 1; }
 	@mkdir -p $(@D)
 	PORT_LIBS="$(VIEWS_LIBS_$(word 2,$(subst _, ,$*)))" PORT_NETLIST=$(PORT_RUN)/layout/final.v \
 	PORT_SPEF=$(PORT_RUN)/parasitics/$(call port_corner,$*).spef \
-	PORT_CONSTRAINTS=$(ROOT)/constraints/chn_$(call port_mode,$*).sdc PORT_OUT=$@ \
+	PORT_CONSTRAINTS=$(ROOT)/$(firstword $(PORT_SOURCES_$(call port_mode,$*))) PORT_OUT=$@ \
 	  $(PORT_STA) -threads 1 -no_init -no_splash -exit $(ROOT)/flow/port_hold.tcl > $(PORT_WORK)/$*.log 2>&1 \
 	  || { cat $(PORT_WORK)/$*.log; rm -f $@; exit 1; }
 
 port-figures: $(PORT_SESSIONS)
-	python3 flow/port_figures.py $(PORT_RUN) $(PORT_WORK)
+	python3 flow/port_figures.py --grade $(PORT_GRADE) $(PORT_RUN) $(PORT_WORK)
 
 # Testbench runs with the checks that read state inside the design
 bench-internal:

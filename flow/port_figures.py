@@ -5,6 +5,8 @@
 
 import argparse
 import collections
+import hashlib
+import json
 import os
 import sys
 
@@ -15,12 +17,15 @@ CLOCKS = ("clk", "cfg_clk")
 # A session must agree with sign-off's own table within this, in ns
 TOLERANCE = 0.001
 
-# Record kinds of sign-off's timing table, with their field counts (None: any)
+# Record kinds of sign-off's timing table, with their field counts (None: any).
+# A port record ends with one field for each load of the port, so it has at
+# least seven.
 FIELDS = {
     "sdc": None, "call": 5, "cell": None, "cell_arc": 6, "clock": 5, "diode": 2,
     "loaded": 2, "nearest": 2, "reference": 4, "worst": 3, "port": 7,
     "register": 8, "sink": 4, "slack": 7, "width": 3, "macro_pin": 2, "end": 1,
 }
+AT_LEAST = {"port"}
 
 SESSION_FIELDS = {"reference": 5, "input": 7, "crossing": 7, "end": 1}
 
@@ -56,7 +61,7 @@ def number(text, where):
         raise FigureError(f"{where}: not a number: {text!r}") from None
 
 
-def records(path, fields):
+def records(path, fields, at_least=()):
     """Tab-separated records of a file that must end with an end record."""
     if not os.path.isfile(path):
         raise FigureError(f"missing file: {path}")
@@ -72,7 +77,9 @@ def records(path, fields):
             if words[0] not in fields:
                 raise FigureError(f"{where}: unknown record {words[0]!r}")
             expected = fields[words[0]]
-            if expected is not None and len(words) != expected:
+            if words[0] in at_least and len(words) >= expected:
+                pass
+            elif expected is not None and len(words) != expected:
                 raise FigureError(f"{where}: {words[0]} has {len(words)} fields, not {expected}")
             if words[0] == "end":
                 ended = True
@@ -83,12 +90,34 @@ def records(path, fields):
 
 
 # -----------------------------------------------------------------------------
+# Sign-off run of one grade
+# -----------------------------------------------------------------------------
+# The sessions read the grade's constraints as they are now, so the run must
+# be of that grade and must have read the same constraints files.
+def check_run(run, grade, root):
+    path = os.path.join(run, "report.json")
+    if not os.path.isfile(path):
+        raise FigureError(f"missing file: {path}")
+    with open(path) as source:
+        report = json.load(source)
+    if report.get("name") != f"chn-{grade}":
+        raise FigureError(f"{path}: the run is of configuration {report.get('name')!r}, not chn-{grade}")
+    read = {key: value for key, value in report.get("inputs", {}).items() if key.startswith("constraints/")}
+    if not read:
+        raise FigureError(f"{path}: the run lists no constraints file among its inputs")
+    for key, value in sorted(read.items()):
+        with open(os.path.join(root, key), "rb") as source:
+            if hashlib.sha256(source.read()).hexdigest() != value:
+                raise FigureError(f"{path}: the run read another {key} than this checkout's")
+
+
+# -----------------------------------------------------------------------------
 # Sign-off timing table of one mode and corner
 # -----------------------------------------------------------------------------
 def read_table(path):
     table = {"ports": {}, "sinks": {}, "references": {}, "slacks": [], "budget_clocks": {},
              "hold_uncertainty": {}}
-    for where, fields in records(path, FIELDS):
+    for where, fields in records(path, FIELDS, AT_LEAST):
         kind = fields[0]
         if kind == "port":
             if fields[2] not in ("input", "output", "inout"):
@@ -272,11 +301,14 @@ def crossing_rows(sessions, launch, capture, check):
 # -----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Port register arrivals and input hold of a sign-off run.")
-    parser.add_argument("run", help="sign-off run folder, for example build/signoff/chn")
+    parser.add_argument("--grade", required=True, help="speed grade of the run, standard or fast")
+    parser.add_argument("run", help="sign-off run folder, for example build/signoff/chn-fast")
     parser.add_argument("sessions", help="folder of the timing sessions of port_hold.tcl, MODE_CORNER.tsv")
     arguments = parser.parse_args()
 
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     try:
+        check_run(arguments.run, arguments.grade, root)
         tables, sessions, compared = {}, {}, {}
         for mode in MODES:
             for corner in CORNERS:
@@ -293,7 +325,7 @@ def main():
         print(f"port_figures: error: {error}", file=sys.stderr)
         return 1
 
-    print(f"Sessions against {arguments.run}: " + ", ".join(
+    print(f"Sessions against {arguments.run} (chn-{arguments.grade}): " + ", ".join(
         f"{label} {count} input slacks" for label, count in compared.items()) + f" within {TOLERANCE * 1e3:.0f} ps")
     print()
     print("Arrival at the port registers, functional mode (ns)")
