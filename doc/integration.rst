@@ -29,6 +29,26 @@ gave SIGNOFF PASS, and every figure of release 2.0 below is from that run
 unless another run is named. Where release 1.0's figure helps to judge a
 change, it is given beside release 2.0's. The main figures are given below.
 
+Release 3.0 keeps release 2.0's outline and signal pins. Its one layout is
+made at the fast grade's period and is to be signed off at two speed grades,
+the standard grade (``clk`` 7.843 ns, 127.5 MHz) and the fast grade (``clk``
+6.667 ns, 150 MHz), with the same ``cfg_clk`` and scan shift at both. Release
+3.0 is not signed off. Sections 2.2, 2.3, 3, 6 and 7 give its port register
+arrivals, clock insertion, input hold, shift hold and views at both grades.
+These come from runs views-3.0-standard and views-3.0-fast, which ran only
+the sign-off command's parasitics and slack checks (``--only
+parasitics,slack``), one grade each, on the final layout of commit 808daeb
+(routed DEF checksum cf88912c012d5dfd). A figure that is not named as
+release 3.0's is release 2.0's.
+
+The standard grade's run passed both checks. The fast grade's run missed
+setup by 68 ps at the slow corner on one ``cfg_clk`` to ``clk`` crossing path
+(``u_cfg_port.acc_addr[6]`` to ``u_regs.acc_rdata[9]``, bounded to one ``clk``
+period), and passed every other item. A run of the clock check alone at the
+fast grade on the same layout (run views-3.0-fast-clocks) failed the port
+skew of ``clk`` (section 2.2). No other check of the sign-off command was run
+on release 3.0 for these notes.
+
 ====================== ====================================================== ==========
 Quantity               Value                                                  Run
 ====================== ====================================================== ==========
@@ -114,33 +134,54 @@ branches met sign-off timing (run signoff-07).
 ---------------------------------
 
 The port registers are the registers on a timed path to or from a signal port
-in the functional mode (157 for ``clk`` and 79 for ``cfg_clk`` in the sign-off
-command's count). Their clock arrivals were taken from the per-register
-arrivals of the sign-off command's timing run in run signoff-07, which are
-midway between the early and the late arrival, with the sign-off command's
-extraction (maximum RC at the slow corner, minimum at the fast corner) and
-5% derates. The port skew is the largest distance of a port register from
-the mean arrival over every register of the clock. The reference is the
-register that the sign-off command's budget helper picks at that corner,
-the one nearest the mean, and the port budgets count from its arrival,
-which lies within 0.1 ps of the mean. The figures, given by ``make
-port-figures`` on the run, are listed below.
+in the functional mode (155 for ``clk`` and 79 for ``cfg_clk`` in release 3.0,
+157 and 79 in release 2.0, in the sign-off command's count). Their clock
+arrivals are taken from the per-register arrivals of the sign-off command's
+timing run, which are midway between the early and the late arrival, with
+the sign-off command's extraction (maximum RC at the slow corner, minimum at
+the fast corner) and 5% derates. The port skew is the largest distance of a
+port register from the mean arrival over every register of the clock. The
+reference is the register that the sign-off command's budget helper picks
+at that corner, the one nearest the mean, and the port budgets count from
+its arrival, which lies within 0.1 ps of the mean.
 
-=========== ================= ========= ========= ========= ============== ==============
-Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns)
-=========== ================= ========= ========= ========= ============== ==============
-``clk``     slow_1p08V_125C   1.342     1.482     1.708     1.622          0.280
-``clk``     fast_1p32V_m40C   0.609     0.660     0.745     0.707          0.098
-``cfg_clk`` slow_1p08V_125C   1.074     1.077     1.079     1.077          0.003
-``cfg_clk`` fast_1p32V_m40C   0.451     0.455     0.460     0.455          0.005
-=========== ================= ========= ========= ========= ============== ==============
+Release 3.0's figures, given by ``make port-figures`` on runs
+views-3.0-standard and views-3.0-fast, are listed below with release 2.0's
+reference (run signoff-07). The two runs gave every figure alike, because
+the grades share one layout and one extraction and differ only in the
+``clk`` period, on which no arrival depends.
+
+=========== ================= ========= ========= ========= ============== ============== ==============
+Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns) Release 2.0
+                                                                                          reference (ns)
+=========== ================= ========= ========= ========= ============== ============== ==============
+``clk``     slow_1p08V_125C   1.546     1.695     2.578     1.706          0.872          1.622
+``clk``     fast_1p32V_m40C   0.685     0.737     1.107     0.752          0.355          0.707
+``cfg_clk`` slow_1p08V_125C   0.925     0.928     0.935     0.929          0.006          1.077
+``cfg_clk`` fast_1p32V_m40C   0.416     0.421     0.426     0.421          0.005          0.455
+=========== ================= ========= ========= ========= ============== ============== ==============
+
+In release 3.0 the 320 capture registers of the ten SRAMs are clocked about
+1.0 ns after their SRAMs, by delay cells ahead of each SRAM group's buffer,
+so that the two-port read fits the fast grade's period. Their mean arrival
+is 2.231 ns at the slow corner and 0.968 ns at the fast corner, against
+1.692 and 0.747 ns for the other 12,270 registers of ``clk``. Because the
+port budgets count from the mean arrival over every register, the capture
+registers move the reference 14 ps later at the slow corner and 5 ps later
+at the fast corner. The SRAM clock pins themselves are not counted.
 
 The sign-off command holds the port skew within 0.5 ns for ``clk`` and 0.6 ns
-for ``cfg_clk``. The earliest port register of ``clk`` is the formatter
-input register ``u_input.in_i[5]`` at both corners. The latest is the
-polyphase filter register that ends scan chain 1 and drives ``scan_out[1]``
-at the slow corner, and the quantizer register that starts scan chain 9 at
-the fast corner.
+for ``cfg_clk``. Release 3.0 misses the ``clk`` limit at the slow corner
+(0.872 ns, three port registers over) and at the typical corner (0.538 ns,
+two over) in run views-3.0-fast-clocks, and meets it at the fast corner.
+Scan chains 1, 2 and 5 begin on capture registers
+(``u_echo.capture[4][14]``, ``u_echo.capture[4][23]`` and
+``u_replica.capture[16]``), so ``scan_in[1]``, ``scan_in[2]`` and
+``scan_in[5]`` reach registers 0.87, 0.87 and 0.55 ns after the mean at the
+slow corner. Every other port register of ``clk`` lies within 0.37 ns of
+the mean. The earliest port register of ``clk`` is
+``u_output.read_pointer[2]`` at the slow corner and the core reset's first
+synchronizer stage at the fast corner.
 
 2.3 Balancing the block
 -----------------------
@@ -148,81 +189,91 @@ the fast corner.
 The port budgets of section 3 count from the reference of section 2.2, the
 register nearest the mean clock arrival at each corner. The chip clock tree
 must therefore treat each clock pin of the block as a sink with that
-insertion delay, 1.622 ns for ``clk`` and 1.077 ns for ``cfg_clk`` at the
-slow corner and 0.707 ns and 0.455 ns at the fast corner. Release 1.0
-needed 1.859 and 0.772 ns at the slow corner and 0.812 and 0.414 ns at the
-fast corner. Against the chip registers, the ``clk`` pin must therefore be
-clocked 0.237 ns later than for release 1.0 at the slow corner and 0.105 ns
-later at the fast corner, and the ``cfg_clk`` pin 0.305 ns and 0.041 ns
-earlier. The chip registers that face the ports are then clocked together
-with the registers inside. The ``clk`` tree of the block is 2.3 times as deep
-at the slow corner as at the fast corner, so a chip tree balanced at the
-slow corner differs at the fast corner, and the hold of section 3 must be
-checked there with the fast timing view.
+insertion delay, listed below for release 3.0 at both grades beside release
+2.0's.
 
-Release 1.0's timing views carry ``max_clock_tree_path`` and
-``min_clock_tree_path`` on the clock pins (``clk`` 1.960 and 1.238 ns in the
-slow view, 0.787 and 0.507 ns in the fast view, at a 0.1 ns clock
-transition). At the same transition release 2.0's views give 1.803 and
-0.970 ns in the slow view and 0.728 and 0.404 ns in the fast view for
-``clk``, and 1.053 and 0.948 ns and 0.407 and 0.366 ns for ``cfg_clk``, with
-the late derate on the maximum and the early derate on the minimum (layout
-of run signoff-07). The minimum of ``clk`` comes from the SRAM clock pins,
-which lead their capture registers by design, so the block should be
-balanced to the reference above and not to the minimum.
+=========== ================= ================== ================== ==============
+Clock       Corner            3.0 standard (ns)  3.0 fast (ns)      2.0 (ns)
+=========== ================= ================== ================== ==============
+``clk``     slow_1p08V_125C   1.706              1.706              1.622
+``clk``     fast_1p32V_m40C   0.752              0.752              0.707
+``cfg_clk`` slow_1p08V_125C   0.929              0.929              1.077
+``cfg_clk`` fast_1p32V_m40C   0.421              0.421              0.455
+=========== ================= ================== ================== ==============
+
+Against the chip registers, the ``clk`` pin must therefore be clocked
+0.084 ns earlier than for release 2.0 at the slow corner and 0.045 ns
+earlier at the fast corner, and the ``cfg_clk`` pin 0.148 ns and 0.034 ns
+later. The same chip tree serves both grades. The chip registers that face
+the ports are then clocked together with the registers inside. The ``clk``
+tree of the block is 2.3 times as deep at the slow corner as at the fast
+corner, so a chip tree balanced at the slow corner differs at the fast
+corner, and the hold of section 3 must be checked there with the fast timing
+view.
+
+The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path``
+on the clock pins, with the late derate on the maximum and the early derate
+on the minimum. At a 0.1 ns clock transition release 3.0's views give
+2.697 and 0.953 ns in the slow view and 1.098 and 0.399 ns in the fast view
+for ``clk``, and 0.989 and 0.884 ns and 0.390 and 0.349 ns for ``cfg_clk``.
+Release 2.0's gave 1.803 and 0.970 ns and 0.728 and 0.404 ns for ``clk``. The
+maximum of ``clk`` now comes from the late SRAM capture registers and the
+minimum from the SRAM clock pins, which lead their capture registers by
+design, so the block should be balanced to the reference above and to
+neither of them.
 
 The hand-off SDC gives each budget with its reference pin
 (``-reference_pin``), so that a session with the netlist and SPEF of the
 block times the ports as they were signed off. The SDC is written in
 OpenSTA, the timer of the sign-off command, with one corner in a session,
-on the views' netlist and the sign-off parasitics. In each session the
-sign-off command's budget helper picks the register nearest the mean
+on the views' netlist and the grade's sign-off parasitics. In each session
+the sign-off command's budget helper picks the register nearest the mean
 arrival at that corner, and the budgets of that corner are aimed at its
 arrival. One pin must serve both corners, so the reference pin is the
 register whose distance from the two picks is the same at both corners, and
 every delay of its clock carries that distance (late arrivals for ``-max``,
 early ones for ``-min``, added to input delays and taken from output
-delays). The pins, their arrivals with the sign-off command's extraction
-and the offsets are listed below.
+delays). The pins of release 3.0 are the same in all four of its SDC files.
+They are listed below with release 2.0's, with their arrivals in the
+sign-off command's extraction and the offsets.
 
-=========== ============================================== ========== ========== ============= ============
-Clock       Reference pin                                  Slow (ns)  Fast (ns)  Early offset  Late offset
-=========== ============================================== ========== ========== ============= ============
-``clk``     ``u_regs.coef_word[12][31]$_DFF_PN0_/CLK``      1.633      0.720      -0.0119       -0.0132
-``cfg_clk`` ``u_cfg_port.payload_wdata[28]$_DFFE_PP_/CLK``  1.079      0.457      -0.0017       -0.0019
-=========== ============================================== ========== ========== ============= ============
+======= =========== ============================================== ========== ========== ============= ============
+Release Clock       Reference pin                                  Slow (ns)  Fast (ns)  Early offset  Late offset
+======= =========== ============================================== ========== ========== ============= ============
+3.0     ``clk``     ``u_regs.coef_word[17][25]$_DFF_PN0_/CLK``      1.701      0.748      +0.0037       +0.0041
+3.0     ``cfg_clk`` ``u_cfg_port.cfg_rdata[8]$_DFFE_PN0P_/CLK``     0.928      0.421      +0.0003       +0.0003
+2.0     ``clk``     ``u_regs.coef_word[12][31]$_DFF_PN0_/CLK``      1.633      0.720      -0.0119       -0.0132
+2.0     ``cfg_clk`` ``u_cfg_port.payload_wdata[28]$_DFFE_PP_/CLK``  1.079      0.457      -0.0017       -0.0019
+======= =========== ============================================== ========== ========== ============= ============
 
-The ``clk`` pin lies in the branch of coefficient word 12, about 12 ps after
-the helper's picks, and its distance from them agrees between the corners
-within 0.7 ps. At the slow corner the helper in the SDC's session picked
-``u_compressor.shadow_state[0]``, where the sign-off run's own session had
-picked ``u_compressor.u_datapath.stage1_carry_i[4][7]``. Without the layout
-database the helper counts the 19 SRAM clock pins into the mean, which the
-sign-off run leaves out, so the mean ``clk`` arrival in the SDC's session
-is 0.67 ps lower.
+Release 3.0's ``clk`` pin lies about 4 ps before the helper's picks, and its
+distance from them agrees between the corners within 0.1 ps. The helper in
+the SDC's sessions picked ``u_quantizer.store[21][2]`` (slow) and
+``u_regs.coef_word[11][4]`` (fast), where the sign-off runs had picked
+``u_polyphase.delay_q[35][4]`` and ``u_polyphase.delay_q[20][11]``. Without
+the layout database the helper counts the 19 SRAM clock pins into the mean,
+which the sign-off run leaves out, so the mean ``clk`` arrival in the SDC's
+sessions is 0.74 ps lower at the slow corner and 0.31 ps lower at the fast
+corner.
 
-Loaded alone with the netlist, the sign-off parasitics and one corner's
-libraries, the hand-off SDC gives the worst port slack of every port group
-within 1.38 ps of the sign-off run at the slow corner and within 0.40 ps at
-the fast corner, in both modes (the views check of ``make views`` on the
-layout of run signoff-07).
-
-Release 1.0's hand-off SDC used the reference pins below, and gave the worst
-port slack of every port group within 1.24 ps of its sign-off run.
-
-=========== ============================================== ============ ============
-Clock       Release 1.0 reference pin                      Slow (ns)    Fast (ns)
-=========== ============================================== ============ ============
-``clk``     ``u_echo.record[1][2][7]$_DFFE_PN0P_/CLK``     1.859        0.813
-``cfg_clk`` ``u_cfg_port.u_ack_sync.q$_DFF_PN0_/CLK``      0.773        0.414
-=========== ============================================== ============ ============
+Loaded alone with the netlist, the grade's sign-off parasitics and one
+corner's libraries, each hand-off SDC of release 3.0 gives the worst port
+slack of every port group within 0.80 ps of its grade's sign-off run at the
+slow corner and within 0.35 ps at the fast corner, in both modes (the views
+check of section 7.4). Release 2.0's SDC came within 1.38 and 0.40 ps, and
+release 1.0's within 1.24 ps, with the reference pins ``u_echo.record[1][2][7]``
+(``clk``, 1.859 and 0.813 ns) and ``u_cfg_port.u_ack_sync.q`` (``cfg_clk``,
+0.773 and 0.414 ns).
 
 3 Port Timing
 =============
 
-The block was signed off with the functional budgets below, counted from the
-reference arrival of the port's clock (run signoff-07). The minimum of 0 on
-every input means that the input must not change before that edge.
+The functional budgets below count from the reference arrival of the port's
+clock. Release 2.0 was signed off with them at the standard grade (run
+signoff-07), and release 3.0's runs time them at both grades. Only the
+budgets of a quarter of the ``clk`` period depend on the grade, and they are
+given as standard, fast. The minimum of 0 on every input means that the
+input must not change before that edge.
 
 ============== ========================================= =========== ========= ========== =========
 Interface      Ports                                     Clock       Input     Output     Minimum
@@ -235,9 +286,10 @@ downlink       ``dl_valid``, ``dl_data``                 ``clk``     --        3
 register port  ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,   ``cfg_clk`` 9.0       --         0
                ``cfg_addr``, ``cfg_wdata``
 register port  ``cfg_ack``, ``cfg_rdata``, ``cfg_irq``   ``cfg_clk`` --        9.0        0
-core static    ``rst_n``, ``test_mode``, ``scan_en``,    ``clk``     1.961     --         0
-               ``scan_in``
-scan           ``scan_out[8:0]``                         ``clk``     --        1.961      0
+core static    ``rst_n``, ``test_mode``, ``scan_en``,    ``clk``     1.961,    --         0
+               ``scan_in``                                           1.667
+scan           ``scan_out[8:0]``                         ``clk``     --        1.961,     0
+                                                                               1.667
 scan           ``scan_out[9]``                           ``cfg_clk`` --        5.0        0
 ============== ========================================= =========== ========= ========== =========
 
@@ -251,38 +303,43 @@ output comes straight from a register.
 
 Because the clock tree of the block delays the clock to the registers, the
 inputs need hold time at the pins. The hold required after the rising edge at
-the clock pin is listed below for the worst bit of each group, with release
-1.0's slow and fast figures beside it. The release 2.0 figures are given by
-``make port-figures`` on run signoff-07. A timing session at each corner on
-the run's final netlist and parasitics with the functional constraints gives
-the worst hold or removal slack from every input. Each figure is the port's
-arrival in that session, which is the early clock arrival at the reference
-pin with the minimum input delay of 0, less that slack and the 50 ps hold
-uncertainty. The sessions agree with the sign-off run's reference arrivals
-and with every input slack that its timing tables list within 1 ps. Those
-tables keep only the worst path of each endpoint, and they list no hold path
-from 41 of the 42 register port inputs. Release 1.0's figures were read from
-its timing views at a transition of about 0.1 ns. A negative figure means
-that the input may change that long before the edge.
+the clock pin is listed below for the worst bit of each group, for release
+3.0 and, beside it, release 2.0. The figures are given by ``make
+port-figures`` on runs views-3.0-standard and views-3.0-fast for release 3.0
+and on run signoff-07 for release 2.0. A timing session at each corner on
+the run's final netlist and parasitics with the grade's functional
+constraints gives the worst hold or removal slack from every input. Each
+figure is the port's arrival in that session, which is the early clock
+arrival at the reference pin with the minimum input delay of 0, less that
+slack and the 50 ps hold uncertainty. The sessions agree with the sign-off
+run's reference arrivals and with every input slack that its timing tables
+list within 1 ps. Those tables keep only the worst path of each endpoint,
+and they list no hold path from most register port inputs. Hold does not
+depend on the ``clk`` period, and both grades' runs gave the same figures. A
+negative figure means that the input may change that long before the edge.
 
 ============== ========================================= =========== ========== ========== ============
-Interface      Inputs                                    Clock       Hold, slow Hold, fast Release 1.0
+Interface      Inputs                                    Clock       3.0, slow  3.0, fast  Release 2.0
                                                                      (ns)       (ns)       (ns)
 ============== ========================================= =========== ========== ========== ============
-formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.06       0.50       1.37, 0.53
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.00       0.50       1.06, 0.50
                ``adc_q``
-downlink       ``dl_ready``                              ``clk``     0.94       0.44       1.15, 0.44
-scan           ``scan_in``                               ``clk``     0.87       0.45       1.17, 0.45
-core reset     ``rst_n``, release                        ``clk``     0.47       0.27       0.62, 0.24
-register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.46      -0.14      -0.52, -0.13
+downlink       ``dl_ready``                              ``clk``     0.94       0.42       0.94, 0.44
+scan           ``scan_in``                               ``clk``     0.95       0.48       0.87, 0.45
+core reset     ``rst_n``, release                        ``clk``     0.60       0.34       0.47, 0.27
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.23      -0.06      -0.46, -0.14
                ``cfg_wdata``
-register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.08      -0.70      -2.47, -0.93
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.27      -0.74      -2.08, -0.70
 ============== ========================================= =========== ========== ========== ============
 
-The worst bits are ``adc_i[5]``, ``scan_in[8]`` and ``cfg_wdata[26]`` at
-both corners. Each ``clk`` input group now needs 0.15 to 0.31 ns less hold
-at the slow corner than in release 1.0, because the tree is shallower, and
-within 0.03 ns of release 1.0's hold at the fast corner.
+In release 3.0 the worst bits are ``adc_i[2]``, ``scan_in[8]`` and
+``cfg_wdata[20]`` at both corners. At the slow corner the formatter inputs
+need 0.06 ns less hold than in release 2.0, ``dl_ready`` the same, and the
+scan and core reset inputs 0.08 and 0.13 ns more. The register port inputs
+may change only 0.23 ns before the edge at the slow corner, where release
+2.0 allowed 0.46 ns, because ``cfg_clk`` now reaches its registers 0.148 ns
+earlier. Release 1.0 needed
+1.37, 1.15, 1.17 and 0.62 ns on the ``clk`` groups at the slow corner.
 
 A chip tree balanced as in section 2.3 supplies this hold, because the chip
 registers that drive the inputs are then clocked at the reference arrival
@@ -426,15 +483,18 @@ Shift runs at 25 MHz, with ``clk`` and ``cfg_clk`` driven from one tester
 waveform (40 ns period, rising at 0 and falling at 20 ns). Chain 9 passes
 from ``clk`` flip-flops into ``cfg_clk`` flip-flops with no lockup latch, so
 the two clock pins must see the same edge. In ``shift`` the worst hold from
-``clk`` to ``cfg_clk`` is 0.36 ns at the fast corner and 0.90 ns at the slow
-corner (release 1.0: 0.54 and 1.55 ns), on the path into the first stage of
-the acknowledge synchronizer. It is taken from a timing session on the final
-netlist and parasitics of run signoff-07 with the shift constraints (``make
-port-figures``). ``cfg_clk`` must therefore not reach its pin later than
-``clk`` by that much. The margin is smaller than release 1.0's because
-``cfg_clk`` now reaches its registers later and ``clk`` earlier (section
+``clk`` to ``cfg_clk`` is 0.45 ns at the fast corner and 1.18 ns at the slow
+corner in release 3.0, on the path into the first stage of the acknowledge
+synchronizer. Release 2.0 had 0.36 and 0.90 ns, and release 1.0 0.54 and
+1.55 ns. The figures are taken from a timing session on the final netlist
+and parasitics of the run with the shift constraints (``make
+port-figures``), and runs views-3.0-standard and views-3.0-fast gave the
+same figures. ``cfg_clk`` must therefore not reach its pin later than
+``clk`` by that much. The margin is larger than release 2.0's because
+``cfg_clk`` now reaches its registers earlier and ``clk`` later (section
 2.3). An earlier ``cfg_clk`` costs only setup slack, of which ``shift`` has
-at least 22.7 ns (run signoff-07).
+at least 23.3 ns in release 3.0 (run views-3.0-fast) and had 22.7 ns in
+release 2.0 (run signoff-07).
 
 The chains of the placed netlist, traced by the project's scan check, are
 listed below with the flip-flop that drives each ``scan_out``.
@@ -479,7 +539,9 @@ has no mode of its own in the block's constraints and was not timed.
 
 The block is handed over as the views below, written by ``make views`` from
 the final layout of one release and checked against it and against the
-sign-off run of that layout (section 7.4).
+sign-off runs of that layout (section 7.4). Release 3.0 has one layout, so
+its GDS, LEF, netlist, timing models and SPEF serve both grades, and only the
+SDC is written for each grade (GRADE is ``standard`` or ``fast``).
 
 ================ ==================================== ==========================================================
 View             File                                 Contents
@@ -497,45 +559,62 @@ Netlist          ``chn_top.v``                        final Verilog netlist with
                                                       the antenna diodes, without fill cells
 SPEF, slow       ``chn_top_slow.spef``                parasitics at the slow corner, maximum RC
 SPEF, fast       ``chn_top_fast.spef``                parasitics at the fast corner, minimum RC
-SDC, ``func``    ``chn_top_func.sdc``                 functional constraints, stand-alone
-SDC, ``shift``   ``chn_top_shift.sdc``                scan shift constraints, stand-alone
+SDC, ``func``    ``chn_top_func_GRADE.sdc``           functional constraints of the grade, stand-alone
+SDC, ``shift``   ``chn_top_shift_GRADE.sdc``          scan shift constraints, stand-alone, one file for each
+                                                      grade
 ================ ==================================== ==========================================================
 
 The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
-layout, the sign-off configuration, the folder of the sign-off command's own
-run of its parasitics and timing checks on that layout, and the folder of the
-views. The current sources build release 2.0, the default. Releases 1.0 and
-1.1 are built from their own commit, as listed below.
+layout, the sign-off configuration and its grades, the folders of the
+sign-off command's own runs of its parasitics and timing checks on that
+layout, one for each grade, and the folder of the views. The current sources
+build release 3.0, the default. Earlier releases are built from their own
+commits, as listed below.
 
-======= ======= ======== ========================= =========================== ===================
-Release Commit  Layout   Sign-off configuration    Timing checks               Views
-======= ======= ======== ========================= =========================== ===================
-1.0     0a96083 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-1.0`` ``build/views/1.0``
-1.1     0a96083 ``eco1`` ``signoff/chn_eco1.toml`` ``build/signoff/views-1.1`` ``build/views/1.1``
-2.0     current ``eco``  ``signoff/chn.toml``      ``build/signoff/views-2.0`` ``build/views/2.0``
-======= ======= ======== ========================= =========================== ===================
+======= ======= ======== ========================= ================================== ===================
+Release Commit  Layout   Sign-off configuration    Timing checks                      Views
+======= ======= ======== ========================= ================================== ===================
+1.0     0a96083 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-1.0``        ``build/views/1.0``
+1.1     0a96083 ``eco1`` ``signoff/chn_eco1.toml`` ``build/signoff/views-1.1``        ``build/views/1.1``
+2.0     cc21525 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-2.0``        ``build/views/2.0``
+3.0     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.0-GRADE``  ``build/views/3.0``
+                         each grade
+======= ======= ======== ========================= ================================== ===================
 
 At commit 0a96083 the views of release 1.0 are written by ``make views
 VIEWS_RELEASE=1.0`` and those of release 1.1 by ``make views
 VIEWS_RELEASE=1.1``, in that order, because release 1.1's abstract is
-checked against release 1.0's.
+checked against release 1.0's. At commit cc21525 ``make views`` writes
+release 2.0's views. The current sources no longer build release 2.0's
+layout, so its entry was dropped.
 
-Release 2.0 is a new layout of the current sources on release 1.0's outline,
-so that it fits the same slot of the chip. Every signal pin is fixed at its
-release 1.0 place, read from ``flow/pin_places.txt``, which
-``flow/pin_places.py`` writes from release 1.0's routed DEF. Its
-obstructions differ from release 1.0's, so its abstract is checked against
-that table and not against release 1.0's abstract. Each entry of the table
-can be changed on make's command line (``VIEWS_VARIANT_2.0``,
-``VIEWS_CONFIG_2.0``, ``VIEWS_SIGNOFF_2.0`` and ``VIEWS_REFERENCE_PINS_2.0``),
-and ``VIEWS_DIR`` moves the views.
+Releases 2.0 and 3.0 are new layouts on release 1.0's outline, so that they
+fit the same slot of the chip. Every signal pin is fixed at its release 1.0
+place, read from ``flow/pin_places.txt``, which ``flow/pin_places.py`` writes
+from release 1.0's routed DEF. Their obstructions differ from release 1.0's,
+so their abstracts are checked against that table and not against release
+1.0's abstract. Each entry of the table can be changed on make's command
+line (``VIEWS_VARIANT_3.0``, ``VIEWS_CONFIG_3.0``, ``VIEWS_GRADES_3.0``,
+``VIEWS_SIGNOFF_3.0`` and ``VIEWS_REFERENCE_PINS_3.0``), and ``VIEWS_DIR``
+moves the views.
 
-The hand-off SDC of each mode is written from the project's constraints with
-every budget resolved into numbers. It holds the clocks, uncertainty,
-derates, case analysis, driving cell and load, each input and output delay
-with its reference pin (section 2.3), and the crossing bounds with their
-reasons. It sources no file and uses no variable, so it loads in any
-OpenSTA-compatible session.
+A sign-off run whose only failures are timing misses has measured every
+path, and its parasitics and tables serve the views. ``make views``
+therefore keeps such a run, as it kept run views-3.0-fast with its one
+setup miss (section 1), and the views check prints the misses as a note.
+A run that fails in any other way is not used.
+
+The hand-off SDC of each mode and grade is written from the project's
+constraints with every budget resolved into numbers. It holds the clocks,
+uncertainty, derates, case analysis, driving cell and load, each input and
+output delay with its reference pin (section 2.3), and the crossing bounds
+with their reasons. It sources no file and uses no variable, so it loads in
+any OpenSTA-compatible session. The fast grade's functional SDC differs from
+the standard grade's only in the ``clk`` period, the crossing bound from
+``cfg_clk`` to ``clk`` that equals it, and the two budgets of a quarter of
+the period (section 3). The two shift files differ only in their title
+line, because shift is the same at both grades. Each is checked against its
+own grade's run, so either may be used.
 
 7.2 Timing models
 -----------------
@@ -549,7 +628,16 @@ at each of the 81 clocked inputs, clock to output at the 77 outputs, and at
 ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and the
 minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry no
 arcs, because both are held constant in the functional mode. The slow
-model's minimum ``clk`` period is 7.192 ns (layout of run signoff-07).
+model's minimum ``clk`` period is 6.543 ns in release 3.0, below the fast
+grade's 6.667 ns, and was 7.192 ns in release 2.0 (layout of run
+signoff-07).
+
+Release 3.0 has one pair of models for both grades. They are measured with
+the standard grade's functional constraints, and none of their arcs depends
+on the ``clk`` period, because every setup, hold and clock-to-output arc
+counts from the clock edge and a crossing bound is replaced by the
+register's own check. The views check holds both models to the flat block
+under each grade's constraints (section 7.4).
 
 Each setup or hold arc is the worst margin over the registers that its port
 reaches, counted with the capture clock's latency, and recovery and removal
@@ -628,25 +716,27 @@ that band, with 5% and 10% beyond it for the extractors' own geometry, and
 holds capacitance within 3% in total and 12% on each of those nets. The
 figures against the sign-off extraction of the same layout are listed
 below, for release 1.0 before and after the kit's resistances were applied,
-and for release 2.0 on the layout of run signoff-07.
+for release 2.0 on the layout of run signoff-07, and for release 3.0 on the
+layout of runs views-3.0-standard and views-3.0-fast, whose extractions gave
+the same figures.
 
-================= ================================ ============== ============== ==============
-Corner            Figure, views over sign-off      Release 1.0,   Release 1.0,   Release 2.0
+================= ================================ ============== ============== ============== ==============
+Corner            Figure, views over sign-off      Release 1.0,   Release 1.0,   Release 2.0    Release 3.0
                                                    before         after
-================= ================================ ============== ============== ==============
-slow_1p08V_125C   total capacitance                1.013          1.013          1.016
-slow_1p08V_125C   total resistance                 0.260          1.021          1.020
-slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145 1.043 to 1.140
-slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097 0.951 to 1.014
-fast_1p32V_m40C   total capacitance                1.016          1.016          1.018
-fast_1p32V_m40C   total resistance                 0.203          0.334          0.331
-fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747 0.416 to 0.732
-fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100 0.953 to 1.017
-================= ================================ ============== ============== ==============
+================= ================================ ============== ============== ============== ==============
+slow_1p08V_125C   total capacitance                1.013          1.013          1.016          1.016
+slow_1p08V_125C   total resistance                 0.260          1.021          1.020          1.020
+slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145 1.043 to 1.140 1.038 to 1.151
+slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097 0.951 to 1.014 0.950 to 1.017
+fast_1p32V_m40C   total capacitance                1.016          1.016          1.018          1.019
+fast_1p32V_m40C   total resistance                 0.203          0.334          0.331          0.331
+fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747 0.416 to 0.732 0.399 to 0.685
+fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100 0.953 to 1.017 0.952 to 1.020
+================= ================================ ============== ============== ============== ==============
 
-The total capacitance of release 2.0 at the slow corner is 1,287.6 pF
-against 1,267.9 pF in the sign-off extraction (release 1.0: 1,360.0 pF
-against 1,342.1 pF). In release 1.0 the register port outputs read up to
+The total capacitance at the slow corner is 1,289.7 pF against 1,269.7 pF
+in the sign-off extraction in release 3.0, and was 1,287.6 against
+1,267.9 pF in release 2.0 and 1,360.0 against 1,342.1 pF in release 1.0. In release 1.0 the register port outputs read up to
 10% more capacitance than the sign-off extraction, because the layout
 tool's extractor finds more coupling on them (18 against 7 fF on
 ``cfg_rdata[28]``) while their ground capacitance agrees within 4%. The
@@ -658,28 +748,32 @@ did.
 ----------
 
 The views check (``flow/views_check.py``) compares each view with the
-layout and with the sign-off run, and fails on any line that it cannot read.
-Its items are listed below.
+layout and with the sign-off run of each grade, and fails on any line that
+it cannot read, on a timing table without its end record, and on a run of
+another grade, layout or constraints file or with a failure other than a
+timing miss. Its items are listed below.
 
-=================== =========================================================================
-Item                Compared
-=================== =========================================================================
-gds                 the GDS against the layout's, top cell and box within the die
-lef                 every pin shape, edge and layer against the DEF, obstructions, TopMetal2
-lef_gds             every LEF pin shape against the GDS pin boxes and labels
-lef_release         release 2.0: every signal pin's name, direction, layer and shape against
-                    release 1.0's pin places, no other signal pin, and the size against
-                    that table's die
-netlist             ports and instances against the DEF
-spef                nets and sections at each corner, slow capacitance above fast
-parasitics_CORNER   total and longest nets' capacitance and resistance against the sign-off
-                    run's extraction (section 7.3)
-sdc_text            no ``source``, variable or path of this machine in either SDC
-sdc_MODE_CORNER     worst port slack of each group against the sign-off run, within 2 ps
-liberty_CORNER      pins, directions and the arcs of every clocked port
-model_CORNER        each port slack of the model, with the chip's derates held off the
-                    block as in section 7.2, against the flat block, within 15 ps
-=================== =========================================================================
+======================= =========================================================================
+Item                    Compared
+======================= =========================================================================
+gds                     the GDS against the layout's, top cell and box within the die
+lef                     every pin shape, edge and layer against the DEF, obstructions, TopMetal2
+lef_gds                 every LEF pin shape against the GDS pin boxes and labels
+lef_release             releases 2.0 and 3.0: every signal pin's name, direction, layer and
+                        shape against release 1.0's pin places, no other signal pin, and the
+                        size against that table's die
+netlist                 ports and instances against the DEF
+spef                    nets and sections at each corner, slow capacitance above fast
+parasitics_CORNER       total and longest nets' capacitance and resistance against each grade's
+                        sign-off extraction (section 7.3)
+sdc_text                no ``source``, variable or path of this machine in any SDC
+sdc_MODE_GRADE_CORNER   worst port slack of each group against the grade's sign-off run, within
+                        2 ps
+liberty_CORNER          pins, directions and the arcs of every clocked port
+model_CORNER_GRADE      each port slack of the model under the grade's functional SDC, with the
+                        chip's derates held off the block as in section 7.2, against the flat
+                        block, within 15 ps
+======================= =========================================================================
 
 ``make views-check-bad`` plants four faults, each in a copy, and passes only
 if the item named against it fails. They are listed below.
@@ -687,7 +781,7 @@ if the item named against it fails. They are listed below.
 ========================================================================= ===================
 Planted fault                                                             Item that fails
 ========================================================================= ===================
-setup arc of ``adc_valid`` 0.1 ns longer in the slow model                ``model_slow``
+setup arc of ``adc_valid`` 0.1 ns longer in the slow model                ``model_slow_GRADE``
 ``cfg_req`` moved 2 um in the LEF                                         ``lef_gds``
 slow SPEF extracted with 2 ohm on Via1 to Via4                            ``parasitics_slow``
 ``cfg_req`` moved 2 um in the LEF, against release 1.0's pin places       ``lef_release``
@@ -716,8 +810,38 @@ signoff-06, ``sdc_func_slow`` and ``sdc_shift_slow`` missed one port group's
 worst slack by 5.15 ps, when the SDC's budgets still counted from the mean
 arrival, measured in the layout tool with both corners loaded.
 
-The checksums of release 2.0's views, written from the final layout of run
-signoff-07, are listed below.
+Release 3.0's views were written by ``make views`` at commit cf0f500 from
+the final layout of commit 808daeb (routed DEF checksum cf88912c012d5dfd)
+and checked against runs views-3.0-standard and views-3.0-fast. The views
+check passed all 23 items and failed none. Every SDC gave each port group's
+worst slack within 0.80 ps of its grade's run at the slow corner and 0.35 ps
+at the fast corner, and both models gave every one of the 316 port slacks
+within 0.05 ps of the flat block under both grades' constraints. ``make
+views-check-bad`` then failed each planted fault on its item, the model's
+arc 100.0 ps off the flat block at both grades, the moved ``cfg_req`` on
+``lef_gds`` and ``lef_release``, and the planted vias at 0.251 of the
+standard grade's sign-off resistance. The checksums of release 3.0's views
+are listed below.
+
+================ ==================================== ==========================
+View             File                                 SHA-256 (first 16 digits)
+================ ==================================== ==========================
+GDS              ``chn_top.gds``                      c0bcd6ee768755f6
+LEF              ``chn_top.lef``                      c73651f03e5c93ae
+Netlist          ``chn_top.v``                        1458fcc676a40209
+Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      91acf5d9c450eaac
+Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      51387d3242fa1b21
+SPEF, slow       ``chn_top_slow.spef``                a83fdb04679f5779
+SPEF, fast       ``chn_top_fast.spef``                db26472970c112f8
+SDC, ``func``    ``chn_top_func_standard.sdc``        6482bf41edc05a66
+SDC, ``func``    ``chn_top_func_fast.sdc``            e1fc5b4857a44702
+SDC, ``shift``   ``chn_top_shift_standard.sdc``       f88cccfa6fef8b42
+SDC, ``shift``   ``chn_top_shift_fast.sdc``           041729331c6d9878
+================ ==================================== ==========================
+
+The GDS of release 3.0 was not checked by DRC, and its views were written
+once, so their checksums were not repeated. The checksums of release 2.0's
+views, written from the final layout of run signoff-07, are listed below.
 
 ================ ==================================== ==========================
 View             File                                 SHA-256 (first 16 digits)
