@@ -519,6 +519,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_problems "chain $chain ends on the synchronizer stage [$tail getName]"
   }
 
+  # Neither end on an SRAM capture register, whose clock lags the mean
+  # arrival that the scan ports are timed from by the read lead
+  foreach {side flop} [list starts [lindex $order 0] ends $tail] {
+    lassign [source_of [[$flop findITerm D] getNet]] kind driver
+    if {$kind eq "logic" && [[$driver getMaster] isBlock]} {
+      lappend chain_problems "chain $chain $side on the SRAM capture register [$flop getName]"
+    }
+  }
+
   # cfg_clk flip-flops only at the scan-out end
   set clocks [lmap inst $order {clock_of $inst}]
   set first_register [lsearch $clocks cfg_clk]
