@@ -271,6 +271,61 @@ changed the plan. They are listed below.
      - The fast grade's configuration has a goal on ``period_ns`` of at most 6.667 ns, and ``make check-grades`` holds each grade's description, constraints and goal to one period.
      - the goals check at the fast grade; ``make check-grades`` in CI
 
+The change itself (one netlist built for 150 MHz, and the 1.0 ns read lead
+made by delay cells ahead of each SRAM's capture registers) was then
+reviewed by working cases through the RTL, the constraints, the clock
+scripts and the timing of the layout of commit 808daeb, in timing sessions
+on the flow's parasitics. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The scan stitch kept SRAM capture registers off the end of a chain but not off its start, so chains 1 to 7 began on capture registers of echo buffers 4 to 7 and the replica store. ``scan_in`` into a chain's first flip-flop is a port path timed from the mean clock arrival, and ``u_echo.capture[4][23]`` was clocked 0.868 ns after the mean at the slow corner, against the 0.5 ns port skew limit at both grades.
+     - serious
+     - No chain starts on a capture register (Design Specification, section 10.3). The floorplan check's chain item fails when a chain starts or ends on one.
+     - floorplan check, seen failing on the placement of commit 808daeb; sign-off clocks check at both grades
+   * - G2
+     - At the slow corner a two-port read now ends after the SRAM's next clock edge (6.95 ns with the derate against 6.667 ns). The macro's Liberty gives only a 0.4 ns pulse width and no minimum cycle time, so no timing check covers the macro's own cycle at 150 MHz.
+     - minor
+     - None in the project. The read data is captured by a register that the read lead places after the read completes, and the capture is timed. The macro's own cycle time at 150 MHz stays an open point for the SRAM's provider.
+     - not covered (listed in the README)
+
+Cases that showed no fault: both clock pins of each two-port share a net,
+and the RTL never reads and writes one address on one edge, so a read in
+every cycle beside writes is unchanged; the read data's hold at the capture
+register has at least +1.39 ns at the fast corner, since the shortest read
+is 2.235 ns with the derate against a lead of about 0.48 ns; the capture
+registers' onward paths keep +2.0 ns (echo), +4.1 ns (FIFO) and +3.7 ns
+(replica store); the packer's bit pointer is 0 at every header, so a width
+change cannot meet a word boundary, and it has +3.74 ns; the credit takes
+its budget from the line's descriptor, so a budget write in that cycle does
+not reach the block, and it has +1.10 ns; the first coded sample comes 5
+cycles after a block's last sample; the channelizer gate's enable has
++1.51 ns of setup and +0.71 ns of hold; ``dl_ready`` never reaches the
+FIFO's capture register, and its paths keep +0.13 ns of setup and +0.17 ns
+of hold; at the capture registers reset recovery has +2.50 ns and removal
++0.60 ns at the fast corner, and the FIFO's capture register has no reset,
+but its valid flag clears, so no stale word is taken; the scan inputs of
+the capture registers have at least +0.108 ns of hold after repair; the
+capture registers move the mean arrival by 14 ps at the slow corner; every
+budget of the standard grade is looser than the fast grade's except
+``rst_n`` into the ``cfg_clk`` reset synchronizer, whose quarter-period
+input delay grows by 0.294 ns against a 20 ns bound (+14.6 ns). The replica
+store's read fitted without the lead, and limiting the lead to the two-port
+macros was proposed; the lead was kept, as the plan asks for every SRAM,
+because with G1 fixed the replica store's capture registers are on no port
+path and their onward paths keep +3.7 ns. Adding the port skew to the
+project's own timing report was also proposed; it was not done, because the
+port skew is a check of the sign-off command, which was run on each layout
+(``--only parasitics,clocks``).
+
 5 Budgets That Held
 ===================
 
