@@ -27,27 +27,26 @@ register banks. The final layout is that of run signoff-07 (routed DEF
 checksum e8f6c19429ccf5cb), a whole sign-off run with the release bars that
 gave SIGNOFF PASS, and every figure of release 2.0 below is from that run
 unless another run is named. Where release 1.0's figure helps to judge a
-change, it is given beside release 2.0's. The main figures are given below.
+change, it is given beside release 2.0's.
 
 Release 3.0 keeps release 2.0's outline and signal pins. Its one layout is
-made at the fast grade's period and is to be signed off at two speed grades,
-the standard grade (``clk`` 7.843 ns, 127.5 MHz) and the fast grade (``clk``
-6.667 ns, 150 MHz), with the same ``cfg_clk`` and scan shift at both. Release
-3.0 is not signed off. Sections 2.2, 2.3, 3, 6 and 7 give its port register
-arrivals, clock insertion, input hold, shift hold and views at both grades.
-These come from runs views-3.0-standard and views-3.0-fast, which ran only
-the sign-off command's parasitics and slack checks (``--only
-parasitics,slack``), one grade each, on the final layout of commit 808daeb
-(routed DEF checksum cf88912c012d5dfd). A figure that is not named as
-release 3.0's is release 2.0's.
+made at the fast grade's period and serves two speed grades, the standard
+grade (``clk`` 7.843 ns, 127.5 MHz) and the fast grade (``clk`` 6.667 ns,
+150 MHz), with the same ``cfg_clk`` and scan shift at both. The final layout
+is that of commit 2ba1b84 (routed DEF checksum 744a806ef11aeab5). Run
+signoff-11 ran the sign-off command on it once for each grade. The standard
+grade gave SIGNOFF PASS with 29 checks passed, DRC with the kit's extra
+rules among them. The fast grade ran every check but DRC and passed all 28.
+The sign-off command reports such a run as SIGNOFF PARTIAL, because DRC was
+not run at that grade. DRC reads only the layout, which is the one that the
+standard grade's run checked. Every figure of release 3.0 below is from run
+signoff-11 unless another run is named, and a figure that is not named as
+release 3.0's is release 2.0's. A first layout of release 3.0, at commit
+808daeb, started seven scan chains on SRAM capture registers, which put the
+``clk`` port skew at 0.872 ns, and missed setup at the fast grade by 68 ps
+(runs signoff-10 and clock-03, Plan Review, section 4, finding G1).
 
-The standard grade's run passed both checks. The fast grade's run missed
-setup by 68 ps at the slow corner on one ``cfg_clk`` to ``clk`` crossing path
-(``u_cfg_port.acc_addr[6]`` to ``u_regs.acc_rdata[9]``, bounded to one ``clk``
-period), and passed every other item. A run of the clock check alone at the
-fast grade on the same layout (run views-3.0-fast-clocks) failed the port
-skew of ``clk`` (section 2.2). No other check of the sign-off command was run
-on release 3.0 for these notes.
+The main figures of release 2.0 are listed below.
 
 ====================== ====================================================== ==========
 Quantity               Value                                                  Run
@@ -63,6 +62,27 @@ worst slack            setup +0.488 ns (slow), hold +0.123 ns (fast)          si
 static drop            0.121% on ``VDD``, 0.101% on ``VSS``                   signoff-07
 signal layers          Metal1 to Metal5                                       signoff-07
 ====================== ====================================================== ==========
+
+Release 3.0's figures that differ from release 2.0's are listed below for
+each grade (run signoff-11).
+
+====================== ================================ ================================
+Quantity               Standard grade                   Fast grade
+====================== ================================ ================================
+cells                  125,216 placed, of which 99,402  125,216 placed, of which 99,402
+                       logic cells                      logic cells
+clocks                 ``clk`` 7.843 ns (127.5 MHz),    ``clk`` 6.667 ns (150 MHz),
+                       ``cfg_clk`` 20 ns                ``cfg_clk`` 20 ns
+power on the workload  96.07 mW at typ_1p20V_25C, of    112.12 mW at typ_1p20V_25C, of
+                       which clock 15.21 mW             which clock 17.78 mW
+energy per cycle       753.5 pJ                         747.5 pJ
+worst slack            setup +1.286 ns (slow), hold     setup +0.110 ns (slow), hold
+                       +0.103 ns (fast)                 +0.103 ns (fast)
+static drop            0.123% on ``VDD``, 0.102% on     0.144% on ``VDD``, 0.119% on
+                       ``VSS``                          ``VSS``
+verdict                SIGNOFF PASS, 29 checks passed   SIGNOFF PARTIAL, 28 checks
+                                                        passed, DRC not run
+====================== ================================ ================================
 
 The abstract obstructs Metal1 to Metal5 over the whole block, and the supply
 pins are TopMetal1 straps across its full height. TopMetal2 is left to the
@@ -101,34 +121,47 @@ signoff-06, the drop buffers brought the mean register latency at the slow
 corner from 1.941 to 1.595 ns and the skew from 1.495 to 0.393 ns (run
 clock-02).
 
-The trees measured on the routed database of run signoff-07 by the project's
-clock report (``make check-clock``) are given below. These figures use the
-layout tool's extraction and late arrivals. Skew is the spread over every
-register of the clock.
+The trees measured by the project's clock report (``make check-clock``) on
+the routed databases of runs signoff-11 (release 3.0) and signoff-07
+(release 2.0) are given below. These figures use the layout tool's
+extraction and late arrivals. Skew is the spread over every register of the
+clock.
 
-=========== ================= ========= ========= ========= ========= =========
-Clock       Corner            Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
-=========== ================= ========= ========= ========= ========= =========
-``clk``     slow_1p08V_125C   12,590    1.302     1.595     1.695     0.393
-``clk``     fast_1p32V_m40C   12,590    0.586     0.706     0.746     0.160
-``cfg_clk`` slow_1p08V_125C   85        1.013     1.018     1.019     0.006
-``cfg_clk`` fast_1p32V_m40C   85        0.464     0.465     0.466     0.001
-=========== ================= ========= ========= ========= ========= =========
+======= =========== ================= ========= ========= ========= ========= =========
+Release Clock       Corner            Registers Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+======= =========== ================= ========= ========= ========= ========= =========
+3.0     ``clk``     slow_1p08V_125C   12,590    1.387     1.575     2.348     0.961
+3.0     ``clk``     fast_1p32V_m40C   12,590    0.623     0.692     1.027     0.404
+3.0     ``cfg_clk`` slow_1p08V_125C   85        0.749     0.751     0.752     0.003
+3.0     ``cfg_clk`` fast_1p32V_m40C   85        0.381     0.383     0.383     0.002
+2.0     ``clk``     slow_1p08V_125C   12,590    1.302     1.595     1.695     0.393
+2.0     ``clk``     fast_1p32V_m40C   12,590    0.586     0.706     0.746     0.160
+2.0     ``cfg_clk`` slow_1p08V_125C   85        1.013     1.018     1.019     0.006
+2.0     ``cfg_clk`` fast_1p32V_m40C   85        0.464     0.465     0.466     0.001
+======= =========== ================= ========= ========= ========= ========= =========
 
-The mean ``clk`` arrival is 0.22 ns earlier at the slow corner and 0.10 ns
-earlier at the fast corner than in release 1.0 (1.815 and 0.809 ns), so a
-chip tree balanced for release 1.0 must be balanced again (section 2.3).
-Most of the ``clk`` skew lies between the unit branches and the
-free-running registers, whose mean arrival is 1.460 ns at the slow corner
-and 0.656 ns at the fast corner. The channelizer, compressor and quantizer
-branches arrive 0.214, 0.164 and 0.112 ns after that mean at the slow corner
-and 0.078, 0.045 and 0.082 ns after it at the fast corner. The register
-bank branches lie from 0.017 ns before to 0.084 ns after it at the slow
-corner and from 0.011 ns before to 0.037 ns after it at the fast corner,
-except the branch of coefficient word 12 at 0.153 and 0.061 ns after it.
-Each of the ten SRAMs is clocked 0.278 to 0.323 ns (slow) and 0.120 to
+In release 2.0 the mean ``clk`` arrival is 0.22 ns earlier at the slow
+corner and 0.10 ns earlier at the fast corner than in release 1.0 (1.815 and
+0.809 ns), so a chip tree balanced for release 1.0 must be balanced again
+(section 2.3). Most of the ``clk`` skew lies between the unit branches and
+the free-running registers, whose mean arrival is 1.460 ns at the slow
+corner and 0.656 ns at the fast corner. The channelizer, compressor and
+quantizer branches arrive 0.214, 0.164 and 0.112 ns after that mean at the
+slow corner and 0.078, 0.045 and 0.082 ns after it at the fast corner. The
+register bank branches lie from 0.017 ns before to 0.084 ns after it at the
+slow corner and from 0.011 ns before to 0.037 ns after it at the fast
+corner, except the branch of coefficient word 12 at 0.153 and 0.061 ns after
+it. Each of the ten SRAMs is clocked 0.278 to 0.323 ns (slow) and 0.120 to
 0.143 ns (fast) ahead of its capture registers. Every path between these
 branches met sign-off timing (run signoff-07).
+
+In release 3.0 the ``clk`` tree has 2,239 buffers in 5 to 13 levels and the
+``cfg_clk`` tree 21 buffers in 7 levels. Delay cells ahead of each SRAM
+group's buffer clock the capture registers 1.019 to 1.227 ns (slow) and
+0.421 to 0.512 ns (fast) after their SRAM, so that the two-port read fits
+the fast grade's period. These 320 registers are the latest of ``clk`` and
+set its skew, and the latest of them are those of echo buffer 7. Every
+register path met sign-off timing at both grades (run signoff-11).
 
 2.2 Arrival at the port registers
 ---------------------------------
@@ -145,43 +178,41 @@ reference is the register that the sign-off command's budget helper picks
 at that corner, the one nearest the mean, and the port budgets count from
 its arrival, which lies within 0.1 ps of the mean.
 
-Release 3.0's figures, given by ``make port-figures`` on runs
-views-3.0-standard and views-3.0-fast, are listed below with release 2.0's
-reference (run signoff-07). The two runs gave every figure alike, because
-the grades share one layout and one extraction and differ only in the
-``clk`` period, on which no arrival depends.
+Release 3.0's figures, given by ``make port-figures`` on both grades of run
+signoff-11, are listed below with release 2.0's reference (run signoff-07).
+The two grades gave every figure alike, because they share one layout and
+one extraction and differ only in the ``clk`` period, on which no arrival
+depends.
 
 =========== ================= ========= ========= ========= ============== ============== ==============
 Clock       Corner            Min (ns)  Mean (ns) Max (ns)  Reference (ns) Port skew (ns) Release 2.0
                                                                                           reference (ns)
 =========== ================= ========= ========= ========= ============== ============== ==============
-``clk``     slow_1p08V_125C   1.546     1.695     2.578     1.706          0.872          1.622
-``clk``     fast_1p32V_m40C   0.685     0.737     1.107     0.752          0.355          0.707
-``cfg_clk`` slow_1p08V_125C   0.925     0.928     0.935     0.929          0.006          1.077
-``cfg_clk`` fast_1p32V_m40C   0.416     0.421     0.426     0.421          0.005          0.455
+``clk``     slow_1p08V_125C   1.456     1.516     1.623     1.604          0.148          1.622
+``clk``     fast_1p32V_m40C   0.648     0.666     0.721     0.704          0.056          0.707
+``cfg_clk`` slow_1p08V_125C   0.807     0.810     0.813     0.810          0.003          1.077
+``cfg_clk`` fast_1p32V_m40C   0.416     0.420     0.424     0.420          0.005          0.455
 =========== ================= ========= ========= ========= ============== ============== ==============
 
 In release 3.0 the 320 capture registers of the ten SRAMs are clocked about
-1.0 ns after their SRAMs, by delay cells ahead of each SRAM group's buffer,
-so that the two-port read fits the fast grade's period. Their mean arrival
-is 2.231 ns at the slow corner and 0.968 ns at the fast corner, against
-1.692 and 0.747 ns for the other 12,270 registers of ``clk``. Because the
-port budgets count from the mean arrival over every register, the capture
-registers move the reference 14 ps later at the slow corner and 5 ps later
-at the fast corner. The SRAM clock pins themselves are not counted.
+1.0 ns after their SRAMs (section 2.1). Their mean arrival is 2.202 ns at
+the slow corner and 0.945 ns at the fast corner, against 1.588 and 0.697 ns
+for the other 12,270 registers of ``clk``. Because the port budgets count
+from the mean arrival over every register, the capture registers move the
+reference 16 ps later at the slow corner and 6 ps later at the fast corner.
+The SRAM clock pins themselves are not counted.
 
-The sign-off command holds the port skew within 0.5 ns for ``clk`` and 0.6 ns
-for ``cfg_clk``. Release 3.0 misses the ``clk`` limit at the slow corner
-(0.872 ns, three port registers over) and at the typical corner (0.538 ns,
-two over) in run views-3.0-fast-clocks, and meets it at the fast corner.
-Scan chains 1, 2 and 5 begin on capture registers
-(``u_echo.capture[4][14]``, ``u_echo.capture[4][23]`` and
-``u_replica.capture[16]``), so ``scan_in[1]``, ``scan_in[2]`` and
-``scan_in[5]`` reach registers 0.87, 0.87 and 0.55 ns after the mean at the
-slow corner. Every other port register of ``clk`` lies within 0.37 ns of
-the mean. The earliest port register of ``clk`` is
-``u_output.read_pointer[2]`` at the slow corner and the core reset's first
-synchronizer stage at the fast corner.
+The sign-off command holds the port skew within 0.5 ns for ``clk`` and
+0.6 ns for ``cfg_clk`` in the functional mode. Release 3.0 meets both limits
+at every corner at both grades, with a ``clk`` port skew of 0.148, 0.093 and
+0.056 ns at the slow, typical and fast corners. No scan chain starts on a
+capture register, so no capture register is a port register in the
+functional mode. The earliest port register of ``clk``,
+``u_echo.write_data_q[9]`` at every corner, sets the port skew. In ``shift``
+every register that ``scan_en`` reaches is a port register (11,407 of
+``clk``), the capture registers among them, and the port skew of 0.751 ns at
+the slow corner (``u_echo.capture[7][0]``) is within that mode's limit of
+1.2 ns.
 
 2.3 Balancing the block
 -----------------------
@@ -195,27 +226,26 @@ insertion delay, listed below for release 3.0 at both grades beside release
 =========== ================= ================== ================== ==============
 Clock       Corner            3.0 standard (ns)  3.0 fast (ns)      2.0 (ns)
 =========== ================= ================== ================== ==============
-``clk``     slow_1p08V_125C   1.706              1.706              1.622
-``clk``     fast_1p32V_m40C   0.752              0.752              0.707
-``cfg_clk`` slow_1p08V_125C   0.929              0.929              1.077
-``cfg_clk`` fast_1p32V_m40C   0.421              0.421              0.455
+``clk``     slow_1p08V_125C   1.604              1.604              1.622
+``clk``     fast_1p32V_m40C   0.704              0.704              0.707
+``cfg_clk`` slow_1p08V_125C   0.810              0.810              1.077
+``cfg_clk`` fast_1p32V_m40C   0.420              0.420              0.455
 =========== ================= ================== ================== ==============
 
 Against the chip registers, the ``clk`` pin must therefore be clocked
-0.084 ns earlier than for release 2.0 at the slow corner and 0.045 ns
-earlier at the fast corner, and the ``cfg_clk`` pin 0.148 ns and 0.034 ns
-later. The same chip tree serves both grades. The chip registers that face
-the ports are then clocked together with the registers inside. The ``clk``
-tree of the block is 2.3 times as deep at the slow corner as at the fast
-corner, so a chip tree balanced at the slow corner differs at the fast
-corner, and the hold of section 3 must be checked there with the fast timing
-view.
+0.018 ns later than for release 2.0 at the slow corner and 0.003 ns later at
+the fast corner, and the ``cfg_clk`` pin 0.267 ns and 0.035 ns later. The
+same chip tree serves both grades. The chip registers that face the ports
+are then clocked together with the registers inside. The ``clk`` tree of
+the block is 2.3 times as deep at the slow corner as at the fast corner, so
+a chip tree balanced at the slow corner differs at the fast corner, and the
+hold of section 3 must be checked there with the fast timing view.
 
 The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path``
 on the clock pins, with the late derate on the maximum and the early derate
 on the minimum. At a 0.1 ns clock transition release 3.0's views give
-2.697 and 0.953 ns in the slow view and 1.098 and 0.399 ns in the fast view
-for ``clk``, and 0.989 and 0.884 ns and 0.390 and 0.349 ns for ``cfg_clk``.
+2.471 and 0.962 ns in the slow view and 1.014 and 0.398 ns in the fast view
+for ``clk``, and 0.862 and 0.774 ns and 0.373 and 0.335 ns for ``cfg_clk``.
 Release 2.0's gave 1.803 and 0.970 ns and 0.728 and 0.404 ns for ``clk``. The
 maximum of ``clk`` now comes from the late SRAM capture registers and the
 minimum from the SRAM clock pins, which lead their capture registers by
@@ -240,26 +270,26 @@ sign-off command's extraction and the offsets.
 ======= =========== ============================================== ========== ========== ============= ============
 Release Clock       Reference pin                                  Slow (ns)  Fast (ns)  Early offset  Late offset
 ======= =========== ============================================== ========== ========== ============= ============
-3.0     ``clk``     ``u_regs.coef_word[17][25]$_DFF_PN0_/CLK``      1.701      0.748      +0.0037       +0.0041
-3.0     ``cfg_clk`` ``u_cfg_port.cfg_rdata[8]$_DFFE_PN0P_/CLK``     0.928      0.421      +0.0003       +0.0003
+3.0     ``clk``     ``u_quantizer.store[4][27]$_DFFE_PP_/CLK``     1.616      0.716      -0.0121       -0.0134
+3.0     ``cfg_clk`` ``u_cfg_port.payload_wdata[15]$_DFFE_PP_/CLK`` 0.811      0.420      -0.0002       -0.0002
 2.0     ``clk``     ``u_regs.coef_word[12][31]$_DFF_PN0_/CLK``      1.633      0.720      -0.0119       -0.0132
 2.0     ``cfg_clk`` ``u_cfg_port.payload_wdata[28]$_DFFE_PP_/CLK``  1.079      0.457      -0.0017       -0.0019
 ======= =========== ============================================== ========== ========== ============= ============
 
-Release 3.0's ``clk`` pin lies about 4 ps before the helper's picks, and its
+Release 3.0's ``clk`` pin lies about 13 ps after the helper's picks, and its
 distance from them agrees between the corners within 0.1 ps. The helper in
-the SDC's sessions picked ``u_quantizer.store[21][2]`` (slow) and
-``u_regs.coef_word[11][4]`` (fast), where the sign-off runs had picked
-``u_polyphase.delay_q[35][4]`` and ``u_polyphase.delay_q[20][11]``. Without
-the layout database the helper counts the 19 SRAM clock pins into the mean,
-which the sign-off run leaves out, so the mean ``clk`` arrival in the SDC's
-sessions is 0.74 ps lower at the slow corner and 0.31 ps lower at the fast
-corner.
+the SDC's sessions picked ``u_compressor.u_datapath.line_i[18][13]`` (slow)
+and ``u_compressor.u_datapath.stage1_carry_i[0][12]`` (fast), where the
+sign-off runs had picked ``u_compressor.u_datapath.line_i[3][0]`` and
+``u_fft.pair_sum_q[0][15]``. Without the layout database the helper counts
+the 19 SRAM clock pins into the mean, which the sign-off run leaves out, so
+the mean ``clk`` arrival in the SDC's sessions is 0.67 ps lower at the slow
+corner and 0.28 ps lower at the fast corner.
 
 Loaded alone with the netlist, the grade's sign-off parasitics and one
 corner's libraries, each hand-off SDC of release 3.0 gives the worst port
-slack of every port group within 0.80 ps of its grade's sign-off run at the
-slow corner and within 0.35 ps at the fast corner, in both modes (the views
+slack of every port group within 0.76 ps of its grade's sign-off run at the
+slow corner and within 0.27 ps at the fast corner, in both modes (the views
 check of section 7.4). Release 2.0's SDC came within 1.38 and 0.40 ps, and
 release 1.0's within 1.24 ps, with the reference pins ``u_echo.record[1][2][7]``
 (``clk``, 1.859 and 0.813 ns) and ``u_cfg_port.u_ack_sync.q`` (``cfg_clk``,
@@ -270,7 +300,7 @@ release 1.0's within 1.24 ps, with the reference pins ``u_echo.record[1][2][7]``
 
 The functional budgets below count from the reference arrival of the port's
 clock. Release 2.0 was signed off with them at the standard grade (run
-signoff-07), and release 3.0's runs time them at both grades. Only the
+signoff-07), and release 3.0 at both grades (run signoff-11). Only the
 budgets of a quarter of the ``clk`` period depend on the grade, and they are
 given as standard, fast. The minimum of 0 on every input means that the
 input must not change before that edge.
@@ -302,44 +332,45 @@ the pin. ``dl_ready`` is the one input that drives logic before a register
 output comes straight from a register.
 
 Because the clock tree of the block delays the clock to the registers, the
-inputs need hold time at the pins. The hold required after the rising edge at
-the clock pin is listed below for the worst bit of each group, for release
-3.0 and, beside it, release 2.0. The figures are given by ``make
-port-figures`` on runs views-3.0-standard and views-3.0-fast for release 3.0
-and on run signoff-07 for release 2.0. A timing session at each corner on
-the run's final netlist and parasitics with the grade's functional
-constraints gives the worst hold or removal slack from every input. Each
-figure is the port's arrival in that session, which is the early clock
-arrival at the reference pin with the minimum input delay of 0, less that
-slack and the 50 ps hold uncertainty. The sessions agree with the sign-off
-run's reference arrivals and with every input slack that its timing tables
-list within 1 ps. Those tables keep only the worst path of each endpoint,
-and they list no hold path from most register port inputs. Hold does not
-depend on the ``clk`` period, and both grades' runs gave the same figures. A
-negative figure means that the input may change that long before the edge.
+inputs need hold time at the pins. The hold required after the rising edge
+at the clock pin is listed below for the worst bit of each group, for
+release 3.0 and, beside it, release 2.0. The figures are given by ``make
+port-figures`` on both grades of run signoff-11 for release 3.0 and on run
+signoff-07 for release 2.0. A timing session at each corner on the run's
+final netlist and parasitics with the grade's functional constraints gives
+the worst hold or removal slack from every input. Each figure is the port's
+arrival in that session, which is the early clock arrival at the reference
+pin with the minimum input delay of 0, less that slack and the 50 ps hold
+uncertainty. The sessions agree with the sign-off run's reference arrivals
+and with every input slack that its timing tables list within 1 ps. Those
+tables keep only the worst path of each endpoint, and they list no hold path
+from most register port inputs. Hold does not depend on the ``clk`` period,
+and both grades gave the same figures. A negative figure means that the
+input may change that long before the edge.
 
 ============== ========================================= =========== ========== ========== ============
 Interface      Inputs                                    Clock       3.0, slow  3.0, fast  Release 2.0
                                                                      (ns)       (ns)       (ns)
 ============== ========================================= =========== ========== ========== ============
-formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     1.00       0.50       1.06, 0.50
+formatter      ``adc_valid``, ``adc_sol``, ``adc_i``,    ``clk``     0.92       0.44       1.06, 0.50
                ``adc_q``
-downlink       ``dl_ready``                              ``clk``     0.94       0.42       0.94, 0.44
-scan           ``scan_in``                               ``clk``     0.95       0.48       0.87, 0.45
-core reset     ``rst_n``, release                        ``clk``     0.60       0.34       0.47, 0.27
-register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.23      -0.06      -0.46, -0.14
+downlink       ``dl_ready``                              ``clk``     0.88       0.44       0.94, 0.44
+scan           ``scan_in``                               ``clk``     0.81       0.45       0.87, 0.45
+core reset     ``rst_n``, release                        ``clk``     0.59       0.32       0.47, 0.27
+register port  ``cfg_req``, ``cfg_we``, ``cfg_addr``,    ``cfg_clk`` -0.66      -0.16      -0.46, -0.14
                ``cfg_wdata``
-register port  ``cfg_rst_n``, release                    ``cfg_clk`` -2.27      -0.74      -2.08, -0.70
+register port  ``cfg_rst_n``, release                    ``cfg_clk`` -1.77      -0.56      -2.08, -0.70
 ============== ========================================= =========== ========== ========== ============
 
-In release 3.0 the worst bits are ``adc_i[2]``, ``scan_in[8]`` and
-``cfg_wdata[20]`` at both corners. At the slow corner the formatter inputs
-need 0.06 ns less hold than in release 2.0, ``dl_ready`` the same, and the
-scan and core reset inputs 0.08 and 0.13 ns more. The register port inputs
-may change only 0.23 ns before the edge at the slow corner, where release
-2.0 allowed 0.46 ns, because ``cfg_clk`` now reaches its registers 0.148 ns
-earlier. Release 1.0 needed
-1.37, 1.15, 1.17 and 0.62 ns on the ``clk`` groups at the slow corner.
+In release 3.0 the worst bits are ``adc_i[3]``, ``scan_in[8]`` and
+``cfg_addr[0]`` at the slow corner and ``adc_q[11]``, ``scan_in[8]`` and
+``cfg_wdata[9]`` at the fast corner. At the slow corner the formatter,
+``dl_ready`` and scan inputs need 0.14, 0.06 and 0.06 ns less hold than in
+release 2.0, and the core reset 0.12 ns more. The register port inputs may
+change 0.66 ns before the edge at the slow corner, where release 2.0
+allowed 0.46 ns, because ``cfg_clk`` now reaches its registers 0.267 ns
+earlier. Release 1.0 needed 1.37, 1.15, 1.17 and 0.62 ns on the ``clk``
+groups at the slow corner.
 
 A chip tree balanced as in section 2.3 supplies this hold, because the chip
 registers that drive the inputs are then clocked at the reference arrival
@@ -400,24 +431,29 @@ at 115.6 mW, the largest was 0.96 mA (run signoff-03).
 
 The static drop inside the block is listed below, with ideal sources at
 the feed points and the activity of the workload at the typical corner.
-Release 2.0's drop was computed in run signoff-07 with the 147 and 150
-chip-grid feed points of section 4.1 that the sign-off configuration lists.
-Release 1.0's runs, on its layout at 115.6 mW, are given beside it, one of
-them fed along every TopMetal1 strap.
+Release 2.0's drop was computed in run signoff-07 and release 3.0's at
+each grade in run signoff-11, with the 147 and 150 chip-grid feed points of
+section 4.1 that the sign-off configuration lists. Release 1.0's runs, on
+its layout at 115.6 mW, are given beside them, one of them fed along every
+TopMetal1 strap.
 
-======= =========== ============================================== ================== ==================
-Release Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
-======= =========== ============================================== ================== ==================
-2.0     signoff-07  the 147 and 150 chip-grid crossings            0.121% (1.45 mV)   0.101% (1.21 mV)
-1.0     signoff-03  the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
-1.0     signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
-======= =========== ============================================== ================== ==================
+============ =========== ============================================== ================== ==================
+Release      Run         Feed                                           Drop on ``VDD``    Drop on ``VSS``
+============ =========== ============================================== ================== ==================
+3.0 fast     signoff-11  the 147 and 150 chip-grid crossings            0.144% (1.72 mV)   0.119% (1.43 mV)
+3.0 standard signoff-11  the 147 and 150 chip-grid crossings            0.123% (1.47 mV)   0.102% (1.22 mV)
+2.0          signoff-07  the 147 and 150 chip-grid crossings            0.121% (1.45 mV)   0.101% (1.21 mV)
+1.0          signoff-03  the 147 and 150 chip-grid crossings            0.155% (1.86 mV)   0.141% (1.69 mV)
+1.0          signoff-02  every TopMetal1 strap along its full length    0.103% (1.24 mV)   0.088% (1.05 mV)
+============ =========== ============================================== ================== ==================
 
 The specification's limit of 3% per rail covers the chip and the block
 together, because their drops add. The block's share is its drop with the
-chip-grid feed (run signoff-07), 0.121% on ``VDD`` and 0.101% on ``VSS``,
-which leaves the chip grid 2.879% on ``VDD`` and 2.899% on ``VSS`` from the
-supply pads to the TopMetal1 straps.
+chip-grid feed, 0.121% on ``VDD`` and 0.101% on ``VSS`` in release 2.0 (run
+signoff-07), which leaves the chip grid 2.879% on ``VDD`` and 2.899% on
+``VSS`` from the supply pads to the TopMetal1 straps. Release 3.0 at the
+fast grade draws more, and its share of 0.144% and 0.119% (run signoff-11)
+leaves the chip grid 2.856% and 2.881%.
 
 4.3 Current density
 -------------------
@@ -483,18 +519,18 @@ Shift runs at 25 MHz, with ``clk`` and ``cfg_clk`` driven from one tester
 waveform (40 ns period, rising at 0 and falling at 20 ns). Chain 9 passes
 from ``clk`` flip-flops into ``cfg_clk`` flip-flops with no lockup latch, so
 the two clock pins must see the same edge. In ``shift`` the worst hold from
-``clk`` to ``cfg_clk`` is 0.45 ns at the fast corner and 1.18 ns at the slow
+``clk`` to ``cfg_clk`` is 0.41 ns at the fast corner and 1.18 ns at the slow
 corner in release 3.0, on the path into the first stage of the acknowledge
 synchronizer. Release 2.0 had 0.36 and 0.90 ns, and release 1.0 0.54 and
 1.55 ns. The figures are taken from a timing session on the final netlist
 and parasitics of the run with the shift constraints (``make
-port-figures``), and runs views-3.0-standard and views-3.0-fast gave the
-same figures. ``cfg_clk`` must therefore not reach its pin later than
-``clk`` by that much. The margin is larger than release 2.0's because
-``cfg_clk`` now reaches its registers earlier and ``clk`` later (section
-2.3). An earlier ``cfg_clk`` costs only setup slack, of which ``shift`` has
-at least 23.3 ns in release 3.0 (run views-3.0-fast) and had 22.7 ns in
-release 2.0 (run signoff-07).
+port-figures``), and both grades of run signoff-11 gave the same figures.
+``cfg_clk`` must therefore not reach its pin later than ``clk`` by that
+much. The margin is larger than release 2.0's because ``cfg_clk`` now
+reaches its registers earlier (section 2.3). An earlier ``cfg_clk`` costs
+only setup slack, of which ``shift`` has at least 23.6 ns in release 3.0
+(run signoff-11, both grades) and had 22.7 ns in release 2.0 (run
+signoff-07).
 
 The chains of the placed netlist, traced by the project's scan check, are
 listed below with the flip-flop that drives each ``scan_out``.
@@ -600,9 +636,8 @@ moves the views.
 
 A sign-off run whose only failures are timing misses has measured every
 path, and its parasitics and tables serve the views. ``make views``
-therefore keeps such a run, as it kept run views-3.0-fast with its one
-setup miss (section 1), and the views check prints the misses as a note.
-A run that fails in any other way is not used.
+therefore keeps such a run, and the views check prints the misses as a
+note. A run that fails in any other way is not used.
 
 The hand-off SDC of each mode and grade is written from the project's
 constraints with every budget resolved into numbers. It holds the clocks,
@@ -628,7 +663,7 @@ at each of the 81 clocked inputs, clock to output at the 77 outputs, and at
 ``clk`` and ``cfg_clk`` the minimum pulse width, minimum period and the
 minimum and maximum clock tree path. ``test_mode`` and ``scan_en`` carry no
 arcs, because both are held constant in the functional mode. The slow
-model's minimum ``clk`` period is 6.543 ns in release 3.0, below the fast
+model's minimum ``clk`` period is 6.359 ns in release 3.0, below the fast
 grade's 6.667 ns, and was 7.192 ns in release 2.0 (layout of run
 signoff-07).
 
@@ -716,9 +751,9 @@ that band, with 5% and 10% beyond it for the extractors' own geometry, and
 holds capacitance within 3% in total and 12% on each of those nets. The
 figures against the sign-off extraction of the same layout are listed
 below, for release 1.0 before and after the kit's resistances were applied,
-for release 2.0 on the layout of run signoff-07, and for release 3.0 on the
-layout of runs views-3.0-standard and views-3.0-fast, whose extractions gave
-the same figures.
+for release 2.0 on the layout of run signoff-07, and for release 3.0 against
+runs views-3.0-standard and views-3.0-fast on its final layout, whose
+extractions gave the same figures.
 
 ================= ================================ ============== ============== ============== ==============
 Corner            Figure, views over sign-off      Release 1.0,   Release 1.0,   Release 2.0    Release 3.0
@@ -726,17 +761,18 @@ Corner            Figure, views over sign-off      Release 1.0,   Release 1.0,  
 ================= ================================ ============== ============== ============== ==============
 slow_1p08V_125C   total capacitance                1.013          1.013          1.016          1.016
 slow_1p08V_125C   total resistance                 0.260          1.021          1.020          1.020
-slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145 1.043 to 1.140 1.038 to 1.151
-slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097 0.951 to 1.014 0.950 to 1.017
+slow_1p08V_125C   resistance, 100 longest nets     0.435 to 1.037 1.047 to 1.145 1.043 to 1.140 1.038 to 1.124
+slow_1p08V_125C   capacitance, 100 longest nets    0.968 to 1.097 0.968 to 1.097 0.951 to 1.014 0.957 to 1.044
 fast_1p32V_m40C   total capacitance                1.016          1.016          1.018          1.019
 fast_1p32V_m40C   total resistance                 0.203          0.334          0.331          0.331
-fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747 0.416 to 0.732 0.399 to 0.685
-fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100 0.953 to 1.017 0.952 to 1.020
+fast_1p32V_m40C   resistance, 100 longest nets     0.316 to 0.706 0.426 to 0.747 0.416 to 0.732 0.399 to 0.678
+fast_1p32V_m40C   capacitance, 100 longest nets    0.970 to 1.100 0.970 to 1.100 0.953 to 1.017 0.959 to 1.047
 ================= ================================ ============== ============== ============== ==============
 
-The total capacitance at the slow corner is 1,289.7 pF against 1,269.7 pF
+The total capacitance at the slow corner is 1,293.0 pF against 1,273.0 pF
 in the sign-off extraction in release 3.0, and was 1,287.6 against
-1,267.9 pF in release 2.0 and 1,360.0 against 1,342.1 pF in release 1.0. In release 1.0 the register port outputs read up to
+1,267.9 pF in release 2.0 and 1,360.0 against 1,342.1 pF in release 1.0.
+In release 1.0 the register port outputs read up to
 10% more capacitance than the sign-off extraction, because the layout
 tool's extractor finds more coupling on them (18 against 7 fF on
 ``cfg_rdata[28]``) while their ground capacitance agrees within 4%. The
@@ -810,38 +846,46 @@ signoff-06, ``sdc_func_slow`` and ``sdc_shift_slow`` missed one port group's
 worst slack by 5.15 ps, when the SDC's budgets still counted from the mean
 arrival, measured in the layout tool with both corners loaded.
 
-Release 3.0's views were written by ``make views`` at commit cf0f500 from
-the final layout of commit 808daeb (routed DEF checksum cf88912c012d5dfd)
-and checked against runs views-3.0-standard and views-3.0-fast. The views
-check passed all 23 items and failed none. Every SDC gave each port group's
-worst slack within 0.80 ps of its grade's run at the slow corner and 0.35 ps
-at the fast corner, and both models gave every one of the 316 port slacks
-within 0.05 ps of the flat block under both grades' constraints. ``make
-views-check-bad`` then failed each planted fault on its item, the model's
-arc 100.0 ps off the flat block at both grades, the moved ``cfg_req`` on
-``lef_gds`` and ``lef_release``, and the planted vias at 0.251 of the
-standard grade's sign-off resistance. The checksums of release 3.0's views
-are listed below.
+Release 3.0's views were written by ``make views`` at commit 950d1be from
+the final layout of commit 2ba1b84, which that commit builds unchanged
+(routed DEF checksum 744a806ef11aeab5), and checked against runs
+views-3.0-standard and views-3.0-fast on that layout. Both runs passed their
+parasitics and slack checks. The views check passed all 23 items and failed
+none. Every SDC gave each port group's worst slack within 0.76 ps of its
+grade's run at the slow corner and 0.27 ps at the fast corner, and both
+models gave every one of the 316 port slacks within 0.05 ps of the flat
+block under both grades' constraints. ``make views-check-bad`` then failed
+each planted fault on its item, the model's arc 100.0 ps off the flat block
+at both grades, the moved ``cfg_req`` on ``lef_gds`` and ``lef_release``,
+and the planted vias at 0.251 of the standard grade's sign-off resistance.
+The checksums of release 3.0's views are listed below.
 
 ================ ==================================== ==========================
 View             File                                 SHA-256 (first 16 digits)
 ================ ==================================== ==========================
-GDS              ``chn_top.gds``                      c0bcd6ee768755f6
-LEF              ``chn_top.lef``                      c73651f03e5c93ae
-Netlist          ``chn_top.v``                        1458fcc676a40209
-Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      91acf5d9c450eaac
-Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      51387d3242fa1b21
-SPEF, slow       ``chn_top_slow.spef``                a83fdb04679f5779
-SPEF, fast       ``chn_top_fast.spef``                db26472970c112f8
-SDC, ``func``    ``chn_top_func_standard.sdc``        6482bf41edc05a66
-SDC, ``func``    ``chn_top_func_fast.sdc``            e1fc5b4857a44702
-SDC, ``shift``   ``chn_top_shift_standard.sdc``       f88cccfa6fef8b42
-SDC, ``shift``   ``chn_top_shift_fast.sdc``           041729331c6d9878
+GDS              ``chn_top.gds``                      902b9137246b4d04
+LEF              ``chn_top.lef``                      2dbf7be3ee0651bb
+Netlist          ``chn_top.v``                        49fa3a4588c6eb73
+Liberty, slow    ``chn_top_slow_1p08V_125C.lib``      13fd92d7119c4d12
+Liberty, fast    ``chn_top_fast_1p32V_m40C.lib``      eea77111e7a2222f
+SPEF, slow       ``chn_top_slow.spef``                6766f41f7243d421
+SPEF, fast       ``chn_top_fast.spef``                62af4e730c98727a
+SDC, ``func``    ``chn_top_func_standard.sdc``        735fce978b332fe6
+SDC, ``func``    ``chn_top_func_fast.sdc``            fe83aed00f39d9b7
+SDC, ``shift``   ``chn_top_shift_standard.sdc``       93ae226e64b924d2
+SDC, ``shift``   ``chn_top_shift_fast.sdc``           e536ea47399b631c
 ================ ==================================== ==========================
 
-The GDS of release 3.0 was not checked by DRC, and its views were written
-once, so their checksums were not repeated. The checksums of release 2.0's
-views, written from the final layout of run signoff-07, are listed below.
+The views of release 3.0 were written once, so their checksums were not
+repeated. Run signoff-11 checked a GDS written from the same layout in
+another build, whose checksum differs from the views' GDS because the
+structure dates differ. KLayout's layout comparison (``strmcmp``) found the
+two GDS files equal, and the views' GDS different from the ``base``
+variant's. On that GDS run signoff-11 passed DRC with the kit's main and
+extra rules, 862 rules in all, at the standard grade, and LVS at both
+grades. The density rules were not run, and the SRAMs were checked only at
+their boundaries. The checksums of release 2.0's views, written from the
+final layout of run signoff-07, are listed below.
 
 ================ ==================================== ==========================
 View             File                                 SHA-256 (first 16 digits)
