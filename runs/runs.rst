@@ -34,6 +34,11 @@ clock-02    b4e7775 short trunk nets +0.488    0         +0.123    0        --  
 signoff-07  63bf0b0 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
 signoff-08  cc21525 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
 signoff-09  225d2a9 release 2.0      +0.488    0         +0.123    0        0     4.67 mm2 die    signoff-07.rst
+grade-01    610eb35 global route     -0.589    -171.964  +0.090    0        --    4.67 mm2 die    grade-01.rst
+synth-02    610eb35 global route     -0.592    -168.732  +0.098    0        --    4.67 mm2 die    synth-02.rst
+clock-03    808daeb routing and ECO  +0.083    0         +0.143    0        --    4.67 mm2 die    clock-03.rst
+signoff-10  55b9000 sign-off, fails  --        --        --        0        --    4.67 mm2 die    signoff-10.rst
+signoff-11  2ba1b84 both grades      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-11.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -61,6 +66,17 @@ layout (DEF checksum e8f6c19429ccf5cb) at the code commit, and signoff-08
 rebuilt it at the release commit, after the sign-off record was written on
 it. signoff-09 repeated the release run at a later commit that added only
 the port figures report and records.
+
+grade-01 placed and globally routed release 2.0's design at the fast
+grade's period, 6.667 ns, and synth-02 did the same with a high-effort
+synthesis. clock-03 is the layout of the SRAM read lead, timed on global
+routes and after the flow's ECO. From grade-01 on, the timing columns are
+the fast grade's. signoff-10 failed the clocks check on that layout, and
+signoff-11 signed off the layout of the scan stitch's fix (DEF checksum
+744a806ef11aeab5) at both grades and wrote the record of each. On the
+machine of these runs, the layouts of releases 1.0, 1.1 and 2.0 were
+rebuilt from their commits with the checksums of the releases table
+(``make eco`` at commit cc21525, ``make eco1`` at commit 0a96083).
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of

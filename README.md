@@ -8,15 +8,17 @@ block-adaptive quantizer codes 32-sample blocks at 2 to 6 bits onto a 32-bit
 valid/ready downlink stream. The block is one flat macro, `chn_top`, in IHP
 SG13G2, with about 106,000 cells and ten SRAMs.
 
-![Routed layout of release 2.0 (run signoff-07)](runs/layout.png)
+![Routed layout of release 3.0 (run signoff-11)](runs/layout.png)
 
-Release 2.0 is signed off at 127.5 MHz. Release 3.0 is in progress and not
-signed off. It keeps one RTL and one routed layout, made at the fast grade's
-period, and signs them off at two speed grades, the specification's
-127.5 MHz (standard) and 150 MHz (fast, 6.667 ns). Sign-off runs
-`signoff/chn.toml` with `-D grade=standard` or `-D grade=fast`, as the
-configurations chn-standard and chn-fast. No figure of release 3.0 exists
-yet.
+Release 3.0 is one RTL and one routed layout, signed off at two speed
+grades: the standard grade at the specification's 127.5 MHz and a fast
+grade at 150 MHz (6.667 ns). The grade is a test-time bin. The layout is
+made at the fast grade's period, and sign-off runs `signoff/chn.toml` with
+`-D grade=standard` or `-D grade=fast` (configurations chn-standard and
+chn-fast). The two-port SRAM read (7.00 ns with the derate) does not fit
+6.667 ns from a common clock edge, so each SRAM's capture registers are
+clocked 1.0 ns after the SRAM (Design Specification, section 8; run
+clock-03).
 
 ## 1 Releases
 
@@ -25,43 +27,48 @@ checksum is the first 16 digits of the SHA-256 of the routed DEF.
 
 | Release | Function | Commit | Rebuild and sign-off | Routed DEF | Sign-off run |
 |---|---|---|---|---|---|
-| 3.0 | one layout at 127.5 and 150 MHz | in progress | `make signoff SIGNOFF_ARGS=--release` | in progress | in progress |
+| 3.0 | one layout at 127.5 and 150 MHz | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS=--release` | 744a806ef11aeab5 | signoff-11 (2ba1b84), signoff-12 (RELEASE_COMMIT) |
 | 2.0 | register version 0x02, less power | cc21525 | `make signoff SIGNOFF_ARGS=--release` | e8f6c19429ccf5cb | signoff-07 (63bf0b0), signoff-08 (cc21525), signoff-09 (225d2a9) |
 | 1.1 | register version 0x02 (SET_FREE) as a functional ECO on 1.0 | 0a96083 | `make signoff-eco1 SIGNOFF_ARGS=--release` | f9235ca25488535c | eco1-01 (bf922a8), eco1-02 |
 | 1.0 | register version 0x01 | 0a96083 (RTL of ae26d5c) | `make signoff SIGNOFF_ARGS=--release` | 4a57944d48180a27 | signoff-05 (d8dc419) |
 
-Release 2.0 keeps release 1.0's outline and pins, and brings the workload's
-power from release 1.1's 115.6 mW to 95.6 mW with clock gates, a clock
-trunk and a slew limit on data nets (runs power-01 to power-03, clock-01 and clock-02). Its power by unit
-stands in [Runs signoff-07 to signoff-09, section 3](runs/signoff-07.rst),
-its clock tree in [Run clock-02, section 3](runs/clock-02.rst), its views'
-checksums in [Integration Notes, section 7.4](doc/integration.rst), and the
-rebuilds and CI times in [Hintonia-CHN Runs](runs/runs.rst).
+Release 3.0 keeps release 1.0's outline and pins and release 2.0's RTL
+(register version 0x02). Its changes are the read lead of the SRAMs, a
+netlist built for 150 MHz, and scan chains that start on no SRAM capture
+register (runs grade-01, synth-02, clock-03, signoff-10 and signoff-11).
+Release 2.0 brought the workload's power from release 1.1's 115.6 mW to
+95.6 mW (runs power-01 to power-03, clock-01 and clock-02). The power by
+unit stands in [Runs signoff-07 to signoff-09, section 3](runs/signoff-07.rst),
+the clock tree in [Run clock-02, section 3](runs/clock-02.rst) and
+[Integration Notes, section 2](doc/integration.rst), the views' checksums
+in [Integration Notes, section 7](doc/integration.rst), and the rebuilds
+and CI times in [Hintonia-CHN Runs](runs/runs.rst).
 
 ## 2 Targets and Results
 
-The table below sets each target of the specification against release 2.0's
-result in run signoff-07 (commit 63bf0b0), which run signoff-08 repeated on
-the release commit.
+The table below sets each target of the specification against release
+3.0's results at both grades in run signoff-11 (commit 2ba1b84, the layout
+of the release), beside release 2.0's in run signoff-07 (commit 63bf0b0).
+Slacks are at the slow corner unless a corner is named.
 
-| Target | Specification | Release 2.0 (signoff-07) | 3.0 standard | 3.0 fast |
+| Target | Specification | Release 2.0 (signoff-07) | 3.0 standard (signoff-11) | 3.0 fast (signoff-11) |
 |---|---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 testbench runs on RTL and netlists, internal checks pass | pending | pending |
-| Throughput | 12,288-sample windows, 60% duty | 2 windows, 0 lost | pending | pending |
-| Core clock | 127.5 MHz (fast grade 150 MHz), slow_1p08V_125C, 5% OCV, 235 ps | setup +0.488 ns | pending | pending |
-| Hold | every corner, 50 ps | +0.123 ns (fast), +0.407 ns (slow) | pending | pending |
-| Register port | 50 MHz, asynchronous | met, crossings bounded | pending | pending |
-| Scan shift | 25 MHz, ten chains | setup +24.9 ns, recovery +22.7 ns, hold +0.123 ns, chains of 1,267 and 1,268 | pending | pending |
-| Port budgets | 3.1, 3.5 and 9 ns | met, port skew 0.280 ns | pending | pending |
-| Outline | about 3:1, 63% start utilization | 3,757.92 x 1,243.62 um, 61.9%, release 1.0's pins | pending | pending |
-| Layers | signals Metal1 to Metal5 | met | pending | pending |
-| Static IR drop | 3% per rail | 0.121% (VDD), 0.101% (VSS) | pending | pending |
-| Grid current | LEF DC limits | 0.330 of the limit at 105 C | pending | pending |
-| Slice placement | within 10 um of the site | 8,298 of 8,298 at 0 um | pending | pending |
-| DRC, LVS | clean | clean | pending | pending |
-| Coverage, mutants | at least 90%, 85% and 70% | 99.87% of lines, 99.78% of branches, 28 of 30 mutants, 18 of 20 in control | pending | pending |
-| Size | about 105,000 cells | 105,682 cells after synthesis | pending | pending |
-| Power | 104.0 mW (2.0), 815.7 pJ a cycle (3.0) | 95.64 mW on the workload | pending | pending |
+| Function | bit-exact against the model | 12 of 12 runs on RTL and netlists | 12 of 12 at 7.843 ns | 12 of 12 at 6.667 ns |
+| Throughput | 12,288-sample windows, 60% duty | 2 windows, 0 lost | 2 windows, 0 lost | 2 windows, 0 lost |
+| Core clock | 127.5 MHz (fast grade 150 MHz), slow_1p08V_125C, 5% OCV, 235 ps | setup +0.488 ns | setup +1.286 ns | setup +0.110 ns at 6.667 ns |
+| Hold | every corner, 50 ps | +0.123 ns (fast), +0.407 ns (slow) | +0.103 ns (fast), +0.328 ns (slow) | the same |
+| Register port | 50 MHz, asynchronous | met, crossings bounded | met | met |
+| Scan shift | 25 MHz, ten chains | setup +24.9 ns, recovery +22.7 ns | setup +25.4 ns, recovery +23.6 ns, chains of 1,267 and 1,268 | the same |
+| Port budgets | 3.1, 3.5 and 9 ns | met, port skew 0.280 ns | met, port skew 0.148 ns | met, port skew 0.148 ns |
+| Outline | about 3:1, 63% start utilization | 3,757.92 x 1,243.62 um, 61.9%, release 1.0's pins | the same outline and pins, 62.1% | the same |
+| Layers | signals Metal1 to Metal5 | met | met | met |
+| Static IR drop | 3% per rail | 0.121% (VDD), 0.101% (VSS) | 0.123%, 0.102% | 0.144%, 0.119% |
+| Grid current | LEF DC limits | 0.330 of the limit | checked at the fast grade | 0.460 of the limit (1,108,348 items) |
+| Slice placement | within 10 um of the site | 8,298 of 8,298 at 0 um | 8,298 of 8,298 at 0 um | the same |
+| DRC, LVS | clean | clean | clean, with the extra rules | LVS clean, DRC in signoff-12 |
+| Coverage, mutants | at least 90%, 85% and 70% | 99.87%, 99.78%, 28 of 30, 18 of 20 | 99.87%, 99.78%, 28 of 30, 18 of 20 | 99.87%, 99.57%, 27 of 30, 18 of 20 |
+| Size | about 105,000 cells | 105,682 cells after synthesis | 106,429 cells after synthesis | the same netlist |
+| Power | 104.0 mW (2.0), 815.7 pJ a cycle (3.0) | 95.64 mW | 96.07 mW, 753.5 pJ | 112.12 mW, 747.5 pJ |
 
 ## 3 Building
 
@@ -84,14 +91,37 @@ outside the checkout. The main targets are listed below.
 
 ## 4 Closed and Open
 
-Release 2.0 is closed. `make signoff SIGNOFF_ARGS=--release` in a clean
-clone of commit cc21525 gave SIGNOFF PASS with the release bars (30 checks),
-every own check passed, nothing is listed in `signoff/pending`, and the
-views check passed all 17 items (runs signoff-07 and signoff-08). Releases
-1.0 and 1.1 are closed at commit 0a96083. Release 3.0 is open at both
-grades, because it has not yet been signed off.
+Release 3.0's layout gave SIGNOFF PASS at the standard grade with the kit's
+extra DRC rules (run signoff-11, 29 checks), and at the fast grade every
+check passed but DRC, which the release run repeats with the release bars
+at both grades (runs signoff-11 and signoff-12). Every own check passed,
+nothing is listed in `signoff/pending`, and the views check passed all 23
+items on the final layout, with each planted fault failing its item
+(Integration Notes, section 7). Release 2.0 is closed at commit cc21525,
+and releases 1.0 and 1.1 at commit 0a96083. Their layouts were rebuilt from
+those commits with the checksums above on the machine of run signoff-11.
 
-The known weaknesses of release 2.0 are listed below with their runs.
+The weaknesses of release 3.0 are listed below with their runs.
+
+- The SRAM read now ends after the SRAM's next clock edge at the slow
+  corner (6.95 ns with the derate against 6.667 ns). The macro's Liberty
+  gives no minimum cycle time, so no check covers the macro's own cycle at
+  150 MHz (Plan Review, finding G2).
+- The worst setup path of the fast grade is an echo buffer read, at
+  +0.110 ns, and the read lead is set on placement estimates (runs clock-03
+  and signoff-11).
+- The capture registers clock 1.0 ns after their SRAMs, so the `clk`
+  registers spread over 0.96 ns at the slow corner (1.387 to 2.348 ns), and
+  their scan inputs need hold buffers (run clock-03).
+- At the fast grade the mutant check catches 27 of 30: the register port
+  payload mutant that `port_resets` catches at 7.843 ns survives at
+  6.667 ns, and one branch of the register port is not reached (run
+  signoff-11, Hintonia-CHN Verification, section 3.4).
+- The read lead was kept on the replica store, whose read fits without it
+  (Plan Review, section 4).
+
+The known weaknesses of release 2.0, which release 3.0 keeps, are listed
+below with their runs.
 
 - The channelizer gate's registers arrive 0.214 ns and the compressor's
   0.164 ns after the free-running ones (slow corner), because the trunk is
@@ -119,12 +149,14 @@ The known weaknesses of release 2.0 are listed below with their runs.
 - The static drop is taken at the typical corner with assumed feeds every
   400 um, and the 125 C current margin is an estimate (run signoff-07,
   Integration Notes, section 4).
-- The stand-alone SDC is 1.38 ps off sign-off's port slacks at the slow
-  corner (tolerance 2.0 ps), because its timer counts the 19 SRAM clock
-  pins into the mean (views of run signoff-07).
-- `cfg_clk` arrives 0.29 ns later than in run power-03 (1.018 against
-  0.732 ns, slow), with 19 buffers in place of 20, for a cause not looked
-  into (run signoff-07).
+- The stand-alone SDC's timer counts the SRAM clock pins into the mean
+  without the layout database, so its slacks sit up to 0.76 ps from
+  sign-off's in release 3.0 (1.38 ps in release 2.0; tolerance 2.0 ps;
+  Integration Notes, section 7).
+- `cfg_clk`'s insertion moves between layouts (0.732 ns in run power-03,
+  1.018 ns in release 2.0, 0.810 ns in release 3.0 at the slow corner) for
+  a cause not looked into. The chip balances to each release's figure
+  (Integration Notes, section 2).
 - The sign-off RTL check settles 416 of 40,919 compare points on random
   cycles only, and the own equivalence check proves the layout netlist in
   full (run signoff-07).
