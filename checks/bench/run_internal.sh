@@ -7,10 +7,10 @@
 #
 # The internal checks read state inside the design (the compressor's sample
 # line during a core reset, the clock gate enable once every block has left,
-# the channelizer gate's edges against an ungated copy, the SRAM pins and
-# the register banks), so the sign-off command's bench, which stays at the
-# ports, leaves them out. RTL_FOLDER replaces rtl/ for a run on a changed
-# copy of the design.
+# the channelizer gate's edges against an ungated copy, the SRAM pins, the
+# register banks and the register port payload), so the sign-off command's
+# bench, which stays at the ports, leaves them out. RTL_FOLDER replaces rtl/
+# for a run on a changed copy of the design.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
@@ -19,17 +19,20 @@ work=${CHECK_WORK:-$root/build/checks/internal}
 rtl=${1:-$root/rtl}
 time_limit=600
 # Runs of the project's testbench, and the directed clock gate cases, as
-# TOP:RUN
-runs="chn_tb:workload chn_tb:core_reset chn_tb:idle_drain chn_tb:framing chn_gate_cases_tb:gate_cases"
-checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv"
-checkers_bound=4
+# TOP:RUN or TOP:RUN:CLK_PERIOD_NS. port_resets runs at both grades' periods
+# for the payload check, whose case only its abandoned requests reach.
+runs="chn_tb:workload chn_tb:core_reset chn_tb:idle_drain chn_tb:framing chn_gate_cases_tb:gate_cases
+chn_tb:port_resets:6.667 chn_tb:port_resets:7.843"
+checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv
+$here/chn_cfg_port_checks.sv"
+checkers_bound=5
 
 mkdir -p "$work"
 results=$work/results.txt
 : > "$results"
 
 fail() {
-  printf 'FAIL %-12s %s\n' "$1" "$2" | tee -a "$results"
+  printf 'FAIL %-18s %s\n' "$1" "$2" | tee -a "$results"
 }
 
 setting() {
@@ -98,18 +101,28 @@ fi
 for entry in $runs; do
   top=${entry%%:*}
   run=${entry#*:}
-  log=$work/$run.log
+  period=""
+  label=$run
+  if [ "${run#*:}" != "$run" ]; then
+    period=${run#*:}
+    run=${run%%:*}
+    label=$run@$period
+  fi
+  log=$work/$label.log
   start=$SECONDS
-  (cd "$root" && timeout $time_limit $simulator -f "$files" --top "$top" --seed 1 +test=$run) > "$log" 2>&1
+  (cd "$root" && timeout $time_limit $simulator -f "$files" --top "$top" --seed 1 +test=$run \
+     ${period:+"+period_ns=$period"}) > "$log" 2>&1
   status=$?
   if [ "$status" -eq 124 ]; then
-    fail "$run" "stopped after $time_limit s"
+    fail "$label" "stopped after $time_limit s"
   elif [ "$status" -ne 0 ] || ! grep -q 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
-    fail "$run" "status $status: $(grep -m1 -E 'BENCH FAIL|rror' "$log")"
+    fail "$label" "status $status: $(grep -m1 -iE 'bench fail|error' "$log")"
   elif [ "$(grep -c '^CHECK BOUND ' "$log")" -ne "$checkers_bound" ]; then
-    fail "$run" "$(grep -c '^CHECK BOUND ' "$log") of $checkers_bound bound checkers reported"
+    fail "$label" "$(grep -c '^CHECK BOUND ' "$log") of $checkers_bound bound checkers reported"
+  elif [ "$run" = port_resets ] && ! grep -Eq '^CHECK COUNT cfg_port .* moved [1-9]' "$log"; then
+    fail "$label" "no port input moved under a raised request level"
   else
-    printf 'PASS %-12s %d s\n' "$run" $((SECONDS - start)) | tee -a "$results"
+    printf 'PASS %-18s %d s\n' "$label" $((SECONDS - start)) | tee -a "$results"
   fi
 done
 
