@@ -113,10 +113,12 @@ The weaknesses of release 3.0 are listed below with their runs.
 - The capture registers clock 1.0 ns after their SRAMs, so the `clk`
   registers spread over 0.96 ns at the slow corner (1.387 to 2.348 ns), and
   their scan inputs need hold buffers (run clock-03).
-- At the fast grade the mutant check catches 27 of 30: the register port
-  payload mutant that `port_resets` catches at 7.843 ns survives at
-  6.667 ns, and one branch of the register port is not reached (run
-  signoff-11, Hintonia-CHN Verification, section 3.4).
+- At the fast grade the sign-off mutant check catches 27 of 30: the
+  register port payload mutant that `port_resets` catches at 7.843 ns
+  survives at 6.667 ns, and one branch of the register port is not reached.
+  The testbench cannot show it at the ports at that period, and an internal
+  check in `make bench-internal` catches it at both periods (run
+  signoff-11, Hintonia-CHN Verification, sections 3.4 and 3.5).
 - The read lead was kept on the replica store, whose read fits without it
   (Plan Review, section 4).
 
