@@ -780,18 +780,19 @@ the read lead.
 The RTL is frozen at commit ae26d5c, with ``TAPS`` = 20. The measured areas of
 that RTL and the outline that 63% starting utilization gives are listed
 below (run route-01 and run signoff-02), beside those of release 2.0 on the
-same outline (run power-03).
+same outline (run power-03) and of release 3.0, whose netlist is built for
+150 MHz (runs grade-01 and signoff-11).
 
-=================================== ======================= =======================
-Quantity                            Frozen RTL              Release 2.0
-=================================== ======================= =======================
-standard cells after synthesis      108,406, and ten SRAMs  105,682, and ten SRAMs
-standard-cell area after synthesis  1.552 mm2               1.528 mm2
-the same with scan flip-flops       1.736 mm2               1.712 mm2
-standard-cell area after routing    1.852 mm2               1.859 mm2
-die                                 3,757.92 x 1,243.62 um  the same
-die area                            4.673 mm2               the same
-=================================== ======================= =======================
+=================================== ======================= ======================= =======================
+Quantity                            Frozen RTL              Release 2.0             Release 3.0
+=================================== ======================= ======================= =======================
+standard cells after synthesis      108,406, and ten SRAMs  105,682, and ten SRAMs  106,429, and ten SRAMs
+standard-cell area after synthesis  1.552 mm2               1.528 mm2               1.532 mm2
+the same with scan flip-flops       1.736 mm2               1.712 mm2               1.716 mm2
+standard-cell area after routing    1.852 mm2               1.859 mm2               1.868 mm2
+die                                 3,757.92 x 1,243.62 um  the same                the same
+die area                            4.673 mm2               the same                the same
+=================================== ======================= ======================= =======================
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the outline stays as given here. Register version 0x02

@@ -102,7 +102,17 @@ path was synthesis (10 s), placement (39 s), routing (150 s) and the routed
 checks of the sign-off command (523 s). The testbench lane with mutants and
 coverage took 307 s.
 
-At that commit CI ran the testbench with mutants and coverage, the internal
+Release 3.0's CI on a clean clone of commit 6f8bca2, with an empty home
+folder and the machine to itself, passed 17 of 17 steps in 873 s. It lays
+out and routes at the fast grade and runs the testbench at both periods.
+Its critical path was synthesis (12 s), placement (36 s), routing (178 s)
+and the routed checks of the sign-off command at the fast grade (455 s);
+the testbench lane, with the fast grade's bench ahead of the standard
+grade's bench, mutants and coverage, took 397 s. The commits after 6f8bca2
+change documents, records and the internal checks, whose step took 18 s
+there.
+
+At commit 5beafb6 CI ran the testbench with mutants and coverage, the internal
 checks and the directed gate cases, synthesis, placement, the floorplan
 check, the early sign-off of the placed design, routing and the routed ECO.
 On the layout it ran the sign-off command's routing, antenna, grid, macro,
