@@ -39,6 +39,7 @@ synth-02    610eb35 global route     -0.592    -168.732  +0.098    0        --  
 clock-03    808daeb routing and ECO  +0.083    0         +0.143    0        --    4.67 mm2 die    clock-03.rst
 signoff-10  55b9000 sign-off, fails  --        --        --        0        --    4.67 mm2 die    signoff-10.rst
 signoff-11  2ba1b84 both grades      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-11.rst
+signoff-12  b079a6c release 3.0      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-12.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -73,7 +74,9 @@ synthesis. clock-03 is the layout of the SRAM read lead, timed on global
 routes and after the flow's ECO. From grade-01 on, the timing columns are
 the fast grade's. signoff-10 failed the clocks check on that layout, and
 signoff-11 signed off the layout of the scan stitch's fix (DEF checksum
-744a806ef11aeab5) at both grades and wrote the record of each. On the
+744a806ef11aeab5) at both grades and wrote the record of each.
+signoff-12 rebuilt that layout in a clean clone of the release commit and
+signed it off at both grades with the release bars. On the
 machine of these runs, the layouts of releases 1.0, 1.1 and 2.0 were
 rebuilt from their commits with the checksums of the releases table
 (``make eco`` at commit cc21525, ``make eco1`` at commit 0a96083).

@@ -27,7 +27,7 @@ checksum is the first 16 digits of the SHA-256 of the routed DEF.
 
 | Release | Function | Commit | Rebuild and sign-off | Routed DEF | Sign-off run |
 |---|---|---|---|---|---|
-| 3.0 | one layout at 127.5 and 150 MHz | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS=--release` | 744a806ef11aeab5 | signoff-11 (2ba1b84), signoff-12 (RELEASE_COMMIT) |
+| 3.0 | one layout at 127.5 and 150 MHz | b079a6c | `make signoff SIGNOFF_ARGS=--release` | 744a806ef11aeab5 | signoff-11 (2ba1b84), signoff-12 (b079a6c) |
 | 2.0 | register version 0x02, less power | cc21525 | `make signoff SIGNOFF_ARGS=--release` | e8f6c19429ccf5cb | signoff-07 (63bf0b0), signoff-08 (cc21525), signoff-09 (225d2a9) |
 | 1.1 | register version 0x02 (SET_FREE) as a functional ECO on 1.0 | 0a96083 | `make signoff-eco1 SIGNOFF_ARGS=--release` | f9235ca25488535c | eco1-01 (bf922a8), eco1-02 |
 | 1.0 | register version 0x01 | 0a96083 (RTL of ae26d5c) | `make signoff SIGNOFF_ARGS=--release` | 4a57944d48180a27 | signoff-05 (d8dc419) |
@@ -48,7 +48,8 @@ and CI times in [Hintonia-CHN Runs](runs/runs.rst).
 
 The table below sets each target of the specification against release
 3.0's results at both grades in run signoff-11 (commit 2ba1b84, the layout
-of the release), beside release 2.0's in run signoff-07 (commit 63bf0b0).
+of the release), which run signoff-12 repeated at the release commit,
+beside release 2.0's in run signoff-07 (commit 63bf0b0).
 Slacks are at the slow corner unless a corner is named.
 
 | Target | Specification | Release 2.0 (signoff-07) | 3.0 standard (signoff-11) | 3.0 fast (signoff-11) |
@@ -65,7 +66,7 @@ Slacks are at the slow corner unless a corner is named.
 | Static IR drop | 3% per rail | 0.121% (VDD), 0.101% (VSS) | 0.123%, 0.102% | 0.144%, 0.119% |
 | Grid current | LEF DC limits | 0.330 of the limit | checked at the fast grade | 0.460 of the limit (1,108,348 items) |
 | Slice placement | within 10 um of the site | 8,298 of 8,298 at 0 um | 8,298 of 8,298 at 0 um | the same |
-| DRC, LVS | clean | clean | clean, with the extra rules | LVS clean, DRC in signoff-12 |
+| DRC, LVS | clean | clean | clean, with the extra rules | clean (DRC in signoff-12) |
 | Coverage, mutants | at least 90%, 85% and 70% | 99.87%, 99.78%, 28 of 30, 18 of 20 | 99.87%, 99.78%, 28 of 30, 18 of 20 | 99.87%, 99.57%, 27 of 30, 18 of 20 |
 | Size | about 105,000 cells | 105,682 cells after synthesis | 106,429 cells after synthesis | the same netlist |
 | Power | 104.0 mW (2.0), 815.7 pJ a cycle (3.0) | 95.64 mW | 96.07 mW, 753.5 pJ | 112.12 mW, 747.5 pJ |
@@ -91,15 +92,17 @@ outside the checkout. The main targets are listed below.
 
 ## 4 Closed and Open
 
-Release 3.0's layout gave SIGNOFF PASS at the standard grade with the kit's
-extra DRC rules (run signoff-11, 29 checks), and at the fast grade every
-check passed but DRC, which the release run repeats with the release bars
-at both grades (runs signoff-11 and signoff-12). Every own check passed,
-nothing is listed in `signoff/pending`, and the views check passed all 23
-items on the final layout, with each planted fault failing its item
-(Integration Notes, section 7). Release 2.0 is closed at commit cc21525,
-and releases 1.0 and 1.1 at commit 0a96083. Their layouts were rebuilt from
-those commits with the checksums above on the machine of run signoff-11.
+Release 3.0 is closed at commit b079a6c. `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of that commit gave SIGNOFF PASS
+with the release bars at both grades, 30 checks each (run signoff-12),
+every own check passed, and nothing is listed in `signoff/pending`. The
+kit's extra DRC rules passed on the same GDS in run signoff-11. The views
+check passed all 23 items on the final layout, with each planted fault
+failing its item (Integration Notes, section 7). CI passed 17 of 17 steps in
+873 s on a clean clone (Hintonia-CHN Runs). Release 2.0 is closed at commit
+cc21525, and releases 1.0 and 1.1 at commit 0a96083. Their layouts were
+rebuilt from those commits with the checksums above on the machine of run
+signoff-11.
 
 The weaknesses of release 3.0 are listed below with their runs.
 
