@@ -113,7 +113,9 @@ and the routed checks of the sign-off command at the fast grade (455 s);
 the testbench lane, with the fast grade's bench ahead of the standard
 grade's bench, mutants and coverage, took 397 s. The commits after 6f8bca2
 change documents, records and the internal checks, whose step took 18 s
-there.
+there. On a clean clone of commit 4167a39, which records run signoff-12,
+CI passed 17 of 17 steps in 916 s in the same way (routed checks 480 s,
+testbench lane 408 s, internal checks 25 s).
 
 At commit 5beafb6 CI ran the testbench with mutants and coverage, the internal
 checks and the directed gate cases, synthesis, placement, the floorplan
