@@ -24,6 +24,7 @@
   "rtl/chn_sram_2p.sv",
   "rtl/chn_sync.sv",
   "rtl/chn_tap_multiplier.sv",
+  "rtl/chn_version.sv",
   "rtl/chn_top.sv"
  ],
  "inc": [],

@@ -363,6 +363,17 @@ module chn_regs
   end
 
   // ---------------------------------------------------------------------------
+  // Version
+  // ---------------------------------------------------------------------------
+  logic [7:0] version;
+
+  chn_version #(
+    .VALUE (ID_VERSION)
+  ) u_version (
+    .version (version)
+  );
+
+  // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
   logic [31:0] read_data;
@@ -371,7 +382,7 @@ module chn_regs
   always_comb begin
     read_data = '0;
     case (acc_addr)
-      ADDR_ID:              read_data = {16'h4348, 8'(TAPS), ID_VERSION};
+      ADDR_ID:              read_data = {16'h4348, 8'(TAPS), version};
       ADDR_CTRL:            read_data[0] = cfg_enable;
       ADDR_LINE_LEN:        read_data[13:0] = cfg_line_len;
       ADDR_RSET:            read_data[0] = cfg_rset;
