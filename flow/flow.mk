@@ -64,7 +64,7 @@ STAGE_2_1_floorplan          := $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floor
 STAGE_2_2_floorplan_macro    := $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl floorplan_plan.tcl)
 STAGE_2_3_floorplan_tapcell  := $(addprefix $(FLOW_ROOT)/flow/,tapcell.tcl floorplan_plan.tcl)
 STAGE_2_4_floorplan_pdn      := $(FLOW_ROOT)/flow/pdn.tcl
-STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl scan_stitch.tcl \
+STAGE_3_1_place_gp_skip_io   := $(addprefix $(FLOW_ROOT)/flow/,slice_place.tcl spare_plan.tcl spare_cells.tcl scan_stitch.tcl \
                                 buffer_tree.tcl floorplan_plan.tcl)
 STAGE_3_2_place_iop          := $(addprefix $(FLOW_ROOT)/flow/,pins.tcl pin_places.txt floorplan_plan.tcl)
 STAGE_3_3_place_gp           := $(addprefix $(FLOW_ROOT)/flow/,reset_tree.tcl buffer_tree.tcl)

@@ -140,3 +140,25 @@ foreach line $lines {
 set report [open $::env(REPORTS_DIR)/2_1_outline.txt w]
 puts $report [join $lines "\n"]
 close $report
+
+# -----------------------------------------------------------------------------
+# Version tie cells
+# -----------------------------------------------------------------------------
+# The floorplan's tie repair gives every tied pin a tie cell of its own and
+# removes the old ones, unused ones included. The register version's tie
+# cells are kept as synthesis wrote them, so that a version change stays a
+# Metal1 and via change.
+set version_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_regs.u_version.* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr version_ties
+}
+if {$version_ties != 16} {
+  utl::error FLW 907 "Found $version_ties version tie cells under u_regs.u_version, not 16."
+}

@@ -3,10 +3,11 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
 
 # The flow sources this file inside a procedure, so the state that the
 # procedures below share is global.
-global block dbu core_x0 core_y0 site_width row_height words sites site_names occupied taken
+global block dbu core_x0 core_y0 site_width row_height words sites site_names occupied taken spare_plan
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -163,6 +164,17 @@ foreach role $::chn_floorplan::north_row {
 set band_rows [expr {int(floor(($band_top - $band_bottom) / $row_height))}]
 
 # -----------------------------------------------------------------------------
+# Spare cluster grid
+# -----------------------------------------------------------------------------
+# The spare clusters' grid is fixed before the slices, because the slices
+# of the polyphase filter, its coefficients and the FFT stand closer than a
+# spare flip-flop is wide. Those tiers leave a column slot at each spare
+# column that crosses them, and the clusters there take the slot.
+::chn_spare::measure
+set spare_plan [::chn_spare::plan]
+set slot_units {polyphase fft}
+
+# -----------------------------------------------------------------------------
 # Sites
 # -----------------------------------------------------------------------------
 # Sites snap to the placement grid. Every register is checked against the
@@ -306,10 +318,48 @@ foreach {unit west east tiers} $plan {
       }
     }
     set span [expr {($east - $west) * $band_width - $width}]
-    set column_pitch [expr {[llength $columns] > 1 ? $span / ([llength $columns] - 1) : 0.0}]
+
+    # Column starts that would put a register into a spare slot are left
+    # out, and the columns are spread evenly over the starts that remain.
+    set blocked {}
+    if {$unit in $slot_units} {
+      set tier_y0 [expr {$core_y0 + $tier_row * $row_height}]
+      set tier_y1 [expr {$tier_y0 + $bits * $pitch * $row_height}]
+      set reach [expr {$::chn_spare::height / 2.0 + $::chn_spare::max_shift}]
+      foreach cluster $spare_plan {
+        lassign $cluster name region grid_x grid_y
+        if {$region ne "band" || $grid_y + $reach < $tier_y0 || $grid_y - $reach > $tier_y1} continue
+        set low  [expr {max($unit_x0, $grid_x - $::chn_spare::slot_width / 2.0 - $width)}]
+        set high [expr {min($unit_x0 + $span, $grid_x + $::chn_spare::slot_width / 2.0)}]
+        if {$high > $low} {
+          lappend blocked [list $low $high]
+        }
+      }
+    }
+    set merged {}
+    foreach interval [lsort -real -index 0 $blocked] {
+      lassign $interval low high
+      if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+      } else {
+        lappend merged $interval
+      }
+    }
+    set blocked $merged
+    set free $span
+    foreach interval $blocked {
+      set free [expr {$free - ([lindex $interval 1] - [lindex $interval 0])}]
+    }
+    set column_pitch [expr {[llength $columns] > 1 ? $free / ([llength $columns] - 1) : 0.0}]
     set index 0
     foreach column $columns {
-      set x [expr {$unit_x0 + ([llength $columns] > 1 ? $index * $column_pitch : $span / 2.0)}]
+      set x [expr {$unit_x0 + ([llength $columns] > 1 ? $index * $column_pitch : $free / 2.0)}]
+      foreach interval $blocked {
+        lassign $interval low high
+        if {$x > $low + 1e-6} {
+          set x [expr {$x + $high - $low}]
+        }
+      }
       set row [expr {$tier_row + $index % $pitch
                      + ($align eq "centre" ? ($bits - [lindex $column 0]) / 2 * $pitch : 0)}]
       foreach word [lindex $column 1] {
@@ -379,6 +429,11 @@ dict for {role macro} $macros {
   incr captured [llength $captures]
 }
 utl::info FLW 948 "Placed $captured SRAM capture registers beside their output pins."
+
+# -----------------------------------------------------------------------------
+# Spare clusters
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # -----------------------------------------------------------------------------
 # Site list
