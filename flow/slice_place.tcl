@@ -138,10 +138,14 @@ for {set tap 0} {$tap < $taps} {incr tap} {
   }
 }
 
+# The FFT's share reaches 0.02 of the core width further east than before
+# the spare clusters, which gives back two of the three spare column slots
+# that cross it. With the old share its columns stood 20% closer, and the
+# vertical tracks over the bottom of the tier overflowed.
 set plan [list \
   polyphase  0.005 0.205 [list [list 128 centre 1 $polyphase] [list 32 bottom 1 $coefficients]] \
-  fft        0.205 0.355 $fft \
-  compressor 0.365 0.845 [list [list 128 centre 1 $compressor]]]
+  fft        0.205 0.375 $fft \
+  compressor 0.375 0.845 [list [list 128 centre 1 $compressor]]]
 
 # -----------------------------------------------------------------------------
 # Band between the macro rows
