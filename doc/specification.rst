@@ -774,6 +774,125 @@ timed from the mean clock arrival and a capture register's clock lags it by
 the read lead.
 ``scan_en`` is distributed by a buffer tree built by location.
 
+10.4 Spare cells
+----------------
+
+The base layers carry 85 clusters of spare cells, so that a functional fix
+after tape-out can be made in the metal layers alone. Every spare is placed,
+tied and kept by the layout flow's spare stage before global placement. A
+cluster is a block of abutted cells 17.76 um wide, one row above the other,
+so that it fits the column slot of section 9.3. Its cells are listed below.
+
+==================== ========== ================= ===========================================================
+Cell                 Cluster    Register-file     Use
+                                cluster
+==================== ========== ================= ===========================================================
+sg13g2_inv_1         2          2                 inversion, and any function with a NAND or NOR
+sg13g2_nand2_1       2          2                 AND and OR terms, a gate on an enable
+sg13g2_nor2_1        2          2                 the same in the other polarity
+sg13g2_a21oi_1       1          1                 a term added to an existing one in one stage
+sg13g2_o21ai_1       1          1                 a qualifier added to an existing term in one stage
+sg13g2_a22oi_1       1          1                 a choice between two terms
+sg13g2_mux2_1        1          1                 a select, or a load enable in front of a register
+sg13g2_xor2_1        1          1                 a compare, parity or inversion under control
+sg13g2_buf_2         1          1                 a repeater on a long ECO net
+sg13g2_buf_8         1          1                 a strong driver where the fix lands on a path with little slack
+sg13g2_dlygate4sd3_1 2          2                 hold repair on an ECO net
+sg13g2_antennanp     2          2                 antenna repair on an ECO net
+sg13g2_sdfrbpq_1     2          4                 new state, as the design's own scan flip-flop with reset
+sg13g2_tielo         5          5                 ties every spare input low, at most 8 inputs each
+cells                24         26
+area                 341.1 um2  468.1 um2
+==================== ========== ================= ===========================================================
+
+Every gate is of the smallest drive, so a fix on a path with little slack
+uses the BUF8 or a spare near its driver. A metal-only change cannot insert
+a cell, so hold and antenna repair must use the cluster's own delay cells and
+diodes.
+
+The clusters follow one rule: every placed standard cell has the centre of a
+complete cluster within 100 um along each axis. Each standard-cell region
+therefore gets a grid of at most 200 um pitch, centred in the part of the
+region that the band's clusters do not reach. The regions and grids below
+make 85 clusters (run spare-01).
+
+=========================== ============================= ======================= ========== ========
+Region                      Extent (um)                   Part out of the band's  Grid       Clusters
+                                                          reach (um)
+=========================== ============================= ======================= ========== ========
+middle band                 3,738.72 x 701.40             all                     19 x 4     76
+south-east corner           300.12 x 259.77               300.12 x 247.45         2 x 2      4
+north-east strip            71.27 x 259.77                71.27 x 247.45          1 x 2      2
+pocket above replica store  456.64 x 100.99               456.64 x 88.67          3 x 1      3
+=========================== ============================= ======================= ========== ========
+
+The band's grid steps 196.77 um in x and 175.35 um in y. The south-east
+corner holds the register file and the register port, where most functional
+fixes land, so its clusters are register-file clusters with two more
+flip-flops on ``cfg_clk``. The 85 clusters hold 2,048 cells and 29,502 um2,
+1.07% of the 2.765 mm2 of free core area.
+
+Cluster sites are chosen before the slices. In the polyphase, coefficient and
+FFT tiers the slice columns stand closer than a spare flip-flop is wide, so
+those tiers leave a 19.2 um column slot at every spare column that crosses
+them, and the cluster takes the slot. Elsewhere a cluster takes the nearest
+free site within 20 um of its grid point, away from every slice site.
+
+Each spare flip-flop is clocked from the clock port's own net before the
+tree is built, so it joins a free-running leaf near it and never a gated
+subtree or an SRAM capture group. An ECO that uses it needs no change to
+the clock tree. Its reset comes from its domain's reset synchronizer, its
+scan enable from ``scan_en``, and its data input is tied low. The flip-flops
+are stitched into the chains by location with every other flip-flop, so a
+spare taken into use is already scanned, and the ECO rewires only its data
+input and output. The ``cfg_clk`` spares join chain 9 at its ``cfg_clk`` end.
+The chains hold 1,285 and 1,286 flip-flops.
+
+The slow-corner delay that a spare adds to a path is listed below for a
+spare at the far corner of its reach, where the wire from the driver and the
+wire to the load are each 200 um long. It is given by ``make spare-delay``,
+from a launching register's output to the capturing register's data input,
+with the flow's wire estimate and the 5% derate. At the fast grade a fix can
+take a path with about this much setup slack left, and the BUF8 or a spare
+next to the driver where less is left.
+
+==================== ======================
+Spare                Added delay (ns)
+==================== ======================
+sg13g2_inv_1         0.320
+sg13g2_nand2_1       0.438
+sg13g2_nor2_1        0.495
+sg13g2_a21oi_1       0.507
+sg13g2_o21ai_1       0.592
+sg13g2_a22oi_1       0.521
+sg13g2_mux2_1        0.428
+sg13g2_xor2_1        0.580
+sg13g2_buf_2         0.297
+sg13g2_buf_8         0.247
+sg13g2_dlygate4sd3_1 0.899
+==================== ======================
+
+A delay cell on 200 um of wire adds 0.381 ns at the fast corner, which covers
+the hold of most ECO paths between the free-running registers and the gated
+banks.
+
+A metal-only ECO may change Metal1 and every layer above it, the vias and the
+connections of the tie cells. It may not add, remove, resize or move any cell,
+diode, buffer or fill cell, so every base layer stays as released. The
+sign-off configuration of such an ECO holds the base layers frozen. An ECO
+repairs antennas with the cluster's diodes and by moving a long run to a
+higher layer, never with new diodes, and may rename a spare flip-flop that it
+takes into use to the register's name. The spare list of section 7 of the
+Integration Notes, generated from the routed database, is the start of every
+metal ECO.
+
+The eight bits of the register version come from ``chn_version``, which
+holds a kept high and a kept low tie cell for each bit
+(``u_regs.u_version.gen_bit[k]``) and connects the bit to the one that the
+version selects. Synthesis and the layout flow keep both cells of every pair,
+and each bit has a read gate of its own, so a version change moves the bit's
+wire from one tie cell to the other in Metal1 and a via.
+
 11 RTL Freeze
 =============
 

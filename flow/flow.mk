@@ -20,7 +20,7 @@ PICTURE_EXE  ?= openroad
 FLOW_SDC     := $(addprefix $(FLOW_ROOT)/constraints/,chn_flow.sdc chn_func_fast.sdc chn_func.sdc)
 
 .PHONY: synth floorplan place cts route final eco placed-image check-floorplan check-clock flow-inputs \
-        grade-report unit-area \
+        grade-report unit-area spare-delay \
         congestion-map route-reserves FORCE
 
 # -----------------------------------------------------------------------------
@@ -278,3 +278,17 @@ functional-eco: eco
 	  $(ORFS) FLOW_VARIANT=$(ECO_NAME) RUN_SCRIPT=$(FLOW_ROOT)/flow/functional_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_$(ECO_NAME) run
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
+
+# -----------------------------------------------------------------------------
+# Spare gate delay
+# -----------------------------------------------------------------------------
+# Slow-corner delay that a spare gate adds at the far corner of its
+# cluster's reach, for the Design Specification's spare cell section
+SPARE_DELAY := $(FLOW_ROOT)/build/spare_delay
+
+spare-delay:
+	@mkdir -p $(SPARE_DELAY)
+	SPARE_LIB=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib SPARE_WORK=$(SPARE_DELAY) \
+	  sta -no_init -no_splash -exit $(FLOW_ROOT)/flow/spare_delay.tcl > $(SPARE_DELAY)/spare_delay.log 2>&1 \
+	  || { cat $(SPARE_DELAY)/spare_delay.log; exit 1; }
+	@sed -n '/^cell /,$$p' $(SPARE_DELAY)/spare_delay.log
