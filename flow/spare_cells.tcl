@@ -193,7 +193,7 @@ foreach cluster $spare_plan {
   set nets {}
   set tie_index 0
   foreach tie [lrange $ties 0 [expr {$needed - 1}]] {
-    set net [odb::dbNet_create $block ${name}_tie_$tie_index]
+    set net [odb::dbNet_create $block ${name}_low_$tie_index]
     [$tie findITerm L_LO] connect $net
     lappend nets $net
     incr tie_index
