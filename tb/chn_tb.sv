@@ -66,12 +66,14 @@ module chn_tb;
   real    clk_period = 7.843;
   longint cycle      = 0;
 
+  // A new clk_period takes effect from the next low phase, so every cycle is
+  // whole at one period or the other.
   initial begin
     real high;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 7.843;
-    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     forever begin
+      high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
       #(clk_period - high) clk = 1'b1;
       #(high) clk = 1'b0;
     end
@@ -869,8 +871,10 @@ module chn_tb;
     for (int index = 0; index < lines.size(); index++) begin
       line_entry_t entry = lines[index];
       if (entry.reset_before) begin
-        if (run_name == "port_resets" && index == 0)
+        if (run_name == "port_resets" && index == 0) begin
           sweep_port_resets();
+          sweep_slow_clk();
+        end
         traffic_reset(index);
         if (!entry.unconfigured) begin
           write_registers();
@@ -1307,6 +1311,91 @@ module chn_tb;
              core_resets, port_resets);
     $display("  core reset: %0d acknowledged before it, %0d after; port reset: %0d acknowledged before it, %0d not",
              sweep_outcome[3], sweep_outcome[2], sweep_outcome[1], sweep_outcome[0]);
+    $display("  undisturbed accesses acknowledged %.1f to %.1f ns after the request", ack_latency_low,
+             ack_latency_high);
+  endtask
+
+  // ==========================================================================
+  // Register port at slower clk periods
+  // ==========================================================================
+  // A part may run clk at any period from its grade's own up, and the register
+  // port must keep its rules at every ratio to cfg_clk. The abandoned write
+  // and read are therefore repeated with clk at 85, 67, 50 and 33% of the
+  // run's frequency. At the fast grade the first of these is about 127.5 MHz.
+  localparam real SLOW_CLK_FACTORS [4] = '{1.0 / 0.85, 1.5, 2.0, 3.0};
+  localparam int  SLOW_CLK_STEPS       = 21;
+  localparam real SLOW_CLK_OFFSET_STEP = 5.0;
+
+  task automatic set_clk_period(real period);
+    clk_period = period;
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic sweep_slow_clk();
+    logic [7:0] targets [8] = '{ADDR_LINE_LEN, ADDR_RSET, ADDR_RSHIFT, ADDR_QUANT, ADDR_CHAN_SHIFT,
+                                ADDR_IRQ_ENABLE, ADDR_CTRL, ADDR_COEF_FIRST};
+    real own_period = clk_period;
+    string periods = "";
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit abandoned;
+    bit acked_first;
+    bit tie;
+    int resets = 0;
+    int performed = 0;
+
+    ack_latency_low = 1.0e9;
+    ack_latency_high = 0.0;
+    foreach (SLOW_CLK_FACTORS[f]) begin
+      real period = $floor(own_period * SLOW_CLK_FACTORS[f] * 1000.0 + 0.5) / 1000.0;
+      periods = {periods, f == 0 ? "" : ", ", $sformatf("%.3f", period)};
+      set_clk_period(period);
+
+      for (int step = 0; step < SLOW_CLK_STEPS; step++) begin
+        real offset = SLOW_CLK_OFFSET_STEP * step;
+        logic [7:0] target = targets[(step + f) % 8];
+        logic [31:0] old;
+        string where;
+
+        // Register port reset during a write
+        if (target == ADDR_COEF_FIRST)
+          target = ADDR_COEF_FIRST + (3 * step + f) % 32;
+        old = shadow[target];
+        value = fresh_value(target, old, step + f);
+        where = $sformatf("clk at %.3f ns, register port reset %.1f ns into a write of %02x", period, offset,
+                          target);
+        access_with_reset(0, offset, 1, target, value, rdata, abandoned, acked_first, tie);
+        resets++;
+        cfg_read(target, rdata);
+        rdata &= field_mask(target);
+        if (!abandoned && !tie && rdata != value)
+          fail($sformatf("%s: acknowledged, but it reads %08x", where, rdata));
+        if (rdata != value && rdata != old)
+          fail($sformatf("%s: it reads %08x, neither old %08x nor new %08x", where, rdata, old, value));
+        if (rdata == value)
+          performed++;
+        shadow[target] = rdata;
+        expect_register(ADDR_REPLICA_ADDR, shadow[ADDR_REPLICA_ADDR], where);
+
+        // Register port reset during a read: the register and STATUS keep
+        // their values whichever way the request ended
+        target = targets[(step + f + 4) % 8];
+        if (target == ADDR_COEF_FIRST)
+          target = ADDR_COEF_FIRST + (3 * step + f + 16) % 32;
+        where = $sformatf("clk at %.3f ns, register port reset %.1f ns into a read of %02x", period, offset,
+                          target);
+        access_with_reset(0, offset, 0, target, 0, rdata, abandoned, acked_first, tie);
+        resets++;
+        if (!abandoned && !tie && (rdata & field_mask(target)) != shadow[target])
+          fail($sformatf("%s: acknowledged with %08x, expected %08x", where, rdata, shadow[target]));
+        expect_register(target, shadow[target], where);
+        expect_register(ADDR_REPLICA_ADDR, shadow[ADDR_REPLICA_ADDR], where);
+        expect_register(ADDR_STATUS, 0, where);
+      end
+    end
+    set_clk_period(own_period);
+    $display("slower clk sweep: %0d accesses with a register port reset at clk periods of %s ns", resets, periods);
+    $display("  writes: %0d performed, %0d not", performed, resets / 2 - performed);
     $display("  undisturbed accesses acknowledged %.1f to %.1f ns after the request", ack_latency_low,
              ack_latency_high);
   endtask
