@@ -1,0 +1,107 @@
+..
+   ============================================================================
+   spare-01.rst  Spare clusters in the base layers
+   ============================================================================
+
+=============================================
+Runs spare-01 to spare-03: Spare Cell Clusters
+=============================================
+
+1 Change
+========
+
+Release 3.1 adds 85 spare clusters to release 3.0's layout, so that a later
+functional fix can be made in the metal layers alone (Design Specification,
+section 10.4). The spare stage (``flow/spare_plan.tcl`` and
+``flow/spare_cells.tcl``, commit 446b97a) runs inside the slice placement
+before global placement. It sets the cluster grid, makes the polyphase,
+coefficient and FFT tiers leave a column slot at each spare column, and
+creates, ties and fixes the clusters once the slices and capture registers
+stand. The flip-flops join the clock port nets, their domain's reset and
+``scan_en`` there, so the scan stitch and the tree builder take them like any
+other flip-flop. The only RTL change is the version wrapper (commit 6935806),
+whose 16 tie cells the floorplan step now keeps.
+
+The stage placed the clusters as below (run spare-03, from the stage's site
+report).
+
+=========================== ======== ========= ============ ==============
+Region                      Clusters Cells     Area (um2)   Largest shift
+=========================== ======== ========= ============ ==============
+middle band                 76       1,824     25,924       15.36 um
+south-east corner           4        104       1,872        0
+north-east strip            2        48        682          0
+pocket above replica store  3        72        1,023        0
+all                         85       2,048     29,502       15.36 um
+=========================== ======== ========= ============ ==============
+
+Twelve band clusters moved from their grid points, all in the compressor
+tier, where each took the nearest gap between two slice columns (2.88 to
+15.36 um). The others stand on their grid points, in the column slots of the
+polyphase, coefficient and FFT tiers or in free rows. The chains grew from
+1,267 and 1,268 to 1,285 and 1,286 flip-flops, with the 170 spare
+flip-flops among them.
+
+2 Runs
+======
+
+**spare-01 (commit 446b97a).** Global routing left 12 tracks of vertical
+overflow on 12 gcell edges over the bottom of the FFT tier (x 929 to 1,058 um,
+y 425 to 439 um), so the route gate did not start detailed routing. Three
+spare column slots cross the FFT tier, each taking 19.2 um plus the width of
+a register from the column starts, and the tier's 45 columns stood 20%
+closer than in release 3.0. Setup on the global routes was +0.086 ns.
+
+**spare-02 (commit a3eac59).** The FFT's share of the band was widened from
+0.205-0.355 to 0.205-0.375 of the core width, into the compressor's west
+margin, which gave back two slots' width. Global routing then left no
+overflow (setup +0.065 ns, hold +0.099 ns on the global routes), and the
+layout routed with no DRC or antenna violation. The sign-off command's
+structure check could not read the written netlist, because each spare tie
+net had its tie cell's name, and 425 tie nets had no parasitics for the same
+reason:
+
+.. code-block:: text
+
+   ERROR structure    0 of 1 items passed, 32 s
+        error run: yosys exited with 1: ... ERROR: Cannot add cell `\spare_c00_tie_0'
+        because a signal with the same name was already created
+   FAIL  parasitics   0 of 3 items passed, 519 s
+        fail slow_1p08V_125C: 425 of 126678 loaded nets have no or partial parasitics
+
+**spare-03 (commit 370ba2d).** The tie nets were renamed ``spare_cNN_low_K``.
+The structure check (6 of 6 items), parasitics, slack and the constrained
+check passed at the fast grade, so no spare shows as a structure finding or
+an unconstrained endpoint.
+
+A further attempt, not kept, let the flow's timing ECO repair setup to a
+0.1 ns margin. It changed no cell, because the worst of its 61 endpoints
+under that margin are the echo reads, which only the clock plan can move.
+
+3 Margin
+========
+
+The worst setup paths at the slow corner are listed below beside release
+3.0's (sign-off command's slack check on the layout of commit 370ba2d, runs
+spare-03 at each grade, routed DEF c683120dc242c613).
+
+============================================ ================ ================
+Path                                         Release 3.0      Release 3.1
+============================================ ================ ================
+worst path, fast grade                       +0.110 (echo 0)  +0.062 (polyphase)
+``u_polyphase.br_q[29]`` (branch sum)        +0.256 est.      -0.062 est.
+echo buffer 0 read (``u_echo.capture[0]``)   +0.110           +0.094
+hold at the fast corner                      +0.103           +0.110
+worst path, standard grade                   +1.286           +1.238
+============================================ ================ ================
+
+The branch sum figures marked est. come from one timing session on each
+layout's database with placement parasitics and no derate, the same for both,
+and are used only to compare them. The branch sum path lost 0.32 ns, all in
+its data path (6.087 against 5.765 ns); its registers stand at the same sites
+and its clocks arrive within 0.05 ns of release 3.0's. Synthesis built the
+branch sum's carry chain anew after the version wrapper changed the register
+file: 106,620 cells against 106,439, with 32 stages on this path against 31.
+Synthesis with release 3.0's operator choices gave the same netlist again (all
+131 operators followed), so the change lies in how the cells were drawn, not
+in the operators. The spares themselves cost the echo 0 read 16 ps.
