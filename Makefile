@@ -19,7 +19,8 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs bench-internal signoff clean power-table power-split port-figures
+        check-em docs bench-internal signoff clean power-table power-split port-figures \
+        check-spares
 
 all: place
 
@@ -88,6 +89,11 @@ check-fourstate: synth place
 check-slice: eco
 	python3 checks/slice/check_slice.py --def $(ECO_RESULTS)/6_final.def
 
+# The spare cluster items of the floorplan check on the routed layout, where
+# the clock tree exists
+check-spares: eco
+	checks/floorplan/check_floorplan.sh --spares $(ECO_RESULTS)/6_final.def "" $(SLICE_SITES)
+
 # Reads the current files of the last whole sign-off run at the fast
 # grade, whose currents are the higher.
 check-em:
@@ -146,7 +152,7 @@ docs:
 ci:
 	bash checks/ci/run_ci.sh
 
-signoff: eco check-floorplan check-scan check-fourstate check-slice equiv-synth equiv-layout
+signoff: eco check-floorplan check-spares check-scan check-fourstate check-slice equiv-synth equiv-layout
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=slow
 	$(MAKE) check-clock CLOCK_STAGE=6_final CLOCK_VARIANT=eco CLOCK_CORNER=fast
 	$(SIGNOFF) run $(CONFIG) -D grade=standard -j $(JOBS) $(SIGNOFF_ARGS)

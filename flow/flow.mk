@@ -185,9 +185,11 @@ congestion-map: $(ECO_RESULTS)/6_final.def
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
 # -----------------------------------------------------------------------------
+SLICE_SITES := $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/slice_sites.txt
+
 check-floorplan: place
 	$(FLOW_ROOT)/checks/floorplan/check_floorplan.sh $(PLACED_DEF) \
-	  $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/2_1_outline.txt
+	  $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/2_1_outline.txt $(SLICE_SITES)
 
 # -----------------------------------------------------------------------------
 # Clock tree report

@@ -69,6 +69,7 @@ own_checks_lane() {
   step scan-chains      make check-scan
   step reset-state      make check-fourstate
   step slice-placement  make check-slice
+  step spare-cells      make check-spares
   step equiv-synth      make equiv-synth
   step equiv-layout     make equiv-layout
 }

@@ -3,7 +3,8 @@
 # =============================================================================
 #
 # Environment: CHECK_LAYOUT (placed .def or .odb), CHECK_OUTLINE (the
-# outline derivation of the floorplan step), CHECK_CONFIG (flow/config.mk).
+# outline derivation of the floorplan step), CHECK_CONFIG (flow/config.mk),
+# CHECK_SLICE_SITES (the slice site list of the placement step).
 
 set halo               40.0
 set utilization_target 0.63
@@ -412,6 +413,11 @@ report scan_chains [expr {![llength $chain_problems]}] \
   [format "lengths %s; cfg_clk at the end of chain %s%s" [join $lengths " "] \
      [expr {[llength $register_chains] ? [join $register_chains ","] : "none"}] \
      [expr {[llength $chain_problems] ? "; [join $chain_problems {; }]" : ""}]]
+
+# -----------------------------------------------------------------------------
+# Spare clusters
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] spare_items.tcl]
 
 # -----------------------------------------------------------------------------
 # Routing layers
