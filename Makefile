@@ -20,7 +20,7 @@ include $(ROOT)/flow/views.mk
 .PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
         check-em docs bench-internal signoff clean power-table power-split port-figures \
-        check-spares
+        check-spares check-spares-bad
 
 all: place
 
@@ -93,6 +93,13 @@ check-slice: eco
 # the clock tree exists
 check-spares: eco
 	checks/floorplan/check_floorplan.sh --spares $(ECO_RESULTS)/6_final.def "" $(SLICE_SITES)
+
+# The spare items must fail on a copy without a south-east cluster and on one
+# with a spare input left open.
+SPARE_FAULTS_LAYOUT ?= $(ECO_RESULTS)/6_final.def
+
+check-spares-bad: eco
+	checks/floorplan/spare_faults.sh $(SPARE_FAULTS_LAYOUT) $(SLICE_SITES) build/checks/spare_faults
 
 # Reads the current files of the last whole sign-off run at the fast
 # grade, whose currents are the higher.
