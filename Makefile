@@ -20,7 +20,7 @@ include $(ROOT)/flow/views.mk
 .PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
         check-em docs bench-internal signoff clean power-table power-split port-figures \
-        check-spares check-spares-bad
+        check-spares check-spares-bad spare-list check-spare-list
 
 all: place
 
@@ -100,6 +100,20 @@ SPARE_FAULTS_LAYOUT ?= $(ECO_RESULTS)/6_final.def
 
 check-spares-bad: eco
 	checks/floorplan/spare_faults.sh $(SPARE_FAULTS_LAYOUT) $(SLICE_SITES) build/checks/spare_faults
+
+# The spare list of the routed layout, committed as the start of every metal
+# ECO. CI writes it again and fails when it differs from the committed one.
+SPARE_LIST     := eco/spare_list.csv
+SPARE_LIST_CMD  = python3 flow/spare_list.py --def $(ECO_RESULTS)/6_final.def \
+                    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+spare-list: eco
+	$(SPARE_LIST_CMD) --out $(SPARE_LIST)
+
+check-spare-list: eco
+	@mkdir -p build/checks
+	$(SPARE_LIST_CMD) --out build/checks/spare_list.csv
+	diff -u $(SPARE_LIST) build/checks/spare_list.csv
 
 # Reads the current files of the last whole sign-off run at the fast
 # grade, whose currents are the higher.

@@ -70,6 +70,7 @@ own_checks_lane() {
   step reset-state      make check-fourstate
   step slice-placement  make check-slice
   step spare-cells      make check-spares
+  step spare-list       make check-spare-list
   step equiv-synth      make equiv-synth
   step equiv-layout     make equiv-layout
 }
