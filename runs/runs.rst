@@ -40,6 +40,7 @@ clock-03    808daeb routing and ECO  +0.083    0         +0.143    0        --  
 signoff-10  55b9000 sign-off, fails  --        --        --        0        --    4.67 mm2 die    signoff-10.rst
 signoff-11  2ba1b84 both grades      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-11.rst
 signoff-12  b079a6c release 3.0      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-12.rst
+spares-01   446b97a route gate fails +0.086    0         +0.102    19       --    4.67 mm2 die    spares-01.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -80,6 +81,10 @@ signed it off at both grades with the release bars. On the
 machine of these runs, the layouts of releases 1.0, 1.1 and 2.0 were
 rebuilt from their commits with the checksums of the releases table
 (``make eco`` at commit cc21525, ``make eco1`` at commit 0a96083).
+
+spares-01 is the first layout with release 3.1's spare cells. It stopped at
+the route gate on global-route overflow and was routed past the gate only
+to check the spares.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of
