@@ -814,7 +814,7 @@ The clusters follow one rule: every placed standard cell has the centre of a
 complete cluster within 100 um along each axis. Each standard-cell region
 therefore gets a grid of at most 200 um pitch, centred in the part of the
 region that the band's clusters do not reach. The regions and grids below
-make 85 clusters (run spare-01).
+make 85 clusters (run layout-04).
 
 =========================== ============================= ======================= ========== ========
 Region                      Extent (um)                   Part out of the band's  Grid       Clusters
@@ -834,9 +834,12 @@ flip-flops on ``cfg_clk``. The 85 clusters hold 2,048 cells and 29,502 um2,
 
 Cluster sites are chosen before the slices. In the polyphase, coefficient and
 FFT tiers the slice columns stand closer than a spare flip-flop is wide, so
-those tiers leave a 19.2 um column slot at every spare column that crosses
-them, and the cluster takes the slot. Elsewhere a cluster takes the nearest
-free site within 20 um of its grid point, away from every slice site.
+every slice tier leaves a 19.2 um column slot at each spare column that
+crosses it, and the cluster takes the slot. The compressor's tier does so
+too, because a cluster moved into a gap between its columns would stand up
+to 15 um off its grid point, and the 100 um rule leaves only 1.6 um of the
+band's half pitch. Elsewhere a cluster takes the nearest free site within
+20 um of its grid point, away from every slice site, which none needed.
 
 Each spare flip-flop is clocked from the clock port's own net before the
 tree is built, so it joins a free-running leaf near it and never a gated

@@ -172,11 +172,14 @@ set band_rows [expr {int(floor(($band_top - $band_bottom) / $row_height))}]
 # -----------------------------------------------------------------------------
 # The spare clusters' grid is fixed before the slices, because the slices
 # of the polyphase filter, its coefficients and the FFT stand closer than a
-# spare flip-flop is wide. Those tiers leave a column slot at each spare
-# column that crosses them, and the clusters there take the slot.
+# spare flip-flop is wide. Every tier leaves a column slot at each spare
+# column that crosses it, and the clusters there take the slot. The
+# compressor's columns have room between them, but a cluster moved into the
+# nearest gap stood up to 15 um off its grid point, and cells between two
+# such clusters were then more than 100 um from both.
 ::chn_spare::measure
 set spare_plan [::chn_spare::plan]
-set slot_units {polyphase fft}
+set slot_units {polyphase fft compressor}
 
 # -----------------------------------------------------------------------------
 # Sites
