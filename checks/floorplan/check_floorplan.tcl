@@ -153,15 +153,22 @@ if {[info exists ::env(CHECK_OUTLINE)] && [file readable $::env(CHECK_OUTLINE)]}
   }
   close $channel
 }
+# The spare clusters are placed after the floorplan step, so their area is
+# added to that step's cell area.
 set placed_area 0.0
+set spare_area  0.0
 foreach inst $cells {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[string match spare_c* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 if {![dict exists $outline cell_area_um2] || ![dict exists $outline core_area]} {
   report utilization no "the outline derivation is missing or unreadable"
 } else {
-  set start [expr {[dict get $outline cell_area_um2] / $free_area}]
+  set start [expr {([dict get $outline cell_area_um2] + $spare_area) / $free_area}]
   set same_core [expr {[lmap value [dict get $outline core_area] {format %.2f $value}]
                        eq [lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] {format %.2f $value}]}]
   set derived [expr {[dict exists $outline derived_core_area]
@@ -170,8 +177,8 @@ if {![dict exists $outline cell_area_um2] || ![dict exists $outline core_area]} 
   # in the flow settings since, so a later netlist must only fit it: a
   # smaller one leaves the core emptier and changes nothing else.
   report utilization [expr {$same_core && $start <= $utilization_target + $utilization_slack}] \
-    [format "%.1f%% of %.0f um2 free at the start (target %.0f%% at the freeze, at most %.0f%% since), %.1f%% placed; outline of this core: %s; %s" \
-       [expr {100 * $start}] $free_area [expr {100 * $utilization_target}] \
+    [format "%.1f%% of %.0f um2 free at the start, spares' %.0f um2 included (target %.0f%% at the freeze, at most %.0f%% since), %.1f%% placed; outline of this core: %s; %s" \
+       [expr {100 * $start}] $free_area $spare_area [expr {100 * $utilization_target}] \
        [expr {100 * ($utilization_target + $utilization_slack)}] \
        [expr {100 * $placed_area / $free_area}] [expr {$same_core ? "yes" : "no"}] $derived]
 }

@@ -51,5 +51,6 @@ input_open             spare_ties     --open-input spare_c00_nand2_0/A
 slice_site_taken       spare_sites    --move spare_c00_inv_0 $site
 clock_on_sram_group    spare_clocks   --reconnect spare_c00_flop_0/CLK $group_net
 reset_of_register_port spare_resets   --reconnect spare_c00_flop_0/RESET_B cfg_rst_n
+version_bit_open       version_ties   --open-input u_regs.u_version.gen_bit\[1\].u_tie_high/L_HI
 FAULTS
 exit $status

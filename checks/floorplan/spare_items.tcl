@@ -579,3 +579,43 @@ report spare_resets [expr {[dict size $spare_flops] > 0 && ![llength $problems]}
   [format "%d of %d spare flip-flops reset from their domain's reset (clk: %s, cfg_clk: %s)%s" \
      $reset_count [dict size $spare_flops] [dict get $domain_resets clk] [dict get $domain_resets cfg_clk] \
      [such_as $problems]]
+
+# -----------------------------------------------------------------------------
+# Version tie cells
+# -----------------------------------------------------------------------------
+# Each version bit has a high and a low tie cell, and exactly one of the two
+# drives the bit's read gate, so that a version change is a Metal1 and via
+# change.
+set problems {}
+set bits {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_regs\.u_version\.gen_bit\[(\d+)\]\.u_tie_(high|low)$} $name -> bit value]} continue
+  set cell [[$inst getMaster] getName]
+  if {$cell ne [expr {$value eq "high" ? "sg13g2_tiehi" : "sg13g2_tielo"}]} {
+    lappend problems "$name is $cell"
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  dict set bits $bit $value $loads
+}
+set driven 0
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {![dict exists $bits $bit high] || ![dict exists $bits $bit low]} {
+    lappend problems "bit $bit lacks a tie cell"
+    continue
+  }
+  set high [dict get $bits $bit high]
+  set low  [dict get $bits $bit low]
+  if {!(($high == 1 && $low == 0) || ($high == 0 && $low == 1))} {
+    lappend problems "bit $bit has $high loads on its high tie and $low on its low tie"
+  } else {
+    incr driven
+  }
+}
+report version_ties [expr {$driven == 8 && ![llength $problems]}] \
+  [format "%d of 8 version bits on one of their two kept tie cells%s" $driven [such_as $problems]]
