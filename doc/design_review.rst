@@ -326,7 +326,66 @@ project's own timing report was also proposed; it was not done, because the
 port skew is a check of the sign-off command, which was run on each layout
 (``--only parasitics,clocks``).
 
-5 Budgets That Held
+5 Change Review: Spare Cells
+============================
+
+Release 3.1 adds spare clusters to the base layers (Design Specification,
+section 10.4). The plan was reviewed twice before work started, against the
+requirements, release 3.0's specification and the sign-off command's help,
+and its findings (R1 to R8) changed the plan. They are listed below with
+the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 32 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four cluster rows inside the middle band leave a register-file cell at y = 20 um about 327 um from the nearest cluster, and the pocket above the replica store about 190 um, where a new status bit would go.
+     - serious
+     - Clusters cover every standard-cell region, with four in the south-east corner, and the rule is measured from every placed standard cell.
+     - the floorplan check's ``spare_reach`` and ``spare_clusters`` items on the placed and routed layouts; ``spare_clusters`` and ``spare_reach`` fail with cluster ``spare_c76`` removed (``make check-spares-bad``)
+   * - R2
+     - Clusters dropped on a grid after placement and legalized move slice registers by 8 to 33 um, against the 10 um rule.
+     - serious
+     - Cluster sites are reserved before the slice placement, in column slots or gaps, and the clusters are fixed there before global placement.
+     - the slice check after routing (8,298 of 8,298 at 0 um); the ``spare_sites`` item, which fails with a spare moved onto a slice site
+   * - R3
+     - ECO nets of 200 to 400 um from minimum-size spare inputs break antenna rules, and inserted diodes are cells, which a base-layer freeze forbids.
+     - serious
+     - Two antenna diodes in every cluster; an ECO repairs antennas with them and by layer changes.
+     - the ``spare_clusters`` item (mix); the antenna check of the first metal ECO, not run yet
+   * - R4
+     - A spare flip-flop feeding a gated bank across 0.35 ns of clock spread needs about 0.4 ns of data delay at the fast corner, which two or three small gates do not give.
+     - serious
+     - Two delay cells and a BUF8 in every cluster; a delay cell on 200 um of wire adds 0.381 ns at the fast corner (``make spare-delay``).
+     - the ``spare_clusters`` item (mix); the hold check of the first metal ECO, not run yet
+   * - R5
+     - Synthesis folds the version constant into the read multiplexer, so a version change needs an address decode and about nine gates.
+     - serious
+     - Each version bit comes from a pair of kept tie cells behind ``chn_version``, with a read gate of its own.
+     - both equivalence proofs; the ``version_ties`` item on the routed layout, which fails with bit 1's tie output left open
+   * - R6
+     - Spare flip-flops with tied scan pins fail the chain checks, and one taken into use would be an unscanned register.
+     - serious
+     - The spares are created before the scan stitch and stitched by location, with ``scan_en``, their domain's reset and the data input tied low.
+     - the ``spare_scan`` and ``spare_resets`` items; the chain trace and the scan shift simulation through every chain (``make check-scan``)
+   * - R7
+     - A grid inside the band leaves the bottom of the south-east corner, the north-east strip and the strip above the replica store 189 to 348 um from a cluster, and a register change there needs four flip-flops.
+     - serious
+     - Four register-file clusters in the south-east corner with four flip-flops each (two on ``cfg_clk``), two in the north-east strip and three above the replica store.
+     - the ``spare_reach`` and ``spare_clusters`` items; the ``spare_clocks`` item for the ``cfg_clk`` spares
+   * - R8
+     - The polyphase, coefficient and FFT columns stand 6.8 to 27.1 um apart, narrower than a spare flip-flop, and legalizing the clusters there would move them 45 to 145 um.
+     - serious
+     - Every slice tier leaves a 19.2 um column slot at each spare column that crosses it. The slots narrowed the FFT's columns by 20% and overflowed the routes there, so its share was widened (run layout-02).
+     - the slice check after routing; the ``spare_reach`` item; runs layout-01 to layout-04
+
+6 Budgets That Held
 ===================
 
 The port budgets leave at least 2.5 ns after setup and port skew. SRAM input

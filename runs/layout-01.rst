@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   spare-01.rst  Spare clusters in the base layers
+   layout-01.rst  Spare clusters in the base layers
    ============================================================================
 
-=============================================
-Runs spare-01 to spare-03: Spare Cell Clusters
-=============================================
+================================================
+Runs layout-01 to layout-04: Spare Cell Clusters
+================================================
 
 1 Change
 ========
@@ -22,37 +22,38 @@ stand. The flip-flops join the clock port nets, their domain's reset and
 other flip-flop. The only RTL change is the version wrapper (commit 6935806),
 whose 16 tie cells the floorplan step now keeps.
 
-The stage placed the clusters as below (run spare-03, from the stage's site
+The stage placed the clusters as below (run layout-04, from the stage's site
 report).
 
 =========================== ======== ========= ============ ==============
 Region                      Clusters Cells     Area (um2)   Largest shift
 =========================== ======== ========= ============ ==============
-middle band                 76       1,824     25,924       15.36 um
+middle band                 76       1,824     25,924       0
 south-east corner           4        104       1,872        0
 north-east strip            2        48        682          0
 pocket above replica store  3        72        1,023        0
-all                         85       2,048     29,502       15.36 um
+all                         85       2,048     29,502       0
 =========================== ======== ========= ============ ==============
 
-Twelve band clusters moved from their grid points, all in the compressor
-tier, where each took the nearest gap between two slice columns (2.88 to
-15.36 um). The others stand on their grid points, in the column slots of the
-polyphase, coefficient and FFT tiers or in free rows. The chains grew from
+Every cluster stands on its grid point, in a column slot of a slice tier or
+in free rows. In run layout-03 twelve compressor clusters had moved up to
+15.36 um into gaps between slice columns instead (section 2).
+
+The chains grew from
 1,267 and 1,268 to 1,285 and 1,286 flip-flops, with the 170 spare
 flip-flops among them.
 
 2 Runs
 ======
 
-**spare-01 (commit 446b97a).** Global routing left 12 tracks of vertical
+**layout-01 (commit 446b97a).** Global routing left 12 tracks of vertical
 overflow on 12 gcell edges over the bottom of the FFT tier (x 929 to 1,058 um,
 y 425 to 439 um), so the route gate did not start detailed routing. Three
 spare column slots cross the FFT tier, each taking 19.2 um plus the width of
 a register from the column starts, and the tier's 45 columns stood 20%
 closer than in release 3.0. Setup on the global routes was +0.086 ns.
 
-**spare-02 (commit a3eac59).** The FFT's share of the band was widened from
+**layout-02 (commit a3eac59).** The FFT's share of the band was widened from
 0.205-0.355 to 0.205-0.375 of the core width, into the compressor's west
 margin, which gave back two slots' width. Global routing then left no
 overflow (setup +0.065 ns, hold +0.099 ns on the global routes), and the
@@ -69,10 +70,20 @@ reason:
    FAIL  parasitics   0 of 3 items passed, 519 s
         fail slow_1p08V_125C: 425 of 126678 loaded nets have no or partial parasitics
 
-**spare-03 (commit 370ba2d).** The tie nets were renamed ``spare_cNN_low_K``.
+**layout-03 (commit 370ba2d).** The tie nets were renamed ``spare_cNN_low_K``.
 The structure check (6 of 6 items), parasitics, slack and the constrained
 check passed at the fast grade, so no spare shows as a structure finding or
 an unconstrained endpoint.
+
+**layout-04 (commit 2f3c52b).** The floorplan check's pitch
+item failed on layout-03: 241 placed cells were up to 103.9 um from a
+cluster, in two stripes beside clusters that had moved 11 to 15 um into
+gaps of the compressor tier. The band's grid of 196.77 um leaves only
+1.6 um of the 100 um reach, so the compressor tier now leaves column slots
+like the other tiers. No cluster moves, the farthest placed cell is 98.4 um
+from a cluster (126,249 cells on the routed layout), and global routing left
+no overflow with setup +0.080 ns. The compressor's 38 columns stand about
+9 um closer.
 
 A further attempt, not kept, let the flow's timing ECO repair setup to a
 0.1 ns margin. It changed no cell, because the worst of its 61 endpoints
@@ -83,7 +94,7 @@ under that margin are the echo reads, which only the clock plan can move.
 
 The worst setup paths at the slow corner are listed below beside release
 3.0's (sign-off command's slack check on the layout of commit 370ba2d, runs
-spare-03 at each grade, routed DEF c683120dc242c613).
+layout-03 at each grade, routed DEF c683120dc242c613).
 
 ============================================ ================ ================
 Path                                         Release 3.0      Release 3.1

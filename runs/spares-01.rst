@@ -57,3 +57,8 @@ Cells out of spare reach    not judged               243, up to 104.2 um
 Both faults and the overflow are open. The layout was not signed off, and
 DRC, LVS, the equivalence checks and the four-state check were not run on
 it.
+
+The overflow was mended by widening the FFT's share (run layout-02), the
+tie net names in run layout-03, and the pitch rule by column slots in the
+compressor tier (run layout-04); see the record of runs layout-01 to
+layout-04.
