@@ -14,7 +14,7 @@
 
 # The flow sources this file inside a procedure, so the state that the
 # procedures below share is global.
-global block db dbu row_height drop_cell drop_reach drops drop_count
+global block db dbu row_height drop_cell drop_reach drops drop_count sram_roles read_leads
 
 set group_lead   0.25
 set group_fanout 8
@@ -23,14 +23,34 @@ set leaf_cell    sg13g2_buf_8
 
 # The two-port read takes up to 7.0 ns at the slow corner with the derate,
 # more than the fast grade's period. Delay cells ahead of each group buffer
-# make the capture registers' clock later than the SRAM clock by read_lead.
-# The SRAM clock stays where it was, because its input paths (dl_ready into
-# the FIFO read enable, the echo read addresses) have 0.1 to 0.6 ns to spare,
-# while the capture registers' outputs have about 3 ns.
-set read_lead   1.0
+# make the capture registers' clock later than the SRAM clock by the read
+# lead of the SRAM's role, and a lead of 0 adds none. The SRAM clock stays
+# where it was, because its input paths (dl_ready into the FIFO read enable,
+# the echo read addresses) have 0.1 to 0.6 ns to spare, while the capture
+# registers' outputs have about 3 ns.
+set sram_roles {
+  echo_buffer   u_echo.*
+  output_fifo   u_output.*
+  replica_store u_replica.*
+}
+set read_leads {
+  echo_buffer   1.0
+  output_fifo   1.0
+  replica_store 1.0
+}
 set delay_cell  sg13g2_dlygate4sd1_1
 set delay_limit 6
 set lead_groups {}
+
+proc chn_read_lead {macro} {
+  global sram_roles read_leads
+  dict for {role pattern} $sram_roles {
+    if {[string match $pattern [$macro getName]]} {
+      return [dict get $read_leads $role]
+    }
+  }
+  utl::error FLW 965 "[$macro getName] matches no SRAM role, so it has no read lead."
+}
 
 # A load more than drop_reach from a trunk buffer hangs on a drop buffer
 # beside it, so that the trunk nets stay short.
@@ -292,6 +312,7 @@ proc chn_lead {clock_pins captures} {
 estimate_parasitics -placement
 foreach item $lead_groups {
   lassign $item macro group clock_pins captures
+  set read_lead [chn_read_lead $macro]
   set count 0
   set lead [chn_lead $clock_pins $captures]
   while {$lead < $read_lead && $count < $delay_limit} {
