@@ -158,18 +158,250 @@ foreach item $taps {
 }
 
 # -----------------------------------------------------------------------------
+# Register port clock
+# -----------------------------------------------------------------------------
+# Placement puts the register port's flip-flops beside the register file, in
+# the middle band about 3 mm of wire from the cfg_clk port. Left to the tree
+# builder, that wire got repeaters of the builder's own choice, and the
+# insertion moved with them (1.018 ns in release 2.0, 0.751 ns in release
+# 3.0, slow corner, routed). The tree is therefore built here and held at
+# release 3.0's insertion. Sinks within register_reach of each other form a
+# group, and each group gets its own tree of inverters at the centres of
+# their loads. A spine of repeaters at most register_pitch apart carries the
+# clock from an entry inverter beside the port to each group, and delay
+# cells and buffers ahead of the group's root bring the mean arrival of its
+# sinks to register_insertion, the clock report's slow-corner mean after
+# routing. The placement estimate reads a long spine later than the routing
+# does, by register_excess ns a millimetre (run clock-04), so each group
+# aims that much later on the estimate.
+set register_clock     cfg_clk
+set register_insertion 0.751
+set register_excess    0.036
+set register_reach     250.0
+set register_pitch     750.0
+set register_fanout    8
+set register_leaf      sg13g2_inv_8
+set register_node      sg13g2_inv_16
+set register_pads      {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set register_pad_limit 12
+
+proc chn_place_buffer {cell name x y input} {
+  global block db dbu
+  set master [$db findMaster $cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm [expr {[string match *_inv_* $cell] ? "Y" : "X"}]] connect $output
+  return $output
+}
+
+# A point inside a macro or its halo moves out to the nearest side of it.
+proc chn_clear_of_macros {x y} {
+  global block dbu
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set margin [expr {$halo eq "NULL" ? 0.0 : [$halo xMin] / double($dbu)}]
+    set x0 [expr {[$box xMin] / double($dbu) - $margin}]
+    set x1 [expr {[$box xMax] / double($dbu) + $margin}]
+    set y0 [expr {[$box yMin] / double($dbu) - $margin}]
+    set y1 [expr {[$box yMax] / double($dbu) + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set sides [lsort -real -index 0 [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                                          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]]
+    lassign [lindex $sides 0] distance x y
+  }
+  list $x $y
+}
+
+# Items as {object x y}, split across the wider spread into clusters of at
+# most size items, as evenly as the count allows
+proc chn_clusters {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set clusters [expr {($count + $size - 1) / $size}]
+  set split [expr {round($count * ($clusters / 2) / double($clusters))}]
+  concat [chn_clusters [lrange $sorted 0 [expr {$split - 1}]] $size] \
+         [chn_clusters [lrange $sorted $split end] $size]
+}
+
+proc chn_centre {items} {
+  set count [llength $items]
+  list [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 1}]] / $count}] \
+       [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 2}]] / $count}]
+}
+
+proc chn_mean_arrival {pins} {
+  set arrivals [lmap iterm $pins {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+  }]
+  expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}
+}
+
+set clock_port [$block findBTerm [get_full_name [get_property [get_clocks $register_clock] sources]]]
+set register_net [$clock_port getNet]
+set register_sinks {}
+foreach iterm [$register_net getITerms] {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {![get_property $pin is_register_clock]} {
+    utl::error FLW 995 "$register_clock reaches [get_full_name $pin], which is no register clock pin."
+  }
+  lappend register_sinks [list $iterm {*}[chn_middle [$iterm getInst]]]
+  $iterm disconnect
+}
+
+# Groups: a sink joins every group that has a sink within register_reach
+set groups {}
+foreach sink $register_sinks {
+  lassign $sink iterm x y
+  set joined [list $sink]
+  set others {}
+  foreach group $groups {
+    set near 0
+    foreach member $group {
+      if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <= $register_reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      set joined [concat $joined $group]
+    } else {
+      lappend others $group
+    }
+  }
+  set groups [linsert $others end $joined]
+}
+if {[llength $groups] > $register_fanout} {
+  utl::error FLW 996 "$register_clock has [llength $groups] groups of sinks, more than one buffer drives."
+}
+
+# Entry beside the port
+set core [$block getCoreArea]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set entry_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2.0, [$core xMin]), [$core xMax]) / $dbu}]
+set entry_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2.0, [$core yMin]), [$core yMax]) / $dbu}]
+set entry_net [chn_place_buffer $register_node register_clock_entry $entry_x $entry_y $register_net]
+
+set_propagated_clock [get_clocks $register_clock]
+set index 0
+foreach group $groups {
+  set prefix register_clock_$index
+
+  # Leaves, then nodes, up to one root at the centre of the group
+  set level 0
+  set loads $group
+  set cell $register_leaf
+  while {1} {
+    set drivers {}
+    set number 0
+    foreach cluster [chn_clusters $loads $register_fanout] {
+      lassign [chn_centre $cluster] x y
+      set name ${prefix}_${level}_$number
+      set net [chn_place_buffer $cell $name $x $y $entry_net]
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend drivers [list [[$block findInst $name] findITerm A] $x $y]
+      incr number
+    }
+    set loads $drivers
+    set cell $register_node
+    incr level
+    if {[llength $loads] == 1} break
+  }
+  lassign [lindex $loads 0] root_input root_x root_y
+
+  # Spine straight in from the port's edge and then along the band, with a
+  # repeater every register_pitch at most. The entry, the repeaters and the
+  # levels are all inverters, so the spine takes one more repeater where
+  # their count would be odd.
+  set length [expr {abs($root_x - $entry_x) + abs($root_y - $entry_y)}]
+  set repeaters [expr {max(0, int(ceil($length / $register_pitch)) - 1)}]
+  if {(1 + $repeaters + $level) % 2} {
+    incr repeaters
+  }
+  set net $entry_net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set along [expr {$length * $step / ($repeaters + 1.0)}]
+    set rise [expr {abs($root_y - $entry_y)}]
+    if {$along <= $rise} {
+      set x $entry_x
+      set y [expr {$entry_y + ($root_y > $entry_y ? $along : -$along)}]
+    } else {
+      set x [expr {$entry_x + ($root_x > $entry_x ? 1 : -1) * ($along - $rise)}]
+      set y $root_y
+    }
+    set net [chn_place_buffer $register_node ${prefix}_repeater_$step {*}[chn_clear_of_macros $x $y] $net]
+  }
+  $root_input disconnect
+  $root_input connect $net
+
+  # Delay cells while the mean stays short of the aim, then buffers while
+  # each one brings it closer. A group that arrives late already sits too
+  # far from the port for this insertion.
+  set pins [lmap sink $group {lindex $sink 0}]
+  set target [expr {$register_insertion + $register_excess * $length / 1000.0}]
+  estimate_parasitics -placement
+  set bare [chn_mean_arrival $pins]
+  if {$bare > $target + 0.025} {
+    utl::warn FLW 998 [format "%s: mean arrival %.3f ns on the estimate without delay, %.3f ns after the aim\
+      of %.3f ns." $prefix $bare [expr {$bare - $target}] $target]
+  }
+  set pads 0
+  foreach cell $register_pads {
+    set finest [expr {$cell eq [lindex $register_pads end]}]
+    while {$pads < $register_pad_limit} {
+      estimate_parasitics -placement
+      set before [chn_mean_arrival $pins]
+      if {$before >= $target} break
+      set input [$root_input getNet]
+      set name ${prefix}_pad_$pads
+      set output [chn_place_buffer $cell $name [expr {$root_x - 10.0}] $root_y $input]
+      $root_input disconnect
+      $root_input connect $output
+      estimate_parasitics -placement
+      set after [chn_mean_arrival $pins]
+      if {$after > $target && (!$finest || $after - $target > $target - $before)} {
+        $root_input disconnect
+        $root_input connect $input
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $output
+        break
+      }
+      incr pads
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 997 [format "%s: %d sinks at (%.0f, %.0f), %.0f um of spine with %d repeaters, %d pad cells,\
+    mean arrival %.3f ns on the estimate against %.3f ns." $prefix [llength $group] $root_x $root_y $length \
+    $repeaters $pads [chn_mean_arrival $pins] $target]
+  incr index
+}
+foreach inst [$block getInsts] {
+  if {[string match register_clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Tree builder below the taps
 # -----------------------------------------------------------------------------
 # The tree builder builds only on the nets that it is given, so the trunk
-# stays as it is placed. The other clocks get their trees from their ports.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [[$block findBTerm [get_full_name $source]] getNet]
-    if {$net ne $port_net} {
-      lappend tree_nets [$net getName]
-    }
-  }
-}
+# and the register port clock stay as they are placed.
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
