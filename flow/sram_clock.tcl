@@ -36,7 +36,7 @@ set sram_roles {
 set read_leads {
   echo_buffer   1.0
   output_fifo   1.0
-  replica_store 1.0
+  replica_store 0.0
 }
 set delay_cell  sg13g2_dlygate4sd1_1
 set delay_limit 6
