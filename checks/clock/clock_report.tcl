@@ -270,5 +270,33 @@ foreach inst [$block getInsts] {
        [$inst getName] $sram_late [llength $captures] $low $high [expr {$low - $sram_late}]]
 }
 
+# -----------------------------------------------------------------------------
+# Insertion given to chip integration
+# -----------------------------------------------------------------------------
+# The chip balances cfg_clk to release 3.0's mean register arrival, so the
+# routed tree must stay within insertion_tolerance of it. Placement
+# estimates read the long spine later, so there it is only printed.
+set insertion_tolerance 0.05
+set handed_insertion {
+  cfg_clk {slow 0.751 fast 0.383}
+}
+dict for {name corners} $handed_insertion {
+  if {![dict exists $clocks $name]} {
+    report "insertion $name" 0 "no clock of that name"
+    continue
+  }
+  set arrivals [lmap sink [lindex [dict get $clocks $name] 2] {
+    expr {[[[lindex $sink 3] getMaster] isBlock] ? [continue] : [chn_arrival [lindex $sink 0]]}
+  }]
+  set mean [lindex [chn_stats $arrivals] 1]
+  set aim [dict get $corners $corner]
+  set detail [format "mean register arrival %.3f ns against %.3f ns, %+.3f ns" $mean $aim [expr {$mean - $aim}]]
+  if {$routed} {
+    report "insertion $name" [expr {abs($mean - $aim) <= $insertion_tolerance}] "$detail, tolerance $insertion_tolerance ns"
+  } else {
+    puts [format "     %-24s %s on the estimate, checked after routing" "insertion $name" $detail]
+  }
+}
+
 puts [format "%d of the items failed." $failures]
 exit [expr {$failures ? 1 : 0}]
