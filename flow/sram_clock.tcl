@@ -27,7 +27,8 @@ set leaf_cell    sg13g2_buf_8
 # lead of the SRAM's role, and a lead of 0 adds none. The SRAM clock stays
 # where it was, because its input paths (dl_ready into the FIFO read enable,
 # the echo read addresses) have 0.1 to 0.6 ns to spare, while the capture
-# registers' outputs have about 3 ns.
+# registers' outputs have about 3 ns. The single-port replica store reads
+# in about 5.5 ns, so it keeps +0.9 ns of setup without a lead.
 set sram_roles {
   echo_buffer   u_echo.*
   output_fifo   u_output.*
