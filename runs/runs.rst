@@ -41,6 +41,8 @@ signoff-10  55b9000 sign-off, fails  --        --        --        0        --  
 signoff-11  2ba1b84 both grades      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-11.rst
 signoff-12  b079a6c release 3.0      +0.110    0         +0.103    0        0     4.67 mm2 die    signoff-12.rst
 spares-01   446b97a route gate fails +0.086    0         +0.102    19       --    4.67 mm2 die    spares-01.rst
+clock-04    f084d38 routing and ECO  +0.042    0         +0.088    0        --    4.67 mm2 die    clock-04.rst
+clock-05    9547577 routing and ECO  +0.103    0         +0.112    0        --    4.67 mm2 die    clock-05.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -85,6 +87,13 @@ rebuilt from their commits with the checksums of the releases table
 spares-01 is the first layout with release 3.1's spare cells. It stopped at
 the route gate on global-route overflow and was routed past the gate only
 to check the spares.
+
+clock-04 is the scripted ``cfg_clk`` tree with the replica store's read
+lead still in place, and clock-05 the same tree without that lead, the
+layout that the flow now makes (DEF checksum 572ada9849c326e5). Their
+timing comes from the sign-off command's slack group at the fast grade.
+The trial layouts of both records, with another placement seed, stand-in
+spare flip-flops or release 3.0's tree, are in the records alone.
 
 CI on a clean clone, with an empty home folder, took 1,946 s (16 of 16
 steps) on commit fdd941d with the machine nearly idle. The routed checks of
