@@ -241,6 +241,19 @@ the block is 2.3 times as deep at the slow corner as at the fast corner, so
 a chip tree balanced at the slow corner differs at the fast corner, and the
 hold of section 3 must be checked there with the fast timing view.
 
+The ``cfg_clk`` insertion fell by 0.267 ns from release 2.0 to release 3.0
+although neither release changed its tree's scripts. The register port's
+flip-flops are placed beside the register file, about 3.1 mm of wire from
+the ``cfg_clk`` pin, and the tree builder chose the repeaters on that wire
+anew in each layout (run clock-04). The layout script now builds the
+``cfg_clk`` tree itself and holds its mean register arrival at release
+3.0's, and the clock report fails a routed layout whose mean lies more than
+0.05 ns from 0.751 ns (slow) or 0.383 ns (fast). A chip tree balanced for
+release 3.0 therefore keeps its ``cfg_clk`` balance. On release 3.0's
+placement without the replica store's read lead, the scripted tree gives a
+reference of 0.814 ns at the slow corner and 0.428 ns at the fast corner
+(run clock-05, slack group only), against release 3.0's 0.810 and 0.420 ns.
+
 The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path``
 on the clock pins, with the late derate on the maximum and the early derate
 on the minimum. At a 0.1 ns clock transition release 3.0's views give
