@@ -134,7 +134,11 @@ the script, whose aim and grouping distance commit f084d38 changed, and on
 this placement both forms give the same tree (no delay cells, 0.858 ns on
 the estimate). The worst path there was a register file read
 within ``clk`` (``u_cfg_port.acc_addr[6]`` to ``u_regs.acc_rdata[9]``),
-which the ``cfg_clk`` tree does not clock.
+which the ``cfg_clk`` tree does not clock. The sign-off command's clocks,
+electrical and structure groups passed on the layout of commit 9547577 at
+the fast grade (run folder ``build/signoff/clock-05-clocks``), with a
+``cfg_clk`` port skew of 0.009 ns at the slow corner and a clock slew of at
+most 88.7 ps at the typical corner.
 
 4 Open
 ======
@@ -145,5 +149,5 @@ placed more than about 300 um further from the pin would arrive over
 0.05 ns late, and the flow then warns. The register port was not placed in
 the south-east corner, where the floorplan puts it, because that is a
 placement change. The spare flip-flops of the coming release were stood in
-for, not built, and no scripted layout was signed off beyond the slack
-group.
+for, not built, and no scripted layout was signed off beyond the slack,
+clocks, electrical and structure groups.

@@ -93,5 +93,6 @@ grade stays on an echo buffer read (+0.103 ns).
 =========
 
 The standard grade was not timed, since it has more time for every path.
-Only the slack and parasitics groups of the sign-off command ran, so the
-layout of commit 9547577 is not signed off.
+Only the slack, parasitics, clocks, electrical and structure groups of the
+sign-off command ran, all passing, so the layout of commit 9547577 is not
+signed off.
