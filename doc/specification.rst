@@ -645,9 +645,11 @@ macro enable                  +0.512     +0.524       +0.170
 ============================= ========== ============ ============
 
 The capture registers' own outputs then have 1.0 ns less, and they had
-+2.96 ns (echo), +4.90 ns (FIFO) and +4.47 ns (replica store) before the
-lead. Their scan inputs come from flip-flops clocked 1.0 ns earlier, so the
-hold repair adds delay on those paths.
++2.96 ns (echo) and +4.90 ns (FIFO) before the lead. Their scan inputs come
+from flip-flops clocked 1.0 ns earlier, so the hold repair adds delay on
+those paths. The replica store's single-port read takes about 5.5 ns, so it
+gets no lead. Without one its read keeps +0.904 ns at the fast grade (run
+clock-05), above the 0.1 ns that a dropped lead must leave.
 
 9 Floorplan
 ===========
@@ -758,7 +760,18 @@ SRAM clocks and their capture registers hang on the free-running tree in one
 leaf group. The SRAM clock pins sit on the group's root net, and the capture
 registers two buffers below it, behind delay cells that are added one at a
 time until the capture registers lag the SRAM by the read lead of section 8
-on the placement estimate (three cells a group).
+on the placement estimate (three cells a group), except the replica store's,
+which has no lead.
+
+``cfg_clk`` is built by script, not by the tree builder, because the
+register port's flip-flops are placed beside the register file, about
+3.1 mm of wire from the ``cfg_clk`` pin, and the builder's choice of
+repeaters on that wire moved the insertion by 0.27 ns between layouts (run
+clock-04). An inv_16 spine of at most 750 um a stage runs from the pin to
+each group of sinks, each group has its own inverter tree, and delay cells
+ahead of a group's root bring its mean arrival to 0.751 ns at the slow
+corner, release 3.0's. The spare ``cfg_clk`` flip-flops near the pin are
+padded to the same insertion.
 
 10.3 Scan
 ---------
@@ -827,9 +840,11 @@ pocket above replica store  456.64 x 100.99               456.64 x 88.67        
 =========================== ============================= ======================= ========== ========
 
 The band's grid steps 196.77 um in x and 175.35 um in y. The south-east
-corner holds the register file and the register port, where most functional
-fixes land, so its clusters are register-file clusters with two more
-flip-flops on ``cfg_clk``. The 85 clusters hold 2,048 cells and 29,502 um2,
+corner holds the register and test ports, so its clusters are register-file
+clusters with two more flip-flops on ``cfg_clk``. Note that the placement
+puts the register file and the register port's flip-flops beside the
+polyphase filter (x 500 to 1,180 um, run clock-04), 2.3 to 3.1 mm from
+those spares, and the band's clusters there carry ``clk`` flip-flops only. The 85 clusters hold 2,048 cells and 29,502 um2,
 1.07% of the 2.765 mm2 of free core area.
 
 Cluster sites are chosen before the slices. In the polyphase, coefficient and
