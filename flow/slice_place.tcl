@@ -141,13 +141,11 @@ for {set tap 0} {$tap < $taps} {incr tap} {
 # The FFT's share reaches 0.02 of the core width further east than before
 # the spare clusters, which gives back two of the three spare column slots
 # that cross it. With the old share its columns stood 20% closer, and the
-# vertical tracks over the bottom of the tier overflowed. The compressor's
-# share, crossed by nine slots, reaches 0.02 further east for the same
-# reason, into the east end's logic.
+# vertical tracks over the bottom of the tier overflowed.
 set plan [list \
   polyphase  0.005 0.205 [list [list 128 centre 1 $polyphase] [list 32 bottom 1 $coefficients]] \
   fft        0.205 0.375 $fft \
-  compressor 0.375 0.865 [list [list 128 centre 1 $compressor]]]
+  compressor 0.375 0.845 [list [list 128 centre 1 $compressor]]]
 
 # -----------------------------------------------------------------------------
 # Band between the macro rows
