@@ -513,7 +513,9 @@ dict for {name entry} $spare_flops {
       set fault "behind the clock gate [[$driver getInst] getName]"
       break
     }
-    if {![regexp {^sg13g2_(buf|inv)_} $cell]} {
+    # The cfg_clk tree pads its groups with delay cells, which are buffers
+    # of the free-running tree.
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
       set fault "behind $cell [[$driver getInst] getName]"
       break
     }
@@ -531,7 +533,7 @@ dict for {name entry} $spare_flops {
   }
 }
 report spare_clocks [expr {[dict size $spare_flops] > 0 && ![llength $problems]}] \
-  [format "%d of %d spare flip-flops on their clock port through buffers and inverters only (up to %d levels), none on an SRAM group (%d root nets, %d group nets)%s" \
+  [format "%d of %d spare flip-flops on their clock port through buffers, inverters and delay cells only (up to %d levels), none on an SRAM group (%d root nets, %d group nets)%s" \
      $clocked [dict size $spare_flops] $deepest [dict size $group_roots] [dict size $group_nets] [such_as $problems]]
 
 # -----------------------------------------------------------------------------
