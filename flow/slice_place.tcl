@@ -172,14 +172,18 @@ set band_rows [expr {int(floor(($band_top - $band_bottom) / $row_height))}]
 # -----------------------------------------------------------------------------
 # The spare clusters' grid is fixed before the slices, because the slices
 # of the polyphase filter, its coefficients and the FFT stand closer than a
-# spare flip-flop is wide. Every tier leaves a column slot at each spare
-# column that crosses it, and the clusters there take the slot. The
-# compressor's columns have room between them, but a cluster moved into the
-# nearest gap stood up to 15 um off its grid point, and cells between two
-# such clusters were then more than 100 um from both.
+# spare flip-flop is wide. Those tiers leave a column slot at each spare
+# column that crosses them, and the clusters there take the slot. The
+# compressor's columns stand about 47 um apart, so there a column that
+# would cross a slot moves aside into its gap instead. A cluster moved into
+# the nearest gap stood up to 15 um off its grid point, and cells between
+# two such clusters were then more than 100 um from both, while slots made
+# the same way as in the other tiers packed the compressor's columns 9 um
+# closer and overflowed its routes.
 ::chn_spare::measure
 set spare_plan [::chn_spare::plan]
-set slot_units {polyphase fft compressor}
+set slot_units {polyphase fft}
+set gap_units  {compressor}
 
 # -----------------------------------------------------------------------------
 # Sites
@@ -329,15 +333,22 @@ foreach {unit west east tiers} $plan {
     # Column starts that would put a register into a spare slot are left
     # out, and the columns are spread evenly over the starts that remain.
     set blocked {}
-    if {$unit in $slot_units} {
+    set slots {}
+    if {$unit in $slot_units || $unit in $gap_units} {
       set tier_y0 [expr {$core_y0 + $tier_row * $row_height}]
       set tier_y1 [expr {$tier_y0 + $bits * $pitch * $row_height}]
       set reach [expr {$::chn_spare::height / 2.0 + $::chn_spare::max_shift}]
       foreach cluster $spare_plan {
         lassign $cluster name region grid_x grid_y
         if {$region ne "band" || $grid_y + $reach < $tier_y0 || $grid_y - $reach > $tier_y1} continue
-        set low  [expr {max($unit_x0, $grid_x - $::chn_spare::slot_width / 2.0 - $width)}]
-        set high [expr {min($unit_x0 + $span, $grid_x + $::chn_spare::slot_width / 2.0)}]
+        set slot_x0 [expr {$grid_x - $::chn_spare::slot_width / 2.0}]
+        set slot_x1 [expr {$grid_x + $::chn_spare::slot_width / 2.0}]
+        if {$unit in $gap_units} {
+          lappend slots [list $slot_x0 $slot_x1]
+          continue
+        }
+        set low  [expr {max($unit_x0, $slot_x0 - $width)}]
+        set high [expr {min($unit_x0 + $span, $slot_x1)}]
         if {$high > $low} {
           lappend blocked [list $low $high]
         }
@@ -358,6 +369,7 @@ foreach {unit west east tiers} $plan {
       set free [expr {$free - ([lindex $interval 1] - [lindex $interval 0])}]
     }
     set column_pitch [expr {[llength $columns] > 1 ? $free / ([llength $columns] - 1) : 0.0}]
+    set previous_end -1e9
     set index 0
     foreach column $columns {
       set x [expr {$unit_x0 + ([llength $columns] > 1 ? $index * $column_pitch : $free / 2.0)}]
@@ -367,6 +379,21 @@ foreach {unit west east tiers} $plan {
           set x [expr {$x + $high - $low}]
         }
       }
+
+      # A column that crosses a slot moves to the nearer side of it, or to
+      # the far side where the nearer would meet the column before.
+      foreach slot $slots {
+        lassign $slot slot_x0 slot_x1
+        if {$x >= $slot_x1 || $x + $width <= $slot_x0} continue
+        set west [expr {$slot_x0 - $width - 0.48}]
+        set east [expr {$slot_x1 + 0.48}]
+        if {($x - $west <= $east - $x && $west >= $previous_end) || $east + $width > $unit_x0 + $span + $width} {
+          set x $west
+        } else {
+          set x $east
+        }
+      }
+      set previous_end [expr {$x + $width}]
       set row [expr {$tier_row + $index % $pitch
                      + ($align eq "centre" ? ($bits - [lindex $column 0]) / 2 * $pitch : 0)}]
       foreach word [lindex $column 1] {
