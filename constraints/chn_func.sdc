@@ -2,8 +2,9 @@
 # chn_func.sdc  Functional mode constraints
 # =============================================================================
 
-# The standard grade's clk period, 127.5 MHz. The fast grade's file sets
-# its own period first and then reads this file.
+# The standard grade's clk period, 127.5 MHz, unless clk_period is set
+# before this file is read. Sign-off sets it for each grade, and the fast
+# grade's file sets it for synthesis and the layout flow.
 if {![info exists clk_period]} {
   set clk_period 7.843
 }

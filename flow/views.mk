@@ -39,7 +39,9 @@ VIEWS_REFERENCE_PINS := $(VIEWS_REFERENCE_PINS_$(VIEWS_RELEASE))
 
 # Constraints of each mode and grade: the file that is read first, then the
 # files that it reads. The fast grade's file sets its period and reads the
-# standard grade's.
+# standard grade's. Sign-off reads the last file alone, with the grade's
+# period set as a variable, so the views check looks for that one among the
+# run's inputs.
 VIEWS_MODES                  := func shift
 VIEWS_SOURCES_func_standard  := constraints/chn_func.sdc
 VIEWS_SOURCES_func_fast      := constraints/chn_func_fast.sdc constraints/chn_func.sdc
@@ -250,7 +252,7 @@ VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --views $(VIEWS_
   --layout $(VIEWS_LAYOUT) \
   $(foreach grade,$(VIEWS_GRADES),--grade $(grade) $(VIEWS_SIGNOFF)-$(grade)) \
   $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES), \
-    --constraints $(mode)_$(grade)=$(firstword $(VIEWS_SOURCES_$(mode)_$(grade))))) \
+    --constraints $(mode)_$(grade)=$(lastword $(VIEWS_SOURCES_$(mode)_$(grade))))) \
   --slow-libs "$(VIEWS_LIBS_slow)" --fast-libs "$(VIEWS_LIBS_fast)" \
   --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS) \
   $(if $(VIEWS_REFERENCE_PINS),--reference-pins $(VIEWS_REFERENCE_PINS))

@@ -1073,7 +1073,7 @@ def main():
     parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("GRADE", "RUN"),
                         help="a speed grade and the folder of its sign-off run")
     parser.add_argument("--constraints", action="append", required=True, metavar="MODE_GRADE=FILE",
-                        help="the constraints file of a mode and grade that sign-off reads first")
+                        help="the constraints file of a mode and grade that sign-off reads")
     parser.add_argument("--work", required=True)
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)

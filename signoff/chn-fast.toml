@@ -3,7 +3,7 @@
 # ============================================================================
 
 [vars]
-func_sdc = "chn_func_fast.sdc"
+clk_period = "6.667"
 
 # The grade's clock. The locked clock limit is a longest period, so this
 # goal holds the fast grade to its own.

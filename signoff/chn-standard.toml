@@ -3,7 +3,7 @@
 # ============================================================================
 
 [vars]
-func_sdc = "chn_func.sdc"
+clk_period = "7.843"
 
 # Energy per cycle on the workload at the typical corner: release 2.0's
 # 104.0 mW at 127.5 MHz, so that one bound serves both grades.

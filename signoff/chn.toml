@@ -19,9 +19,15 @@ gds   = "build/flow/results/ihp-sg13g2/chn_top/eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# Both grades read the one functional file, which takes clk's period from
+# the grade's own configuration. The fast grade's constraint file, which
+# synthesis and the layout flow read, sets the same period and sources this
+# file, so a fast run that read it would list only that file among its
+# inputs.
 [[mode]]
 name = "func"
-sdc  = ["constraints/$func_sdc"]
+sdc  = ["constraints/chn_func.sdc"]
+vars = { clk_period = "$clk_period" }
 
 [[mode]]
 name = "shift"
