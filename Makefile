@@ -20,7 +20,7 @@ include $(ROOT)/flow/views.mk
 .PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
         check-em docs bench-internal signoff clean power-table power-split port-figures \
-        check-spares check-spares-bad spare-list check-spare-list
+        check-spares check-spares-bad spare-list check-spare-list layout-pictures
 
 all: place
 
@@ -180,10 +180,21 @@ signoff: eco check-floorplan check-spares check-scan check-fourstate check-slice
 	$(SIGNOFF) run $(CONFIG) -D grade=fast -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) check-em
 
-# The README's picture of the routed block
+# The README's floorplan picture (SRAMs, units, slice-placed registers and
+# spare clusters) and a picture of the routed block
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
 runs/layout.png: eco
+	python3 flow/floorplan_image.py --def $(ECO_RESULTS)/6_final.def $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --slice-sites $(FLOW_WORK)/reports/ihp-sg13g2/chn_top/base/slice_sites.txt --width 1200 --out $@
+
+runs/layout-routed.png: eco
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_IMAGE=$(ROOT)/$@ \
 	  LAYOUT_IMAGE_WIDTH=1200 $(PICTURE_EXE) -no_init -no_splash -exit $(FLOW_ROOT)/flow/save_image.tcl
+
+layout-pictures: runs/layout.png runs/layout-routed.png
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/equiv

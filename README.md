@@ -8,7 +8,14 @@ block-adaptive quantizer codes 32-sample blocks at 2 to 6 bits onto a 32-bit
 valid/ready downlink stream. The block is one flat macro, `chn_top`, in IHP
 SG13G2, with about 106,000 cells and ten SRAMs.
 
-![Routed layout of release 3.0 (run signoff-11)](runs/layout.png)
+![Floorplan of the layout with spare cells](runs/layout.png)
+
+The picture shows the routed layout of commit 1fb2a5b (DEF checksum
+563bb0bea2e3b8ec) without its routing. The ten SRAMs lie in two rows and the
+standard cells are coloured by unit, with the slice-placed registers in black
+and the 85 spare clusters in red. Synthesis names only the registers after
+their unit, so every other gate takes the unit of most of its nets. The
+routing over it is shown in [runs/layout-routed.png](runs/layout-routed.png).
 
 Release 3.0 is one RTL and one routed layout, signed off at two speed
 grades: the standard grade at the specification's 127.5 MHz and a fast
@@ -85,6 +92,7 @@ outside the checkout. The main targets are listed below.
 | `make ci` | the checks of every landing, ending with `N passed, N failed` |
 | `make signoff` | rebuilds the layout, runs the own checks and signs off both grades |
 | `make synth`, `place`, `route`, `eco` | the flow, stage by stage |
+| `make layout-pictures` | the floorplan picture above and the picture of the routed layout |
 | `make bench`, `make function` | the testbench at both grades, and with mutants and coverage |
 | `make views` | writes and checks the hand-off views |
 | `make check-floorplan`, `check-scan`, `check-fourstate`, `check-slice`, `check-em`, `check-clock`, `equiv-synth`, `equiv-layout` | the own checks |
