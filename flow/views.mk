@@ -15,16 +15,17 @@ endif
 # -----------------------------------------------------------------------------
 # VIEWS_RELEASE picks the layout variant and the make target that builds it,
 # the sign-off configuration, its speed grades and runs, the views folder,
-# and the pin places of the release whose slot it fills. Releases 1.0, 1.1
-# and 2.0 are built from their own commits.
-VIEWS_RELEASE ?= 3.0
+# the pin places of the release whose slot it fills, and the spare list.
+# Releases 1.0, 1.1, 2.0 and 3.0 are built from their own commits.
+VIEWS_RELEASE ?= 3.1
 
-VIEWS_VARIANT_3.0        ?= eco
-VIEWS_BUILD_3.0          ?= eco
-VIEWS_CONFIG_3.0         ?= signoff/chn.toml
-VIEWS_GRADES_3.0         ?= standard fast
-VIEWS_SIGNOFF_3.0        ?= $(VIEWS_ROOT)/build/signoff/views-3.0
-VIEWS_REFERENCE_PINS_3.0 ?= $(VIEWS_ROOT)/flow/pin_places.txt
+VIEWS_VARIANT_3.1        ?= eco
+VIEWS_BUILD_3.1          ?= eco
+VIEWS_CONFIG_3.1         ?= signoff/chn.toml
+VIEWS_GRADES_3.1         ?= standard fast
+VIEWS_SIGNOFF_3.1        ?= $(VIEWS_ROOT)/build/signoff/views-3.1
+VIEWS_REFERENCE_PINS_3.1 ?= $(VIEWS_ROOT)/flow/pin_places.txt
+VIEWS_SPARE_LIST_3.1     ?= $(VIEWS_ROOT)/eco/spare_list.csv
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
 $(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)
@@ -36,6 +37,7 @@ VIEWS_GRADES         := $(VIEWS_GRADES_$(VIEWS_RELEASE))
 VIEWS_SIGNOFF        := $(VIEWS_SIGNOFF_$(VIEWS_RELEASE))
 VIEWS_BUILD          := $(VIEWS_BUILD_$(VIEWS_RELEASE))
 VIEWS_REFERENCE_PINS := $(VIEWS_REFERENCE_PINS_$(VIEWS_RELEASE))
+VIEWS_SPARE_LIST     := $(VIEWS_SPARE_LIST_$(VIEWS_RELEASE))
 
 # Constraints of each mode and grade: the file that is read first, then the
 # files that it reads. The fast grade's file sets its period and reads the
@@ -61,7 +63,8 @@ VIEWS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_SDCS  := $(foreach mode,$(VIEWS_MODES),$(foreach grade,$(VIEWS_GRADES),chn_top_$(mode)_$(grade).sdc))
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,chn_top.gds chn_top.lef chn_top.v \
                  chn_top_slow_1p08V_125C.lib chn_top_fast_1p32V_m40C.lib \
-                 chn_top_slow.spef chn_top_fast.spef $(VIEWS_SDCS))
+                 chn_top_slow.spef chn_top_fast.spef $(VIEWS_SDCS) \
+                 $(if $(VIEWS_SPARE_LIST),chn_top_spares.csv))
 
 .PHONY: views views-check-bad
 
@@ -87,6 +90,7 @@ VIEWS_LIBS_fast := $(VIEWS_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(VIEWS_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 VIEWS_SRAM_LEFS := $(VIEWS_SRAM)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
                    $(VIEWS_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+VIEWS_CELL_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 VIEWS_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # -----------------------------------------------------------------------------
@@ -129,6 +133,15 @@ $(VIEWS_DIR)/chn_top.v: $(VIEWS_LAYOUT).def $(VIEWS_ROOT)/flow/views_netlist.tcl
 	VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_NETLIST=$@ \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit $(VIEWS_ROOT)/flow/views_netlist.tcl \
 	  > $(VIEWS_WORK)/netlist.log 2>&1 || { cat $(VIEWS_WORK)/netlist.log; rm -f $@; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Spare list
+# -----------------------------------------------------------------------------
+# The committed list is handed over as it stands, and the views check holds
+# it to the layout, so a list that a new layout has left behind fails there.
+$(VIEWS_DIR)/chn_top_spares.csv: $(VIEWS_SPARE_LIST) $(VIEWS_LAYOUT).def
+	@mkdir -p $(@D)
+	cp $(VIEWS_SPARE_LIST) $@
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -255,7 +268,8 @@ VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_ROOT)/flow/views_check.py --views $(VIEWS_
     --constraints $(mode)_$(grade)=$(lastword $(VIEWS_SOURCES_$(mode)_$(grade))))) \
   --slow-libs "$(VIEWS_LIBS_slow)" --fast-libs "$(VIEWS_LIBS_fast)" \
   --macro-lefs "$(VIEWS_SRAM_LEFS)" --layer-map $(VIEWS_LAYER_MAP) --sta $(VIEWS_STA) --jobs $(VIEWS_JOBS) \
-  $(if $(VIEWS_REFERENCE_PINS),--reference-pins $(VIEWS_REFERENCE_PINS))
+  $(if $(VIEWS_REFERENCE_PINS),--reference-pins $(VIEWS_REFERENCE_PINS)) \
+  $(if $(VIEWS_SPARE_LIST),--spare-list $(VIEWS_DIR)/chn_top_spares.csv --cell-lef $(VIEWS_CELL_LEF))
 
 $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_PINS) \
     $(addprefix $(VIEWS_ROOT)/flow/,views_check.py views_spef.py views_rules.py views_liberty.tcl views_ports.tcl)
@@ -268,8 +282,9 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(VIEWS_SIGNOFF_FILES) $(VIEWS_REFERENCE_
 # A timing model with one setup arc 0.1 ns late, an abstract with one pin
 # moved by 2 um, and a slow SPEF extracted with the flow's 2 ohm vias must
 # each fail their check, and so must the moved pin against the pin places of
-# the reference release where there is one. The outputs are kept.
-VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_PINS),release)
+# the reference release where there is one, and a spare list without one
+# spare flip-flop. The outputs are kept.
+VIEWS_PLANTS := model lef via $(if $(VIEWS_REFERENCE_PINS),release) $(if $(VIEWS_SPARE_LIST),spares)
 
 $(VIEWS_DEV)/via/chn_top_slow.spef: $(VIEWS_SPEF_INPUTS) $(VIEWS_WORK)/rc_max.rules $(VIEWS_WORK)/rc_max.vias
 	@mkdir -p $(@D)

@@ -6,6 +6,7 @@
 import argparse
 import collections
 import concurrent.futures
+import csv
 import filecmp
 import functools
 import hashlib
@@ -55,6 +56,11 @@ WEST_PORTS = re.compile(r"^adc_")
 EAST_PORTS = re.compile(r"^dl_")
 CHANNEL_PORTS = re.compile(r"^(clk|rst_n)$")
 CORNER_PORTS = re.compile(r"^(cfg_\w+|test_mode|scan_en|scan_in|scan_out)")
+# The spare list's columns, and the orientations of standard-cell rows as
+# GDS transformations (rotation in degrees, mirrored about the x axis)
+SPARE_NAME = re.compile(r"^spare_c\d\d_")
+SPARE_COLUMNS = ["instance", "cell", "cluster", "x_um", "y_um", "orient", "pins"]
+ROW_ORIENTATIONS = {"N": (0, False), "S": (180, False), "FS": (0, True), "FN": (180, True)}
 REPLICA_STORE = "u_replica.u_store.u_sram"
 ECHO_BUFFER_6 = "u_echo.gen_buffer[6].u_buffer.u_sram"
 
@@ -657,6 +663,86 @@ def check_netlist(options, layout):
             f"without {', '.join(left_out)}")
 
 
+def read_cell_sizes(path):
+    """Width and height of every cell in a LEF, in um."""
+    sizes = {}
+    macro = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif macro and words[:1] == ["SIZE"] and len(words) >= 4:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise CheckFailed(f"{path}: no cell sizes")
+    return sizes
+
+
+def read_spare_list(path):
+    with open(path) as table:
+        lines = [line for line in table if not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        raise CheckFailed(f"{path}: header {rows[0] if rows else None}, not {SPARE_COLUMNS}")
+    spares = {}
+    for row in rows[1:]:
+        if len(row) != len(SPARE_COLUMNS) or row[0] in spares:
+            raise CheckFailed(f"{path}: malformed or repeated row {row[:3]}")
+        spares[row[0]] = dict(zip(SPARE_COLUMNS, row))
+    return spares
+
+
+def check_spares(options, layout):
+    """The spare list against the DEF's spare instances and the GDS's cells."""
+    spares = read_spare_list(options.spare_list)
+    units = layout["units"]
+    placed = {name: value for name, value in layout["components"].items() if SPARE_NAME.match(name)}
+    if len(spares) != len(placed):
+        raise CheckFailed(f"the list holds {len(spares)} spares, the DEF {len(placed)}")
+    compare_names(placed, spares, "spare list against the DEF's spare instances")
+    wrong = []
+    for name, row in spares.items():
+        master, place = placed[name]
+        expected = (master, place)
+        listed = (row["cell"], (round(float(row["x_um"]) * units), round(float(row["y_um"]) * units), row["orient"]))
+        if listed != expected or not name.startswith(row["cluster"] + "_"):
+            wrong.append(name)
+    if wrong:
+        raise CheckFailed(f"{len(wrong)} spares differ from the DEF in cell, cluster or place, first {wrong[:5]}")
+
+    import klayout.db
+    gds = klayout.db.Layout()
+    gds.read(os.path.join(options.views, "chn_top.gds"))
+    top = gds.top_cell()
+    sizes = read_cell_sizes(options.cell_lef)
+    absent = []
+    for name, row in spares.items():
+        if row["orient"] not in ROW_ORIENTATIONS:
+            raise CheckFailed(f"{name} has orientation {row['orient']}, which this check does not handle")
+        angle, mirror = ROW_ORIENTATIONS[row["orient"]]
+        width, height = sizes[row["cell"]]
+        turn = klayout.db.DCplxTrans(1.0, angle, mirror, 0.0, 0.0)
+        outline = turn * klayout.db.DBox(0.0, 0.0, width, height)
+        x, y = float(row["x_um"]), float(row["y_um"])
+        origin = klayout.db.DPoint(x - outline.left, y - outline.bottom)
+        found = False
+        for instance in top.each_overlapping_inst(klayout.db.DBox(x, y, x + outline.width(), y + outline.height())):
+            trans = instance.dcplx_trans
+            if (instance.cell.name == row["cell"] and (klayout.db.DPoint() + trans.disp).distance(origin) < 1e-3
+                    and abs(trans.angle - angle) < 1e-6 and trans.is_mirror() == mirror):
+                found = True
+                break
+        if not found:
+            absent.append(name)
+    if absent:
+        raise CheckFailed(f"{len(absent)} listed spares have no cell of theirs at their place in the GDS, "
+                          f"first {absent[:5]}")
+    clusters = {row["cluster"] for row in spares.values()}
+    return (f"{len(spares)} spares in {len(clusters)} clusters, names, cells and places equal the DEF's, "
+            f"each cell at its place in the GDS")
+
+
 def check_spef(options, layout):
     totals, counts = {}, {}
     letters = {"INPUT": "I", "OUTPUT": "O", "INOUT": "B"}
@@ -1058,6 +1144,21 @@ def plant_lef(options):
     return target
 
 
+def plant_spares(options):
+    """A copy of the spare list without the last spare flip-flop."""
+    target = os.path.join(options.work, "planted", os.path.basename(options.spare_list))
+    os.makedirs(os.path.dirname(target), exist_ok=True)
+    with open(options.spare_list) as table:
+        lines = table.readlines()
+    flops = [number for number, line in enumerate(lines) if re.match(r"spare_c\d\d_flop_\d+,", line)]
+    if not flops:
+        raise CheckFailed(f"{options.spare_list} lists no spare flip-flop")
+    del lines[flops[-1]]
+    with open(target, "w") as table:
+        table.writelines(lines)
+    return target
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -1083,7 +1184,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="checks to run, with commas between them")
     parser.add_argument("--reference-pins", help="pin place table of an earlier release, whose signal pins must stay")
-    parser.add_argument("--plant", choices=["model", "lef", "via", "release"], help="check a copy with a fault planted in it")
+    parser.add_argument("--spare-list", help="the views' spare list, to be held to the DEF and the GDS")
+    parser.add_argument("--cell-lef", help="standard-cell LEF, for the cells' outlines in the GDS")
+    parser.add_argument("--plant", choices=["model", "lef", "via", "release", "spares"],
+                        help="check a copy with a fault planted in it")
     parser.add_argument("--planted-spef", help="slow SPEF extracted with a wrong via resistance, for --plant via")
     options = parser.parse_args()
     options.root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1103,6 +1207,10 @@ def main():
         parser.error(f"no constraints given for {', '.join(missing)}")
     options.sdcs = {(mode, grade): os.path.join(options.views, f"chn_top_{mode}_{grade}.sdc")
                     for mode, grade in options.sdc_keys}
+    if options.spare_list and not options.cell_lef:
+        parser.error("--spare-list needs --cell-lef")
+    if options.plant == "spares" and not options.spare_list:
+        parser.error("--plant spares needs --spare-list")
     options.macro_lefs = options.macro_lefs.split()
     options.lef = os.path.join(options.views, "chn_top.lef")
     options.models = {corner: os.path.join(options.views, f"chn_top_{name}.lib") for corner, name in CORNERS.items()}
@@ -1122,6 +1230,9 @@ def main():
     elif options.plant == "via":
         options.spefs["slow"] = options.planted_spef
         options.only = "parasitics_slow"
+    elif options.plant == "spares":
+        options.spare_list = plant_spares(options)
+        options.only = "spares"
     wanted = set(options.only.split(",")) if options.only else None
 
     results = []
@@ -1158,6 +1269,8 @@ def main():
         run(f"parasitics_{corner}", check_parasitics, corner, parasitics_report)
     if options.reference_pins or options.plant == "release":
         run("lef_release", check_lef_release)
+    if options.spare_list:
+        run("spares", check_spares)
     run("sdc_text", check_sdc_text)
 
     # Stand-alone constraints against sign-off, and the flat block for the models
