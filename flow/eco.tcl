@@ -154,6 +154,11 @@ utl::info FLW 983 "Power recovery: [dict size $recovered] cells one drive streng
 chn_power "After power recovery"
 chn_slack "After power recovery"
 
+# This extraction reads long datapath nets about 0.1 ns faster than the
+# sign-off's maximum RC at the slow corner, so setup is repaired to a margin
+# of 0.15 ns, with any drive strength, since the ECO legalizes resized cells.
+set ::env(SETUP_SLACK_MARGIN)   0.15
+set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_timing_helper
 
 # Unchanged cells are locked while the new and resized ones are legalized,
