@@ -382,8 +382,8 @@ the run or test that covers each.
    * - R8
      - The polyphase, coefficient and FFT columns stand 6.8 to 27.1 um apart, narrower than a spare flip-flop, and legalizing the clusters there would move them 45 to 145 um.
      - serious
-     - Every slice tier leaves a 19.2 um column slot at each spare column that crosses it. The slots narrowed the FFT's columns by 20% and overflowed the routes there, so its share was widened (run layout-02).
-     - the slice check after routing; the ``spare_reach`` item; runs layout-01 to layout-04
+     - The polyphase, coefficient and FFT tiers leave a 19.2 um column slot at each spare column that crosses them, and the compressor's columns move aside into their own gaps. The slots narrowed the FFT's columns by 20% and overflowed the routes there, so its share was widened (run layout-02).
+     - the slice check after routing; the ``spare_reach`` item; runs layout-01 to layout-08
 
 6 Budgets That Held
 ===================

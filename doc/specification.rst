@@ -827,7 +827,7 @@ The clusters follow one rule: every placed standard cell has the centre of a
 complete cluster within 100 um along each axis. Each standard-cell region
 therefore gets a grid of at most 200 um pitch, centred in the part of the
 region that the band's clusters do not reach. The regions and grids below
-make 85 clusters (run layout-04).
+make 85 clusters (run layout-08).
 
 =========================== ============================= ======================= ========== ========
 Region                      Extent (um)                   Part out of the band's  Grid       Clusters
@@ -849,12 +849,14 @@ those spares, and the band's clusters there carry ``clk`` flip-flops only. The 8
 
 Cluster sites are chosen before the slices. In the polyphase, coefficient and
 FFT tiers the slice columns stand closer than a spare flip-flop is wide, so
-every slice tier leaves a 19.2 um column slot at each spare column that
-crosses it, and the cluster takes the slot. The compressor's tier does so
-too, because a cluster moved into a gap between its columns would stand up
-to 15 um off its grid point, and the 100 um rule leaves only 1.6 um of the
-band's half pitch. Elsewhere a cluster takes the nearest free site within
-20 um of its grid point, away from every slice site, which none needed.
+those tiers leave a 19.2 um column slot at each spare column that crosses
+them, and the cluster takes the slot. The compressor's columns stand about
+47 um apart, and the one column that would cross a spare's slot moves to
+the nearer side of it, into its own gap. Every cluster therefore stands on
+its grid point, which matters because the 100 um rule leaves only 1.6 um of
+the band's half pitch in x. Elsewhere a cluster may take the nearest free
+site within 20 um of its grid point, away from every slice site, which none
+needed (run layout-08).
 
 Each spare flip-flop is clocked from the clock port's own net before the
 tree is built, so it joins a free-running leaf near it and never a gated

@@ -4,7 +4,7 @@
    ============================================================================
 
 ================================================
-Runs layout-01 to layout-04: Spare Cell Clusters
+Runs layout-01 to layout-08: Spare Cell Clusters
 ================================================
 
 1 Change
@@ -86,33 +86,49 @@ no overflow with setup +0.080 ns. The compressor's 38 columns stand about
 9 um closer.
 
 A further attempt, not kept, let the flow's timing ECO repair setup to a
-0.1 ns margin. It changed no cell, because the worst of its 61 endpoints
-under that margin are the echo reads, which only the clock plan can move.
+0.1 ns margin with cells of the same footprint only. It changed no cell,
+because the worst of its 61 endpoints under that margin are the echo reads,
+which only the clock plan can move.
+
+**layout-05 (commit 0ac1fa1).** The scripted ``cfg_clk`` tree and the
+replica store without a read lead (runs clock-04 and clock-05) joined the
+spares. Global routing then left one gcell edge one track over its adjusted
+capacity beside the second compressor slot (x 1,663 um, y 500 um), with
+free tracks on it, and the route gate stopped the flow.
+
+**layout-06 (commit 31784e3, reverted).** The compressor's share was widened
+by two slots, to 0.375-0.865. The routes cleared, but the compressor's read
+control moved east, and sign-off then read -0.247 ns at the fast grade from
+``u_compressor.rd_band[2]`` to echo buffer 0's ``B_MEN`` (5 endpoints), a
+path with 3.4 ns of wire and repeaters to the west end.
+
+**layout-07 (not committed).** Routing every net again after the
+incremental passes, in place of the widened share, left five gcell edges
+over instead of one, as the global-route script's own note had found
+before.
+
+**layout-08 (commits 6d63389 and e117ab3).** The compressor's columns keep
+release 3.0's even spacing (about 47 um), and a column that would cross a
+spare slot moves to the nearer side of it, into its own gap. Global routing
+left no overflow (setup +0.090 ns on the global routes). Sign-off then read
+-0.036 ns at the fast grade on one endpoint, ``u_polyphase.tap_coef[5][8]``
+to ``product_q[5][27]``, which the flow's own extraction read at +0.078 ns.
+The flow's routed ECO now repairs setup to a 0.15 ns margin with any drive
+strength. It resized five cells up, and sign-off read +0.068 ns setup and
++0.088 ns hold at the fast grade (routed DEF bbd3fdc125636eab).
 
 3 Margin
 ========
 
-The worst setup paths at the slow corner are listed below beside release
-3.0's (sign-off command's slack check on the layout of commit 370ba2d, runs
-layout-03 at each grade, routed DEF c683120dc242c613).
-
-============================================ ================ ================
-Path                                         Release 3.0      Release 3.1
-============================================ ================ ================
-worst path, fast grade                       +0.110 (echo 0)  +0.062 (polyphase)
-``u_polyphase.br_q[29]`` (branch sum)        +0.256 est.      -0.062 est.
-echo buffer 0 read (``u_echo.capture[0]``)   +0.110           +0.094
-hold at the fast corner                      +0.103           +0.110
-worst path, standard grade                   +1.286           +1.238
-============================================ ================ ================
-
-The branch sum figures marked est. come from one timing session on each
-layout's database with placement parasitics and no derate, the same for both,
-and are used only to compare them. The branch sum path lost 0.32 ns, all in
-its data path (6.087 against 5.765 ns); its registers stand at the same sites
-and its clocks arrive within 0.05 ns of release 3.0's. Synthesis built the
-branch sum's carry chain anew after the version wrapper changed the register
-file: 106,620 cells against 106,439, with 32 stages on this path against 31.
-Synthesis with release 3.0's operator choices gave the same netlist again (all
-131 operators followed), so the change lies in how the cells were drawn, not
-in the operators. The spares themselves cost the echo 0 read 16 ps.
+The worst setup paths at the slow corner are given in the record of the
+release's sign-off run, beside release 3.0's. On layout-03 the polyphase
+branch sum had lost 0.32 ns of data path against release 3.0 (6.087 against
+5.765 ns), with its registers at the same sites and its clocks within
+0.05 ns of release 3.0's, in one timing session on each layout's database
+with placement parasitics and no derate. Synthesis built the branch sum's
+carry chain anew after the version wrapper changed the register file:
+106,620 cells against 106,439, with 32 stages on this path against 31.
+Synthesis with release 3.0's operator choices gave the same netlist again
+(all 131 operators followed), so the change lies in how the cells were
+drawn, not in the operators. The spares themselves cost the echo 0 read
+16 ps on layout-03 (+0.094 against +0.110 ns).
