@@ -925,7 +925,50 @@ DRC check of their own on the same layout (run signoff-07, section 6). The
 density rules were not run, and the SRAMs were checked only at their
 boundaries. Release 1.0's GDS also passed the extra rules (run signoff-03).
 
-8 Pins
+8 Spare Cells
+=============
+
+Release 3.1 carries 85 clusters of spare cells in its base layers (Design
+Specification, section 10.4), so that a functional fix can be made in
+Metal1 and above. The spare list ``eco/spare_list.csv`` is generated from
+the routed DEF by ``make spare-list`` and is the start of every metal ECO.
+It holds one line for each of the 2,048 spare cells, as listed below, and
+CI writes it again from its own layout and fails when it differs
+(``make check-spare-list``).
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``instance``    ``spare_cNN_KIND_K``, cluster NN (00 to 84) and the cell's kind
+``cell``        the library cell
+``cluster``     ``spare_cNN``
+``x_um, y_um``  lower-left corner of the cell, in um
+``orient``      the cell's orientation
+``pins``        each pin with its net, or ``open``
+=============== ==============================================================
+
+Every gate, delay cell, buffer and diode input is tied to one of its
+cluster's tie nets (``spare_cNN_low_K``) and every output is open. A fix
+takes a spare into use by moving the input from its tie net to the signal
+and connecting the output. The spare flip-flops already hang on the
+free-running ``clk`` tree (the south-east ones also on ``cfg_clk``) with
+their domain's reset and ``scan_en``, and sit in the scan chains, so a fix
+that uses one rewires only ``D`` and ``Q``'s functional loads. A fix may
+rename such a flip-flop to the register's name.
+
+The register version is 0x02, and each of its eight bits is driven by one
+of two kept tie cells, ``u_regs.u_version.gen_bit[k].u_tie_high`` and
+``.u_tie_low``. A version change moves a bit's Metal1 wire and via from one
+tie output to the other, with no cell added.
+
+A metal ECO must leave every base layer as released: no cell, diode,
+buffer or fill cell added, removed, resized or moved. Its sign-off
+configuration then holds the base layers frozen against release 3.1's
+routed DEF (SHA-256 bbd3fdc125636eab, first 16 digits). Antennas on ECO nets
+are repaired with the cluster's diodes and by moving long runs to higher
+layers, and hold with the cluster's delay cells.
+
+9 Pins
 ======
 
 .. include:: pins.rst

@@ -902,8 +902,8 @@ diode, buffer or fill cell, so every base layer stays as released. The
 sign-off configuration of such an ECO holds the base layers frozen. An ECO
 repairs antennas with the cluster's diodes and by moving a long run to a
 higher layer, never with new diodes, and may rename a spare flip-flop that it
-takes into use to the register's name. The spare list of section 7 of the
-Integration Notes, generated from the routed database, is the start of every
+takes into use to the register's name. The spare list of the Integration
+Notes, section 8, generated from the routed database, is the start of every
 metal ECO.
 
 The eight bits of the register version come from ``chn_version``, which
