@@ -43,6 +43,14 @@ signoff-12  b079a6c release 3.0      +0.110    0         +0.103    0        0   
 spares-01   446b97a route gate fails +0.086    0         +0.102    19       --    4.67 mm2 die    spares-01.rst
 clock-04    f084d38 routing and ECO  +0.042    0         +0.088    0        --    4.67 mm2 die    clock-04.rst
 clock-05    9547577 routing and ECO  +0.103    0         +0.112    0        --    4.67 mm2 die    clock-05.rst
+layout-01   446b97a route gate fails +0.086    0         --        12       --    4.67 mm2 die    layout-01.rst
+layout-02   a3eac59 sign-off subset  +0.062    0         +0.110    0        0     4.67 mm2 die    layout-01.rst
+layout-03   370ba2d sign-off subset  +0.062    0         +0.110    0        0     4.67 mm2 die    layout-01.rst
+layout-04   2f3c52b routing and ECO  +0.091    0         +0.132    0        0     4.67 mm2 die    layout-01.rst
+layout-05   0ac1fa1 route gate fails +0.055    0         --        1        --    4.67 mm2 die    layout-01.rst
+layout-06   31784e3 sign-off subset  -0.247    -0.359    +0.123    0        0     4.67 mm2 die    layout-01.rst
+layout-07   --      route gate fails +0.077    0         --        5        --    4.67 mm2 die    layout-01.rst
+layout-08   e117ab3 sign-off subset  +0.068    0         +0.088    0        0     4.67 mm2 die    layout-01.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -87,6 +95,13 @@ rebuilt from their commits with the checksums of the releases table
 spares-01 is the first layout with release 3.1's spare cells. It stopped at
 the route gate on global-route overflow and was routed past the gate only
 to check the spares.
+
+layout-01 to layout-08 are the layouts of release 3.1's spare cells, with
+the fast grade's figures. Those stopped at the route gate give the global
+routes' timing and overflow, layout-04 the flow's own figures after its
+ECO, and the others the sign-off command's parasitics and slack checks run
+alone. layout-07 was a trial of the global-route script that was not
+committed.
 
 clock-04 is the scripted ``cfg_clk`` tree with the replica store's read
 lead still in place, and clock-05 the same tree without that lead, the
