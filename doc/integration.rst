@@ -590,7 +590,9 @@ The block is handed over as the views below, written by ``make views`` from
 the final layout of one release and checked against it and against the
 sign-off runs of that layout (section 7.4). Release 3.0 has one layout, so
 its GDS, LEF, netlist, timing models and SPEF serve both grades, and only the
-SDC is written for each grade (GRADE is ``standard`` or ``fast``).
+SDC is written for each grade (GRADE is ``standard`` or ``fast``). Release
+3.1 keeps that arrangement and adds the spare list, the starting point of
+every metal ECO.
 
 ================ ==================================== ==========================================================
 View             File                                 Contents
@@ -611,6 +613,9 @@ SPEF, fast       ``chn_top_fast.spef``                parasitics at the fast cor
 SDC, ``func``    ``chn_top_func_GRADE.sdc``           functional constraints of the grade, stand-alone
 SDC, ``shift``   ``chn_top_shift_GRADE.sdc``          scan shift constraints, stand-alone, one file for each
                                                       grade
+Spare list       ``chn_top_spares.csv``               release 3.1: every spare cell with its cell, cluster,
+                                                      place, orientation and pin nets, as committed in
+                                                      ``eco/spare_list.csv``
 ================ ==================================== ==========================================================
 
 The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
@@ -626,26 +631,28 @@ Release Commit  Layout   Sign-off configuration    Timing checks                
 1.0     0a96083 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-1.0``        ``build/views/1.0``
 1.1     0a96083 ``eco1`` ``signoff/chn_eco1.toml`` ``build/signoff/views-1.1``        ``build/views/1.1``
 2.0     cc21525 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-2.0``        ``build/views/2.0``
-3.0     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.0-GRADE``  ``build/views/3.0``
+3.0     b079a6c ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.0-GRADE``  ``build/views/3.0``
+                         each grade
+3.1     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.1-GRADE``  ``build/views/3.1``
                          each grade
 ======= ======= ======== ========================= ================================== ===================
 
 At commit 0a96083 the views of release 1.0 are written by ``make views
 VIEWS_RELEASE=1.0`` and those of release 1.1 by ``make views
 VIEWS_RELEASE=1.1``, in that order, because release 1.1's abstract is
-checked against release 1.0's. At commit cc21525 ``make views`` writes
-release 2.0's views. The current sources no longer build release 2.0's
-layout, so its entry was dropped.
+checked against release 1.0's. At commits cc21525 and b079a6c ``make
+views`` writes the views of releases 2.0 and 3.0. The current sources no
+longer build those layouts, so their entries were dropped.
 
-Releases 2.0 and 3.0 are new layouts on release 1.0's outline, so that they
+Releases 2.0, 3.0 and 3.1 are new layouts on release 1.0's outline, so that they
 fit the same slot of the chip. Every signal pin is fixed at its release 1.0
 place, read from ``flow/pin_places.txt``, which ``flow/pin_places.py`` writes
 from release 1.0's routed DEF. Their obstructions differ from release 1.0's,
 so their abstracts are checked against that table and not against release
 1.0's abstract. Each entry of the table can be changed on make's command
-line (``VIEWS_VARIANT_3.0``, ``VIEWS_CONFIG_3.0``, ``VIEWS_GRADES_3.0``,
-``VIEWS_SIGNOFF_3.0`` and ``VIEWS_REFERENCE_PINS_3.0``), and ``VIEWS_DIR``
-moves the views.
+line (``VIEWS_VARIANT_3.1``, ``VIEWS_CONFIG_3.1``, ``VIEWS_GRADES_3.1``,
+``VIEWS_SIGNOFF_3.1``, ``VIEWS_REFERENCE_PINS_3.1`` and
+``VIEWS_SPARE_LIST_3.1``), and ``VIEWS_DIR`` moves the views.
 
 A sign-off run whose only failures are timing misses has measured every
 path, and its parasitics and tables serve the views. ``make views``
@@ -808,10 +815,13 @@ Item                    Compared
 gds                     the GDS against the layout's, top cell and box within the die
 lef                     every pin shape, edge and layer against the DEF, obstructions, TopMetal2
 lef_gds                 every LEF pin shape against the GDS pin boxes and labels
-lef_release             releases 2.0 and 3.0: every signal pin's name, direction, layer and
+lef_release             releases 2.0 to 3.1: every signal pin's name, direction, layer and
                         shape against release 1.0's pin places, no other signal pin, and the
                         size against that table's die
 netlist                 ports and instances against the DEF
+spares                  release 3.1: the spare list's count, names, cells, clusters and places
+                        against the DEF's spare instances, and each listed cell at its place
+                        and orientation in the GDS
 spef                    nets and sections at each corner, slow capacitance above fast
 parasitics_CORNER       total and longest nets' capacitance and resistance against each grade's
                         sign-off extraction (section 7.3)
@@ -824,8 +834,9 @@ model_CORNER_GRADE      each port slack of the model under the grade's functiona
                         block, within 15 ps
 ======================= =========================================================================
 
-``make views-check-bad`` plants four faults, each in a copy, and passes only
-if the item named against it fails. They are listed below.
+``make views-check-bad`` plants four faults, and a fifth in release 3.1,
+each in a copy, and passes only if the item named against it fails. They
+are listed below.
 
 ========================================================================= ===================
 Planted fault                                                             Item that fails
@@ -834,6 +845,7 @@ setup arc of ``adc_valid`` 0.1 ns longer in the slow model                ``mode
 ``cfg_req`` moved 2 um in the LEF                                         ``lef_gds``
 slow SPEF extracted with 2 ohm on Via1 to Via4                            ``parasitics_slow``
 ``cfg_req`` moved 2 um in the LEF, against release 1.0's pin places       ``lef_release``
+the spare list without its last spare flip-flop (``spare_c84_flop_1``)    ``spares``
 ========================================================================= ===================
 
 On release 1.0 the views check passed all 16 items, and each planted fault
@@ -924,6 +936,25 @@ kit's extra rules, which a release run leaves out at this size, passed in a
 DRC check of their own on the same layout (run signoff-07, section 6). The
 density rules were not run, and the SRAMs were checked only at their
 boundaries. Release 1.0's GDS also passed the extra rules (run signoff-03).
+
+Release 3.1's views were written by ``make views`` at commit 65d0ca7 from
+the layout of commit 1fb2a5b (routed DEF checksum 563bb0bea2e3b8ec), which
+is not signed off, and checked against runs views-3.1-standard and
+views-3.1-fast on that layout. Both runs passed their parasitics and slack
+checks, with setup slack of +1.276 ns at the standard grade and +0.100 ns at
+the fast grade and hold slack of +0.121 ns. The views check passed all 24
+items, among them the spare list's 2,048 cells in 85 clusters. Every SDC
+gave each port group's worst slack within 1.02 ps of its grade's run at the
+slow corner and 0.16 ps at the fast corner, and both models gave every one
+of the 316 port slacks within 0.05 ps of the flat block under both grades'
+constraints. ``make views-check-bad`` then failed each of the five planted
+faults on its item. The views' checksums are not listed, because the layout
+will change before the release.
+
+Each model is written in a session with only its own corner loaded (section
+7.2). In these views the clock-to-output of ``dl_valid`` at a 0.1 ns clock
+transition and 20 fF is 0.883 ns early and 0.976 ns late in the fast model,
+against 2.150 and 2.376 ns in the slow model.
 
 8 Spare Cells
 =============
