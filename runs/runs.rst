@@ -51,6 +51,7 @@ layout-05   0ac1fa1 route gate fails +0.055    0         --        1        --  
 layout-06   31784e3 sign-off subset  -0.247    -0.359    +0.123    0        0     4.67 mm2 die    layout-01.rst
 layout-07   --      route gate fails +0.077    0         --        5        --    4.67 mm2 die    layout-01.rst
 layout-08   e117ab3 sign-off subset  +0.068    0         +0.088    0        0     4.67 mm2 die    layout-01.rst
+signoff-13  e117ab3 3.1, record      +1.244    0         +0.088    0        0     4.67 mm2 die    signoff-13.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place

@@ -56,8 +56,8 @@ chn-standard,exceptions,10
 chn-standard,hold_slack_ns,0.102945
 chn-standard,max_delays_ns,67.843
 chn-standard,period_ns,7.843
-chn-standard,power_mw,96.0693
+chn-standard,power_mw,98.035
 chn-standard,setup_slack_ns,1.28616
 chn-standard,synth_cells,106429
 chn-standard,timed_endpoints,74702
-chn-standard,wire_length_um,6.95986e+06
+chn-standard,wire_length_um,7.22233e+06
