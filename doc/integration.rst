@@ -949,7 +949,10 @@ slow corner and 0.16 ps at the fast corner, and both models gave every one
 of the 316 port slacks within 0.05 ps of the flat block under both grades'
 constraints. ``make views-check-bad`` then failed each of the five planted
 faults on its item. The views' checksums are not listed, because the layout
-will change before the release.
+will change before the release. A second ``make views`` at commit 1cf917a, on
+release 3.1's layout (routed DEF bbd3fdc125636eab), passed all 24 items,
+with every SDC within 0.86 ps of sign-off and every model within 0.05 ps of
+the flat block. The planted faults were not run again on that layout.
 
 Each model is written in a session with only its own corner loaded (section
 7.2). In these views the clock-to-output of ``dl_valid`` at a 0.1 ns clock

@@ -38,7 +38,7 @@ The fast grade was started by hand in the same clone, with the command
 line that ``make signoff`` gives it and an output folder of its own
 (``signoff run signoff/chn.toml -D grade=fast -j 6 --release --out
 build/signoff/chn-fast-early``), while the standard grade's figures were
-being recorded. When this record was written it had passed design, size, structure, placement, bench, grid, crossings, antenna, coverage, equiv, macros, power, parasitics, electrical, corners, slack, and
+being recorded. When this record was written it had passed design, size, structure, placement, bench, grid, crossings, antenna, coverage, equiv, macros, power, parasitics, electrical, corners, slack, lvs, exceptions, constrained, clocks, sdc, drc, and
 was still running, so its verdict is not known. The fast grade's slack
 check on the same layout passed on its own in run layout-08 (setup
 +0.068 ns, hold +0.088 ns).
