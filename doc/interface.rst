@@ -236,8 +236,8 @@ The register port uses a four-phase level handshake on ``cfg_clk``.
 4. The block lowers ``cfg_ack``. Software may raise the next request once
    ``cfg_ack`` is 0.
 
-``cfg_rdata`` is loaded at every rising edge of ``cfg_ack`` (with 0 for a write)
-and holds between acknowledges. A request is accepted only while the port and
+``cfg_rdata`` is loaded one ``cfg_clk`` cycle before each rising edge of
+``cfg_ack`` (with 0 for a write) and holds until the next access loads it. A request is accepted only while the port and
 the core are both out of reset. A request that arrives while ``cfg_ack`` is
 still 1 from the previous access waits until ``cfg_ack`` has fallen. An access
 takes about 7 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, and a read of

@@ -175,8 +175,9 @@ Field                Bits   Meaning
 ``line``             8      line number
 ==================== ====== =============================================
 
-The queue holds four descriptors. The compressor pops one when it starts a
-line. ``SETS_BUSY`` is the OR of the set bits of the queued descriptors and of
+The queue holds four descriptors. The compressor takes the head when it
+starts a line, and the queue lets it go at the same edge, so a line is never
+counted both waiting and active. ``SETS_BUSY`` is the OR of the set bits of the queued descriptors and of
 the active line.
 
 5.2 Channelizer stream
@@ -490,16 +491,23 @@ is also covered by the fast grade's timing.
 
 The register port crosses between the domains as follows. The ``cfg_clk``
 side captures address, write enable and data when it accepts a request, in
-registers that have no reset, and raises an internal request level. The level
-is synchronized into ``clk``, and the ``clk`` side captures address, write enable
+registers that have no reset, and loads them again at every edge until its
+internal request level has risen. The level rises one edge after the
+acceptance, from the registered request state, so a reset that lands on the
+accepting edge cannot raise it on a part-loaded payload. The level is
+synchronized into ``clk``, and the ``clk`` side captures address, write enable
 and data on its rising edge, performs the access and raises an acknowledge
-level. The acknowledge is synchronized into ``cfg_clk``, where its rising edge
+level. The acknowledge is synchronized into ``cfg_clk``. Its first edge there
 loads ``cfg_rdata`` from a ``clk`` register that holds still until the
-acknowledge falls. The ``cfg_clk`` side then drops its internal request, and the
+acknowledge falls, and ``cfg_ack`` rises at the next edge if the acknowledge
+is still up. The ``cfg_clk`` side then drops its internal request, and the
 ``clk`` side drops the acknowledge. The interrupt level crosses through a
-synchronizer. A third reset synchronizer brings ``rst_n`` into ``cfg_clk``,
-clears the acknowledge synchronizer and blocks the ``cfg_rdata`` load while
-the core is in reset.
+synchronizer. A third reset synchronizer brings ``rst_n`` into ``cfg_clk`` and
+clears the acknowledge synchronizer. A core reset that lands on the loading
+edge therefore holds ``cfg_ack`` back, and one that lands on the acknowledging
+edge finds ``cfg_rdata`` loaded whole an edge before. This holds while the
+``cfg_clk`` side's core reset follows the ``clk`` side's by less than a
+``cfg_clk`` period.
 
 7 Echo Buffer Occupancy
 =======================
@@ -607,6 +615,14 @@ echo buffer       RM_IHPSG13_2P_512x32_c2_bm_bist   8     685.49 x 219.77
 output FIFO       RM_IHPSG13_2P_512x32_c2_bm_bist   1     685.49 x 219.77
 replica store     RM_IHPSG13_1P_256x32_c2_bm_bist   1     416.64 x 118.78
 ================= ================================= ===== ====================
+
+The replica store keeps its contents through a core reset, so no register
+that drives its pins has an asynchronous clear. Its request path and its
+enables clear at ``clk`` edges while the reset is asserted, and its address
+and data registers load every cycle from the request path. A reset that
+lands on an edge leaves the enables either way, with the address and data of
+the access that was due, so a write is made whole or not at all. The other
+memories' contents are not used after a reset.
 
 Port A of each two-port macro only writes and port B only reads, so no
 address is ever written and read in one cycle (the echo buffers never write

@@ -73,27 +73,43 @@ module chn_cfg_port (
                  && core_reset_cfg_n;
   assign complete = (port_state == PORT_REQUEST) && ack_sync;
 
-  // Payload registers have no reset. They load only on acceptance, so a
-  // register port reset cannot change them while the core side captures them.
+  // Payload registers have no reset. They load on acceptance and again at
+  // every edge of the request state until the request level has risen, from
+  // inputs that hold until cfg_ack rises, and are then still while the core
+  // side captures them. A reset that lands on the accepting edge can leave
+  // them part loaded. A register port reset also clears the request state, and
+  // after a core reset the payload loads again before the level rises, since
+  // the level rises only from the registered request state, one edge after
+  // the payload has loaded.
   logic        payload_we;
   logic [7:0]  payload_addr;
   logic [31:0] payload_wdata;
 
   always_ff @(posedge cfg_clk) begin
-    if (accept) begin
+    if (accept || ((port_state == PORT_REQUEST) && !request_level)) begin
       payload_we    <= cfg_we;
       payload_addr  <= cfg_addr;
       payload_wdata <= cfg_wdata;
     end
   end
 
-  // The acknowledge synchronizer is cleared by the core reset, so the read
-  // data is never loaded while the core is in reset.
+  // The read data loads at the first edge that sees the synchronized
+  // acknowledge, and cfg_ack rises at the next edge only if the acknowledge is
+  // still there. The acknowledge synchronizer is cleared by the core reset, so
+  // a core reset that lands on the loading edge holds the acknowledge back,
+  // and one that lands on the acknowledging edge finds the read data loaded
+  // whole an edge before. The clk-side read data is cleared by the same reset,
+  // so its clear has a whole cfg_clk period to be followed by the clear of the
+  // acknowledge synchronizer.
+  logic read_loaded;
+
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
-      port_state <= PORT_IDLE;
-      cfg_rdata  <= '0;
+      port_state  <= PORT_IDLE;
+      cfg_rdata   <= '0;
+      read_loaded <= 1'b0;
     end else begin
+      read_loaded <= complete;
       case (port_state)
         PORT_IDLE: begin
           if (accept) begin
@@ -101,8 +117,10 @@ module chn_cfg_port (
           end
         end
         PORT_REQUEST: begin
-          if (complete) begin
-            cfg_rdata  <= read_hold;
+          if (complete && !read_loaded) begin
+            cfg_rdata <= read_hold;
+          end
+          if (complete && read_loaded) begin
             port_state <= PORT_ACKNOWLEDGE;
           end
         end
@@ -122,16 +140,18 @@ module chn_cfg_port (
 
   assign cfg_ack = port_state[1];
 
-  // A register port reset leaves the request level alone, so an abandoned
-  // access still completes its handshake and its acknowledge cannot be taken
-  // for a later request. A core reset clears the level, and a request that is
-  // still waiting raises it again when the core reset ends.
+  // The level rises from the registered request state, never from the
+  // accepting logic, which the register port reset clears. A register port
+  // reset leaves the level alone, so an abandoned access still completes its
+  // handshake and its acknowledge cannot be taken for a later request. A core
+  // reset clears the level, and a request that is still waiting raises it
+  // again when the core reset ends.
   always_ff @(posedge cfg_clk or negedge core_reset_cfg_n) begin
     if (!core_reset_cfg_n) begin
       request_level <= 1'b0;
     end else if (ack_sync) begin
       request_level <= 1'b0;
-    end else if (accept || (port_state == PORT_REQUEST)) begin
+    end else if (port_state == PORT_REQUEST) begin
       request_level <= 1'b1;
     end
   end

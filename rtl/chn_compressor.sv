@@ -43,9 +43,9 @@ module chn_compressor
   output logic              busy
 );
 
-  // Cycles from a pop to the first visit decision. The last line_done of a line
-  // comes out with the next pop, and the echo counts move on to the next line
-  // of that buffer two cycles later. Without the wait, band 0 could be judged
+  // Cycles from taking a line to the first visit decision. The last line_done
+  // of a line comes out in the cycle after the next line is taken, and the echo
+  // counts move on to the next line of that buffer two cycles later. Without the wait, band 0 could be judged
   // on the line just finished
   localparam logic [2:0] SETTLE = 3'd5;
 
@@ -190,6 +190,10 @@ module chn_compressor
   // ---------------------------------------------------------------------------
   logic visit_start;
 
+  // The queue lets go of its head at the edge at which the compressor takes
+  // it, so no line is counted both waiting and active
+  assign pop = (state == STATE_IDLE) && !empty;
+
   assign visit_start = (state == STATE_WAIT) && (settle == 3'd0) && cand_valid && !find_pending &&
                        (ready_blocks != 3'd0) && q_credit && (shadow_state == SHADOW_READY);
 
@@ -198,7 +202,6 @@ module chn_compressor
       state             <= STATE_IDLE;
       desc              <= '0;
       active            <= 1'b0;
-      pop               <= 1'b0;
       settle            <= '0;
       for (int b = 0; b < BANDS; b++) begin
         band_block[b] <= '0;
@@ -227,7 +230,6 @@ module chn_compressor
       rd_index          <= '0;
       slot_0            <= '0;
     end else begin
-      pop            <= 1'b0;
       cq_block_start <= 1'b0;
       slot_0         <= '0;
       rd_en          <= 1'b0;
@@ -254,7 +256,6 @@ module chn_compressor
       if (state == STATE_IDLE) begin
         // Line start
         if (!empty) begin
-          pop            <= 1'b1;
           desc           <= head;
           active         <= 1'b1;
           settle         <= SETTLE;

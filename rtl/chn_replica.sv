@@ -46,7 +46,14 @@ module chn_replica
   assign access_go = access_pending && !load_go;
   assign load_last = (load_index == 4'(TAP_WORDS - 1));
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The store keeps its contents through a core reset, so nothing that drives
+  // its pins is cleared asynchronously. The request path and the store's
+  // enables clear at clk edges, and the store's address and data registers
+  // load every cycle from the request path, so every pin of the store changes
+  // only at a clk edge. Where the reset lands on an edge, the enables may
+  // resolve either way, but the address and data then come from registers
+  // that did not change before that edge: a write is made whole or not at all
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       access_pending <= 1'b0;
       access_we      <= 1'b0;
@@ -86,18 +93,20 @@ module chn_replica
   logic [31:0] store_wdata;
   logic [31:0] store_rdata;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      store_en    <= 1'b0;
-      store_we    <= 1'b0;
-      store_addr  <= '0;
-      store_wdata <= '0;
+      store_en <= 1'b0;
+      store_we <= 1'b0;
     end else begin
-      store_en    <= load_go || access_go;
-      store_we    <= access_go && access_we;
-      store_addr  <= load_go ? load_addr : access_addr;
-      store_wdata <= access_wdata;
+      store_en <= load_go || access_go;
+      store_we <= access_go && access_we;
     end
+  end
+
+  // Cleared one edge after the request path
+  always_ff @(posedge clk) begin
+    store_addr  <= load_go ? load_addr : access_addr;
+    store_wdata <= access_wdata;
   end
 
   chn_sram_1p u_store (
