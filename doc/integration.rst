@@ -515,8 +515,10 @@ Interface Specification. Section 8 there gives the core reset (``rst_n``),
 the register port reset (``cfg_rst_n``) and their bypass in test mode, and
 section 6 gives the four-phase handshake and the outcome of requests that
 meet on one resource. Either reset may be asserted at any time and alone,
-because each is released inside the block through its own synchronizer. No
-port accepts a transfer while the logic behind it is in reset.
+because each is released inside the block through its own synchronizer.
+``rst_n`` and ``cfg_rst_n`` must each stay low for at least 40 ns, two
+``cfg_clk`` periods. No port accepts a transfer while the logic behind it is
+in reset.
 
 6 Test
 ======

@@ -120,7 +120,8 @@ not told apart.
 
 The descriptor queue holds four lines waiting for the compressor, besides the
 line that the compressor is working on. A start of line that finds four lines
-waiting is dropped whole.
+waiting is dropped whole. A start of line in the cycle in which the
+compressor takes a line from a full queue may be accepted or dropped.
 
 4 Downlink Output
 =================
@@ -176,8 +177,10 @@ blocks in all.
 4.3 Flow control
 ----------------
 
-The output FIFO holds 512 words. When it is nearly full the quantizer and
-then the compressor stop, and samples wait in the echo buffers. Nothing is
+The output FIFO holds 512 words. The compressor starts a block only while the
+FIFO has 13 free words for it and for every block that has been started and
+not yet written, so a downlink stall fills the FIFO to within 13 words of
+full. Samples then wait in the echo buffers. Nothing is
 lost after the echo buffers. Samples are lost only when an echo buffer
 overflows (section 5.2).
 
@@ -188,7 +191,9 @@ overflows (section 5.2).
 --------------
 
 The block accepts one sample every cycle through echo windows of up to 12,288
-samples at 60% duty with no loss while ``dl_ready`` is 1. The compressor works
+samples at 60% duty with no loss while ``dl_ready`` is 1. An echo window is
+one line, followed at 60% duty by idle cycles for at least two thirds of its
+length. The compressor works
 through the subbands more slowly than the input arrives during a window and
 catches up between windows. The design specification derives the echo buffer
 occupancy.
@@ -249,16 +254,16 @@ takes about 7 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, and a read of
 Only one register access is in progress at a time. The table below gives the
 outcome where an access meets the data path on one register or memory.
 
-==================================== ==============================================================
+==================================== ==================================================================================================================================================
 Case                                 Outcome
-==================================== ==============================================================
+==================================== ==================================================================================================================================================
 counter write and event, same cycle  the counter is cleared, and the event is not counted
 STATUS write and event, same cycle   the event's bit is set, whatever the write clears
 replica access and coefficient load  both complete; which one uses the store first is free
 ``LINE_LEN`` or settings write       applies from the next start of line
 start of line and settings write     the descriptor takes either the old or the new value
-polyphase coefficient write          applies from the next sample; write only while no line runs
-==================================== ==============================================================
+polyphase coefficient write          applies from the next sample; write only between a line's last sample and the next start of line, and complete the write before that start of line
+==================================== ==================================================================================================================================================
 
 7 Registers
 ===========
@@ -267,7 +272,7 @@ polyphase coefficient write          applies from the next sample; write only wh
 ----------------
 
 Addresses are word addresses on ``cfg_addr``. Unlisted addresses read 0 and
-ignore writes. Read-only registers ignore writes except where stated. All
+ignore writes. Bits that a register does not list read 0 and ignore writes. Read-only registers ignore writes except where stated. All
 registers are in the ``clk`` domain and are cleared by a core reset.
 
 ======= ================= ====== ================ ==================================================
@@ -283,23 +288,23 @@ Address Name              Access Reset            Fields
 0x08    STATUS            W1C    0                sticky error bits, see below
 0x09    IRQ_ENABLE        RW     0                enable of each STATUS bit onto ``cfg_irq``
 0x0A    SETS_BUSY         RO     0                1:0 replica sets named by lines in flight
-0x0B    LINES_ACCEPTED    RC     0                15:0 lines taken into the queue
-0x0C    LINES_DROPPED     RC     0                15:0 lines dropped with the queue full
-0x0D    LINES_IGNORED     RC     0                15:0 lines ignored while disabled
-0x0E    SAMPLES_DROPPED   RC     0                15:0 subband samples lost at the echo buffers
-0x0F    STRAY_SAMPLES     RC     0                15:0 samples outside any line
-0x10    LINES_SHORT       RC     0                15:0 lines ended by an early start of line
+0x0B    LINES_ACCEPTED    WC     0                15:0 lines taken into the queue
+0x0C    LINES_DROPPED     WC     0                15:0 lines dropped with the queue full
+0x0D    LINES_IGNORED     WC     0                15:0 lines ignored while disabled
+0x0E    SAMPLES_DROPPED   WC     0                15:0 subband samples lost at the echo buffers
+0x0F    STRAY_SAMPLES     WC     0                15:0 samples outside any line
+0x10    LINES_SHORT       WC     0                15:0 lines ended by an early start of line
 0x11    QUEUE             RO     0                2:0 lines waiting, 3 line active, 15:8 active line number
 0x18    REPLICA_ADDR      RW     0                7:0 replica store word address
 0x19    REPLICA_DATA      RW     --               31:0 replica store word at REPLICA_ADDR
 0x20-3F COEF0 to COEF31   RW     0                15:0 coefficient 2k, 31:16 coefficient 2k+1
 ======= ================= ====== ================ ==================================================
 
-Counters (RC) count up to 65,535 and stay there. A write of any value clears a
-counter. The line number in the descriptor is counted apart from
+Counters (WC) count up to 65,535 and stay there. A write of any value clears a
+counter. A read does not change a counter. The line number in the descriptor is counted apart from
 ``LINES_ACCEPTED`` and is not cleared by a write to it.
 
-A write to ``LINE_LEN`` of a value that is not a multiple of 256 between 256
+A write to ``LINE_LEN`` whose 32-bit word is not a multiple of 256 between 256
 and 12,288 is ignored and sets CFG_ERROR. So is a write to ``QUANT`` with
 BUDGET outside 2 to 6. Every access to ``REPLICA_DATA``, read or write,
 increments ``REPLICA_ADDR`` by one, from 255 to 0.
@@ -401,6 +406,7 @@ synchronizer. The core leaves reset at the second rising edge of ``clk`` after
 clears every ``clk`` register, the configuration included, empties the queue,
 the echo buffers and the output FIFO, and drives ``dl_valid`` to 0. The memory
 contents are not cleared, and the replica store keeps its coefficients.
+``rst_n`` must stay low for at least 40 ns, two ``cfg_clk`` periods.
 
 The register port answers no request while the core is in reset. A request
 that is pending when the core reset starts is served after the reset ends,
@@ -419,7 +425,10 @@ abandoned. The core and its traffic run on. A write in progress when the
 register port reset starts is performed whole or not at all. After a register
 port reset, software rewrites ``REPLICA_ADDR`` before it uses ``REPLICA_DATA``.
 The port accepts a new request once it is out of reset and the acknowledge of
-any abandoned access has fallen.
+any abandoned access has fallen. A request still raised when the port leaves
+reset is served once, as a new request, after the acknowledge of the abandoned
+access has fallen. ``cfg_rst_n`` must stay low for at least 40 ns, two
+``cfg_clk`` periods.
 
 8.3 Test mode
 -------------

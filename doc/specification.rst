@@ -526,9 +526,12 @@ of history kept behind the read pointer.
 Step                                Cycles                   Reads start after
 =================================== ======================== ==================
 line start (pop, coefficient load)  ``TAPS``/2 + 4           --
-first visit of a subband line       32 n + 3                 1 (clear)
-later visit                         32 n + ``TAPS`` + 2      ``TAPS`` - 1
+first visit of a subband line       32 n + 1                 1 (clear)
+later visit                         32 n + ``TAPS``          ``TAPS`` - 1
 =================================== ======================== ==================
+
+The figures of sections 7.1 to 7.3 were made with visit costs two cycles
+longer than these, so they are upper bounds of the design's.
 
 With every buffer backlogged, a round of eight four-block visits takes
 8 (130 + ``TAPS``) cycles, in which each buffer gains 130 + ``TAPS`` samples
@@ -553,7 +556,9 @@ The exact figures come from a cycle model of the visit rule
 cycles. The backlog counts as cleared when the compressor has finished each
 line before the first block of the next line is stored. The latency is
 counted from a line's last input sample to the end of its last visit, and it
-is the same for the first and the last line of every run.
+is the same for the first and the last line of every run. With ``dl_ready`` at
+1 the last word of a line leaves the block at most 40 cycles after the end of
+its last visit.
 
 The worst case for each ``TAPS`` is given below. It falls at the longest lines.
 
