@@ -507,7 +507,9 @@ clears the acknowledge synchronizer. A core reset that lands on the loading
 edge therefore holds ``cfg_ack`` back, and one that lands on the acknowledging
 edge finds ``cfg_rdata`` loaded whole an edge before. This holds while the
 ``cfg_clk`` side's core reset follows the ``clk`` side's by less than a
-``cfg_clk`` period.
+``cfg_clk`` period. The clock report (``make check-clock``) requires half a
+period on the routed layout at each corner, from the latest acknowledge
+clear and the earliest read data clear.
 
 7 Echo Buffer Occupancy
 =======================

@@ -298,5 +298,80 @@ dict for {name corners} $handed_insertion {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Core reset assertion at the register port
+# -----------------------------------------------------------------------------
+# A core reset clears the clk side's read data and, through the cfg_clk
+# synchronizer, the acknowledge synchronizer and the request level. cfg_ack
+# rises only at the second cfg_clk edge that sees the acknowledge, so the
+# second clear must follow the first by less than a cfg_clk period; half of
+# one is required. Each clear runs from rst_n to a synchronizer's output
+# stage, through its clear arc, and down that synchronizer's reset net. The
+# timer does not trace clear arcs, so the net's delay is taken from the
+# stage's output to the reset pins, and the two stages' own clear arcs,
+# alike in cell and load, are taken as equal.
+proc chn_reset_pins {patterns} {
+  global block
+  set pins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ {}} $name]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain] && [$inst findITerm RESET_B] ne "NULL"} {
+        lappend pins [get_pins "$name/RESET_B"]
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc chn_fall {pin kind} {
+  set value [get_property $pin arrival_${kind}_fall]
+  expr {$value eq "" || abs($value) > 1e6 ? "" : $value}
+}
+
+set reset_sides {
+  read_data {stage u_core_reset_sync.stages*1*_DFF* pins {u_cfg_port.read_hold*} kind min}
+  ack_clear {stage u_core_reset_cfg_sync.stages*1*_DFF* pins {u_cfg_port.u_ack_sync.* u_cfg_port.request_level*} kind max}
+}
+set reset_delays {}
+set reset_fault ""
+dict for {side spec} $reset_sides {
+  set stage [chn_reset_pins [list [dict get $spec stage]]]
+  set pins [chn_reset_pins [dict get $spec pins]]
+  set kind [dict get $spec kind]
+  if {[llength $stage] != 1 || [llength $pins] < 3} {
+    append reset_fault "$side: [llength $stage] output stages and [llength $pins] reset pins found. "
+    continue
+  }
+  set stage_inst [string range [get_full_name [lindex $stage 0]] 0 end-8]
+  set entry [chn_fall [lindex $stage 0] $kind]
+  set source [chn_fall [get_ports rst_n] $kind]
+  if {$entry ne "" && $source ne ""} {
+    set entry [expr {$entry - $source}]
+  } else {
+    set entry ""
+  }
+  set output [chn_fall [get_pins "$stage_inst/Q"] $kind]
+  set ends [lmap pin $pins {chn_fall $pin $kind}]
+  if {$entry eq "" || $output eq "" || [lsearch -exact $ends ""] >= 0} {
+    append reset_fault "$side: no arrival at a pin of its path. "
+    continue
+  }
+  set net [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$ends] : [tcl::mathfunc::min {*}$ends]}]
+  dict set reset_delays $side [list [expr {$entry + $net - $output}] [llength $pins]]
+}
+set cfg_period [expr {[llength [get_clocks -quiet cfg_clk]] ? [get_property [get_clocks cfg_clk] period] : 0.0}]
+if {$reset_fault ne "" || $cfg_period <= 0.0} {
+  report "reset_assertion" 0 "$reset_fault cfg_clk period $cfg_period"
+} else {
+  lassign [dict get $reset_delays read_data] first read_count
+  lassign [dict get $reset_delays ack_clear] last ack_count
+  report "reset_assertion" [expr {$last - $first < $cfg_period / 2.0}] \
+    [format "rst_n clears the read data after %.3f ns (%d pins, earliest) and the acknowledge synchronizer after %.3f ns (%d pins, latest), %+.3f ns against %.3f" \
+       $first $read_count $last $ack_count [expr {$last - $first}] [expr {$cfg_period / 2.0}]]
+}
+
 puts [format "%d of the items failed." $failures]
 exit [expr {$failures ? 1 : 0}]
