@@ -13,8 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # overflowed by a track, vertical ones until Metal2 came to 0.45 and
 # horizontal ones until Metal3 came to 0.35 and Metal5 to 0.10. The
 # detailed router stays fast on this design, so the spent reserve costs
-# little.
-set_global_routing_layer_adjustment Metal2 0.45
+# little. Every output of the 1,024 coefficient registers leaves the top
+# of their tier for the readback logic packed above it, and there four
+# gcells in a row stood a vertical track over at 0.45 after a small RTL
+# change, so Metal2 keeps 0.40.
+set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
