@@ -455,7 +455,6 @@ module chn_tb;
   bit          request_open = 0;
   logic [7:0]  request_address = '0;
   int          ack_rises = 0;
-  longint      ack_rise_total = 0;
   real         ack_rise_time = 0.0;
   real         request_time = 0.0;
   real         ack_latency_low = 1.0e9;
@@ -472,7 +471,6 @@ module chn_tb;
         fail($sformatf("cfg_ack rose twice for one request to %02x", request_address));
     end
     ack_rises++;
-    ack_rise_total++;
     ack_rise_time = $realtime;
     #0.001;
     ack_rdata = cfg_rdata;
@@ -609,28 +607,44 @@ module chn_tb;
   // ==========================================================================
   logic [31:0] last_rdata = '0;
   bit          last_ack = 0;
-  longint      last_rise_total = 0;
   int          last_port_resets = 0;
+  bit          rdata_loaded = 0;
+  real         rdata_load_time = 0.0;
 
   // Either reset may clear cfg_ack through a synchronizer a few cycles late
   function automatic bit recent_reset();
     return !rst_n || !cfg_rst_n || $realtime - core_reset_fall < 150.0 || $realtime - port_reset_fall < 150.0;
   endfunction
 
+  // cfg_rdata is loaded one cfg_clk cycle before cfg_ack rises and holds
+  // until the next access loads it. A core reset that falls in that cycle
+  // holds the acknowledge back, and the request is served again after it.
   always @(negedge cfg_clk) begin
+    bit port_reset;
+    port_reset = !cfg_rst_n || port_resets != last_port_resets;
     if (port_checks) begin
       if ($isunknown({cfg_ack, cfg_rdata, cfg_irq}))
         fail($sformatf("unknown value on the register port: ack %b rdata %h irq %b", cfg_ack, cfg_rdata, cfg_irq));
       if (!cfg_rst_n && $realtime - port_reset_fall >= 1.0 && (cfg_ack || cfg_rdata != 0 || cfg_irq))
         fail($sformatf("register port reset, but ack %b rdata %08x irq %b", cfg_ack, cfg_rdata, cfg_irq));
-      if (cfg_rdata != last_rdata && ack_rise_total == last_rise_total && port_resets == last_port_resets)
-        fail($sformatf("cfg_rdata changed from %08x to %08x without an acknowledge", last_rdata, cfg_rdata));
+      if (rdata_loaded && !(cfg_ack && !last_ack) && !port_reset && core_reset_fall < rdata_load_time - 10.5)
+        fail($sformatf("cfg_rdata was loaded with %08x, but cfg_ack did not rise one cfg_clk cycle later",
+                       last_rdata));
+      if (cfg_rdata != last_rdata && !(port_reset && cfg_rdata == 0)) begin
+        if (cfg_ack)
+          fail($sformatf("cfg_rdata changed from %08x to %08x at the edge at which cfg_ack %s", last_rdata,
+                         cfg_rdata, last_ack ? "was already 1" : "rose, not one cycle before"));
+        if (!request_open || ack_rises > 0)
+          fail($sformatf("cfg_rdata changed from %08x to %08x with no access waiting for its acknowledge",
+                         last_rdata, cfg_rdata));
+      end
       if (last_ack && !cfg_ack && cfg_req && !recent_reset())
         fail($sformatf("cfg_ack fell while cfg_req was still high, address %02x", request_address));
     end
+    rdata_loaded = cfg_rdata != last_rdata && !port_reset;
+    rdata_load_time = $realtime;
     last_rdata = cfg_rdata;
     last_ack = cfg_ack;
-    last_rise_total = ack_rise_total;
     last_port_resets = port_resets;
   end
 
