@@ -1421,8 +1421,10 @@ module chn_tb;
   // alone, so each request is placed on the cfg_clk edge whose first clk edge
   // after it lies a chosen number of cycles (the offset) after the line's or
   // stray sample's first cycle. The line or sample is held back to suit.
-  // Every such edge lies 1.1 to 1.9 ns after a clk edge, so that the port
-  // crosses into clk at the same offset however many cfg_clk stages it uses.
+  // Each such edge and the three after it lie at least 0.6 ns from a clk
+  // edge, and each of those three has as many clk edges before it as it would
+  // from a request 1.5 ns after a clk edge, so that the port crosses into clk
+  // at the same offset however many cfg_clk stages it uses.
   real    clk_rise_time = -1.0;
   real    clk_rise_period = 0.0;
   longint clk_rise_number = 0;
@@ -1475,8 +1477,8 @@ module chn_tb;
     end
   end
 
-  localparam real REQUEST_PHASE_LOW  = 1.1;
-  localparam real REQUEST_PHASE_HIGH = 1.9;
+  localparam real REQUEST_PHASE  = 1.5;
+  localparam real REQUEST_MARGIN = 0.6;
 
   function automatic real clk_phase(real t);
     real periods = (t - clk_rise_time) / clk_rise_period;
@@ -1484,14 +1486,19 @@ module chn_tb;
   endfunction
 
   // Cycle of the first clk rising edge after time t, or 0 where t or one of
-  // the next three cfg_clk edges is out of phase
+  // the next three cfg_clk edges is out of phase. At the fast grade cfg_clk
+  // is within 0.03% of three clk periods, so a fixed window of phases would
+  // let a timed request wait about 3,300 cycles for its edge.
   function automatic longint clk_edge_after(real t);
     real phase = clk_phase(t);
-    if (phase < REQUEST_PHASE_LOW || phase > REQUEST_PHASE_HIGH)
+    if (phase < REQUEST_MARGIN || phase > clk_rise_period - REQUEST_MARGIN)
       return 0;
     for (int stage = 1; stage <= 3; stage++) begin
-      real later = clk_phase(t + stage * cfg_rise_period);
-      if (later < 0.6 || later > clk_rise_period - 0.6)
+      real later = phase + stage * cfg_rise_period;
+      real reference = REQUEST_PHASE + stage * cfg_rise_period;
+      real later_phase = later - $floor(later / clk_rise_period) * clk_rise_period;
+      if (later_phase < REQUEST_MARGIN || later_phase > clk_rise_period - REQUEST_MARGIN
+          || $floor(later / clk_rise_period) != $floor(reference / clk_rise_period))
         return 0;
     end
     return clk_rise_number + longint'($floor((t - clk_rise_time) / clk_rise_period)) + 1;
