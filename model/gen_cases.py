@@ -304,17 +304,49 @@ def stall(taps):
     return case
 
 
+# Queue hand-over: QUEUE reads timed against starts of line with the
+# compressor idle, then groups in which a start of line meets the compressor
+# taking the next of four waiting lines
+HANDOVER_READS = 96
+HANDOVER_GROUPS = 8
+
+
 def five_lines(taps):
     # Every line carries the same samples and settings, so the expected output
     # does not depend on which line finds the queue full, only on there being one.
     case = Case("five_lines", "Eight identical lines of 1,024 samples at 60% duty for a downlink stall in which "
                 "one line finds the queue full (expected as line 5); the expected output assumes no echo "
-                "buffer drop.", 107, taps, irq_enable=model.OVERFLOW | model.QUEUE_FULL)
+                "buffer drop. Then 96 lines of 256 samples, each started with the compressor idle and held "
+                "for a timed QUEUE read, and eight groups of a 256-sample line, six short lines of 8 samples "
+                "and a 256-sample line, in which the sixth and seventh lines are alike and one of them finds "
+                "the queue full (expected as the seventh).", 107, taps,
+                irq_enable=model.OVERFLOW | model.QUEUE_FULL)
     line = settings_line(1024, 0, 7, 6, 1, 12)
     samples = case.scene.echo(1024, 0, targets=6, strength=(300, 600))
     for _ in range(8):
         case.add(line, samples)
     case.queue_full = {5}
+
+    # The testbench holds each of these lines until every earlier line has
+    # left, so the gaps only keep the input idle while it waits.
+    whole = [case.scene.echo(256, replica_set, targets=2) for replica_set in (0, 1)]
+    for read in range(HANDOVER_READS):
+        replica_set = read // 16 % 2
+        case.add(settings_line(256, replica_set, 8, 4, 4, 12, gap=300, trial=True), whole[replica_set])
+
+    # A group's first line starts with the compressor idle. The six short
+    # lines wait behind it, four of them while it still runs, and the last
+    # line ends the short line that is open. Within a group every line names
+    # the same replica set.
+    short = case.scene.echo(8, 0, targets=1)
+    for group in range(HANDOVER_GROUPS):
+        replica_set = group % 2
+        case.add(settings_line(256, replica_set, 8, 4, 4, 12, gap=0, trial=True), whole[replica_set])
+        for position in range(6):
+            gap = 0 if position < 3 else 1
+            case.add(settings_line(256, replica_set, 8, 4, 4, 12, count=8, gap=gap), short)
+        case.queue_full.add(len(case.lines) - 1)
+        case.add(settings_line(256, replica_set, 8, 4, 4, 12, gap=300), whole[replica_set])
     return case
 
 

@@ -138,6 +138,22 @@ module chn_tb;
   localparam int STRAY_FIRST            = -8;
   localparam int FALL_TIMEOUT           = 4000;
 
+  // Queue hand-over trials. The lines of a group: the first starts with the
+  // compressor idle, four short lines wait behind it, the meeting line's start
+  // is placed on a chosen cycle, the twin line is the meeting line's copy, and
+  // the closing line ends whichever of the two was accepted.
+  localparam int ROLE_NONE     = 0;
+  localparam int ROLE_READ     = 1;
+  localparam int ROLE_FIRST    = 2;
+  localparam int ROLE_WAITING  = 3;
+  localparam int ROLE_MEETING  = 4;
+  localparam int ROLE_TWIN     = 5;
+  localparam int ROLE_CLOSING  = 6;
+  localparam int GROUP_LINES   = 8;
+
+  int handover_lines = 0;
+  int handover_role [$];
+
   bit trial_busy = 0;
   bit probe_busy = 0;
   int pair_trials = 0;
@@ -292,7 +308,9 @@ module chn_tb;
         fail($sformatf("lines.hex line %0d is unconfigured without a core reset", i));
       if (entry.checkpoint)
         checkpoint_count++;
-      if (entry.trial && entry.no_sol)
+      if (entry.trial && run_name == "five_lines")
+        handover_lines++;
+      else if (entry.trial && entry.no_sol)
         stray_trials++;
       else if (entry.trial)
         pair_trials++;
@@ -315,6 +333,8 @@ module chn_tb;
     if ((samples > 0 && sample_mem[samples - 1][24]) || !sample_mem[samples][24])
       fail($sformatf("samples.hex does not hold exactly the %0d samples that lines.hex uses", samples));
 
+    if (handover_lines > 0)
+      plan_handover();
     if (pair_trials > 0 && (pair_trials != SET_FREE_PAIRS || stray_trials == 0 || stray_trials % 2 != 0))
       fail($sformatf("lines.hex has %0d SET_FREE trial lines and %0d stray trials, but the run needs %0d and %s",
                      pair_trials, stray_trials, SET_FREE_PAIRS, "an even number of stray trials"));
@@ -841,9 +861,13 @@ module chn_tb;
     if (total == 0)
       fork_settings(index + 1);
 
-    // A trial line is held until the cycle that its timed request needs
-    if (entry.trial) begin
+    // A trial line is held until the cycle that its timed request needs, and
+    // the later lines of a hand-over group until their turn
+    if (entry.trial)
       start_trial(index, anchor);
+    else if (handover_role.size() > 0 && handover_role[index] >= ROLE_MEETING)
+      hold_handover_line(index, anchor);
+    if (anchor > 0) begin
       forever begin
         @(negedge clk);
         if (cycle + 1 >= anchor)
@@ -1529,6 +1553,10 @@ module chn_tb;
 
   task automatic start_trial(input int index, output longint anchor);
     real raise_at;
+    if (run_name == "five_lines") begin
+      start_handover_trial(index, anchor);
+      return;
+    end
     wait (!trial_busy);
     trial_busy = 1;
     if (lines[index].no_sol) begin
@@ -1873,6 +1901,375 @@ module chn_tb;
     expect_exact(ADDR_STATUS, want & STATUS_MASK, {where, " after writing 1 to SET_FREE"});
     expect_irq(|(want & shadow[ADDR_IRQ_ENABLE] & STATUS_MASK), {where, " after writing 1 to SET_FREE"});
     checkpoints_done++;
+  endtask
+
+  // ==========================================================================
+  // Queue hand-over
+  // ==========================================================================
+  // A line is either waiting or active. QUEUE is read with its request timed,
+  // as for SET_FREE, against a start of line that finds the compressor idle,
+  // at offsets -10 to 5 in six passes. Every offset then lands on one clk
+  // cycle, so the passes must agree. The first offset that sees the line
+  // waiting gives the delay from a request to the cycle that the read
+  // reports, which the groups below use to aim a start of line and a read at
+  // one cycle.
+  localparam int HANDOVER_FIRST   = -10;
+  localparam int HANDOVER_OFFSETS = 16;
+  localparam int HANDOVER_READS   = 96;
+  localparam int HANDOVER_GROUPS  = 8;
+  localparam int HANDOVER_TIMEOUT = 4000;
+
+  int handover_reads = 0;
+  int handover_seen [4] = '{0, 0, 0, 0};
+  int waiting_from [HANDOVER_READS / HANDOVER_OFFSETS];
+  int active_from [HANDOVER_READS / HANDOVER_OFFSETS];
+  int request_delay = 0;
+
+  int     group_count = 0;
+  int     group_first = 0;
+  int     handover_number = 0;
+  longint meeting_cycle = 0;
+  int     meeting_offset = 0;
+  bit     meeting_go = 0;
+  bit     twin_go = 0;
+  logic [31:0] dropped_before = '0;
+
+  // The meeting offset's bracket: the last offset that finds four lines
+  // waiting and the first that finds the next line active
+  int bracket_low = 0;
+  int bracket_high = 0;
+  bit low_probed = 0;
+  bit high_probed = 0;
+  int meetings_dropped = 0;
+  int meetings_accepted = 0;
+
+  task automatic plan_handover();
+    int index = 0;
+    int reads = 0;
+    int groups = 0;
+    handover_role.delete();
+    foreach (lines[i])
+      handover_role.push_back(ROLE_NONE);
+    while (index < lines.size()) begin
+      if (!lines[index].trial) begin
+        index++;
+      end else if (index + GROUP_LINES <= lines.size() && lines[index + 1].count < lines[index + 1].length) begin
+        handover_role[index] = ROLE_FIRST;
+        for (int k = 1; k <= 4; k++)
+          handover_role[index + k] = ROLE_WAITING;
+        handover_role[index + 5] = ROLE_MEETING;
+        handover_role[index + 6] = ROLE_TWIN;
+        handover_role[index + 7] = ROLE_CLOSING;
+        for (int k = 1; k < GROUP_LINES; k++)
+          if (lines[index + k].trial || lines[index + k].replica_set != lines[index].replica_set
+              || (k < 7 && lines[index + k].count >= lines[index + k].length)
+              || (k == 7 && lines[index + k].count != lines[index + k].length))
+            fail($sformatf("lines.hex line %0d does not fit the hand-over group of line %0d", index + k, index));
+        if (lines[index + 6].count != lines[index + 5].count || line_offset[index + 5] + lines[index + 5].count
+            != line_offset[index + 6])
+          fail($sformatf("lines.hex lines %0d and %0d of a hand-over group differ", index + 5, index + 6));
+        groups++;
+        index += GROUP_LINES;
+      end else begin
+        if (groups > 0)
+          fail($sformatf("lines.hex line %0d is a timed QUEUE read after the hand-over groups", index));
+        handover_role[index] = ROLE_READ;
+        reads++;
+        index++;
+      end
+    end
+    if (reads != HANDOVER_READS || groups != HANDOVER_GROUPS)
+      fail($sformatf("lines.hex has %0d timed QUEUE reads and %0d hand-over groups, the run needs %0d and %0d",
+                     reads, groups, HANDOVER_READS, HANDOVER_GROUPS));
+  endtask
+
+  // Lines accepted so far, which is also the next line's number. Waits until
+  // every block of them has arrived, so that the compressor is idle.
+  task automatic wait_idle(int index, output int accepted);
+    logic [31:0] value;
+    longint waited = 0;
+    cfg_read(ADDR_LINES_ACCEPTED, value);
+    accepted = value[15:0];
+    for (int number = 0; number < accepted; number++)
+      while (!sb.line_complete(epoch_group[epoch], number % 256)) begin
+        @(negedge clk);
+        drive_idle();
+        if (++waited > 40000)
+          fail($sformatf("line %0d waits for line %0d, which is still sending", index, number));
+      end
+  endtask
+
+  task automatic start_handover_trial(input int index, output longint anchor);
+    real raise_at;
+    int offset;
+    wait (!trial_busy);
+    trial_busy = 1;
+    wait_idle(index, handover_number);
+    cfg_write(ADDR_STATUS, 1 << STATUS_SET_FREE);
+
+    if (handover_role[index] == ROLE_READ) begin
+      offset = HANDOVER_FIRST + handover_reads % HANDOVER_OFFSETS;
+      plan_request(cycle + 3, offset, raise_at, anchor);
+      fork
+        automatic int read_index = index;
+        automatic int read_number = handover_number;
+        automatic int read_offset = offset;
+        automatic real read_raise = raise_at;
+        automatic longint read_anchor = anchor;
+        handover_read(read_index, read_number, read_offset, read_raise, read_anchor);
+      join_none
+      return;
+    end
+
+    if (handover_reads < HANDOVER_READS)
+      fail("a hand-over group starts before the timed QUEUE reads have ended");
+    cfg_read(ADDR_LINES_DROPPED, dropped_before);
+    group_first = index;
+    meeting_go = 0;
+    twin_go = 0;
+    if (group_count == 0) begin
+      @(negedge clk);
+      drive_idle();
+      anchor = cycle + 2;
+      meeting_cycle = 0;
+      fork
+        automatic int poll_index = index;
+        handover_poll(poll_index, anchor);
+      join_none
+    end else begin
+      meeting_offset = next_meeting();
+      offset = meeting_offset - request_delay;
+      plan_request(cycle + 3, offset, raise_at, anchor);
+      meeting_cycle = anchor + meeting_offset;
+      fork
+        automatic int probe_index = index;
+        automatic int probe_offset = offset;
+        automatic real probe_raise = raise_at;
+        automatic longint probe_anchor = anchor;
+        handover_probe(probe_index, probe_offset, probe_raise, probe_anchor);
+      join_none
+    end
+  endtask
+
+  // A timed QUEUE read around a start of line with the compressor idle
+  task automatic handover_read(int index, int number, int offset, real raise_at, longint anchor);
+    logic [31:0] value;
+    bit abandoned;
+    int pass = handover_reads / HANDOVER_OFFSETS;
+    int seen;
+    port_access(0, ADDR_QUEUE, 0, value, abandoned, raise_at);
+    if (request_cycle - anchor != offset)
+      fail($sformatf("timed QUEUE read taken at offset %0d, planned %0d", request_cycle - anchor, offset));
+    if (value == {16'd0, 8'(number), 8'h09})
+      fail($sformatf("QUEUE reads %08x at offset %0d from the start of line %0d: the line is counted %s",
+                     value, offset, number, "both waiting and active"));
+    seen = value == 0 ? 0 : value == 1 ? 1 : value == {16'd0, 8'(number), 8'h08} ? 2 : 3;
+    if (seen == 3)
+      fail($sformatf("QUEUE reads %08x at offset %0d from the start of line %0d, expected 00000000, 00000001 %s",
+                     value, offset, number, $sformatf("or %08x", {16'd0, 8'(number), 8'h08})));
+    if (offset == HANDOVER_FIRST && seen != 0)
+      fail($sformatf("QUEUE reads %08x at offset %0d, the first of the sweep, from the start of line %0d", value,
+                     offset, number));
+    if (offset == HANDOVER_FIRST) begin
+      waiting_from[pass] = 1000;
+      active_from[pass] = 1000;
+    end
+    if (seen >= 1 && waiting_from[pass] == 1000)
+      waiting_from[pass] = offset;
+    if (seen == 2 && active_from[pass] == 1000)
+      active_from[pass] = offset;
+    if ((seen == 0 && waiting_from[pass] != 1000) || (seen == 1 && active_from[pass] != 1000))
+      fail($sformatf("QUEUE reads %08x at offset %0d from the start of line %0d, after a later state at a %s",
+                     value, offset, number, "smaller offset"));
+    handover_seen[seen]++;
+    sets_busy_kept(number, lines[index].replica_set, "once the compressor has taken");
+    handover_reads++;
+
+    if (handover_reads % HANDOVER_OFFSETS == 0) begin
+      if (waiting_from[pass] == 1000 || active_from[pass] == 1000)
+        fail($sformatf("pass %0d of the timed QUEUE reads never saw the line %s", pass,
+                       waiting_from[pass] == 1000 ? "waiting" : "active"));
+      if (waiting_from[pass] != waiting_from[0] || active_from[pass] != active_from[0])
+        fail($sformatf("pass %0d of the timed QUEUE reads sees the line waiting from offset %0d and active %s",
+                     pass, waiting_from[pass], $sformatf("from %0d, pass 0 from %0d and %0d", active_from[pass],
+                     waiting_from[0], active_from[0])));
+    end
+    if (handover_reads == HANDOVER_READS) begin
+      request_delay = 1 - waiting_from[0];
+      $display("queue hand-over: %0d timed QUEUE reads at offsets %0d to %0d, %0d none, %0d waiting, %0d active",
+               HANDOVER_READS, HANDOVER_FIRST, HANDOVER_FIRST + HANDOVER_OFFSETS - 1, handover_seen[0],
+               handover_seen[1], handover_seen[2]);
+      $display("  the line waits from offset %0d and is active from %0d in every pass, so a read reports %s",
+               waiting_from[0], active_from[0], $sformatf("the cycle %0d after its request", request_delay));
+    end
+    trial_busy = 0;
+  endtask
+
+  // SETS_BUSY names the set of the lines in flight, and its bit has not
+  // fallen since SET_FREE was cleared before the first of them
+  task automatic sets_busy_kept(int number, bit replica_set, string when);
+    logic [31:0] value;
+    cfg_read(ADDR_SETS_BUSY, value);
+    if (value[1:0] != 2'b01 << replica_set)
+      fail($sformatf("SETS_BUSY reads %02x %s line %0d, with only set %0d in flight", value[1:0], when, number,
+                     replica_set));
+    cfg_read(ADDR_STATUS, value);
+    if (value[STATUS_SET_FREE])
+      fail($sformatf("STATUS reads %08x %s line %0d: a bit of SETS_BUSY fell while only set %0d was in flight",
+                     value, when, number, replica_set));
+  endtask
+
+  // The meeting line's outcome against the QUEUE read of its cycle: dropped
+  // only with four lines waiting
+  task automatic judge_meeting(logic [31:0] value, int offset);
+    logic [31:0] dropped;
+    bit was_dropped;
+    int active_line = value[15:8];
+    int waiting = value[2:0];
+    string where = $sformatf("start of line %0d cycles after the start of line %0d", offset, handover_number);
+    wait (line_first[group_first + 5] >= 0);
+    wait (cycle >= line_first[group_first + 5] + 3);
+    cfg_read(ADDR_LINES_DROPPED, dropped);
+    was_dropped = dropped[15:0] != dropped_before[15:0];
+    if (value[3] ? active_line != handover_number && active_line != (handover_number + 1) % 256
+                 || waiting != (handover_number + 4 - active_line + 256) % 256
+                 : value[15:8] != 0 || waiting != 4)
+      fail($sformatf("%s: QUEUE read in its cycle gives %08x, where line %0d was active with 4 waiting or %s %s",
+                     where, value, handover_number, $sformatf("line %0d with 3 waiting,", (handover_number + 1) % 256),
+                     $sformatf("and the start of line was %s", was_dropped ? "dropped" : "accepted")));
+    if (waiting == 4 && !was_dropped)
+      fail($sformatf("%s found 4 lines waiting (QUEUE %08x) but was accepted", where, value));
+    if (waiting < 4 && was_dropped)
+      fail($sformatf("%s found %0d lines waiting (QUEUE %08x) but was dropped, LINES_DROPPED %0d to %0d", where,
+                     waiting, value, dropped_before[15:0], dropped[15:0]));
+    if (waiting == 4)
+      meetings_dropped++;
+    else
+      meetings_accepted++;
+    $display("hand-over group %0d: start of line at offset %0d from line %0d, QUEUE %08x in its cycle, %s",
+             group_count, offset, handover_number, value, was_dropped ? "dropped" : "accepted");
+    twin_go = 1;
+  endtask
+
+  // First group: QUEUE is polled until the second line is active, for a
+  // first bracket of the hand-over, and the meeting line then starts
+  task automatic handover_poll(int index, longint anchor);
+    logic [31:0] value;
+    int state;
+    bracket_low = -1;
+    bracket_high = -1;
+    wait (line_first[index] >= 0);
+    forever begin
+      cfg_read(ADDR_QUEUE, value);
+      state = request_cycle - anchor + request_delay;
+      if (value[3] && value[15:8] == (handover_number + 1) % 256) begin
+        bracket_high = state + 2;
+        break;
+      end
+      if (value[3] && value[15:8] != handover_number)
+        fail($sformatf("QUEUE reads %08x while line %0d runs", value, handover_number));
+      bracket_low = state - 2;
+      if (cycle - anchor > HANDOVER_TIMEOUT)
+        fail($sformatf("line %0d still runs %0d cycles after its start", handover_number, cycle - anchor));
+    end
+    if (bracket_low < 0)
+      fail("QUEUE showed the second line of a hand-over group active at its first read");
+    meeting_go = 1;
+    wait (line_first[index + 5] >= 0);
+    meeting_offset = line_first[index + 5] - anchor;
+    judge_meeting(value, meeting_offset);
+    sets_busy_kept(handover_number, lines[index].replica_set, "after the hand-over from");
+  endtask
+
+  // Later groups: the meeting line's start and a timed QUEUE read aimed at
+  // one cycle, which bisects the bracket
+  function automatic int next_meeting();
+    if (bracket_high - bracket_low > 1)
+      return (bracket_low + bracket_high) / 2;
+    if (!low_probed)
+      return bracket_low;
+    if (!high_probed)
+      return bracket_high;
+    return group_count % 2 ? bracket_low : bracket_high;
+  endfunction
+
+  task automatic handover_probe(int index, int offset, real raise_at, longint anchor);
+    logic [31:0] value;
+    bit abandoned;
+    port_access(0, ADDR_QUEUE, 0, value, abandoned, raise_at);
+    if (request_cycle - anchor != offset)
+      fail($sformatf("timed QUEUE read taken at offset %0d, planned %0d", request_cycle - anchor, offset));
+    judge_meeting(value, meeting_offset);
+    if (value[2:0] == 4) begin
+      if (meeting_offset >= bracket_high) begin
+        bracket_high = meeting_offset + 4;
+        high_probed = 0;
+      end
+      bracket_low = meeting_offset;
+      low_probed = 1;
+    end else begin
+      if (meeting_offset <= bracket_low) begin
+        bracket_low = meeting_offset - 4;
+        low_probed = 0;
+      end
+      bracket_high = meeting_offset;
+      high_probed = 1;
+    end
+    sets_busy_kept(handover_number, lines[index].replica_set, "around the hand-over from");
+  endtask
+
+  // The meeting line starts on its cycle, the twin once the meeting line's
+  // outcome is read, and the closing line once no line waits
+  task automatic hold_handover_line(input int index, output longint anchor);
+    logic [31:0] value;
+    longint waited = 0;
+    case (handover_role[index])
+      ROLE_MEETING: begin
+        while (meeting_cycle == 0 && !meeting_go) begin
+          @(negedge clk);
+          drive_idle();
+        end
+        if (meeting_cycle == 0) begin
+          @(negedge clk);
+          drive_idle();
+          meeting_cycle = cycle + 2;
+        end
+        anchor = meeting_cycle;
+      end
+      ROLE_TWIN: begin
+        while (!twin_go) begin
+          @(negedge clk);
+          drive_idle();
+        end
+        @(negedge clk);
+        drive_idle();
+        anchor = cycle + 2;
+      end
+      default: begin
+        do begin
+          cfg_read(ADDR_QUEUE, value);
+          if (++waited > 200)
+            fail($sformatf("QUEUE still reads %08x in the hand-over group of line %0d", value, handover_number));
+        end while (value[2:0] != 0);
+        @(negedge clk);
+        drive_idle();
+        anchor = cycle + 2;
+        group_count++;
+        if (group_count == HANDOVER_GROUPS)
+          handover_summary();
+        trial_busy = 0;
+      end
+    endcase
+  endtask
+
+  task automatic handover_summary();
+    if (!low_probed || !high_probed || bracket_high - bracket_low != 1)
+      fail($sformatf("%0d hand-over groups left the hand-over between offsets %0d and %0d", HANDOVER_GROUPS,
+                     bracket_low, bracket_high));
+    $display("queue hand-over with four waiting: a start of line at offset %0d finds 4 waiting and is dropped, %s",
+             bracket_low, $sformatf("at %0d the next line is active with 3 waiting and it is accepted", bracket_high));
+    $display("  %0d groups, %0d meeting lines dropped, %0d accepted", HANDOVER_GROUPS, meetings_dropped,
+             meetings_accepted);
   endtask
 
   // ==========================================================================
