@@ -8,7 +8,8 @@
 # The internal checks read state inside the design (the compressor's sample
 # line during a core reset, the clock gate enable once every block has left,
 # the channelizer gate's edges against an ungated copy, the SRAM pins, the
-# register banks and the register port payload), so the sign-off command's
+# timing of the replica store's pins, the register banks and the register
+# port payload), so the sign-off command's
 # bench, which stays at the ports, leaves them out. RTL_FOLDER replaces rtl/
 # for a run on a changed copy of the design.
 
@@ -18,14 +19,17 @@ root=$(cd "$here/../.." && pwd -P)
 work=${CHECK_WORK:-$root/build/checks/internal}
 rtl=${1:-$root/rtl}
 time_limit=600
-# Runs of the project's testbench, and the directed clock gate cases, as
-# TOP:RUN or TOP:RUN:CLK_PERIOD_NS. port_resets runs at both grades' periods
-# for the payload check, whose case only its abandoned requests reach.
+# Runs of the project's testbench, and the directed clock gate and replica
+# reset cases, as TOP:RUN or TOP:RUN:CLK_PERIOD_NS. port_resets runs at both
+# grades' periods for the payload check, whose case only its abandoned
+# requests reach, and replica_resets for the store pin check, whose case
+# needs core resets inside store writes and coefficient loads.
 runs="chn_tb:workload chn_tb:core_reset chn_tb:idle_drain chn_tb:framing chn_gate_cases_tb:gate_cases
-chn_tb:port_resets:6.667 chn_tb:port_resets:7.843"
+chn_tb:port_resets:6.667 chn_tb:port_resets:7.843
+chn_replica_reset_tb:replica_resets:6.667 chn_replica_reset_tb:replica_resets:7.843"
 checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv
-$here/chn_cfg_port_checks.sv"
-checkers_bound=5
+$here/chn_cfg_port_checks.sv $here/chn_store_pin_checks.sv"
+checkers_bound=6
 
 mkdir -p "$work"
 results=$work/results.txt
@@ -84,8 +88,8 @@ for source in $sources; do
 done
 echo "$sources" >> "$files"
 
-# Checks bound into the design, and the directed bench
-for checker in $checkers "$here/chn_gate_cases_tb.sv"; do
+# Checks bound into the design, and the directed benches
+for checker in $checkers "$here/chn_gate_cases_tb.sv" "$here/chn_replica_reset_tb.sv"; do
   [ -r "$checker" ] || missing="$missing $checker"
   echo "$checker" >> "$files"
 done
@@ -121,6 +125,8 @@ for entry in $runs; do
     fail "$label" "$(grep -c '^CHECK BOUND ' "$log") of $checkers_bound bound checkers reported"
   elif [ "$run" = port_resets ] && ! grep -Eq '^CHECK COUNT cfg_port .* moved [1-9]' "$log"; then
     fail "$label" "no port input moved under a raised request level"
+  elif [ "$run" = replica_resets ] && ! grep -Eq '^CHECK COUNT store pins .* during a write [1-9][0-9]*, during a load [1-9]' "$log"; then
+    fail "$label" "no core reset met a replica store write and a coefficient load: $(grep -m1 '^CHECK COUNT store pins' "$log")"
   else
     printf 'PASS %-18s %d s\n' "$label" $((SECONDS - start)) | tee -a "$results"
   fi
