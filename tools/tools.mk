@@ -21,7 +21,8 @@ OPENROAD_EXE   ?= /usr/local/bin/laypnr
 # Simulator
 # -----------------------------------------------------------------------------
 SIM_EXE        ?= poppy
-SIM_CMD         = $(SIM_EXE) sim
+SIM_THREADS    ?= 4
+SIM_CMD         = $(SIM_EXE) sim --threads $(SIM_THREADS)
 SIM_VERILATE    = $(SIM_EXE) verilate
 
 # -----------------------------------------------------------------------------
