@@ -19,7 +19,7 @@ include $(ROOT)/flow/views.mk
 
 .PHONY: all ci cases check-model check-grades bench function coverage early-synth early-place \
         routed-checks equiv-synth equiv-layout check-scan check-fourstate check-slice \
-        check-em docs bench-internal signoff clean power-table power-split port-figures \
+        check-em docs bench-internal check-resetrace signoff clean power-table power-split port-figures \
         check-spares check-spares-bad spare-list check-spare-list layout-pictures
 
 all: place
@@ -162,6 +162,11 @@ port-figures: $(PORT_SESSIONS)
 # Testbench runs with the checks that read state inside the design
 bench-internal:
 	checks/bench/run_internal.sh
+
+# Each reset placed on every cfg_clk edge of a register access, at both
+# grades' clk periods
+check-resetrace:
+	checks/resetrace/run_resetrace.sh
 
 # Every .rst of the repository through docutils, into build/docs
 docs:

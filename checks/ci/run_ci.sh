@@ -38,6 +38,7 @@ function_lane() {
   step documents        make docs
   step function         make function
   step internal-checks  make bench-internal
+  step reset-races      make check-resetrace
 }
 
 layout_lane() {
