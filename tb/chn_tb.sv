@@ -483,6 +483,26 @@ module chn_tb;
   int          port_resets_at_request = 0;
   int          accesses = 0;
 
+  // Access times at the run's own clk period, by kind: register or
+  // REPLICA_DATA, read or write, and for REPLICA_DATA whether a coefficient
+  // load ran during the access, which only the internal build can tell
+  localparam string ACCESS_KIND [6] = '{"register read", "register write", "REPLICA_DATA read",
+                                        "REPLICA_DATA write", "REPLICA_DATA read during a load",
+                                        "REPLICA_DATA write during a load"};
+  real run_period = 0.0;
+  real access_worst [6] = '{6{0.0}};
+  int  access_count [6] = '{6{0}};
+  bit  access_met_load = 0;
+
+  task automatic note_access_time(bit write, logic [7:0] address, real duration);
+    int kind = write + (address != ADDR_REPLICA_DATA ? 0 : access_met_load ? 4 : 2);
+    if (clk_period != run_period)
+      return;
+    access_count[kind]++;
+    if (duration > access_worst[kind])
+      access_worst[kind] = duration;
+  endtask
+
   always @(posedge cfg_ack) begin
     if (port_checks) begin
       if (!request_open)
@@ -527,6 +547,7 @@ module chn_tb;
     port_resets_at_request = port_resets;
     request_open = 1;
     request_time = $realtime;
+    access_met_load = 0;
     cfg_req = 1'b1;
     -> request_raised;
     accesses++;
@@ -551,6 +572,7 @@ module chn_tb;
       ack_latency_low = ack_rise_time - request_time < ack_latency_low ? ack_rise_time - request_time : ack_latency_low;
       ack_latency_high = ack_rise_time - request_time > ack_latency_high ? ack_rise_time - request_time
                          : ack_latency_high;
+      note_access_time(write, address, ack_rise_time - request_time);
     end
 
     if (!abandoned) begin
@@ -2083,6 +2105,7 @@ module chn_tb;
                      value, offset, number, "smaller offset"));
     handover_seen[seen]++;
     sets_busy_kept(number, lines[index].replica_set, "once the compressor has taken");
+    replica_during_line(index, number);
     handover_reads++;
 
     if (handover_reads % HANDOVER_OFFSETS == 0) begin
@@ -2103,6 +2126,27 @@ module chn_tb;
                waiting_from[0], active_from[0], $sformatf("the cycle %0d after its request", request_delay));
     end
     trial_busy = 0;
+  endtask
+
+  // A REPLICA_DATA write and read of a word beyond both sets during the
+  // line, for the access times. On every second line they wait until the
+  // compressor loads the coefficients of its later visits, which come about
+  // 280 cycles after the start of a 256-sample line.
+  localparam logic [7:0] LOAD_MEETING_WORD  = 8'hF0;
+  localparam int         LOAD_MEETING_DELAY = 280;
+
+  task automatic replica_during_line(int index, int number);
+    logic [31:0] value;
+    logic [31:0] written = 32'h5A00_0000 | number;
+    if (number % 2)
+      wait (cycle >= line_first[index] + LOAD_MEETING_DELAY);
+    cfg_write(ADDR_REPLICA_ADDR, LOAD_MEETING_WORD);
+    cfg_write(ADDR_REPLICA_DATA, written);
+    cfg_write(ADDR_REPLICA_ADDR, LOAD_MEETING_WORD);
+    cfg_read(ADDR_REPLICA_DATA, value);
+    if (value != written)
+      fail($sformatf("replica word %02x reads %08x during line %0d, written %08x", LOAD_MEETING_WORD, value, number,
+                     written));
   endtask
 
   // SETS_BUSY names the set of the lines in flight, and its bit has not
@@ -2431,6 +2475,11 @@ module chn_tb;
           fail($sformatf("compressor sample line tap %0d holds I %h Q %h during a core reset", tap,
                          dut.u_compressor.u_datapath.line_i[tap], dut.u_compressor.u_datapath.line_q[tap]));
 
+  // A coefficient load during a register access
+  always @(posedge clk)
+    if (request_open && dut.u_replica.load_busy === 1'b1)
+      access_met_load = 1;
+
   task automatic expect_gates_closed();
     if (dut.gate_enable !== 1'b0)
       fail($sformatf("clock gate enable is %b with every block out", dut.gate_enable));
@@ -2442,6 +2491,12 @@ module chn_tb;
   // ==========================================================================
   task automatic report_figures();
     $display("FIGURE cycles %0d", cycle);
+    foreach (access_count[kind])
+      if (access_count[kind] > 0)
+        $display("register port access at clk %.3f ns, %s: worst %.1f ns from cfg_req to cfg_ack, %.1f %s",
+                 run_period, ACCESS_KIND[kind], access_worst[kind], access_worst[kind] / cfg_rise_period,
+                 $sformatf("cfg_clk and %.1f clk cycles, %0d accesses", access_worst[kind] / run_period,
+                           access_count[kind]));
     case (run_name)
       "workload": begin
         int windows = 0;
@@ -2522,6 +2577,7 @@ module chn_tb;
     end
     load_case();
     setup_run();
+    run_period = clk_period;
     reset_both();
 
     cfg_read(ADDR_ID, id_value);

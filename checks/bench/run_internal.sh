@@ -23,10 +23,13 @@ time_limit=600
 # reset cases, as TOP:RUN or TOP:RUN:CLK_PERIOD_NS. port_resets runs at both
 # grades' periods for the payload check, whose case only its abandoned
 # requests reach, and replica_resets for the store pin check, whose case
-# needs core resets inside store writes and coefficient loads.
+# needs core resets inside store writes and coefficient loads. five_lines
+# runs at both periods for the register port's access times, which this
+# build splits by whether a coefficient load ran during the access.
 runs="chn_tb:workload chn_tb:core_reset chn_tb:idle_drain chn_tb:framing chn_gate_cases_tb:gate_cases
 chn_tb:port_resets:6.667 chn_tb:port_resets:7.843
-chn_replica_reset_tb:replica_resets:6.667 chn_replica_reset_tb:replica_resets:7.843"
+chn_replica_reset_tb:replica_resets:6.667 chn_replica_reset_tb:replica_resets:7.843
+chn_tb:five_lines:6.667 chn_tb:five_lines:7.843"
 checkers="$here/chn_channelizer_gate_checks.sv $here/chn_sram_access_checks.sv $here/chn_regs_gate_checks.sv
 $here/chn_cfg_port_checks.sv $here/chn_store_pin_checks.sv"
 checkers_bound=6
