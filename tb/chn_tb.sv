@@ -2164,7 +2164,9 @@ module chn_tb;
   endtask
 
   // The meeting line's outcome against the QUEUE read of its cycle: dropped
-  // only with four lines waiting
+  // with four lines waiting behind the active line, accepted with three. In
+  // the cycle in which the compressor takes the next line, with none active
+  // and four waiting, either outcome is allowed.
   task automatic judge_meeting(logic [31:0] value, int offset);
     logic [31:0] dropped;
     bit was_dropped;
@@ -2178,10 +2180,11 @@ module chn_tb;
     if (value[3] ? active_line != handover_number && active_line != (handover_number + 1) % 256
                  || waiting != (handover_number + 4 - active_line + 256) % 256
                  : value[15:8] != 0 || waiting != 4)
-      fail($sformatf("%s: QUEUE read in its cycle gives %08x, where line %0d was active with 4 waiting or %s %s",
-                     where, value, handover_number, $sformatf("line %0d with 3 waiting,", (handover_number + 1) % 256),
-                     $sformatf("and the start of line was %s", was_dropped ? "dropped" : "accepted")));
-    if (waiting == 4 && !was_dropped)
+      fail($sformatf("%s: QUEUE read in its cycle gives %08x, where line %0d active with 4 waiting, %s %s",
+                     where, value, handover_number, $sformatf("none active with 4 or line %0d active with 3 fit,",
+                     (handover_number + 1) % 256), $sformatf("and the start of line was %s",
+                     was_dropped ? "dropped" : "accepted")));
+    if (waiting == 4 && value[3] && !was_dropped)
       fail($sformatf("%s found 4 lines waiting (QUEUE %08x) but was accepted", where, value));
     if (waiting < 4 && was_dropped)
       fail($sformatf("%s found %0d lines waiting (QUEUE %08x) but was dropped, LINES_DROPPED %0d to %0d", where,
