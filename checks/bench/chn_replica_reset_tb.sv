@@ -117,9 +117,10 @@ module chn_replica_reset_tb;
            && dut.u_replica.op_1.load === 1'b1;
   endfunction
 
+  // The interface asks for rst_n low for at least 40 ns
   task automatic pulse_reset();
     rst_n = 1'b0;
-    repeat (3) @(negedge clk);
+    #45.0;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
   endtask
