@@ -100,16 +100,21 @@ module chn_cfg_port (
   // and one that lands on the acknowledging edge finds the read data loaded
   // whole an edge before. The clk-side read data is cleared by the same reset,
   // so its clear has a whole cfg_clk period to be followed by the clear of the
-  // acknowledge synchronizer.
+  // acknowledge synchronizer. The acknowledge states are left on a registered
+  // copy of the acknowledge, so that a core reset clearing the synchronizer at
+  // that edge cannot move the two state bits apart into the request state.
   logic read_loaded;
+  logic ack_low;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
       port_state  <= PORT_IDLE;
       cfg_rdata   <= '0;
       read_loaded <= 1'b0;
+      ack_low     <= 1'b0;
     end else begin
       read_loaded <= complete;
+      ack_low     <= !ack_sync;
       case (port_state)
         PORT_IDLE: begin
           if (accept) begin
@@ -126,11 +131,11 @@ module chn_cfg_port (
         end
         PORT_ACKNOWLEDGE: begin
           if (!request_in) begin
-            port_state <= ack_sync ? PORT_RELEASE : PORT_IDLE;
+            port_state <= ack_low ? PORT_IDLE : PORT_RELEASE;
           end
         end
         default: begin
-          if (!ack_sync) begin
+          if (ack_low) begin
             port_state <= PORT_IDLE;
           end
         end

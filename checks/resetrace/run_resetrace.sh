@@ -13,7 +13,7 @@ here=$(cd "$(dirname "$0")" && pwd -P)
 root=$(cd "$here/../.." && pwd -P)
 work=${CHECK_WORK:-$root/build/checks/resetrace}
 rtl=${1:-$root/rtl}
-periods=${RESETRACE_PERIODS:-6.667 7.843}
+periods=${RESETRACE_PERIODS:-6.667 7.843 13.334 23.529}
 jobs=4
 time_limit=120
 
