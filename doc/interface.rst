@@ -242,11 +242,13 @@ The register port uses a four-phase level handshake on ``cfg_clk``.
    ``cfg_ack`` is 0.
 
 ``cfg_rdata`` is loaded one ``cfg_clk`` cycle before each rising edge of
-``cfg_ack`` (with 0 for a write) and holds until the next access loads it. A request is accepted only while the port and
-the core are both out of reset. A request that arrives while ``cfg_ack`` is
-still 1 from the previous access waits until ``cfg_ack`` has fallen. An access
-takes about 7 ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``, and a read of
-``REPLICA_DATA`` a few ``clk`` cycles more.
+``cfg_ack`` (with 0 for a write) and holds until the next access loads it. A
+request is accepted only while the port and the core are both out of reset. A
+request that arrives while ``cfg_ack`` is still 1 from the previous access
+waits until ``cfg_ack`` has fallen. An access takes at most 8 ``cfg_clk``
+cycles and 8 ``clk`` cycles from ``cfg_req`` to ``cfg_ack``, and an access to
+``REPLICA_DATA``, read or write, up to ``TAPS``/2 + 6 ``clk`` cycles more,
+because it can wait for a coefficient load.
 
 6.2 Requests that meet on one resource
 --------------------------------------
