@@ -253,6 +253,11 @@ release 3.0 therefore keeps its ``cfg_clk`` balance. On release 3.0's
 placement without the replica store's read lead, the scripted tree gives a
 reference of 0.814 ns at the slow corner and 0.428 ns at the fast corner
 (run clock-05, slack group only), against release 3.0's 0.810 and 0.420 ns.
+In release 3.2 the register port's flip-flops stand 3.3 mm of spine from the
+pin. With the spine's 750 um stages on plain wire they arrived 0.059 ns late
+at the slow corner, and with 1,100 um stages 0.057 ns late at the fast
+corner, so the spine now runs 1,100 um stages on double-width Metal4 and
+Metal5 (0.743 and 0.371 ns, run layout-11).
 
 The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path``
 on the clock pins, with the late derate on the maximum and the early derate

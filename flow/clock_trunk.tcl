@@ -161,24 +161,30 @@ foreach item $taps {
 # Register port clock
 # -----------------------------------------------------------------------------
 # Placement puts the register port's flip-flops beside the register file, in
-# the middle band about 3 mm of wire from the cfg_clk port. Left to the tree
+# the middle band about 3.2 mm of wire from the cfg_clk port. Left to the tree
 # builder, that wire got repeaters of the builder's own choice, and the
 # insertion moved with them (1.018 ns in release 2.0, 0.751 ns in release
 # 3.0, slow corner, routed). The tree is therefore built here and held at
-# release 3.0's insertion. Sinks within register_reach of each other form a
-# group, and each group gets its own tree of inverters at the centres of
-# their loads. A spine of repeaters at most register_pitch apart carries the
-# clock from an entry inverter beside the port to each group, and delay
-# cells and buffers ahead of the group's root bring the mean arrival of its
-# sinks to register_insertion, the clock report's slow-corner mean after
-# routing. The placement estimate reads a long spine later than the routing
-# does, by register_excess ns a millimetre (run clock-04), so each group
-# aims that much later on the estimate.
+# release 3.0's insertion at both corners. Sinks within register_reach of
+# each other form a group, and each group gets its own tree of inverters at
+# the centres of their loads. A spine of repeaters at most register_pitch
+# apart, on double-width Metal4 and Metal5, carries the clock from an entry
+# inverter beside the port to each group, and delay cells and buffers ahead
+# of the group's root bring the mean arrival of its sinks to
+# register_insertion, the clock report's slow-corner mean after routing. At
+# the slow corner the spine's inverters set its delay, and at the fast corner
+# its wire, so long stages on wide wire keep the two corners' insertions in
+# release 3.0's ratio: with 750 um stages on plain wire a group 3.3 mm out
+# arrived 0.059 ns late at the slow corner, and with 1,100 um stages on plain
+# wire 0.057 ns late at the fast corner. The placement estimate sees neither
+# the wide wire nor the routing's layers, and reads the spine later than the
+# routing does, by register_excess ns a millimetre, so each group aims that
+# much later on the estimate.
 set register_clock     cfg_clk
 set register_insertion 0.751
-set register_excess    0.036
+set register_excess    0.050
 set register_reach     250.0
-set register_pitch     750.0
+set register_pitch     1100.0
 set register_fanout    8
 set register_leaf      sg13g2_inv_8
 set register_node      sg13g2_inv_16
@@ -295,6 +301,7 @@ set entry_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2.0, [$core y
 set entry_net [chn_place_buffer $register_node register_clock_entry $entry_x $entry_y $register_net]
 
 set_propagated_clock [get_clocks $register_clock]
+set spine_nets {}
 set index 0
 foreach group $groups {
   set prefix register_clock_$index
@@ -335,6 +342,7 @@ foreach group $groups {
     incr repeaters
   }
   set net $entry_net
+  lappend spine_nets $entry_net
   for {set step 1} {$step <= $repeaters} {incr step} {
     set along [expr {$length * $step / ($repeaters + 1.0)}]
     set rise [expr {abs($root_y - $entry_y)}]
@@ -346,6 +354,7 @@ foreach group $groups {
       set y $root_y
     }
     set net [chn_place_buffer $register_node ${prefix}_repeater_$step {*}[chn_clear_of_macros $x $y] $net]
+    lappend spine_nets $net
   }
   $root_input disconnect
   $root_input connect $net
@@ -390,6 +399,10 @@ foreach group $groups {
     mean arrival %.3f ns on the estimate against %.3f ns." $prefix [llength $group] $root_x $root_y $length \
     $repeaters $pads [chn_mean_arrival $pins] $target]
   incr index
+}
+create_ndr -name register_spine -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net [lsort -unique $spine_nets] {
+  assign_ndr -ndr register_spine -net [$net getName]
 }
 foreach inst [$block getInsts] {
   if {[string match register_clock_* [$inst getName]]} {
