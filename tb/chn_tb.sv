@@ -64,6 +64,8 @@ module chn_tb;
   // Clocks
   // ==========================================================================
   real    clk_period = 7.843;
+  real    clk_applied = 0.0;
+  real    clk_applied_from = 0.0;
   longint cycle      = 0;
 
   // A new clk_period takes effect from the next low phase, so every cycle is
@@ -73,6 +75,10 @@ module chn_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 7.843;
     forever begin
+      if (clk_period != clk_applied) begin
+        clk_applied = clk_period;
+        clk_applied_from = $realtime;
+      end
       high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
       #(clk_period - high) clk = 1'b1;
       #(high) clk = 1'b0;
@@ -84,11 +90,15 @@ module chn_tb;
 
   // The high phase is 7 ps longer than the low phase, so that the phase of
   // cfg_clk against clk keeps drifting whatever period clk is given.
+  localparam real CFG_CLK_LOW    = 10.0;
+  localparam real CFG_CLK_HIGH   = 10.007;
+  localparam real CFG_CLK_PERIOD = CFG_CLK_LOW + CFG_CLK_HIGH;
+
   initial begin
     #3.3;
     forever begin
-      #10.0 cfg_clk = 1'b1;
-      #10.007 cfg_clk = 1'b0;
+      #(CFG_CLK_LOW) cfg_clk = 1'b1;
+      #(CFG_CLK_HIGH) cfg_clk = 1'b0;
     end
   end
 
@@ -391,6 +401,8 @@ module chn_tb;
   real    port_reset_fall = -1.0;
   int     core_resets = 0;
   int     port_resets = 0;
+  bit     core_reset_held = 0;
+  bit     port_reset_held = 0;
   bit     sink_reset = 0;
   int     epoch = 0;
 
@@ -403,6 +415,7 @@ module chn_tb;
   always @(negedge rst_n) begin
     core_reset_fall = $realtime;
     core_resets++;
+    core_reset_held = 1;
     sink_reset = 1;
     shadow_reset();
   end
@@ -410,7 +423,37 @@ module chn_tb;
   always @(negedge cfg_rst_n) begin
     port_reset_fall = $realtime;
     port_resets++;
+    port_reset_held = 1;
   end
+
+  // The core reset is held until its synchronizers in clk and cfg_clk have
+  // both released it, the register port reset until its own has, at the
+  // second rising edge after the pin rises (Interface Specification,
+  // sections 8.1 and 8.2). A later fall keeps it held.
+  task automatic release_core_reset(int fall_count);
+    fork
+      repeat (2) @(posedge clk);
+      repeat (2) @(posedge cfg_clk);
+    join
+    if (core_resets == fall_count && rst_n)
+      core_reset_held = 0;
+  endtask
+
+  task automatic release_port_reset(int fall_count);
+    repeat (2) @(posedge cfg_clk);
+    if (port_resets == fall_count && cfg_rst_n)
+      port_reset_held = 0;
+  endtask
+
+  always @(posedge rst_n)
+    fork
+      release_core_reset(core_resets);
+    join_none
+
+  always @(posedge cfg_rst_n)
+    fork
+      release_port_reset(port_resets);
+    join_none
 
   function automatic bit in_core_reset();
     return !rst_n && $realtime - core_reset_fall >= 1.0;
@@ -483,24 +526,82 @@ module chn_tb;
   int          port_resets_at_request = 0;
   int          accesses = 0;
 
-  // Access times at the run's own clk period, by kind: register or
+  // Access times by clk period in force and by kind: register or
   // REPLICA_DATA, read or write, and for REPLICA_DATA whether a coefficient
   // load ran during the access, which only the internal build can tell
   localparam string ACCESS_KIND [6] = '{"register read", "register write", "REPLICA_DATA read",
                                         "REPLICA_DATA write", "REPLICA_DATA read during a load",
                                         "REPLICA_DATA write during a load"};
-  real run_period = 0.0;
-  real access_worst [6] = '{6{0.0}};
-  int  access_count [6] = '{6{0}};
+  localparam int    ACCESS_PERIODS = 8;
+
+  real access_period [$];
+  real access_worst [ACCESS_PERIODS][6];
+  int  access_count [ACCESS_PERIODS][6];
   bit  access_met_load = 0;
 
-  task automatic note_access_time(bit write, logic [7:0] address, real duration);
+  // Accesses left out of the bound check, by what overlapped them
+  int  skipped_reset = 0;
+  int  skipped_period = 0;
+  int  skipped_abandoned = 0;
+
+  // Open access
+  bit  reset_at_request = 0;
+  int  resets_at_request = 0;
+  int  resets_at_ack = 0;
+  real clk_at_ack = 0.0;
+  real clk_from_at_ack = 0.0;
+  real abandoned_until = -1.0;
+
+  // Interface Specification, section 6.1
+  function automatic real access_bound(bit replica, real period);
+    real bound = 8.0 * CFG_CLK_PERIOD + 8.0 * period;
+    if (replica)
+      bound += (taps / 2 + 6) * period;
+    return bound;
+  endfunction
+
+  // Every access whose time no reset, clk period change or abandoned access
+  // can have stretched must keep the bound. An abandoned access is
+  // acknowledged inside the block within its own bound, and its acknowledge
+  // falls within another, so only the first access raised in that time can
+  // wait for it.
+  task automatic check_access_time(bit write, logic [7:0] address);
+    real duration = ack_rise_time - request_time;
+    real bound = access_bound(address == ADDR_REPLICA_DATA, clk_at_ack);
     int kind = write + (address != ADDR_REPLICA_DATA ? 0 : access_met_load ? 4 : 2);
-    if (clk_period != run_period)
+    int slot = -1;
+
+    if (reset_at_request || resets_at_ack != resets_at_request) begin
+      skipped_reset++;
       return;
-    access_count[kind]++;
-    if (duration > access_worst[kind])
-      access_worst[kind] = duration;
+    end
+    if (clk_from_at_ack > request_time) begin
+      skipped_period++;
+      return;
+    end
+    if (request_time < abandoned_until) begin
+      skipped_abandoned++;
+      return;
+    end
+
+    if (duration > bound)
+      fail($sformatf("%s of %02x took %.3f ns from cfg_req to cfg_ack, over its bound of %.3f ns at clk %.3f ns",
+                     write ? "write" : "read", address, duration, bound, clk_at_ack));
+    ack_latency_low = duration < ack_latency_low ? duration : ack_latency_low;
+    ack_latency_high = duration > ack_latency_high ? duration : ack_latency_high;
+
+    foreach (access_period[p])
+      if (access_period[p] == clk_at_ack)
+        slot = p;
+    if (slot < 0) begin
+      if (access_period.size() == ACCESS_PERIODS)
+        fail($sformatf("register port accesses at more than %0d clk periods", ACCESS_PERIODS));
+      slot = access_period.size();
+      access_period.push_back(clk_at_ack);
+    end
+    access_count[slot][kind]++;
+    if (duration > access_worst[slot][kind])
+      access_worst[slot][kind] = duration;
   endtask
 
   always @(posedge cfg_ack) begin
@@ -512,6 +613,9 @@ module chn_tb;
     end
     ack_rises++;
     ack_rise_time = $realtime;
+    resets_at_ack = core_resets + port_resets;
+    clk_at_ack = clk_applied;
+    clk_from_at_ack = clk_applied_from;
     #0.001;
     ack_rdata = cfg_rdata;
   end
@@ -547,6 +651,8 @@ module chn_tb;
     port_resets_at_request = port_resets;
     request_open = 1;
     request_time = $realtime;
+    reset_at_request = core_reset_held || port_reset_held;
+    resets_at_request = core_resets + port_resets;
     access_met_load = 0;
     cfg_req = 1'b1;
     -> request_raised;
@@ -568,11 +674,12 @@ module chn_tb;
     end
     rdata = ack_rdata;
     cfg_req = 1'b0;
-    if (!abandoned && core_reset_fall < request_time && port_reset_fall < request_time) begin
-      ack_latency_low = ack_rise_time - request_time < ack_latency_low ? ack_rise_time - request_time : ack_latency_low;
-      ack_latency_high = ack_rise_time - request_time > ack_latency_high ? ack_rise_time - request_time
-                         : ack_latency_high;
-      note_access_time(write, address, ack_rise_time - request_time);
+    if (abandoned) begin
+      real wait_end = request_time + 2.0 * access_bound(address == ADDR_REPLICA_DATA, clk_applied);
+      abandoned_until = wait_end > abandoned_until ? wait_end : abandoned_until;
+    end else begin
+      check_access_time(write, address);
+      abandoned_until = -1.0;
     end
 
     if (!abandoned) begin
@@ -2494,12 +2601,17 @@ module chn_tb;
   // ==========================================================================
   task automatic report_figures();
     $display("FIGURE cycles %0d", cycle);
-    foreach (access_count[kind])
-      if (access_count[kind] > 0)
-        $display("register port access at clk %.3f ns, %s: worst %.1f ns from cfg_req to cfg_ack, %.1f %s",
-                 run_period, ACCESS_KIND[kind], access_worst[kind], access_worst[kind] / cfg_rise_period,
-                 $sformatf("cfg_clk and %.1f clk cycles, %0d accesses", access_worst[kind] / run_period,
-                           access_count[kind]));
+    foreach (access_period[p])
+      for (int kind = 0; kind < 6; kind++)
+        if (access_count[p][kind] > 0)
+          $display("register port access at clk %.3f ns, %s: worst %.1f ns from cfg_req to cfg_ack, %s",
+                   access_period[p], ACCESS_KIND[kind], access_worst[p][kind],
+                   $sformatf("%.1f cfg_clk and %.1f clk cycles, bound %.1f ns, %0d accesses",
+                             access_worst[p][kind] / CFG_CLK_PERIOD, access_worst[p][kind] / access_period[p],
+                             access_bound(kind >= 2, access_period[p]), access_count[p][kind]));
+    $display("register port accesses left out of the bound check: %0d with a reset, %0d %s %0d %s",
+             skipped_reset, skipped_period, "across a clk period change and", skipped_abandoned,
+             "behind an abandoned access");
     case (run_name)
       "workload": begin
         int windows = 0;
@@ -2580,7 +2692,6 @@ module chn_tb;
     end
     load_case();
     setup_run();
-    run_period = clk_period;
     reset_both();
 
     cfg_read(ADDR_ID, id_value);
