@@ -164,7 +164,7 @@ bench-internal:
 	checks/bench/run_internal.sh
 
 # Each reset placed on every cfg_clk edge of a register access, at both
-# grades' clk periods
+# grades' clk periods and two slower ones
 check-resetrace:
 	checks/resetrace/run_resetrace.sh
 
