@@ -58,7 +58,7 @@ The serious findings are listed below.
    * - R6
      - A core reset between the ``clk`` side's acknowledge and its capture in ``cfg_clk`` passed the acknowledge on with cleared read data, and a request still high was served twice.
      - serious
-     - A third reset synchronizer brings ``rst_n`` into ``cfg_clk``, clears the acknowledge path and blocks the ``cfg_rdata`` load. The ``cfg_clk`` side drops its internal request as soon as the acknowledge arrives.
+     - A third reset synchronizer brings ``rst_n`` into ``cfg_clk`` and clears the acknowledge path, and ``cfg_ack`` rises one edge after ``cfg_rdata`` loads, only if the acknowledge is still up. The ``cfg_clk`` side drops its internal request as soon as the acknowledge arrives.
      - ``port_resets``
    * - R7
      - A 450 um west region and five two-ports left 153 um of a 4,030 um core for five gaps, and about 21 um of south edge for about 100 pins.
@@ -83,7 +83,7 @@ The serious findings are listed below.
    * - C4
      - A register port reset during a write cleared the payload registers bit by bit while the core captured them, so a corrupted write could reach another register.
      - serious
-     - Only the request and acknowledge flip-flops have a reset. The payload registers load only when a request is accepted.
+     - Only the request and acknowledge flip-flops have a reset. The payload registers load when a request is accepted and again until the request level has risen, and the level rises one edge after the payload loads.
      - ``port_resets``
 
 1.2 Minor findings

@@ -964,8 +964,10 @@ failing test, and the outline stays as given here. Register version 0x02
 (release 1.1) was such a change, made as an ECO on release 1.0's layout from
 a patch kept beside the released RTL. Release 2.0 takes version 0x02 into
 ``rtl/`` and is laid out again on the same outline, with every signal pin
-fixed at its release 1.0 place. The flow settings fix the
-die at 0 0 3757.92 1243.62 and the core at 9.60 11.34 3748.32 1232.28 um,
+fixed at its release 1.0 place. Release 3.2 mends four faults of release
+3.1's RTL, each shown by a test that fails on that RTL (Hintonia-CHN
+Verification, section 3.7), and is laid out again on the same outline. The
+flow settings fix the die at 0 0 3757.92 1243.62 and the core at 9.60 11.34 3748.32 1232.28 um,
 and the specification's limits hold the die area between 4,670,000 and
 4,677,000 um2. The derivation from the netlist's cell area is kept as a
 report of the floorplan step, which the floorplan check compares with the
