@@ -629,7 +629,7 @@ The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
 layout, the sign-off configuration and its grades, the folders of the
 sign-off command's own runs of its parasitics and timing checks on that
 layout, one for each grade, and the folder of the views. The current sources
-build release 3.0, the default. Earlier releases are built from their own
+build release 3.2, the default. Earlier releases are built from their own
 commits, as listed below.
 
 ======= ======= ======== ========================= ================================== ===================
@@ -640,7 +640,9 @@ Release Commit  Layout   Sign-off configuration    Timing checks                
 2.0     cc21525 ``eco``  ``signoff/chn.toml``      ``build/signoff/views-2.0``        ``build/views/2.0``
 3.0     b079a6c ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.0-GRADE``  ``build/views/3.0``
                          each grade
-3.1     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.1-GRADE``  ``build/views/3.1``
+3.1     e117ab3 ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.1-GRADE``  ``build/views/3.1``
+                         each grade
+3.2     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.2-GRADE``  ``build/views/3.2``
                          each grade
 ======= ======= ======== ========================= ================================== ===================
 
@@ -960,6 +962,22 @@ will change before the release. A second ``make views`` at commit 1cf917a, on
 release 3.1's layout (routed DEF bbd3fdc125636eab), passed all 24 items,
 with every SDC within 0.86 ps of sign-off and every model within 0.05 ps of
 the flat block. The planted faults were not run again on that layout.
+
+Release 3.2's views were written by ``make views`` at commit 79dc084 on
+release 3.2's layout (routed DEF 5e3c3cd935de6a4b) and checked against runs
+views-3.2-standard and views-3.2-fast, which passed their parasitics and
+slack checks. The views check passed 22 of its 24 items, every SDC within
+0.70 ps of sign-off and every model within 0.05 ps of the flat block. It
+failed both parasitics items, whose figures outside their tolerance (ten at
+the slow corner, five at the fast corner) all belong to five of the
+``cfg_clk`` spine nets that carry the double-width rule. There the views' extraction
+gives 16 to 22% more capacitance and, at the slow corner, 20 to 31% less
+resistance than the sign-off command's SPEF, whose resistance for these
+nets is that of default-width wire of their length (1,328.7 ohm for the
+1,465 um entry net, against 1,403.6 ohm for a default-width net of
+1,458 um). The handed SPEF therefore follows the rule's width, and the
+timing models' ``cfg_clk`` insertion comes from it. The planted faults were
+not run again on this layout.
 
 Each model is written in a session with only its own corner loaded (section
 7.2). In these views the clock-to-output of ``dl_valid`` at a 0.1 ns clock

@@ -55,7 +55,7 @@ signoff-13  e117ab3 3.1, record      +1.244    0         +0.088    0        0   
 layout-09   c1c5374 route gate fails +0.081    0         --        4        --    4.67 mm2 die    layout-09.rst
 layout-10   6ba46fd routing and ECO  +0.092    0         +0.130    0        --    4.67 mm2 die    layout-09.rst
 layout-11   03a4de6 routing and ECO  +0.092    0         +0.129    0        --    4.67 mm2 die    layout-09.rst
-signoff-14  0528985 release 3.2      +0.092    0         +0.087    0        DRCX  4.67 mm2 die    signoff-14.rst
+signoff-14  0528985 release 3.2      +0.092    0         +0.087    0        0     4.67 mm2 die    signoff-14.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place

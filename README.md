@@ -8,26 +8,37 @@ block-adaptive quantizer codes 32-sample blocks at 2 to 6 bits onto a 32-bit
 valid/ready downlink stream. The block is one flat macro, `chn_top`, in IHP
 SG13G2, with about 107,000 cells, 2,048 spare cells and ten SRAMs.
 
-![Floorplan of release 3.1 with its spare cells](runs/layout.png)
+![Floorplan of release 3.2 with its spare cells](runs/layout.png)
 
-The picture shows release 3.1's routed layout (commit e117ab3, DEF checksum
-bbd3fdc125636eab) without its routing. The ten SRAMs lie in two rows and the
+The picture shows release 3.2's routed layout (commit 0528985, DEF checksum
+5e3c3cd935de6a4b) without its routing. The ten SRAMs lie in two rows and the
 standard cells are coloured by unit, with the slice-placed registers in black
 and the 85 spare clusters in red. Synthesis names only the registers after
 their unit, so every other gate takes the unit of most of its nets. The
 routing over it is shown in [runs/layout-routed.png](runs/layout-routed.png).
 
-Release 3.1 is a new base layer of release 3.0 with the same function,
-outline, pins and both speed grades, the standard grade at the
-specification's 127.5 MHz and a fast grade at 150 MHz (6.667 ns). It adds
-85 clusters of spare cells, so that a later functional fix can be made in
-the metal layers alone (Design Specification, section 10.4; Integration
-Notes, section 8). The layout is made at the fast grade's period, and
-sign-off runs `signoff/chn.toml` with `-D grade=standard` or
-`-D grade=fast` (configurations chn-standard and chn-fast). The two-port
-SRAM read (7.00 ns with the derate) does not fit 6.667 ns from a common
-clock edge, so each two-port's capture registers are clocked 1.0 ns after
-the SRAM (Design Specification, section 8; run clock-03).
+Release 3.2 is release 3.1 with four RTL mends and a new layout of the same
+outline, pins, SRAM places, slices and spare clusters, at both speed grades:
+the standard grade at the specification's 127.5 MHz and a fast grade at
+150 MHz (6.667 ns). The queue now lets go of a line at the edge at which the
+compressor takes it, so QUEUE never counts a line both waiting and active
+and a start of line behind a line just taken is accepted. The replica
+store's pins change only at `clk` edges during a core reset, so a reset
+during a write leaves the store whole. The register port raises its
+internal request one `cfg_clk` edge after it loads the request, raises
+`cfg_ack` one edge after it loads `cfg_rdata`, and leaves its acknowledge
+states on a registered copy of the acknowledge, so a reset on any of its
+edges gives a whole access or none. An access now takes up to two `cfg_clk`
+cycles more, within 8 `cfg_clk` and 8 `clk` cycles (Interface
+Specification, section 6.1). Release 3.1 added the spare clusters, so that a
+later functional fix can be made in the metal layers alone (Design
+Specification, section 10.4; Integration Notes, section 8). The layout is
+made at the fast grade's period, and sign-off runs `signoff/chn.toml` with
+`-D grade=standard` or `-D grade=fast` (configurations chn-standard and
+chn-fast). The two-port SRAM read (7.00 ns with the derate) does not fit
+6.667 ns from a common clock edge, so each two-port's capture registers are
+clocked 1.0 ns after the SRAM (Design Specification, section 8; run
+clock-03).
 
 ## 1 Releases
 
@@ -36,21 +47,23 @@ checksum is the first 16 digits of the SHA-256 of the routed DEF.
 
 | Release | Function | Commit | Rebuild and sign-off | Routed DEF | Sign-off run |
 |---|---|---|---|---|---|
+| 3.2 | release 3.1 with the queue hand-over and three reset-assertion hazards mended | 0528985 | `make signoff SIGNOFF_ARGS=--release` | 5e3c3cd935de6a4b | signoff-14 (0528985) |
 | 3.1 | release 3.0 with 85 spare clusters | e117ab3 | `make signoff SIGNOFF_ARGS=--release` | bbd3fdc125636eab | signoff-13 (e117ab3) |
 | 3.0 | one layout at 127.5 and 150 MHz | b079a6c | `make signoff SIGNOFF_ARGS=--release` | 744a806ef11aeab5 | signoff-11 (2ba1b84), signoff-12 (b079a6c) |
 | 2.0 | register version 0x02, less power | cc21525 | `make signoff SIGNOFF_ARGS=--release` | e8f6c19429ccf5cb | signoff-07 (63bf0b0), signoff-08 (cc21525), signoff-09 (225d2a9) |
 | 1.1 | register version 0x02 (SET_FREE) as a functional ECO on 1.0 | 0a96083 | `make signoff-eco1 SIGNOFF_ARGS=--release` | f9235ca25488535c | eco1-01 (bf922a8), eco1-02 |
 | 1.0 | register version 0x01 | 0a96083 (RTL of ae26d5c) | `make signoff SIGNOFF_ARGS=--release` | 4a57944d48180a27 | signoff-05 (d8dc419) |
 
-Release 3.1 keeps release 3.0's outline, pins, SRAM places and function
-(register version 0x02). Its one RTL change drives the version bits from
-kept tie cells, so that a version change is a Metal1 and via change. Its
-layout adds the spare clusters (runs layout-01 to layout-08), builds the
-`cfg_clk` tree by script so that its insertion stays at release 3.0's
-(run clock-04), and gives the replica store no read lead (run clock-05).
-Release 3.0 brought the read lead of the two-port SRAMs for 150 MHz (runs
-grade-01 to signoff-12), and release 2.0 less power (runs power-01 to
-clock-02). The clock trees are given in
+Release 3.2 keeps the register version 0x02 of releases 2.0 to 3.1. Its
+layout lowers the Metal2 global-route reserve from 0.45 to 0.40, because the
+top of the coefficient tier stood one track over it (runs layout-09 and
+layout-10), and runs the `cfg_clk` spine in 1,100 um stages on double-width
+Metal4 and Metal5, so that the register port's insertion stays at release
+3.0's at both corners (run layout-11). Release 3.1 built the `cfg_clk` tree
+by script (run clock-04) and gave the replica store no read lead (run
+clock-05). Release 3.0 brought the read lead of the two-port SRAMs for
+150 MHz (runs grade-01 to signoff-12), and release 2.0 less power (runs
+power-01 to clock-02). The clock trees are given in
 [Integration Notes, section 2](doc/integration.rst), the spare list in its
 section 8, the views in its section 7, and the rebuilds and CI times in
 [Hintonia-CHN Runs](runs/runs.rst).
@@ -58,27 +71,27 @@ section 8, the views in its section 7, and the rebuilds and CI times in
 ## 2 Targets and Results
 
 The table below sets each target of the specification against release
-3.1's results at both grades in run signoff-13 (commit e117ab3), beside
-release 3.0's in run signoff-11 (commit 2ba1b84). Slacks are at the slow
+3.2's results at both grades in run signoff-14 (commit 0528985), beside
+release 3.1's in run signoff-13 (commit e117ab3). Slacks are at the slow
 corner unless a corner is named.
 
-| Target | Specification | 3.0 standard | 3.0 fast | 3.1 standard | 3.1 fast |
+| Target | Specification | 3.1 standard | 3.1 fast | 3.2 standard | 3.2 fast |
 |---|---|---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 runs | 12 of 12 runs | 12 of 12 runs (signoff-13) | 12 of 12 runs (tb-02) |
+| Function | bit-exact against the model | 12 of 12 runs | 12 of 12 runs (tb-02) | 12 of 12 runs | 12 of 12 runs |
 | Throughput | 12,288-sample windows, 60% duty | 2 windows, 0 lost | 2 windows, 0 lost | 2 windows, 0 lost | 2 windows, 0 lost |
-| Core clock | 127.5 MHz (fast grade 150 MHz), 5% OCV, 235 ps | setup +1.286 ns | setup +0.110 ns | setup +1.244 ns | setup +0.068 ns (layout-08) |
-| Hold | every corner, 50 ps | +0.103 ns (fast) | +0.103 ns (fast) | +0.088 ns (fast) | +0.088 ns (layout-08) (fast) |
-| Register port | 50 MHz, asynchronous | met | met | met | met |
-| Scan shift | 25 MHz, ten chains | chains of 1,267 and 1,268 | the same | chains of 1,285 and 1,286 | the same |
-| Port budgets | 3.1, 3.5 and 9 ns | port skew 0.148 ns | port skew 0.148 ns | met | met |
-| Outline | about 3:1, 63% start utilization | 3,757.92 x 1,243.62 um, 62.1% | the same | the same outline and pins, 63.2% with the spares | the same |
+| Core clock | 127.5 MHz (fast grade 150 MHz), 5% OCV, 235 ps | setup +1.244 ns | setup +0.068 ns (layout-08) | setup +1.268 ns | setup +0.092 ns |
+| Hold | every corner, 50 ps | +0.088 ns (fast) | +0.088 ns (fast, layout-08) | +0.087 ns (fast) | +0.087 ns (fast) |
+| Register port | 50 MHz, asynchronous | met | met | met, access within 8 `cfg_clk` and 8 `clk` cycles | the same |
+| Scan shift | 25 MHz, ten chains | chains of 1,285 and 1,286 | the same | chains of 1,285 and 1,286 | the same |
+| Port budgets | 3.1, 3.5 and 9 ns | met | met | met | met |
+| Outline | about 3:1, 63% start utilization | 3,757.92 x 1,243.62 um, 63.2% with the spares | the same | the same outline and pins | the same |
 | Layers | signals Metal1 to Metal5 | met | met | met | met |
-| Static IR drop | 3% per rail | 0.123%, 0.102% | 0.144%, 0.119% | 0.112% (worst rail) | not measured |
-| Slice placement | within 10 um of the site | 8,298 at 0 um | the same | 8,298 of 8,298 at 0 um | the same |
-| DRC, LVS | clean | clean | clean | clean (standard grade run) | clean (standard grade run) |
-| Coverage, mutants | at least 90%, 85% and 70% | 99.78% branches, 28 of 30 | 99.57%, 27 of 30 | 99.79% branches, 28 of 30 | 99.78% branches, 28 of 30 (tb-02) |
-| Size | about 105,000 cells | 106,429 cells after synthesis | the same | 106,610 cells after synthesis, 2,048 spare cells | the same |
-| Power | 815.7 pJ a cycle | 96.07 mW, 753.5 pJ | 112.12 mW, 747.5 pJ | 98.04 mW, 768.9 pJ | not measured |
+| Static IR drop | 3% per rail | 0.112% (worst rail) | not measured | 0.183% (worst rail) | 0.216% (worst rail) |
+| Slice placement | within 10 um of the site | 8,298 of 8,298 at 0 um | the same | 8,298 of 8,298 at 0 um | the same |
+| DRC, LVS | clean | clean (standard grade run) | clean (standard grade run) | clean | clean |
+| Coverage, mutants | at least 90%, 85% and 70% | 99.79% branches, 28 of 30 | 99.78% branches, 28 of 30 (tb-02) | 99.79% branches, 28 of 30 | 99.79% branches, 28 of 30 |
+| Size | about 105,000 cells | 106,610 cells after synthesis, 2,048 spare cells | the same | 106,455 cells after synthesis, 2,048 spare cells | the same |
+| Power | 815.7 pJ a cycle | 98.04 mW, 768.9 pJ | not measured | 96.72 mW, 758.6 pJ | 112.73 mW, 751.5 pJ |
 
 ## 3 Building
 
@@ -95,6 +108,7 @@ outside the checkout. The main targets are listed below.
 | `make signoff` | rebuilds the layout, runs the own checks and signs off both grades |
 | `make synth`, `place`, `route`, `eco` | the flow, stage by stage |
 | `make bench`, `make function` | the testbench at both grades, and with mutants and coverage |
+| `make bench-internal`, `check-resetrace` | the testbench with the internal checks bound in, and the four-state check of resets on the register port's own edges |
 | `make views` | writes and checks the hand-off views, the spare list among them |
 | `make spare-list`, `check-spare-list` | writes the spare list from the routed layout, and compares it with the committed one |
 | `make check-floorplan`, `check-spares`, `check-spares-bad`, `check-scan`, `check-fourstate`, `check-slice`, `check-em`, `check-clock`, `equiv-synth`, `equiv-layout` | the own checks, and the spare items' fault cases |
@@ -103,33 +117,59 @@ outside the checkout. The main targets are listed below.
 
 ## 4 Closed and Open
 
-Release 3.1 (commit e117ab3) is **not signed off**. `make signoff SIGNOFF_ARGS=--release` in a clean clone of that commit rebuilt the layout with the routed DEF above, passed every own check, and passed 28 of the 29 checks of the standard grade, DRC and LVS among them (run signoff-13). It failed the record check, because `runs/signoff.csv` held release 3.0's power (96.07 mW against 98.04 mW, 2.05%) and wire length, which the spares move. The standard grade's power and wire length were recorded again with `--record` after that run. Its energy per cycle and the fast grade's rows are still release 3.0's, and the release run was not repeated, so both grades stay open. The fast grade's sign-off checks are listed in run signoff-13 as far as they ran. Release 3.0 is closed at commit b079a6c (run signoff-12), release 2.0 at cc21525, and releases 1.0 and 1.1 at 0a96083. Release 3.0's layout was rebuilt with its checksum on this machine.
+Release 3.2 (commit 0528985) is **signed off at both grades**: `make signoff JOBS=8 SIGNOFF_ARGS=--release` in a clean clone of that commit, with an empty home folder, rebuilt the layout with the routed DEF above, passed every own check, and gave **SIGNOFF PASS chn-standard** and **SIGNOFF PASS chn-fast**, 29 checks passed at each grade with lock, frozen, rebuilt, levels and faults not applicable (run signoff-14, 2,886 s). Both grades' rows of `runs/signoff.csv` were recorded on the same layout before that run. Nothing is listed as pending. The views of release 3.2 (`make views`) passed 22 of their 24 items: both parasitics items fail on five `cfg_clk` spine nets with the double-width rule, where the views' extraction and the sign-off command's SPEF differ (Integration Notes, section 7).
 
-The weaknesses of release 3.1 are listed below with their runs.
+Release 3.1 (commit e117ab3) itself stays **not signed off**: its release run failed only the record check, because `runs/signoff.csv` still held release 3.0's figures (run signoff-13), and it was not run again. Its spare clusters, `cfg_clk` tree and spare list are part of release 3.2, which is signed off with them. Release 3.0 is closed at commit b079a6c (run signoff-12), release 2.0 at cc21525, and releases 1.0 and 1.1 at 0a96083.
 
-- The register file and the register port's flip-flops are placed beside
-  the polyphase filter (x 500 to 1,180 um), not in the south-east corner,
-  so the four register-file clusters with `cfg_clk` flip-flops stand 2.3
-  to 3.1 mm from them, and the band clusters there carry `clk` flip-flops
-  only (run clock-04, Design Specification, section 10.4).
-- The fast grade's worst setup path is a polyphase tap product path at +0.068 ns (run layout-08; release 3.0: an echo read at +0.110 ns). Synthesis drew the
-  polyphase branch sum's carry chain anew after the version wrapper
-  changed the register file, so that path lost 0.32 ns of data path, and
-  the flow's extraction reads the polyphase paths about 0.11 ns faster than
-  the sign-off's, which the routed ECO's 0.15 ns margin makes up for (runs
-  layout-03 and layout-08).
-- The `cfg_clk` tree has no headroom on the slow side: if the register port
-  were placed more than about 300 um further from the pin, its insertion
-  would exceed release 3.0's by more than 0.05 ns, which the clock report
-  fails (run clock-04).
+The four RTL mends of release 3.2 each have a test that failed on release 3.1's RTL and passes now (Hintonia-CHN Verification, sections 2.9 to 2.11 and 3.7): timed QUEUE reads and a start of line at the take in the `five_lines` run, a check that the replica store's pins change only at `clk` edges under core resets in writes and loads (`make bench-internal`), and a four-state simulation of both resets on every `cfg_clk` edge of an access (`make check-resetrace`, at both grades' `clk` periods and at 13.334 and 23.529 ns). The clock report bounds the order of the core reset's two clears at the register port (half a `cfg_clk` period; -1.705 ns at the slow corner, run layout-11).
+
+The weaknesses of release 3.2 are listed below with their runs.
+
+- The reset hazards of the register port and the replica store are closed
+  by reasoning and by simulations that model the race, at RTL only. No
+  timing check covers a reset's assertion, and the four-state check and the
+  store pin check run in the simulator, not in the sign-off command's
+  Verilator bench (Hintonia-CHN Verification, section 3.7).
+- The register port's mend rests on the `cfg_clk` side's core reset clearing
+  the acknowledge synchronizer within a `cfg_clk` period of the `clk` side's
+  clear of the read data. The clock report checks it with half a period; the
+  timer traces no clear arcs, so the two synchronizers' own clear arcs are
+  taken as equal (run layout-11).
+- A request pending when a core reset lands on the edge that would
+  acknowledge it can take effect before the reset and again after it, as
+  the Interface Specification, section 8.1, allows.
+- The access-time bound of 8 `cfg_clk` and 8 `clk` cycles is loose: the
+  worst access seen is 3.2 `cfg_clk` cycles inside it, so one extra
+  synchronizer stage would not fail the testbench's check (Hintonia-CHN
+  Verification, section 3.8).
+- The register version stays 0x02, so software cannot tell release 3.2 from
+  releases 2.0 to 3.1 by the ID register.
+- The register file and the register port's flip-flops are still placed
+  beside the polyphase filter, 3.3 mm of `cfg_clk` spine from the pin. The
+  spine now keeps release 3.0's insertion within 0.012 ns at both corners
+  (run layout-11), but a register port placed about 0.5 mm further out would
+  again exceed it at the slow corner. Keeping those flip-flops in a region
+  beside the pins was tried and gave a tree whose corner ratio misses
+  release 3.0's insertion (run layout-11).
+- The Metal2 global-route reserve was lowered to 0.40 because four gcells
+  over the coefficient tier stood one track over 0.45 (runs layout-09 and
+  layout-10). The readback logic above that tier is packed to about 100%
+  placement density, and a larger change there may overflow again.
+- The fast grade's worst setup path is +0.092 ns (run signoff-14).
+- The views check fails its two parasitics items on release 3.2: on five
+  `cfg_clk` spine nets with the double-width rule the views' extraction gives
+  16 to 22% more capacitance and less resistance than the sign-off
+  command's SPEF, which gives them the resistance of default-width wire. The
+  planted faults of the views were not run on this layout (Integration
+  Notes, section 7).
 - The spare items were seen failing on six bad copies of the layout, but no
   metal ECO has used a spare yet, so the antenna and hold repair with the
   cluster's own cells (review findings R3 and R4) is untried.
 - The own layout equivalence check proves the base variant's netlist, and
-  the routed ECO's five resized cells are proved by the sign-off command's
-  equivalence check alone (run signoff-13).
+  the routed ECO's resized cells are proved by the sign-off command's
+  equivalence check alone (run signoff-14).
 
-The weaknesses of release 3.0 that release 3.1 keeps are listed below.
+The weaknesses of release 3.0 that releases 3.1 and 3.2 keep are listed below.
 
 - The SRAM read ends after the SRAM's next clock edge at the slow corner
   (6.95 ns with the derate against 6.667 ns). The macro's Liberty gives no
@@ -141,7 +181,7 @@ The weaknesses of release 3.0 that release 3.1 keeps are listed below.
 - The views accept a sign-off run whose only failures are timing misses
   (Integration Notes, section 7).
 
-The known weaknesses of release 2.0, which releases 3.0 and 3.1 keep, are
+The known weaknesses of release 2.0, which releases 3.0 to 3.2 keep, are
 listed below with their runs.
 
 - The channelizer gate's and the compressor's registers arrive after the
