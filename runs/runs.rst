@@ -151,6 +151,11 @@ there. On a clean clone of commit 4167a39, which records run signoff-12,
 CI passed 17 of 17 steps in 916 s in the same way (routed checks 480 s,
 testbench lane 408 s, internal checks 25 s).
 
+Release 3.2's CI on a clean clone of commit 26b7e5c, with an empty home
+folder and the machine to itself, passed 20 of 20 steps in 847 s. The
+routed checks of the sign-off command took 364 s, the testbench lane with
+mutants and coverage 438 s, and the new reset race step 11 s.
+
 At commit 5beafb6 CI ran the testbench with mutants and coverage, the internal
 checks and the directed gate cases, synthesis, placement, the floorplan
 check, the early sign-off of the placed design, routing and the routed ECO.
