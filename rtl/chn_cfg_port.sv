@@ -27,12 +27,15 @@ module chn_cfg_port (
   output logic        cfg_irq
 );
 
-  // The upper bit of each state is its acknowledge level
+  // The upper bit of each state is its acknowledge level. The two moves whose
+  // condition a core reset can clear between edges, from accept and from
+  // complete, each change one bit, so a core reset that lands on that edge
+  // leaves the port in the state before the move or the state after it.
   typedef enum logic [1:0] {
     PORT_IDLE        = 2'b00,
     PORT_REQUEST     = 2'b01,
-    PORT_ACKNOWLEDGE = 2'b10,
-    PORT_RELEASE     = 2'b11
+    PORT_ACKNOWLEDGE = 2'b11,
+    PORT_RELEASE     = 2'b10
   } port_state_t;
 
   typedef enum logic [1:0] {
@@ -100,9 +103,13 @@ module chn_cfg_port (
   // and one that lands on the acknowledging edge finds the read data loaded
   // whole an edge before. The clk-side read data is cleared by the same reset,
   // so its clear has a whole cfg_clk period to be followed by the clear of the
-  // acknowledge synchronizer. The acknowledge states are left on a registered
-  // copy of the acknowledge, so that a core reset clearing the synchronizer at
-  // that edge cannot move the two state bits apart into the request state.
+  // acknowledge synchronizer. The move from the request state to the
+  // acknowledge state changes only the upper bit, so a core reset that clears
+  // the synchronizer at the acknowledging edge either raises cfg_ack, with the
+  // read data whole, or leaves the request waiting to be served after the
+  // reset. The acknowledge states are left on the registered request and a
+  // registered copy of the acknowledge, which no reset but the register port
+  // reset moves between edges.
   logic read_loaded;
   logic ack_low;
 
