@@ -16,8 +16,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # little. Every output of the 1,024 coefficient registers leaves the top
 # of their tier for the readback logic packed above it, and there four
 # gcells in a row stood a vertical track over at 0.45 after a small RTL
-# change, so Metal2 keeps 0.40.
+# change, so Metal2 keeps 0.40. The compressor's adder rows send their sums
+# along Metal3 through the gcells under the TopMetal1 straps, where the
+# via stacks of the rails take Metal3 tracks before the reserve does, and
+# there one gcell stood a Metal3 track over at 0.35 after another small
+# RTL change, so Metal3 keeps 0.30.
 set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
