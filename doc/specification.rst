@@ -504,8 +504,15 @@ is still up. The ``cfg_clk`` side then drops its internal request, and the
 ``clk`` side drops the acknowledge. The interrupt level crosses through a
 synchronizer. A third reset synchronizer brings ``rst_n`` into ``cfg_clk`` and
 clears the acknowledge synchronizer. A core reset that lands on the loading
-edge therefore holds ``cfg_ack`` back, and one that lands on the acknowledging
-edge finds ``cfg_rdata`` loaded whole an edge before. This holds while the
+edge therefore holds ``cfg_ack`` back. The move from the request state to the
+acknowledge state changes one state bit, the one that drives ``cfg_ack``, so a
+core reset that lands on the acknowledging edge leaves the port in one of
+the two states: ``cfg_ack`` rises with ``cfg_rdata`` loaded whole an edge
+before, holds until ``cfg_req`` falls, and the request is not served again;
+or the request waits, without an acknowledge, and is served after the reset
+ends. The acceptance too changes one state bit. The acknowledge states are
+left only on the registered ``cfg_req`` and a registered copy of the
+acknowledge, which move only at ``cfg_clk`` edges. The read data holds while the
 ``cfg_clk`` side's core reset follows the ``clk`` side's by less than a
 ``cfg_clk`` period. The clock report (``make check-clock``) requires half a
 period on the routed layout at each corner, from the latest acknowledge

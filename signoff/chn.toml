@@ -69,7 +69,7 @@ reason = "register port request level into clk, acknowledge level and interrupt 
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, released through the reset synchronizers of each domain; at assertion no register that a reset leaves alone takes a part-cleared value into an access: the replica store pins change only at clk edges, and the register port raises its request level one edge after the payload loads and cfg_ack one edge after the read data loads"
+reason = "asynchronous resets, released through the reset synchronizers of each domain; at assertion no register that a reset leaves alone takes a part-cleared value into an access: the replica store pins change only at clk edges, and the register port raises its request level one edge after the payload loads and cfg_ack one edge after the read data loads; each move of its state register whose condition a core reset can clear between edges changes one bit, so the reset leaves the state before or after the move"
 
 [[crossing]]
 scheme = "qualified"
