@@ -31,6 +31,13 @@ endpackage
 // state in the port would show as a second access. A register port reset
 // abandons the access, which is raised again once the port is out of reset
 // and cfg_ack is 0. A core reset only delays it.
+//
+// With hold at 0 or more the software releases late instead. It keeps
+// cfg_req up for hold cycles after it has seen cfg_ack, moves the bus to
+// LATE_BUS at once, which the Interface Specification allows once cfg_ack
+// has risen, and raises the third access gap cycles after it has seen cfg_ack
+// at 0. A register port reset seen in the hold ends it, because a request
+// still raised when the port leaves reset is a new one.
 module resetrace_software
   import resetrace_pkg::*;
 #(
@@ -42,6 +49,8 @@ module resetrace_software
   input  logic [31:0]    cfg_rdata,
   input  request_t [2:0] requests,
   input  var real        test_raise,
+  input  int             hold,
+  input  int             gap,
   output logic           cfg_req,
   output logic           cfg_we,
   output logic [7:0]     cfg_addr,
@@ -55,8 +64,9 @@ module resetrace_software
   output int             errors
 );
 
-  localparam int TIMEOUT = 400;
-  localparam int PAUSE   = 40;
+  localparam int       TIMEOUT  = 400;
+  localparam int       PAUSE    = 40;
+  localparam request_t LATE_BUS = '{we: 1'b1, addr: 8'h77, wdata: 32'hdead_beef};
 
   task automatic report(string message);
     $display("FAIL copy %0d: %s", INDEX, message);
@@ -85,7 +95,7 @@ module resetrace_software
 
         // Raise
         if (r == 2)
-          repeat (PAUSE) @(negedge cfg_clk);
+          repeat (hold < 0 ? PAUSE : gap - 1) @(negedge cfg_clk);
         do
           @(negedge cfg_clk);
         while (cfg_rst_n !== 1'b1 || cfg_ack !== 1'b0 || (r == 1 && $realtime < test_raise - 0.5));
@@ -121,6 +131,13 @@ module resetrace_software
             break;
           end
         end
+
+        // Late release
+        if (acked && hold >= 0) begin
+          {cfg_we, cfg_addr, cfg_wdata} = LATE_BUS;
+          for (int c = 0; c < hold && cfg_rst_n === 1'b1; c++)
+            @(negedge cfg_clk);
+        end
         cfg_req = 1'b0;
 
         // Acknowledge falls
@@ -153,6 +170,8 @@ module resetrace_copy
   input  logic           cfg_rst_n,
   input  request_t [2:0] requests,
   input  var real        test_raise,
+  input  int             hold,
+  input  int             gap,
   output logic           finished,
   output int             errors,
   output var real        raised_at
@@ -269,6 +288,8 @@ module resetrace_copy
     .cfg_rdata       (cfg_rdata),
     .requests        (requests),
     .test_raise      (test_raise),
+    .hold            (hold),
+    .gap             (gap),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),
@@ -328,6 +349,10 @@ module resetrace_tb;
   // condition as if it were 0 and would hide where the bit leads.
   // CFG_PHASE keeps the cfg_clk edges of the window 0.39 ns or more from a
   // clk edge at both grades' periods, and TEST_RAISE is a falling edge.
+  // Software that releases late has windows of up to 20 edges, and at
+  // 7.843 ns 20 cfg_clk edges meet every phase of clk, 0.39 ns apart, so
+  // its runs start LATE_SHIFT later to keep every edge 0.19 ns or more from
+  // a clk edge at all four periods.
   localparam int  VARIANTS      = 16;
   localparam int  CONTROL_BITS  = 4;
   localparam int  DATA_WIDTH    = 8;
@@ -335,6 +360,7 @@ module resetrace_tb;
   localparam real RESET_WIDTH   = 45.0;
   localparam real CFG_PHASE     = 9.0;
   localparam real TEST_RAISE    = CFG_PHASE + 810.0;
+  localparam real LATE_SHIFT    = 0.2;
   localparam real FINISH_AFTER  = 4000.0;
 
   real   period = 7.843;
@@ -342,6 +368,10 @@ module resetrace_tb;
   string reset_kind = "port";
   int    edge_index = 0;
   bit    no_reset = 0;
+  int    hold = -1;
+  int    gap = 1;
+  string software = "";
+  real   test_raise = TEST_RAISE + ($test$plusargs("hold=") ? LATE_SHIFT : 0.0);
 
   logic clk     = 1'b0;
   logic cfg_clk = 1'b0;
@@ -358,7 +388,7 @@ module resetrace_tb;
   end
 
   initial begin
-    #(CFG_PHASE);
+    #(CFG_PHASE + test_raise - TEST_RAISE);
     forever begin
       cfg_clk = 1'b1;
       #10.0 cfg_clk = 1'b0;
@@ -368,13 +398,16 @@ module resetrace_tb;
 
   // Accesses: the one before, the one under test, one after
   request_t [2:0] requests;
-  real            test_raise = TEST_RAISE;
   real            edge_time;
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("reset=%s", reset_kind));
     no_reset = !$value$plusargs("edge=%d", edge_index);
+    if ($value$plusargs("hold=%d", hold)) begin
+      void'($value$plusargs("gap=%d", gap));
+      software = $sformatf(" hold %0d gap %0d", hold, gap);
+    end
     if (case_name == "write") begin
       requests[0] = '{we: 1'b0, addr: 8'h5a, wdata: 32'h0f0f_0f0f};
       requests[1] = '{we: 1'b1, addr: 8'ha5, wdata: 32'h3cc3_9669};
@@ -383,7 +416,7 @@ module resetrace_tb;
       requests[1] = '{we: 1'b0, addr: 8'hc3, wdata: 32'h1234_5678};
     end
     requests[2] = '{we: 1'b0, addr: 8'h66, wdata: 32'h0000_0000};
-    edge_time = TEST_RAISE + 10.0 + 20.0 * edge_index;
+    edge_time = test_raise + 10.0 + 20.0 * edge_index;
   end
 
   // Copies
@@ -408,6 +441,8 @@ module resetrace_tb;
     .cfg_rst_n  (rst_n_first),
     .requests   (requests),
     .test_raise (test_raise),
+    .hold       (hold),
+    .gap        (gap),
     .finished   (reference_finished),
     .errors     (reference_errors),
     .raised_at  (reference_raised)
@@ -420,6 +455,8 @@ module resetrace_tb;
     .cfg_rst_n  (cfg_rst_n_early),
     .requests   (requests),
     .test_raise (test_raise),
+    .hold       (hold),
+    .gap        (gap),
     .finished   (early_finished),
     .errors     (early_errors),
     .raised_at  ()
@@ -432,6 +469,8 @@ module resetrace_tb;
     .cfg_rst_n  (cfg_rst_n_late),
     .requests   (requests),
     .test_raise (test_raise),
+    .hold       (hold),
+    .gap        (gap),
     .finished   (late_finished),
     .errors     (late_errors),
     .raised_at  ()
@@ -485,6 +524,8 @@ module resetrace_tb;
       .cfg_rst_n  (cfg_rst_n_late),
       .requests   (requests),
       .test_raise (test_raise),
+      .hold       (hold),
+      .gap        (gap),
       .finished   (variant_finished[k]),
       .errors     (variant_errors[k]),
       .raised_at  ()
@@ -510,7 +551,7 @@ module resetrace_tb;
 
   always @(posedge cfg_clk) begin
     int index;
-    index = $rtoi(($realtime - (TEST_RAISE + 10.0)) / 20.0 + 100.5) - 100;
+    index = $rtoi(($realtime - (test_raise + 10.0)) / 20.0 + 100.5) - 100;
     #1.0;
     if (index >= 0) begin
       if (accept_edge < -1 && reference.dut.port_state != 2'b00)
@@ -566,12 +607,12 @@ module resetrace_tb;
   initial begin
     int errors;
     string where;
-    #(TEST_RAISE + FINISH_AFTER);
+    #(test_raise + FINISH_AFTER);
     errors = reference_errors + early_errors + late_errors;
     for (int k = 0; k < VARIANTS; k++)
       errors += variant_errors[k];
-    if (reference_raised != TEST_RAISE)
-      $display("FAIL the access under test was raised at %.3f ns, not %.3f ns", reference_raised, TEST_RAISE);
+    if (reference_raised != test_raise)
+      $display("FAIL the access under test was raised at %.3f ns, not %.3f ns", reference_raised, test_raise);
     if (!reference_finished || !early_finished || !late_finished || !(&variant_finished))
       $display("FAIL copies still in their accesses: reference %b, early %b, late %b, variants %b",
                reference_finished, early_finished, late_finished, variant_finished);
@@ -586,14 +627,14 @@ module resetrace_tb;
           : edge_index == load_edge ? "loading" : edge_index == level_edge ? "level"
           : edge_index == release_edge ? "releasing" : "";
     if (no_reset)
-      $display("RESETRACE %s %s none: %s", case_name, reset_kind,
+      $display("RESETRACE %s %s%s none: %s", case_name, reset_kind, software,
                errors == 0 && reference_finished ? "PASS" : "FAIL");
     else
-      $display("RESETRACE %s %s %0d %s: %s, %0d control and %0d data bits differ:%s", case_name, reset_kind,
-               edge_index, where == "" ? "-" : where,
+      $display("RESETRACE %s %s%s %0d %s: %s, %0d control and %0d data bits differ:%s", case_name, reset_kind,
+               software, edge_index, where == "" ? "-" : where,
                errors == 0 && reference_finished && early_finished && late_finished && &variant_finished
                && !clk_edge_near
-               && control_bits <= CONTROL_BITS && reference_raised == TEST_RAISE ? "PASS" : "FAIL",
+               && control_bits <= CONTROL_BITS && reference_raised == test_raise ? "PASS" : "FAIL",
                control_bits, data_bits, differences == "" ? " none" : differences);
     $finish;
   end

@@ -5,8 +5,9 @@
 #
 # run_resetrace.sh [RTL_FOLDER]
 #
-# RTL_FOLDER replaces rtl/ for a run on a changed copy of the design, and
-# RESETRACE_PERIODS lists other clk periods in ns.
+# RTL_FOLDER replaces rtl/ for a run on a changed copy of the design,
+# RESETRACE_PERIODS lists other clk periods in ns, and RESETRACE_SOFTWARE
+# other software behaviours.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd -P)
@@ -14,6 +15,7 @@ root=$(cd "$here/../.." && pwd -P)
 work=${CHECK_WORK:-$root/build/checks/resetrace}
 rtl=${1:-$root/rtl}
 periods=${RESETRACE_PERIODS:-6.667 7.843 13.334 23.529}
+softwares=${RESETRACE_SOFTWARE:-prompt hold1-gap1 hold1-gap3 hold6-gap1 hold6-gap3}
 jobs=4
 time_limit=120
 
@@ -22,7 +24,7 @@ results=$work/results.txt
 : > "$results"
 
 fail() {
-  printf 'FAIL %-28s %s\n' "$1" "$2" | tee -a "$results"
+  printf 'FAIL %-38s %s\n' "$1" "$2" | tee -a "$results"
 }
 
 setting() {
@@ -88,53 +90,83 @@ run() {
   elif [ "${verdict#*: PASS}" = "$verdict" ]; then
     fail "$label" "$verdict; $(grep -m1 '^FAIL' "$log")"
   else
-    printf 'PASS %-28s %s\n' "$label" "${verdict#RESETRACE }" | cut -c1-160 >> "$results"
+    printf 'PASS %-38s %s\n' "$label" "${verdict#RESETRACE }" | cut -c1-170 >> "$results"
   fi
+}
+
+# Prompt software lowers cfg_req at the first falling edge that sees cfg_ack.
+# Software named holdH-gapG keeps cfg_req up H cycles longer and raises its
+# next request G cycles after cfg_ack has fallen.
+wait_for_slot() {
+  while [ "$(jobs -r | wc -l)" -ge $jobs ]; do
+    wait -n
+  done
 }
 
 for period in $periods; do
   for case_name in write read; do
     for reset in port core; do
-      label=$case_name-$reset@$period
-      arguments=("+period_ns=$period" "+case=$case_name" "+reset=$reset")
-
-      # Without a reset: the edges of the access under test
-      run "$label" "${arguments[@]}"
-      log=$work/$label.log
-      for name in $registers; do
-        if grep 'error:' "$log" | grep -q "\b${name##*.}\b"; then
-          fail registers "listed register $name is missing from chn_cfg_port in $rtl"
+      for software in $softwares; do
+        arguments=("+period_ns=$period" "+case=$case_name" "+reset=$reset")
+        if [ "$software" = prompt ]; then
+          label=$case_name-$reset@$period
+        elif [[ $software =~ ^hold([0-9]+)-gap([1-9][0-9]*)$ ]]; then
+          label=$case_name-$reset-$software@$period
+          arguments+=("+hold=${BASH_REMATCH[1]}" "+gap=${BASH_REMATCH[2]}")
+        else
+          fail "$software" "no such software behaviour"
+          continue
         fi
-      done
-      edges=$(grep -m1 '^EDGES ' "$log")
-      accept=$(echo "$edges" | sed -n 's/.* accept \(-\?[0-9]*\) .*/\1/p')
-      ack=$(echo "$edges" | sed -n 's/.* ack \(-\?[0-9]*\) .*/\1/p')
-      release=$(echo "$edges" | sed -n 's/.* release \(-\?[0-9]*\)$/\1/p')
-      if [ -z "$accept" ] || [ -z "$ack" ] || [ -z "$release" ] || [ "$accept" -lt 0 ] || [ "$ack" -lt 0 ] \
-         || [ "$release" -lt 0 ]; then
-        fail "$label" "the access under test was not accepted, acknowledged and released: ${edges:-no EDGES line}"
-        continue
-      fi
-      echo "$label: ${edges#EDGES }"
 
-      # A reset on every edge from the one before the request is sampled to
-      # the one after cfg_ack has fallen
-      for edge in $(seq -1 $((release + 1))); do
-        while [ "$(jobs -r | wc -l)" -ge $jobs ]; do
-          wait -n
+        # Without a reset: the edges of the access under test
+        wait_for_slot
+        run "$label" "${arguments[@]}"
+        log=$work/$label.log
+        for name in $registers; do
+          if grep 'error:' "$log" | grep -q "\b${name##*.}\b"; then
+            fail registers "listed register $name is missing from chn_cfg_port in $rtl"
+          fi
         done
-        run "$label-$edge" "${arguments[@]}" "+edge=$edge" &
+        edges=$(grep -m1 '^EDGES ' "$log")
+        accept=$(echo "$edges" | sed -n 's/.* accept \(-\?[0-9]*\) .*/\1/p')
+        ack=$(echo "$edges" | sed -n 's/.* ack \(-\?[0-9]*\) .*/\1/p')
+        release=$(echo "$edges" | sed -n 's/.* release \(-\?[0-9]*\)$/\1/p')
+        if [ -z "$accept" ] || [ -z "$ack" ] || [ -z "$release" ] || [ "$accept" -lt 0 ] || [ "$ack" -lt 0 ] \
+           || [ "$release" -lt 0 ]; then
+          fail "$label" "the access under test was not accepted, acknowledged and released: ${edges:-no EDGES line}"
+          continue
+        fi
+        echo "$label: ${edges#EDGES }"
+
+        # A reset on every edge from the one before the request is sampled to
+        # the one after cfg_ack has fallen
+        for edge in $(seq -1 $((release + 1))); do
+          wait_for_slot
+          run "$label-$edge" "${arguments[@]}" "+edge=$edge" &
+        done
       done
-      wait
     done
   done
 done
+wait
 
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
 sort -o "$results" "$results"
 grep -E 'accepting|acknowledging|^FAIL' "$results"
+for software in $softwares; do
+  if [ "$software" = prompt ]; then
+    pattern='^[A-Z]+ [a-z]+-[a-z]+@'
+  else
+    pattern="^[A-Z]+ [a-z]+-[a-z]+-$software@"
+  fi
+  passed=$(grep -E "$pattern" "$results" | grep -c '^PASS ')
+  failed=$(grep -E "$pattern" "$results" | grep -c '^FAIL ')
+  acknowledging=$(grep -E "$pattern" "$results" | grep -c '^PASS .* acknowledging:')
+  echo "$software software: $passed passed, $failed failed," \
+       "$acknowledging passed with the reset on the acknowledging edge"
+done
 for label in accepting acknowledging; do
   count=$(grep -c "^PASS .* $label:" "$results")
   echo "$count runs with the reset on the $label edge passed"
