@@ -57,8 +57,11 @@ module resetrace_software
   output logic [31:0]    cfg_wdata,
   output request_t       current,
   output logic           current_open,
+  output int             current_raise,
   output request_t       abandoned,
   output logic           abandoned_valid,
+  output int             abandoned_raise,
+  output logic [2:0]     acknowledged,
   output var real        raised_at,
   output logic           finished,
   output int             errors
@@ -80,8 +83,11 @@ module resetrace_software
     cfg_wdata       = '0;
     current         = '0;
     current_open    = 1'b0;
+    current_raise   = -1;
     abandoned       = '0;
     abandoned_valid = 1'b0;
+    abandoned_raise = -1;
+    acknowledged    = '0;
     raised_at       = -1.0;
     finished        = 1'b0;
     errors          = 0;
@@ -102,6 +108,7 @@ module resetrace_software
         {cfg_we, cfg_addr, cfg_wdata} = requests[r];
         current = requests[r];
         current_open = 1'b1;
+        current_raise++;
         cfg_req = 1'b1;
         if (r == 1 && raised_at < 0.0)
           raised_at = $realtime;
@@ -114,6 +121,7 @@ module resetrace_software
             want = requests[r].we ? '0 : word(requests[r].addr);
             acked = 1;
             current_open = 1'b0;
+            acknowledged[r] = 1'b1;
             if (cfg_rdata !== want)
               report($sformatf("access %0d (%s of %02x) acknowledged with cfg_rdata %h, expected %h", r,
                                requests[r].we ? "write" : "read", requests[r].addr, cfg_rdata, want));
@@ -124,6 +132,8 @@ module resetrace_software
           if (cfg_rst_n !== 1'b1) begin
             abandoned = requests[r];
             abandoned_valid = 1'b1;
+            abandoned_raise = current_raise;
+            current_open = 1'b0;
             break;
           end
           if (++waited > TIMEOUT) begin
@@ -273,11 +283,14 @@ module resetrace_copy
   end
 
   // Software
-  request_t current;
-  logic     current_open;
-  request_t abandoned;
-  logic     abandoned_valid;
-  int       software_errors;
+  request_t   current;
+  logic       current_open;
+  int         current_raise;
+  request_t   abandoned;
+  logic       abandoned_valid;
+  int         abandoned_raise;
+  logic [2:0] acknowledged;
+  int         software_errors;
 
   resetrace_software #(
     .INDEX (INDEX)
@@ -296,21 +309,71 @@ module resetrace_copy
     .cfg_wdata       (cfg_wdata),
     .current         (current),
     .current_open    (current_open),
+    .current_raise   (current_raise),
     .abandoned       (abandoned),
     .abandoned_valid (abandoned_valid),
+    .abandoned_raise (abandoned_raise),
+    .acknowledged    (acknowledged),
     .raised_at       (raised_at),
     .finished        (finished),
     .errors          (software_errors)
   );
 
-  // An access that the clk side takes must be whole: the request waiting for
-  // its acknowledge, or the one abandoned last
+  // Acknowledge held until cfg_req falls
+  // Sampled 1 ns after each cfg_clk edge, once a variant's registers have
+  // been set and while cfg_req still has the value that the edge saw.
+  logic ack_before = 1'b0;
+  logic ack_held = 1'b0;
+  int   ack_errors = 0;
+
+  always @(posedge cfg_clk) begin
+    #1.0;
+    if (cfg_reset_n !== 1'b1 || cfg_req !== 1'b1) begin
+      ack_held = 1'b0;
+    end else if (ack_held && cfg_ack !== 1'b1) begin
+      if (ack_errors++ == 0)
+        $display("FAIL copy %0d: cfg_ack fell to %b at the cfg_clk edge at %.3f ns with cfg_req still 1", INDEX,
+                 cfg_ack, $realtime - 1.0);
+      ack_held = 1'b0;
+    end else if (cfg_ack === 1'b1) begin
+      ack_held = 1'b1;
+    end
+    if (cfg_reset_n === 1'b1 && cfg_ack === 1'b1 && ack_before !== 1'b1 && cfg_req !== 1'b1) begin
+      if (ack_errors++ == 0)
+        $display("FAIL copy %0d: cfg_ack rose at the cfg_clk edge at %.3f ns with no request raised", INDEX,
+                 $realtime - 1.0);
+    end
+    ack_before = cfg_ack;
+  end
+
+  // Each request taken once
+  // A take is counted to the access abandoned last while that access has
+  // not been taken and no later request has, and otherwise to the request
+  // waiting for its acknowledge. The request raised again after an abandon
+  // repeats the abandoned one, so the first of their takes goes to the
+  // abandoned access. A core reset starts a new count for every request.
   int access_errors = 0;
+  int core_resets = 0;
+  int take_count [int];
+  int last_taken = -1;
+
+  always @(negedge core_reset_n)
+    core_resets++;
 
   always @(posedge clk) begin
     if (core_reset_n === 1'b1 && acc_req !== 1'b0 && access_errors == 0) begin
       request_t taken;
+      int       raise;
+      string    access;
       taken = {acc_we, acc_addr, acc_wdata};
+      access = $sformatf("%s of %02x data %h", acc_we ? "a write" : "a read", acc_addr, acc_wdata);
+      raise = -1;
+      if (abandoned_valid && same_access(taken, abandoned) && !take_count.exists(abandoned_raise)
+          && last_taken <= abandoned_raise)
+        raise = abandoned_raise;
+      else if (current_open && same_access(taken, current))
+        raise = current_raise;
+
       if (acc_req !== 1'b1) begin
         $display("FAIL copy %0d: acc_req is %b", INDEX, acc_req);
         access_errors++;
@@ -318,18 +381,30 @@ module resetrace_copy
         $display("FAIL copy %0d: the clk side takes an access with unknown bits, we %b addr %h wdata %h", INDEX,
                  acc_we, acc_addr, acc_wdata);
         access_errors++;
-      end else if (!(current_open && same_access(taken, current))
-                   && !(abandoned_valid && same_access(taken, abandoned))) begin
-        $display("FAIL copy %0d: the clk side takes %s of %02x data %h, neither a request waiting for its %s %s",
-                 INDEX, acc_we ? "a write" : "a read", acc_addr, acc_wdata, "acknowledge",
-                 abandoned_valid ? $sformatf("nor the one abandoned (%s of %02x)", abandoned.we ? "write" : "read",
-                 abandoned.addr) : "nor one abandoned");
+      end else if (raise >= 0 && take_count.exists(raise) && take_count[raise] == core_resets) begin
+        $display("FAIL copy %0d: the clk side takes %s twice with no core reset between", INDEX, access);
+        access_errors++;
+      end else if (raise >= 0) begin
+        take_count[raise] = core_resets;
+        if (raise > last_taken)
+          last_taken = raise;
+      end else if (abandoned_valid && same_access(taken, abandoned)) begin
+        $display("FAIL copy %0d: the clk side takes %s, the access abandoned, %s", INDEX, access,
+                 take_count.exists(abandoned_raise) ? "a second time" : "after a later request");
+        access_errors++;
+      end else if ((acknowledged[0] && same_access(taken, requests[0]))
+                   || (acknowledged[1] && same_access(taken, requests[1]))
+                   || (acknowledged[2] && same_access(taken, requests[2]))) begin
+        $display("FAIL copy %0d: the clk side takes %s again after its acknowledge was seen", INDEX, access);
+        access_errors++;
+      end else begin
+        $display("FAIL copy %0d: the clk side takes %s, which software never raised", INDEX, access);
         access_errors++;
       end
     end
   end
 
-  assign errors = software_errors + access_errors;
+  assign errors = software_errors + access_errors + ack_errors;
 
 endmodule
 
