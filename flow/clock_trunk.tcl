@@ -179,16 +179,20 @@ foreach item $taps {
 # wire 0.057 ns late at the fast corner. The placement estimate sees neither
 # the wide wire nor the routing's layers, and reads the spine later than the
 # routing does, by register_excess ns a millimetre, so each group aims that
-# much later on the estimate.
+# much later on the estimate. At 0.050 a group 3.18 mm out read 0.880 ns on
+# the estimate and its registers 0.686 ns routed, 0.061 ns a millimetre
+# apart, and it took no pad: the finest, a buf_2 before a root of inv_16,
+# added more than twice the shortfall. The strong buffer now last in the
+# list adds about 0.1 ns there at the slow corner.
 set register_clock     cfg_clk
 set register_insertion 0.751
-set register_excess    0.050
+set register_excess    0.060
 set register_reach     250.0
 set register_pitch     1100.0
 set register_fanout    8
 set register_leaf      sg13g2_inv_8
 set register_node      sg13g2_inv_16
-set register_pads      {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set register_pads      {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_8}
 set register_pad_limit 12
 
 proc chn_place_buffer {cell name x y input} {
