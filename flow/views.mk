@@ -16,16 +16,16 @@ endif
 # VIEWS_RELEASE picks the layout variant and the make target that builds it,
 # the sign-off configuration, its speed grades and runs, the views folder,
 # the pin places of the release whose slot it fills, and the spare list.
-# Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are built from their own commits.
-VIEWS_RELEASE ?= 3.2
+# Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2 are built from their own commits.
+VIEWS_RELEASE ?= 3.3
 
-VIEWS_VARIANT_3.2        ?= eco
-VIEWS_BUILD_3.2          ?= eco
-VIEWS_CONFIG_3.2         ?= signoff/chn.toml
-VIEWS_GRADES_3.2         ?= standard fast
-VIEWS_SIGNOFF_3.2        ?= $(VIEWS_ROOT)/build/signoff/views-3.2
-VIEWS_REFERENCE_PINS_3.2 ?= $(VIEWS_ROOT)/flow/pin_places.txt
-VIEWS_SPARE_LIST_3.2     ?= $(VIEWS_ROOT)/eco/spare_list.csv
+VIEWS_VARIANT_3.3        ?= eco
+VIEWS_BUILD_3.3          ?= eco
+VIEWS_CONFIG_3.3         ?= signoff/chn.toml
+VIEWS_GRADES_3.3         ?= standard fast
+VIEWS_SIGNOFF_3.3        ?= $(VIEWS_ROOT)/build/signoff/views-3.3
+VIEWS_REFERENCE_PINS_3.3 ?= $(VIEWS_ROOT)/flow/pin_places.txt
+VIEWS_SPARE_LIST_3.3     ?= $(VIEWS_ROOT)/eco/spare_list.csv
 
 ifeq ($(VIEWS_VARIANT_$(VIEWS_RELEASE)),)
 $(error VIEWS_RELEASE=$(VIEWS_RELEASE) names no release of the views)
