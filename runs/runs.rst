@@ -56,6 +56,9 @@ layout-09   c1c5374 route gate fails +0.081    0         --        4        --  
 layout-10   6ba46fd routing and ECO  +0.092    0         +0.130    0        --    4.67 mm2 die    layout-09.rst
 layout-11   03a4de6 routing and ECO  +0.092    0         +0.129    0        --    4.67 mm2 die    layout-09.rst
 signoff-14  0528985 release 3.2      +0.092    0         +0.087    0        0     4.67 mm2 die    signoff-14.rst
+layout-12   4c79df9 route gate fails +0.044    0         --        1        --    4.67 mm2 die    layout-12.rst
+layout-13   3980d38 routing and ECO  +0.091    0         +0.112    0        --    4.67 mm2 die    layout-12.rst
+layout-14   b92371c routing and ECO  +0.091    0         +0.136    0        --    4.67 mm2 die    layout-12.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
@@ -107,6 +110,11 @@ routes' timing and overflow, layout-04 the flow's own figures after its
 ECO, and the others the sign-off command's parasitics and slack checks run
 alone. layout-07 was a trial of the global-route script that was not
 committed.
+
+layout-09 to layout-11 are the layouts of release 3.2 and layout-12 to
+layout-14 those of release 3.3, with the flow's own figures after its ECO
+at the fast grade's period, or the global routes' timing and overflow where
+the route gate stopped the flow. Their trials are in their records alone.
 
 clock-04 is the scripted ``cfg_clk`` tree with the replica store's read
 lead still in place, and clock-05 the same tree without that lead, the
