@@ -58,7 +58,7 @@ The serious findings are listed below.
    * - R6
      - A core reset between the ``clk`` side's acknowledge and its capture in ``cfg_clk`` passed the acknowledge on with cleared read data, and a request still high was served twice.
      - serious
-     - A third reset synchronizer brings ``rst_n`` into ``cfg_clk`` and clears the acknowledge path, and ``cfg_ack`` rises one edge after ``cfg_rdata`` loads, only if the acknowledge is still up. The ``cfg_clk`` side drops its internal request as soon as the acknowledge arrives.
+     - A third reset synchronizer brings ``rst_n`` into ``cfg_clk`` and clears the acknowledge path, and ``cfg_ack`` rises one edge after ``cfg_rdata`` loads, only if the acknowledge is still up. The move into the acknowledge state changes one state bit, so a core reset on that edge leaves ``cfg_ack`` up until ``cfg_req`` falls or the request waiting for the end of the reset. The ``cfg_clk`` side drops its internal request as soon as the acknowledge arrives.
      - ``port_resets``
    * - R7
      - A 450 um west region and five two-ports left 153 um of a 4,030 um core for five gaps, and about 21 um of south edge for about 100 pins.

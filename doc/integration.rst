@@ -257,7 +257,10 @@ In release 3.2 the register port's flip-flops stand 3.3 mm of spine from the
 pin. With the spine's 750 um stages on plain wire they arrived 0.059 ns late
 at the slow corner, and with 1,100 um stages 0.057 ns late at the fast
 corner, so the spine now runs 1,100 um stages on double-width Metal4 and
-Metal5 (0.743 and 0.371 ns, run layout-11).
+Metal5 (0.743 and 0.371 ns, run layout-11). In release 3.3 they stand
+3.2 mm out, and the tree takes one strong pad buffer ahead of their root:
+0.795 ns at the slow corner and 0.383 ns at the fast corner (run
+layout-14).
 
 The timing views carry ``max_clock_tree_path`` and ``min_clock_tree_path``
 on the clock pins, with the late derate on the maximum and the early derate
@@ -629,7 +632,7 @@ The make variable ``VIEWS_RELEASE`` chooses the release, and with it the
 layout, the sign-off configuration and its grades, the folders of the
 sign-off command's own runs of its parasitics and timing checks on that
 layout, one for each grade, and the folder of the views. The current sources
-build release 3.2, the default. Earlier releases are built from their own
+build release 3.3, the default. Earlier releases are built from their own
 commits, as listed below.
 
 ======= ======= ======== ========================= ================================== ===================
@@ -642,16 +645,18 @@ Release Commit  Layout   Sign-off configuration    Timing checks                
                          each grade
 3.1     e117ab3 ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.1-GRADE``  ``build/views/3.1``
                          each grade
-3.2     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.2-GRADE``  ``build/views/3.2``
+3.2     79dc084 ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.2-GRADE``  ``build/views/3.2``
+                         each grade
+3.3     current ``eco``  ``signoff/chn.toml``,     ``build/signoff/views-3.3-GRADE``  ``build/views/3.3``
                          each grade
 ======= ======= ======== ========================= ================================== ===================
 
 At commit 0a96083 the views of release 1.0 are written by ``make views
 VIEWS_RELEASE=1.0`` and those of release 1.1 by ``make views
 VIEWS_RELEASE=1.1``, in that order, because release 1.1's abstract is
-checked against release 1.0's. At commits cc21525 and b079a6c ``make
-views`` writes the views of releases 2.0 and 3.0. The current sources no
-longer build those layouts, so their entries were dropped.
+checked against release 1.0's. At commits cc21525, b079a6c and 79dc084
+``make views`` writes the views of releases 2.0, 3.0 and 3.2. The current
+sources no longer build those layouts, so their entries were dropped.
 
 Releases 2.0, 3.0 and 3.1 are new layouts on release 1.0's outline, so that they
 fit the same slot of the chip. Every signal pin is fixed at its release 1.0
@@ -824,13 +829,13 @@ Item                    Compared
 gds                     the GDS against the layout's, top cell and box within the die
 lef                     every pin shape, edge and layer against the DEF, obstructions, TopMetal2
 lef_gds                 every LEF pin shape against the GDS pin boxes and labels
-lef_release             releases 2.0 to 3.1: every signal pin's name, direction, layer and
+lef_release             release 2.0 and later: every signal pin's name, direction, layer and
                         shape against release 1.0's pin places, no other signal pin, and the
                         size against that table's die
 netlist                 ports and instances against the DEF
-spares                  release 3.1: the spare list's count, names, cells, clusters and places
-                        against the DEF's spare instances, and each listed cell at its place
-                        and orientation in the GDS
+spares                  release 3.1 and later: the spare list's count, names, cells, clusters
+                        and places against the DEF's spare instances, and each listed cell at
+                        its place and orientation in the GDS
 spef                    nets and sections at each corner, slow capacitance above fast
 parasitics_CORNER       total and longest nets' capacitance and resistance against each grade's
                         sign-off extraction (section 7.3)
@@ -978,6 +983,19 @@ nets is that of default-width wire of their length (1,328.7 ohm for the
 1,458 um). The handed SPEF therefore follows the rule's width, and the
 timing models' ``cfg_clk`` insertion comes from it. The planted faults were
 not run again on this layout.
+
+Release 3.3's views were written by ``make views`` at commit 5088ddb on
+release 3.3's layout (routed DEF 2f45cddfaf77b8dc) and checked against runs
+views-3.3-standard and views-3.3-fast, which passed their parasitics and
+slack checks. The views check passed 22 of its 24 items, every SDC within
+0.79 ps of sign-off and every model within 0.05 ps of the flat block. It
+failed both parasitics items, on the three ``cfg_clk`` spine nets with the
+double-width rule alone (six figures at the slow corner, three at the fast
+corner): the views' extraction gives 19 to 21% more capacitance and, at the
+slow corner, 25 to 31% less resistance than the sign-off command's SPEF,
+whose resistance for these nets is again that of default-width wire. The
+planted faults were not run on this layout, because their target needs a
+views check that passed.
 
 Each model is written in a session with only its own corner loaded (section
 7.2). In these views the clock-to-output of ``dl_valid`` at a 0.1 ns clock

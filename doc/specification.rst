@@ -799,11 +799,11 @@ register port's flip-flops are placed beside the register file, about
 repeaters on that wire moved the insertion by 0.27 ns between layouts (run
 clock-04). An inv_16 spine of at most 1,100 um a stage, on double-width
 Metal4 and Metal5, runs from the pin to each group of sinks, each group has
-its own inverter tree, and delay cells ahead of a group's root bring its
-mean arrival to 0.751 ns at the slow corner, release 3.0's. The long stages
-keep the slow corner's inverter delay down, and the wide wire the fast
-corner's wire delay, so both corners stay within 0.05 ns of release 3.0's
-insertion (run layout-11). The spare ``cfg_clk`` flip-flops near the pin are
+its own inverter tree, and delay cells and buffers ahead of a group's root
+bring its mean arrival to 0.751 ns at the slow corner, release 3.0's. The
+long stages keep the slow corner's inverter delay down, and the wide wire
+the fast corner's wire delay, so both corners stay within 0.05 ns of
+release 3.0's insertion (runs layout-11 and layout-14). The spare ``cfg_clk`` flip-flops near the pin are
 padded to the same insertion.
 
 10.3 Scan
