@@ -59,6 +59,7 @@ signoff-14  0528985 release 3.2      +0.092    0         +0.087    0        0   
 layout-12   4c79df9 route gate fails +0.044    0         --        1        --    4.67 mm2 die    layout-12.rst
 layout-13   3980d38 routing and ECO  +0.091    0         +0.112    0        --    4.67 mm2 die    layout-12.rst
 layout-14   b92371c routing and ECO  +0.091    0         +0.136    0        --    4.67 mm2 die    layout-12.rst
+signoff-15  1dff098 release 3.3      +0.091    0         +0.116    0        0     4.67 mm2 die    signoff-15.rst
 =========== ======= ================ ========= ========= ========= ======== ===== =============== ===============
 
 The synthesis slack is the synthesis tool's estimate of the layout. The place
