@@ -165,6 +165,12 @@ folder and the machine to itself, passed 20 of 20 steps in 847 s. The
 routed checks of the sign-off command took 364 s, the testbench lane with
 mutants and coverage 438 s, and the new reset race step 11 s.
 
+Release 3.3's CI on a clean clone of commit 7d7068d, with an empty home
+folder and the machine to itself, passed 20 of 20 steps in 926 s. The
+routed checks of the sign-off command took 378 s, the testbench lane with
+mutants and coverage 447 s, and the reset race step, now with the late
+software, 65 s.
+
 At commit 5beafb6 CI ran the testbench with mutants and coverage, the internal
 checks and the directed gate cases, synthesis, placement, the floorplan
 check, the early sign-off of the placed design, routing and the routed ECO.
